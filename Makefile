@@ -1,11 +1,11 @@
 # Nukus-ULS build
 
 FLOW_HOME    ?= /opt/orfs/flow
-FLOW_VARIANT ?= base
+FLOW_VARIANT ?= run7
 FLOW_WORK    := build/flow
 RESULTS      := $(FLOW_WORK)/results/asap7/nukus_uls/$(FLOW_VARIANT)
 STAMPS       := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
-NUM_CORES    ?= 4
+NUM_CORES    ?= 10
 
 include flow/synth.mk
 include project.mk
@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(ULS_DONT_USE)"
 
-.PHONY: synth floorplan place place-gp cts grt route final views check-floorplan ci-flow clean-flow FORCE
+.PHONY: synth floorplan place place-gp cts grt route eco final views check-floorplan ci-flow clean-flow FORCE
 
 # Stage inputs
 # A stage reruns when the content of its own inputs changes or when the stage before it
@@ -24,8 +24,10 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/macros.tcl flow/tapcell.tcl flow/pdn.t
                    constraints/nukus_uls_flow.sdc constraints/nukus_uls_func.sdc
 PLACE_INPUTS     = flow/place.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl \
                    flow/supply_connect.tcl
-CTS_INPUTS       = flow/cts.mk flow/cts_prepare.tcl flow/post_cts.tcl flow/set_rc.tcl
-ROUTE_INPUTS     = scripts/check_overflow.sh
+CTS_INPUTS       = flow/cts.mk flow/cts_prepare.tcl flow/post_cts.tcl flow/cts_shift_hold.tcl \
+                   flow/set_rc.tcl constraints/nukus_uls_shift.sdc
+ROUTE_INPUTS     = scripts/check_overflow.sh flow/grt_layers.tcl
+ECO_INPUTS       = flow/eco.tcl constraints/nukus_uls_func.sdc constraints/nukus_uls_shift.sdc
 VIEWS_INPUTS     = flow/views.tcl constraints/nukus_uls_func.sdc constraints/nukus_uls_shift.sdc
 
 $(STAMPS)/%.digest: FORCE
@@ -62,7 +64,10 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 cts: $(RESULTS)/4_cts.odb
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.digest
-	$(ORFS) do-4_1_cts do-4_cts
+	$(ORFS) do-4_1_cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	grep -q FLW-0946 $(FLOW_WORK)/logs/asap7/nukus_uls/$(FLOW_VARIANT)/4_2_shift_hold.log
+	$(ORFS) do-4_cts
 
 # Global routing, then detailed routing only if global routing left no overflow
 grt: $(RESULTS)/5_1_grt.odb
@@ -77,24 +82,53 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.digest
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Metal fill, final report and GDS
-final: $(RESULTS)/6_final.gds
+# Timing ECO
+# The ECO writes a variant of its own. Its sessions repair both sign-off modes on the
+# global-routed database (or on the routed one, with ECO_FROM=5_route), and the flow's own
+# steps then route, fill, report and write the GDS. The detailed router routes every net again
+# whichever the start, so starting before detailed routing saves one full detailed route.
+ECO_VARIANT := $(FLOW_VARIANT)_eco
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/nukus_uls/$(ECO_VARIANT)
+LOGS        := $(FLOW_WORK)/logs/asap7/nukus_uls/$(FLOW_VARIANT)
+ORFS_ECO     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(ULS_DONT_USE)"
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
-	$(ORFS) do-finish do-gds
+# ECO_FROM is 5_1_grt (global-routed) or 5_route (routed).
+ECO_FROM    ?= 5_1_grt
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/5_1_grt.odb: $(RESULTS)/$(ECO_FROM).odb $(STAMPS)/eco.digest
+	@mkdir -p $(ECO_RESULTS)
+	for step in func shift route; do \
+	  ULS_ECO_STEP=$$step ULS_ECO_FROM=$(ECO_FROM) ULS_ECO_RESULTS=$(ECO_RESULTS) \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco_$$step || exit 1; \
+	  grep -q FLW-0953 $(LOGS)/7_eco_$$step.log || exit 1; \
+	done
+	cp $(RESULTS)/$(ECO_FROM).sdc $(ECO_RESULTS)/5_1_grt.sdc
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_1_grt.odb
+	$(ORFS_ECO) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill, final report and GDS of the patched block
+final: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+	$(ORFS_ECO) do-finish do-gds
 
 # Hand-off views
 # Every file lands in build/flow/views/VARIANT: GDS, LEF abstract, final netlist, SPEF per
 # corner, the two mode SDCs, and a Liberty model per mode and corner.
 VIEWS        := $(FLOW_WORK)/views/$(FLOW_VARIANT)
 VIEW_MODELS  := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(VIEWS)/nukus_uls_$(mode)_$(corner).lib))
-VIEW_SESSION  = ULS_RESULTS=$(RESULTS) ULS_VIEWS=$(VIEWS) \
+VIEW_SESSION  = ULS_RESULTS=$(ECO_RESULTS) ULS_VIEWS=$(VIEWS) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/views.tcl
 
 views: $(VIEW_MODELS) $(VIEWS)/nukus_uls.gds $(VIEWS)/nukus_uls.v \
        $(VIEWS)/nukus_uls_func.sdc $(VIEWS)/nukus_uls_shift.sdc
 
-$(VIEWS)/nukus_uls.lef: $(RESULTS)/6_final.gds $(STAMPS)/views.digest
+$(VIEWS)/nukus_uls.lef: $(ECO_RESULTS)/6_final.gds $(STAMPS)/views.digest
 	@mkdir -p $(VIEWS)
 	ULS_VIEW=layout $(VIEW_SESSION) -log $(VIEWS)/layout.log < /dev/null
 
@@ -107,13 +141,13 @@ $(VIEWS)/nukus_uls_%_model.sdc: constraints/nukus_uls_%.sdc
 	@mkdir -p $(VIEWS)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/nukus_uls.gds: $(RESULTS)/6_final.gds
+$(VIEWS)/nukus_uls.gds: $(ECO_RESULTS)/6_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/nukus_uls.v: $(RESULTS)/6_final.gds
+$(VIEWS)/nukus_uls.v: $(ECO_RESULTS)/6_final.gds
 	@mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.v $@
+	cp $(ECO_RESULTS)/6_final.v $@
 
 .SECONDEXPANSION:
 $(VIEW_MODELS): $(VIEWS)/nukus_uls_%.lib: $(VIEWS)/nukus_uls.lef $$(VIEWS)/nukus_uls_$$(firstword $$(subst _, ,$$*))_model.sdc
@@ -127,7 +161,7 @@ check-floorplan: $(RESULTS)/3_place.odb
 	  -log $(FLOW_WORK)/check_floorplan.log < /dev/null
 
 ci-flow:
-	scripts/ci_flow.sh
+	FLOW_VARIANT=$(FLOW_VARIANT) scripts/ci_flow.sh
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

@@ -38,11 +38,13 @@ ci:
 checks:
 	python3 scripts/fourstate.py
 	python3 scripts/readout_latency.py
-	python3 scripts/slvt_share.py $(RESULTS)/6_final.odb
-	python3 scripts/scan_chains.py $(RESULTS)/6_final.odb
-	python3 scripts/scan_shift.py $(RESULTS)/6_final.odb
-	ULS_CHECK_ODB=$(RESULTS)/4_cts.odb FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit scripts/tree_report.tcl
-	ULS_CHECK_ODB=$(RESULTS)/6_final.odb FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit scripts/hold_table.tcl
+	python3 scripts/slvt_share.py $(ECO_RESULTS)/6_final.odb
+	python3 scripts/scan_chains.py $(ECO_RESULTS)/6_final.odb
+	python3 scripts/scan_shift.py $(ECO_RESULTS)/6_final.odb
+	ULS_CHECK_ODB=$(ECO_RESULTS)/6_final.odb ULS_CHECK_SPEF=$(ECO_RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -no_splash -exit scripts/tree_report.tcl
+	ULS_CHECK_ODB=$(ECO_RESULTS)/6_final.odb ULS_CHECK_SPEF=$(ECO_RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -no_splash -exit scripts/hold_table.tcl
 
 signoff:
 	signoff run signoff/nukus_uls.toml -j $(SIGNOFF_JOBS)

@@ -291,46 +291,66 @@ The tree is built from BUFx12f_ASAP7_75t_L alone, and clock wires are estimated 
 per um) instead of the platform's 51 ohm per um, which overstates the insertion by a third.
 The tree builder puts macros on a tree of their own, which would clock the SRAMs well before
 their registers and turn every SRAM pin into a hold problem. So the 14 SRAM clock pins are
-disconnected before the tree is built (``flow/cts_prepare.tcl``). Afterwards each one joins the
-leaf net that clocks most of the registers driving its address, data and enable pins, found by
-walking back from those pins through buffers and inverters (``flow/post_cts.tcl``). A bank and
-its launching registers then share one leaf buffer, and the SRAM inputs need only the hold that
-the macro's own model asks for.
+disconnected before the tree is built (``flow/cts_prepare.tcl``). Afterwards each SRAM gets a
+leaf buffer of its own, placed 4 um outside the macro beside its clock pin and driven from the
+parent of the leaf that clocks most of the registers driving its address, data and enable pins
+(``flow/post_cts.tcl``). Those registers are found by walking back from the SRAM's pins through
+buffers and inverters. The bank then sits at the same depth of the tree as its registers.
 
-clk_core carries about 12,300 sinks and comes out at a mean insertion of 288 ps at SS. The three
-small trees come out 100 to 150 ps earlier, which shift mode can't accept, because clk_scan
-drives all four trees and the chains cross between them. The post-tree script therefore puts
-BUFx4_ASAP7_75t_L buffers between each small clock's port and its tree, one at a time, until
-the tree's mean insertion at SS is within 20 ps of clk_core's.
+Run 4 hung each SRAM on that leaf itself. The wire from the leaf buffer to the macro's west edge
+then clocked the banks up to 80 ps after the earliest register, which counts against the skew
+limit, and raised the slew of the leaf's other sinks above the 60 ps limit at TT. A bank whose
+registers hang directly on a clock gate still joins that leaf net, since a buffer would add a
+level.
 
-.. list-table:: Root delays at SS (run 4)
-   :header-rows: 1
-
-   * - Clock
-     - Root buffers
-     - Mean insertion (ps)
-   * - clk_core
-     - 0
-     - 288
-   * - clk_cfg
-     - 7
-     - 270
-   * - clk_mac
-     - 7
-     - 283
-   * - clk_tx
-     - 5
-     - 280
+clk_core carries about 12,300 sinks and comes out at a mean insertion of about 290 ps at SS.
+The three small trees come out 100 to 150 ps earlier, which shift mode can't accept, because
+clk_scan drives all four trees and the chains cross between them. The post-tree script therefore
+puts a chain of BUFx4_ASAP7_75t_L buffers between each small clock's port and its tree. Run 4
+sized the chain at SS alone, and at FF its buffers shrank more than clk_core's long wires did,
+which left the small trees early at FF and shift-mode hold 14.7 ps short on the MAC FIFO's
+Gray pointer. The chain length is now the one with the least mismatch at SS and FF together.
+Every buffer after the first adds the same delay, so the script measures two buffers and adds
+the rest at once.
 
 The SDC is read again once the tree and the root delays exist, so that every port budget counts
 from the built tree's mean arrival. Setup and hold are then repaired at both corners at once,
 with a hold margin of 15 ps. The platform bars the HB delay cells, and the script frees them
 for this repair only. The stock repair inside the tree step is skipped, because it would run
-before the SDC is read again.
+before the SDC is read again. From this point the flow's SDC also carries a setup false path
+from scan_en. The flow keeps scan_en live only for the hold of the shift paths, and its setup
+paths into the slower domains took most of the repair after global routing in run 4, although
+neither sign-off mode has them (both hold scan_en by case analysis).
 
+A second session then reads the tree database with the shift SDC alone and repairs hold
+(``flow/cts_shift_hold.tcl``). In shift mode the crossings between the four trees are paths of
+one clock with a hold check, which the functional SDC never makes.
+
+Routing and ECO
+---------------
+
+The floorplan stores the platform's 25% capacity reduction on every layer, which put three
+quarters of run 4's wire on M2 and M3 and most of its detailed-routing time into their
+violations. Global routing now reduces M2 by 55% and M3 by 45% (``flow/grt_layers.tcl``), which
+in run 6 moved a third of the M2 demand and a sixth of the M3 demand up for 0.8% more wire.
 Global routing must end with no overflow. ``scripts/check_overflow.sh`` reads the last
 congestion table of the global routing log and stops the flow ahead of detailed routing
 otherwise. The failed database is kept as ``5_1_grt-overflow.odb``.
+
+The timing ECO (``make eco``, ``flow/eco.tcl``) repairs the block against the sign-off SDCs,
+one mode a session, as sign-off times them. The functional session repairs slew, load,
+setup (5 ps margin) and hold (10 ps margin), and the shift session repairs hold. Both work on
+global-routing parasitics, route the changed nets again globally, and legalize the new cells.
+A last session takes the wires off every net whose pins changed or moved. The flow's own
+detailed routing, fill, final report and GDS steps then run on the patched database in a
+variant of its own (``VARIANT_eco``), which is the block's final layout.
+
+The ECO starts from the global-routed database by default. It can start from the routed one
+(``ECO_FROM=5_route``), but the detailed router routes every net again from its guides whatever
+it is given: on the platform's small gcd block, a second detailed route of an unchanged routed
+database changed the wires of all 494 nets. An ECO on the routed database therefore costs a
+full detailed route (about 80 minutes here), and is kept for what sign-off still finds on the
+routed block.
 
 Scan
 ----
@@ -431,7 +451,7 @@ Status
 ------
 
 The flow builds every stage from the synthesized netlist to GDS and the hand-off views
-(``make synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``final``, ``views``). Each stage keeps
+(``make synth``, ``floorplan``, ``place``, ``cts``, ``grt``, ``eco``, ``final``, ``views``). Each stage keeps
 its database under ``build/flow`` and reruns only when the content of its own inputs changes or
-an earlier stage was rebuilt. ``make grt`` stops after global routing. The figures of each run
+an earlier stage was rebuilt. The figures of each run
 are in the run records.

@@ -13,4 +13,17 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/post_cts.tcl
 export ULS_FLOW_SDC           = constraints/nukus_uls_flow.sdc
+export ULS_SHIFT_SDC          = constraints/nukus_uls_shift.sdc
 export HOLD_SLACK_MARGIN      = 15
+
+# Global routing
+# The floorplan stores the platform's 25% reduction on every layer, which left three quarters
+# of run 4's wire on M2 and M3 and most of its detailed-routing time in their violations.
+export PRE_GLOBAL_ROUTE_TCL = flow/grt_layers.tcl
+
+# Timing ECO on the routed database
+# Global-routing estimates read within a few picoseconds of the extracted block in run 4, so
+# the margins cover that and leave the rest to sign-off.
+export ULS_FUNC_SDC         = constraints/nukus_uls_func.sdc
+export ULS_ECO_SETUP_MARGIN = 5
+export ULS_ECO_HOLD_MARGIN  = 10

@@ -32,8 +32,13 @@ proc launch_register {iterm} {
 }
 
 # SRAM clock pins
-# Each SRAM joins the leaf net that clocks most of its launching registers, so that the macro
-# and its registers share one leaf. An SRAM without such registers goes back to its old net.
+# Each SRAM gets a leaf buffer of its own, placed at its clock pin and driven from the parent
+# of the leaf that clocks most of its launching registers. The macro then sits at the same
+# depth as its registers without loading their leaf, whose wire to the macro's west edge would
+# otherwise delay the macro by up to 80 ps and raise the leaf's slew. Where that leaf is driven
+# by a clock gate rather than a tree buffer, the macro joins the leaf itself.
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set sram_index 0
 dict for {name root} $::uls_macro_clocks {
   set inst [$block findInst $name]
   set leaves {}
@@ -57,56 +62,149 @@ dict for {name root} $::uls_macro_clocks {
       set best $count
     }
   }
-  [$inst findITerm clk] connect [$block findNet $target]
-  utl::info FLW 942 "SRAM $name clocked from $target ($best launching registers)."
+  set clock_pin [$inst findITerm clk]
+  set leaf_net [$block findNet $target]
+  set leaf_driver ""
+  foreach candidate [$leaf_net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set leaf_driver [$candidate getInst]
+    }
+  }
+  if {$leaf_driver eq "" || [[$leaf_driver getMaster] getName] ne [$leaf_master getName]} {
+    $clock_pin connect $leaf_net
+    utl::info FLW 942 "SRAM $name clocked from $target ($best launching registers)."
+    continue
+  }
+  set parent_net [[$leaf_driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $leaf_master "clkbuf_sram_$sram_index"]
+  set sram_net [odb::dbNet_create $block "clknet_sram_$sram_index"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm Y] connect $sram_net
+  $clock_pin connect $sram_net
+  set pin_box [$clock_pin getBBox]
+  set macro_box [$inst getBBox]
+  set offset [expr {4 * [$block getDbUnitsPerMicron]}]
+  if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+    set x [expr {[$macro_box xMin] - $offset}]
+  } else {
+    set x [expr {[$macro_box xMax] + $offset}]
+  }
+  $buffer setLocation $x [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  incr sram_index
+  utl::info FLW 945 "SRAM $name clocked by [$buffer getName] beside its pin, from [$parent_net getName], the parent of $target ($best launching registers)."
 }
 
 # Root delays
-# clk_scan drives all four trees in shift mode, so the small trees get buffers at their roots
-# until their mean insertion at the slow corner is within 20 ps of clk_core's.
+# clk_scan drives all four trees in shift mode, so the small trees get a chain of buffers at
+# their roots. The chain's buffers scale with the corner more than the long wires of clk_core's
+# tree, so its length is chosen for the least mismatch at the slow and fast corners together.
+# Every buffer of the chain after the first adds the same delay, so two buffers are measured
+# and the rest are added at once.
 set ::clock_tree_built 1
 read_sdc $::env(ULS_FLOW_SDC)
 estimate_parasitics -placement
 
 proc mean_insertion {clock} {
+  estimate_parasitics -placement
   lassign [::clock_arrival::measure $clock] name pins means
-  return [expr {[dict exists $means slow] ? [dict get $means slow] * 1e12 : 0.0}]
+  set insertion {}
+  foreach corner {slow fast} {
+    dict set insertion $corner [expr {[dict exists $means $corner] ? [dict get $means $corner] * 1e12 : 0.0}]
+  }
+  return $insertion
+}
+
+proc add_root_buffer {block master clock stage x y} {
+  set port [$block findBTerm $clock]
+  set port_net [$port getNet]
+  set buffer [odb::dbInst_create $block $master "${clock}_root_delay_$stage"]
+  set buffered [odb::dbNet_create $block "${clock}_root_delay_${stage}_y"]
+  $buffered setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $buffered
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+proc mismatch {target insertion} {
+  set worst 0.0
+  foreach corner {slow fast} {
+    set worst [expr {max($worst, abs([dict get $target $corner] - [dict get $insertion $corner]))}]
+  }
+  return $worst
 }
 
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set target [mean_insertion clk_core]
-utl::info FLW 943 [format "clk_core mean insertion %.1f ps at the slow corner." $target]
+utl::info FLW 943 [format "clk_core mean insertion %.1f ps at the slow corner, %.1f ps at the fast corner." \
+  [dict get $target slow] [dict get $target fast]]
 foreach clock {clk_cfg clk_mac clk_tx} {
   set port [$block findBTerm $clock]
   set box [[lindex [$port getBPins] 0] getBBox]
   set x [expr {min(max([$box xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - 1000)}]
   set y [expr {min(max([$box yMin], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - 1000)}]
-  set insertion [mean_insertion $clock]
-  set stages 0
-  while {$target - $insertion > 20 && $stages < 16} {
-    # The new buffer takes every load of the port net.
-    set port_net [$port getNet]
-    set buffer [odb::dbInst_create $block $delay_master "${clock}_root_delay_$stages"]
-    set buffered [odb::dbNet_create $block "${clock}_root_delay_${stages}_y"]
-    $buffered setSigType CLOCK
-    foreach iterm [$port_net getITerms] {
-      $iterm disconnect
-      $iterm connect $buffered
-    }
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $buffered
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    estimate_parasitics -placement
-    set insertion [mean_insertion $clock]
-    incr stages
+  set start [mean_insertion $clock]
+  if {[dict get $target slow] - [dict get $start slow] <= 20} {
+    utl::info FLW 944 [format "%s mean insertion %.1f ps, no root buffers." $clock [dict get $start slow]]
+    continue
   }
-  utl::info FLW 944 [format "%s mean insertion %.1f ps after %d root buffers." $clock $insertion $stages]
+  add_root_buffer $block $delay_master $clock 0 $x $y
+  set one [mean_insertion $clock]
+  add_root_buffer $block $delay_master $clock 1 $x $y
+  set two [mean_insertion $clock]
+
+  # Chain length with the least mismatch over both corners
+  set best_stages 2
+  set best_mismatch [mismatch $target $two]
+  for {set stages 1} {$stages <= 24} {incr stages} {
+    set predicted {}
+    foreach corner {slow fast} {
+      set step [expr {[dict get $two $corner] - [dict get $one $corner]}]
+      dict set predicted $corner [expr {[dict get $one $corner] + ($stages - 1) * $step}]
+    }
+    if {[mismatch $target $predicted] < $best_mismatch} {
+      set best_stages $stages
+      set best_mismatch [mismatch $target $predicted]
+    }
+  }
+  if {$best_stages == 1} {
+    # The second buffer overshoots, so it goes again.
+    set extra [$block findInst "${clock}_root_delay_1"]
+    set inner [[$extra findITerm A] getNet]
+    set outer [[$extra findITerm Y] getNet]
+    foreach iterm [$outer getITerms] {
+      if {[$iterm getInst] ne $extra} {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+    }
+    odb::dbInst_destroy $extra
+    odb::dbNet_destroy $outer
+  }
+  for {set stage 2} {$stage < $best_stages} {incr stage} {
+    add_root_buffer $block $delay_master $clock $stage $x $y
+  }
+  set insertion [mean_insertion $clock]
+  utl::info FLW 944 [format "%s mean insertion %.1f ps at the slow corner and %.1f ps at the fast corner after %d root buffers." \
+    $clock [dict get $insertion slow] [dict get $insertion fast] $best_stages]
 }
 global_connect
 
 # Port budgets follow the built tree, so the SDC is read again.
 read_sdc $::env(ULS_FLOW_SDC)
+
+# The flow keeps scan_en live only for the hold of the shift paths. Its setup paths into the
+# slower domains are bounded by the crossing limit, exist in neither sign-off mode (both hold
+# scan_en by case analysis) and took most of the repair after global routing in run 4, so from
+# here on they are dropped. The false path goes into the tree database's SDC and so into
+# every later stage.
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 report_clock_skew -digits 1
 

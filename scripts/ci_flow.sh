@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-variant=${FLOW_VARIANT:-base}
+variant=${FLOW_VARIANT:?set by make ci-flow}
 results=build/flow/results/asap7/nukus_uls/$variant
 make place-gp FLOW_VARIANT="$variant"
 

@@ -35,8 +35,13 @@ if {[info exists ::env(ULS_TREE_SESSION)]} {
   read_liberty $lib_dir/fakeram7_256x32.lib
   read_liberty $lib_dir/fakeram7_128x64.lib
 
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  estimate_parasitics -placement
+  # A routed database is read with its extracted parasitics, any other with placement estimates.
+  if {[info exists ::env(ULS_CHECK_SPEF)]} {
+    read_spef $::env(ULS_CHECK_SPEF)
+  } else {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    estimate_parasitics -placement
+  }
   set ::clock_tree_built 1
   read_sdc [dict get $modes $mode]
   set_propagated_clock [all_clocks]

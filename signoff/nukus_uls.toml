@@ -7,10 +7,15 @@ patience = 2
 # clk_cfg is clk_core divided by two with aligned edges, timed both ways in the SDC
 related_clocks = [["clk_cfg", "clk_core"]]
 
+# The flow variant that was synthesized, and its ECO variant, which holds the final layout
+[vars]
+variant = "run7"
+final = "run7_eco"
+
 [files]
-synth = "build/flow/results/asap7/nukus_uls/run4/1_2_yosys.v"
-odb = "build/flow/results/asap7/nukus_uls/run4/6_final.odb"
-gds = "build/flow/results/asap7/nukus_uls/run4/6_final.gds"
+synth = "build/flow/results/asap7/nukus_uls/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/nukus_uls/$final/6_final.odb"
+gds = "build/flow/results/asap7/nukus_uls/$final/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,129 @@
+# Timing ECO, one session a step
+
+# Sign-off times each mode in a session of its own, so the ECO repairs the functional mode and
+# then the shift mode with each mode's own SDC, on global-routing parasitics. It starts from the
+# global-routed or the routed database. The last step takes the wires off every net whose pins
+# changed or moved and hands the database to the flow's detailed routing. That router routes
+# every net again from its guides, so an ECO on the routed database costs a full detailed route.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set step $::env(ULS_ECO_STEP)
+set eco_dir $::env(ULS_ECO_RESULTS)
+set start $::env(RESULTS_DIR)/$::env(ULS_ECO_FROM).odb
+
+# Pins and places of every signal net
+proc net_signatures {block} {
+  set signatures {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set parts {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend parts "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[$inst getOrient]:[[$inst getMaster] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend parts "port:[$bterm getName]"
+    }
+    dict set signatures [$net getName] [lsort $parts]
+  }
+  return $signatures
+}
+
+proc report_mode {label} {
+  utl::info FLW 950 "$label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+proc load_mode {odb sdc} {
+  read_db $odb
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+    source $::env(LAYER_PARASITICS_FILE)
+  } else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+  }
+  source_env_var_if_exists FASTROUTE_TCL
+  source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+  set_dont_use $::env(DONT_USE_CELLS)
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+}
+
+proc route_for_estimates {} {
+  global_route -congestion_report_file $::env(ULS_ECO_RESULTS)/congestion_$::env(ULS_ECO_STEP).rpt
+  estimate_parasitics -global_routing
+}
+
+switch $step {
+  func {
+    # Slew, load, setup and hold in the functional mode
+    load_mode $start $::env(ULS_FUNC_SDC)
+    set block [ord::get_db_block]
+    set file [open $eco_dir/routed_nets.sig w]
+    puts $file [net_signatures $block]
+    close $file
+
+    remove_fillers
+    route_for_estimates
+    report_mode "functional mode before the ECO"
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin $::env(ULS_ECO_SETUP_MARGIN) -verbose
+    repair_timing -hold -hold_margin $::env(ULS_ECO_HOLD_MARGIN) -verbose
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    report_mode "functional mode after the ECO"
+    write_db $eco_dir/eco_func.odb
+  }
+  shift {
+    # Hold in the shift mode
+    load_mode $eco_dir/eco_func.odb $::env(ULS_SHIFT_SDC)
+    route_for_estimates
+    report_mode "shift mode before the ECO"
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $::env(ULS_ECO_HOLD_MARGIN) -verbose
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    report_mode "shift mode after the ECO"
+    write_db $eco_dir/eco_shift.odb
+  }
+  route {
+    # Wires off the changed nets
+    read_db $eco_dir/eco_shift.odb
+    set block [ord::get_db_block]
+    set file [open $eco_dir/routed_nets.sig]
+    set before [read $file]
+    close $file
+    set after [net_signatures $block]
+    set changed 0
+    set added 0
+    dict for {name parts} $after {
+      set net [$block findNet $name]
+      if {![dict exists $before $name]} {
+        incr added
+      } elseif {[dict get $before $name] ne $parts} {
+        incr changed
+      } else {
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::info FLW 951 "ECO: $changed nets changed and $added nets added, their wires taken off."
+    write_db $eco_dir/5_1_grt.odb
+  }
+  default {
+    utl::error FLW 952 "Unknown ECO step $step."
+  }
+}
+utl::info FLW 953 "ECO step $step done."
