@@ -46,5 +46,10 @@ checks:
 	ULS_CHECK_ODB=$(ECO_RESULTS)/6_final.odb ULS_CHECK_SPEF=$(ECO_RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -no_splash -exit scripts/hold_table.tcl
 
-signoff:
-	signoff run signoff/nukus_uls.toml -j $(SIGNOFF_JOBS)
+# From a clean checkout this builds the block to its final GDS, ECO included, runs the full
+# sign-off and then the project's own checks of the same layout.
+signoff: final
+	status=0; \
+	signoff run signoff/nukus_uls.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
