@@ -32,12 +32,14 @@ ci:
 	$(MAKE) -j2 signoff-bench signoff-early
 	python3 scripts/fourstate.py
 	python3 scripts/readout_latency.py
+	python3 scripts/transform_slack.py
 	python3 scripts/slvt_share.py $(RESULTS)/1_2_yosys.v
 
 # Own checks of the built layout
 checks:
 	python3 scripts/fourstate.py
 	python3 scripts/readout_latency.py
+	python3 scripts/transform_slack.py
 	python3 scripts/slvt_share.py $(ECO_RESULTS)/6_final.odb
 	python3 scripts/scan_chains.py $(ECO_RESULTS)/6_final.odb
 	python3 scripts/scan_shift.py $(ECO_RESULTS)/6_final.odb

@@ -31,6 +31,10 @@ Checks
      - symbol-bank read to output FIFO write at most 7 core cycles
      - Verilator on the RTL under the top-level testbench, with probes bound into every symbol bank and into the sample FIFO, over every bench run without a reset
      - an RTL copy with two more readout transport stages (8 cycles, and the bench fails)
+   * - ``transform_slack.py``
+     - least transform slack of ``eight_ltfs`` no less than the set hand-off model gives for its field sequence (2,102 core cycles), and a slack measured in every run that transforms a set
+     - Verilator on the RTL under the top-level testbench, with probes bound into the IFFT unit and the output unit, over all twelve bench runs
+     - a floor of 2,117 cycles given with ``--floor`` (2,116 measured), and a scratch copy of the bind file whose set probe never sees a set done (every set read is counted as unseen and no slack is measured)
    * - ``slvt_share.py``
      - SLVT at most 25% of standard cells
      - counts the masters of a netlist, DEF or database given on the command line
@@ -59,15 +63,18 @@ Commands
 
    python3 scripts/fourstate.py
    python3 scripts/readout_latency.py
+   python3 scripts/transform_slack.py
    python3 scripts/slvt_share.py build/flow/results/asap7/nukus_uls/base/1_2_yosys.v
    FLOW_HOME=/opt/orfs/flow openroad -no_init -no_splash -exit scripts/hold_table.tcl
    FLOW_HOME=/opt/orfs/flow openroad -no_init -no_splash -exit scripts/tree_report.tcl
    python3 scripts/scan_chains.py build/flow/results/asap7/nukus_uls/base/3_place.odb
    python3 scripts/scan_shift.py build/flow/results/asap7/nukus_uls/base/3_place.odb
 
-``fourstate.py`` and ``readout_latency.py`` take ``--rtl DIR`` to run on a copy of the RTL, which
-is how the bad inputs above were made. ``hold_table.tcl`` and ``tree_report.tcl`` take the modes
-from ``ULS_CHECK_MODES`` (pairs of mode name and SDC) when it is set.
+``fourstate.py``, ``readout_latency.py`` and ``transform_slack.py`` take ``--rtl DIR`` to run on a
+copy of the RTL, which is how the RTL bad inputs above were made. ``transform_slack.py`` also
+takes ``--floor CYCLES`` in place of the model's figure. ``hold_table.tcl`` and
+``tree_report.tcl`` take the modes from ``ULS_CHECK_MODES`` (pairs of mode name and SDC) when it
+is set.
 
 Results
 -------
@@ -85,6 +92,9 @@ Results
    * - ``readout_latency.py``
      - RTL
      - PASS, 6 core cycles for every sample (127,552 in 8 runs)
+   * - ``transform_slack.py``
+     - RTL
+     - PASS, 2,116 core cycles in ``eight_ltfs`` against a floor of 2,102, and 2,586 in each of the other eleven runs (234 sets in 12 runs, about 50 s with the build)
    * - ``slvt_share.py``
      - synthesized netlist
      - PASS, 10,945 of 95,468 cells (11.5%)
@@ -97,6 +107,26 @@ Results
    * - ``hold_table.tcl``, ``tree_report.tcl``
      - none yet
      - not run on the design, which has no clock tree yet
+
+The slack of a set is counted in core cycles from the edge on which it turns done to the first
+cycle in which the readout, back from the guard cycles after the previous set, waits for it.
+The first set of each response is left out. This is how the set hand-off model counts it (IFFT
+unit specification, section Set hand-off schedule), so the floor for ``eight_ltfs`` is the
+model's own least slack for an EHT TB PPDU with eight 1x LTFs and 1.6 us GI, computed when the
+check runs and with no margin. The RTL is 14 cycles ahead of the model there, at the first data
+symbol. The readout asks for each set about 210 cycles before it is due on air, but a fill
+waits for the readout to free an older set, so the transforms move by the same lead and it
+cancels. From the third LTF on the transforms run back to back, and the RTL ends one every
+5,145 cycles where the model counts 5,148 (a 5,146-cycle transform and its two-cycle
+hand-off). The other runs have their least slack at the STF after the second SIG symbol, where
+the model gives 2,590 cycles.
+
+The two bad inputs end as follows:
+
+.. code-block:: text
+
+   TRANSFORM_SLACK FAIL: eight_ltfs 2116 cycles under its floor 2117 (eight_ltfs 2116 cycles (floor 2117, given), other runs 2586 to 2586 cycles, 12 of 12 runs measured)
+   TRANSFORM_SLACK FAIL: eight_ltfs measured no slack (workload: 11 sets read without being seen done; ...; reset_tx: 11 sets read without being seen done)
 
 Icarus stops on three assignments of a conditional expression to an enumerated state variable
 (``uls_ldpc_encoder.sv`` line 615, ``uls_mapper.sv`` lines 313 and 330) with "This assignment
@@ -136,6 +166,12 @@ Limits of the checks
 - The readout latency pairs reads and writes by order. A reset drops reads in flight, so the runs
   with a reset are left out. The bench compares every sample with the model in the same runs,
   which catches a tag pipeline that drifts from the data.
+- The transform slack probes name the set and read states of the IFFT and output units
+  (``SET_DONE``, ``READ_WAIT_SET``, ``READ_SET``, ``READ_GUARD``) and the IFFT's
+  ``readout_pointer_q``. The names resolve in the bound modules, so a new encoding is followed
+  and a rename stops the build. A change in what the states mean, such as a readout without
+  guard cycles, would change the figure without a failure. Only ``eight_ltfs`` has a floor. The
+  other runs must only measure a slack.
 - The hold table and the tree report estimate parasitics from placement with the platform's
   wire values. They have only been run on a scratch build of a small single-clock design, so
   their grouping by several clock pairs is untested until the block has a clock tree.

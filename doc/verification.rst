@@ -98,7 +98,7 @@ over its limit.
      - RU26, RU52 and RU106 at low MCS, HE and EHT, with the TX latency and SIFS registers changed between responses, so the first sample is checked at two release values; then three responses with the LDPC extra symbol segment and padding factors 4, 1 and 3 (HE-MCS 10 on RU26, which repeats coded bits, HE-MCS 8, and EHT-MCS 12 with PE disambiguity)
      - R-9, S-1
    * - ``eight_ltfs``
-     - EHT TB PPDU on RU996 at EHT-MCS 13 with eight 1x LTFs, prints the figures and ``FIGURE slack_cycles`` (least readout slack), which must be positive
+     - EHT TB PPDU on RU996 at EHT-MCS 13 with eight 1x LTFs, prints the figures and ``FIGURE slack_cycles`` (least readout slack), which must be positive. That figure is the FIFO reserve. The least transform slack of this run is measured by the own transform-slack check (Project checks, section Results), 2,116 core cycles against the 2,102 of the set hand-off model
      - R-1, S-2
    * - ``rejects``
      - no AID match, bad FCS and an unsupported trigger (DCM) each give their status and no PSDU request or sample; triggers for another station whose last word holds 1 to 8 bytes; a wrong Frame Control, a non-Basic type, a short MPDU, an EHT trigger without its Special User Info field, a partial middle word and a 1,024-word packet; every unsupported reason, with our User Info field moved through the four offsets within a word; a trigger while disabled; then a trigger answered at maximum power with three fields ahead of ours, during which a second trigger gets the busy status and a reject does not disturb it. TX_POWER, the counters, their clear, IRQ_STATUS with its write-one-to-clear, IRQ_ENABLE and ``cfg_irq`` are checked at the end

@@ -48,7 +48,9 @@ Closed: the specification and its review table (`doc/`), the bit-exact Python mo
 (`model/uls_model/`), the RTL of every unit at full size (`rtl/`), the top-level testbench
 (twelve runs, every sample checked against the model; mutants 26 of 30 and 16 of 20 in control
 logic; lines 99.1% and branches 97.3% with the four generated constant tables excluded), the
-constraints by mode, and the flow through placement (placed clk_core slack +0.3 ps at SS).
+constraints by mode, the least transform slack measured on the RTL by an own check (2,116 core
+cycles in `eight_ltfs` against the model's 2,102), and the flow through placement (placed
+clk_core slack +0.3 ps at SS).
 
 Open:
 
@@ -61,9 +63,7 @@ Open:
 - the hand-off views beyond the GDS (LEF, Liberty for both modes, SPEF by corner), which
   `make views` builds but which have not been checked against sign-off's `rebuilt` rule;
 - the bank registers are not yet fenced into their channels (flow run 5 tried it at placement);
-- the design is about twice the planned cell count (`runs/synth_01_cell_count.rst`);
-- the bench prints the readout's FIFO reserve (`FIGURE slack_cycles`), not the least transform
-  slack, which only the model's set hand-off check measures (2,102 cycles).
+- the design is about twice the planned cell count (`runs/synth_01_cell_count.rst`).
 
 The RTL is not frozen yet.
 
@@ -76,7 +76,7 @@ installed and fails on any tool that is missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan check, `signoff run --early` on the placed database, and the four-state, readout-latency and SLVT checks (22 minutes in a clean clone) |
+| `make ci` | the test command: unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan check, `signoff run --early` on the placed database, and the four-state, readout-latency, transform-slack and SLVT checks (22 minutes in a clean clone before the transform-slack check, which adds about 50 s) |
 | `make test` | the unit tests and the set hand-off check |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make views` | the flow, stage by stage, into `build/flow/` |
