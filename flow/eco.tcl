@@ -72,7 +72,14 @@ switch $step {
     route_for_estimates
     report_mode "functional mode before the ECO"
     global_route -start_incremental
+
+    # Test inputs
+    # repair_design passes over nets that the SDC holds constant, and the flow's port buffering
+    # skips such inputs too. That left scan_mode driving gates across the die straight from its
+    # pin, over the slew limit at SS in run 7, so the two test inputs are live for the repair.
+    unset_case_analysis [get_ports {scan_mode scan_en}]
     repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports {scan_mode scan_en}]
     repair_timing -setup -setup_margin $::env(ULS_ECO_SETUP_MARGIN) -verbose
     repair_timing -hold -hold_margin $::env(ULS_ECO_HOLD_MARGIN) -verbose
     detailed_placement
