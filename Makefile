@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(ULS_DONT_USE)"
 
-.PHONY: synth floorplan place place-gp cts grt route eco final views check-floorplan ci-flow clean-flow FORCE
+.PHONY: synth floorplan place place-gp cts grt route eco final picture views check-floorplan ci-flow clean-flow FORCE
 
 # Stage inputs
 # A stage reruns when the content of its own inputs changes or when the stage before it
@@ -116,6 +116,14 @@ final: $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 	$(ORFS_ECO) do-finish do-gds
+
+# Layout picture for the README, from the final report's routing image of the ECO variant
+# (the image is written by the final report, make final)
+ROUTING_IMAGE := $(FLOW_WORK)/reports/asap7/nukus_uls/$(ECO_VARIANT)/final_routing.webp.png
+
+picture:
+	test -f $(ROUTING_IMAGE)
+	convert $(ROUTING_IMAGE) -resize 1034x550 -strip runs/routed.png
 
 # Hand-off views
 # Every file lands in build/flow/views/VARIANT: GDS, LEF abstract, final netlist, SPEF per

@@ -37,16 +37,18 @@ ci:
 
 # Own checks of the built layout
 checks:
-	python3 scripts/fourstate.py
-	python3 scripts/readout_latency.py
-	python3 scripts/transform_slack.py
-	python3 scripts/slvt_share.py $(ECO_RESULTS)/6_final.odb
-	python3 scripts/scan_chains.py $(ECO_RESULTS)/6_final.odb
-	python3 scripts/scan_shift.py $(ECO_RESULTS)/6_final.odb
+	status=0; \
+	python3 scripts/fourstate.py || status=1; \
+	python3 scripts/readout_latency.py || status=1; \
+	python3 scripts/transform_slack.py || status=1; \
+	python3 scripts/slvt_share.py $(ECO_RESULTS)/6_final.odb || status=1; \
+	python3 scripts/scan_chains.py $(ECO_RESULTS)/6_final.odb || status=1; \
+	python3 scripts/scan_shift.py $(ECO_RESULTS)/6_final.odb || status=1; \
 	ULS_CHECK_ODB=$(ECO_RESULTS)/6_final.odb ULS_CHECK_SPEF=$(ECO_RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
-	  openroad -no_init -no_splash -exit scripts/tree_report.tcl
+	  openroad -no_init -no_splash -exit scripts/tree_report.tcl || status=1; \
 	ULS_CHECK_ODB=$(ECO_RESULTS)/6_final.odb ULS_CHECK_SPEF=$(ECO_RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
-	  openroad -no_init -no_splash -exit scripts/hold_table.tcl
+	  openroad -no_init -no_splash -exit scripts/hold_table.tcl || status=1; \
+	exit $$status
 
 # From a clean checkout this builds the block to its final GDS, ECO included, runs the full
 # sign-off and then the project's own checks of the same layout.

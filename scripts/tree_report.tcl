@@ -54,26 +54,33 @@ if {[info exists ::env(ULS_TREE_SESSION)]} {
   }
   puts $rows "TREE $tree_cells"
 
-  # Latency over every register and macro clock pin, rising and falling edges
+  # Latency at every register and macro clock pin
+  # The late arrival of the clock's rising edge at each sink, with the SDC's late derate. Clock
+  # gates are nodes of the tree, not sinks, so they are not counted. With scan_en held at 1,
+  # OpenSTA passes only the falling edge through an ICGx1, so a sink behind one is read from the
+  # falling edge less half a period.
   foreach clock [all_clocks] {
-    sta::redirect_string_begin
-    report_clock_latency -clock $clock -digits 1
-    set text [sta::redirect_string_end]
-    set latest ""
+    set half_period [expr {[get_property $clock period] / 2.0}]
     set earliest ""
-    set skew ""
-    foreach line [split $text \n] {
-      if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $line -> early late]} {
-        set earliest [expr {$earliest eq "" ? $early : min($earliest, $early)}]
-        set latest [expr {$latest eq "" ? $late : max($latest, $late)}]
-      } elseif {[regexp {^\s*(-?[0-9.]+) skew$} $line -> spread]} {
-        set skew [expr {$skew eq "" ? $spread : max($skew, $spread)}]
+    set latest ""
+    set unread 0
+    foreach pin [all_registers -clock_pins -clock $clock] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        set arrival [get_property $pin arrival_max_fall]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+          incr unread
+          continue
+        }
+        set arrival [expr {$arrival - $half_period}]
       }
+      set earliest [expr {$earliest eq "" ? $arrival : min($earliest, $arrival)}]
+      set latest [expr {$latest eq "" ? $arrival : max($latest, $arrival)}]
     }
-    if {$latest eq "" || $skew eq ""} {
-      puts $rows "UNREAD [get_name $clock]"
+    if {$latest eq "" || $unread} {
+      puts $rows "UNREAD [get_name $clock] $unread"
     } else {
-      puts $rows "CLOCK [get_name $clock] $earliest $latest $skew"
+      puts $rows "CLOCK [get_name $clock] $earliest $latest [expr {$latest - $earliest}]"
     }
   }
   puts $rows DONE
@@ -135,8 +142,8 @@ foreach {mode sdc} $modes {
         if {$skew > $skew_limit} {
           lappend misses "$clock skew $skew ps in $mode $corner"
         }
-      } elseif {[regexp {^UNREAD (\S+)$} $line -> clock]} {
-        fail "no latency report for $clock in $mode $corner, see $log"
+      } elseif {[regexp {^UNREAD (\S+) (\d+)$} $line -> clock unread]} {
+        fail "no clock arrival at $unread sinks of $clock in $mode $corner, see $log"
       } elseif {$line eq "DONE"} {
         set done 1
       } else {
