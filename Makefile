@@ -123,7 +123,7 @@ ROUTING_IMAGE := $(FLOW_WORK)/reports/asap7/nukus_uls/$(ECO_VARIANT)/final_routi
 
 picture:
 	test -f $(ROUTING_IMAGE)
-	convert $(ROUTING_IMAGE) -resize 1034x550 -strip runs/routed.png
+	convert $(ROUTING_IMAGE) -resize 760x404 -colors 128 -strip runs/routed.png
 
 # Hand-off views
 # Every file lands in build/flow/views/VARIANT: GDS, LEF abstract, final netlist, SPEF per
