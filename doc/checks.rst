@@ -26,7 +26,7 @@ Checks
    * - ``fourstate.py``
      - no control output unknown after reset
      - Icarus on the RTL with the SRAM and clock-gate models, every input known, state unknown at start, each reset held for three cycles of its clock, then 2,000 core cycles sampled every 250 ps
-     - an RTL copy whose ``irq_q`` keeps its value in reset (``cfg_irq`` unknown for 8 samples); the RTL itself, which Icarus does not compile (see below)
+     - an RTL copy whose ``irq_q`` keeps its value in reset (``cfg_irq`` unknown for 8 samples); an earlier RTL that Icarus could not compile (assignments of a conditional to an enumerated state)
    * - ``readout_latency.py``
      - symbol-bank read to output FIFO write at most 7 core cycles
      - Verilator on the RTL under the top-level testbench, with probes bound into every symbol bank and into the sample FIFO, over every bench run without a reset
@@ -81,10 +81,10 @@ Results
      - Result
    * - ``fourstate.py``
      - RTL
-     - FAIL, Icarus cannot compile it (below)
+     - PASS, no unknown control output in 8,134 samples
    * - ``readout_latency.py``
      - RTL
-     - PASS, 6 core cycles for every sample (127,552 in 8 runs)
+     - PASS, 7 core cycles for every sample (127,552 in 8 runs)
    * - ``slvt_share.py``
      - synthesized netlist
      - PASS, 10,945 of 95,468 cells (11.5%)
@@ -97,12 +97,6 @@ Results
    * - ``hold_table.tcl``, ``tree_report.tcl``
      - none yet
      - not run on the design, which has no clock tree yet
-
-Icarus stops on three assignments of a conditional expression to an enumerated state variable
-(``uls_ldpc_encoder.sv`` line 615, ``uls_mapper.sv`` lines 313 and 330) with "This assignment
-requires an explicit cast". With a cast added on those lines in a scratch copy, the four-state run
-passes with no unknown control output in 8,134 samples. We leave the RTL as it is, so the check
-fails until the lines are cast.
 
 Control outputs
 ---------------

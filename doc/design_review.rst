@@ -106,3 +106,8 @@ was built.
      - minor
      - The workload runs as an EHT TB PPDU with EHT-MCS 13 (4096-QAM, rate 5/6), and a second run covers HE at HE-MCS 11.
      - bench runs ``workload`` (EHT-MCS 13) and ``variants`` (HE-MCS 11)
+   * - P-2
+     - After the clock tree, the layout misses setup at SS by about 60 ps from the IFFT's transport register into the output rotator's products (about 30 gate levels and the wire across the die in one cycle), and the sums (0 to 17 ps) and the rounding (about 60 ps) have no time to lend.
+     - serious
+     - The rotator registers the sample ahead of its products, and the NCO folds the phase in a stage of its own to stay aligned. The readout then takes 7 of its 7 core cycles.
+     - ``scripts/readout_latency.py`` (7 cycles for every sample), output unit test and every bench run (each sample against the model); the layout has not been rerun

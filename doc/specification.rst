@@ -93,10 +93,10 @@ cycle it is accepted from the MAC FIFO.
      - 1,050
      -
    * - symbol-bank read to output FIFO write
-     - 6
+     - 7
      - 7
    * - first legacy sample queued (measured by the bench)
-     - 1,534
+     - 1,535
      - 2,000
    * - 1,024-point transform
      - 5,146

@@ -170,10 +170,10 @@ The bars are 90% of lines and of branches, 26 of 30 drawn mutants and 14 of 20 c
      - Now
    * - lines
      - 65% (tables included)
-     - 99.1% (4,704 of 4,746)
+     - 99.1% (4,714 of 4,756)
    * - branches
      - 66% (tables included)
-     - 97.3% (1,497 of 1,539)
+     - 97.3% (1,496 of 1,538)
    * - mutants, all
      - 21 of 30
      - 26 of 30
@@ -210,7 +210,7 @@ The surviving mutants of the default draw need behaviour that the ports cannot s
 
    * - Mutant
      - Why no run catches it
-   * - 15
+   * - 14
      - The IFFT set clock gate without its reset term still gives the bank registers a gated
        edge during a core reset whenever the set was in use, and an idle set already holds its
        reset values.

@@ -39,7 +39,7 @@ module uls_output (
   localparam int DEPTH_BITS  = 4;
   localparam int DEPTH       = 1 << DEPTH_BITS;
   localparam int START_LEVEL = 4;
-  localparam int PIPE_DEPTH  = 8;
+  localparam int PIPE_DEPTH  = 9;
 
   localparam logic [1:0] LINK_ACK = 2'b01;
   localparam logic [1:0] LINK_UP  = 2'b11;
@@ -299,7 +299,7 @@ module uls_output (
     end
   end
 
-  // sample tags along the pipeline, from the read to the FIFO write
+  // sample tags along the pipeline, from rd_en in cycle t to the FIFO write in cycle t + 8
   logic [PIPE_DEPTH-1:0] pipe_valid;
   logic [PIPE_DEPTH-1:0] pipe_first;
   logic [PIPE_DEPTH-1:0] pipe_last;

@@ -324,9 +324,9 @@ the script prints the least slack and fails if it is negative.
    * - Run
      - Least slack
    * - ``schedule.py``
-     - 2,130 cycles, at the first data symbol after eight 1x HE-LTFs, 0.8 us GI (pass)
+     - 2,102 cycles, at the first data symbol after eight 1x HE-LTFs, 0.8 us GI (pass)
    * - ``schedule.py --lockstep`` (all sets change roles at readout boundaries)
-     - -2,752 cycles (fail)
+     - -2,784 cycles (fail)
    * - ``schedule.py --transform-cycles 6000``
      - -5,882 cycles (fail)
 

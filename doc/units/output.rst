@@ -114,8 +114,9 @@ sample, the cyclic prefix and all sets included. Sample j of the response is mul
 exp(+j 2 pi phi_j) with phi_j = j * cfo * 2^-20, so the sequencer passes the offset that is to be
 applied to the transmitted signal.
 
-The phasor is computed in five stages that start at the read itself, so it is ready in the cycle
-in which the read data arrive and adds nothing to the readout latency. The phase is folded into
+The phasor is computed in six stages that start at the read itself. It is ready one cycle after
+the read data arrive, together with the sample in the rotator's input register, so it adds nothing
+to the readout latency. The first stage holds the phase of the sample, and the second folds it into
 the first octant. The top three bits give the quadrant and the half of it, and in the upper half
 the remaining 17 bits are inverted (which places the angle one step of 2^-20 cycles off, a
 negligible error). A 64-entry table gives cos and sin of the octant point in Q1.11 (entry k is
@@ -134,23 +135,23 @@ whole circle. The generated table ``rtl/gen/uls_output_phasor_rom.sv`` comes fro
 Rotation and rounding
 ---------------------
 
-With the sample (I, Q) and the phasor (C, S) the rotator forms the four products of
-I' = C I - S Q and Q' = C Q + S I. We use four multipliers rather than three with a pre-add
-(I + Q), because the sample comes straight from the IFFT's transport register and an add ahead
-of the product does not fit in the cycle at SS. The products are split on the phasor side into a
-signed high part and a 7-bit unsigned low part in the first multiply stage and summed in the
-second. The 16-bit sample is then scaled by 1/16 and the phasor by
-2^-11, so the sum is shifted right by 15 bits, rounded half away from zero and saturated to
-[-2048, 2047]. The mapper aims at a time-domain RMS of about 4,096, which gives an output RMS of
-about 256, 18 dB below full scale. The model measures 58.7 dB from signal to rounding and
-phasor error for Gaussian samples of that RMS.
+The rotator first registers the sample (I, Q) as it comes from the IFFT's transport register,
+which gives the wire across the die a cycle of its own. From that register and the phasor (C, S)
+it forms the four products of I' = C I - S Q and Q' = C Q + S I. We use four multipliers rather
+than three with a pre-add (I + Q), because an add ahead of the product does not fit in the cycle
+at SS. The products are split on the phasor side into a signed high part and a 7-bit unsigned low
+part in the first multiply stage and summed in the second. The 16-bit sample is then scaled by
+1/16 and the phasor by 2^-11, so the sum is shifted right by 15 bits, rounded half away from zero
+and saturated to [-2048, 2047]. The mapper aims at a time-domain RMS of about 4,096, which gives
+an output RMS of about 256, 18 dB below full scale. The model measures 58.7 dB from signal to
+rounding and phasor error for Gaussian samples of that RMS.
 
 Latency
 -------
 
 The read path keeps the edges below. The SRAM read edge and the two registers after it belong to
-the IFFT, and the bound of 7 core cycles from the SRAM read edge to the FIFO write edge is met
-with 6.
+the IFFT. From the SRAM read edge to the FIFO write edge the path takes 7 core cycles, which is
+exactly the specification's bound, so no further register can be added anywhere between the two.
 
 .. list-table::
    :header-rows: 1
@@ -164,23 +165,26 @@ with 6.
      - phase of the sample registered
    * - t + 1
      - SRAM read edge at the end of the cycle
-     - octant fold, table, residual
+     - octant fold
    * - t + 2
      - read register
-     - correction products
+     - table, residual
    * - t + 3
      - transport register
-     - rounded corrections
+     - correction products
    * - t + 4
-     - ``rd_data`` valid, first multiply stage
-     - phasor (C, S) valid, corrected and placed in its quadrant
+     - ``rd_data`` valid, taken into the rotator's sample register
+     - rounded corrections
    * - t + 5
+     - first multiply stage (products)
+     - phasor (C, S) valid, corrected and placed in its quadrant
+   * - t + 6
      - second multiply stage (sums)
      -
-   * - t + 6
+   * - t + 7
      - rounding and saturation
      -
-   * - t + 7
+   * - t + 8
      - FIFO write at the end of the cycle
      -
 
@@ -195,7 +199,7 @@ The FIFO holds 16 words of 25 bits ({end marker, I, Q}) in flip-flops written on
 through a multiplexer on clk_tx, with 5-bit Gray pointers that cross through two-stage
 synchronizers. The core issues a read only while the words in the FIFO and in the read pipeline
 number fewer than 16. A slot that the tx side frees is seen by the core after at most three core
-cycles, refilled eight cycles later, and seen again by the tx side after at most three clk_tx
+cycles, refilled nine cycles later, and seen again by the tx side after at most three clk_tx
 cycles, so in steady state the tx side sees at least 12 words. That reserve of about 150 ns covers
 the switch between sets (about 16 core cycles) and leaves a set some 130 core cycles beyond its
 due time before the FIFO runs dry. Eight words would leave a reserve of about four samples, too
@@ -418,12 +422,10 @@ Open items
 * The reset_in_flush runs exercise a core reset in the wait state of a flush, but with the clocks
   used they do not catch a withdrawn request on the tx side, so the stale acknowledgement that the
   64-cycle hold guards against is argued here and not shown by a test.
-* The whole design, placed at SS before timing repair, missed by 103 ps from the transport
-  register into the first multiply stage (then with the pre-add), by 63 ps into the sums and by
-  63 ps in the NCO's fourth stage. With four multipliers and the corrected point moved into the
-  fifth NCO stage, the NCO and rotator alone, synthesized with the flow's settings and placed at
-  SS without repair, have their worst stage (the products) at +101 ps against -14 ps before, the
-  sums at +202 ps and the NCO at +190 ps. The whole design has not been rerun, and the wire from
-  the IFFT's transport register cost some 90 ps there, so the products may land near +10 ps.
+* After the clock tree, the layout missed setup at SS by about 60 ps from the IFFT's transport
+  register (``u_ifft.rd_data``) into the products (``cos_*_low`` and ``*_high``), a path of about
+  30 gate levels plus the wire across the die. The sums had 0 to 17 ps and the rounding about
+  60 ps, so neither could lend time. The sample register ahead of the products now takes the wire
+  alone and uses the last spare cycle of the readout bound. The layout has not been rerun with it.
 * The FIFO storage and the release bus are multi-bit crossings that rely on the maximum-delay
   constraint above. Neither the constraints nor the unit's timing at the SS corner have been run.

@@ -18,16 +18,18 @@ rest) have no verdict on this database yet. `signoff/pending` lists every known 
 
 ## Targets and results
 
-Bench and own-script figures come from commit 3cdb0a4. Layout figures come from flow run 4,
-built from the RTL of commit 7ca2fbe; the one later RTL commit (3cdb0a4) rewrites two
-statements for Icarus with the same logic.
+Bench and readout-latency figures come from the RTL with the output rotator's sample register
+(the commit after 9b25ccd). Layout figures come from flow run 4, built from the RTL of commit
+7ca2fbe. Of the later RTL commits, 3cdb0a4 rewrites two statements for Icarus with the same
+logic, and the sample register (one more stage ahead of the rotator's products) has not been
+through the flow yet.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
 | 1,024-point transform | at most 5,200 core cycles | 5,146 | bench `test=workload` |
 | 1,024-point data-symbol fill | at most 13,600 core cycles | 1,350 | bench `test=workload` |
-| Trigger's last word to first legacy sample queued | at most 2,000 core cycles | 1,534 | bench `test=workload` |
-| Symbol-bank read to output FIFO write | at most 7 core cycles | 6 | `scripts/readout_latency.py` |
+| Trigger's last word to first legacy sample queued | at most 2,000 core cycles | 1,535 | bench `test=workload` |
+| Symbol-bank read to output FIFO write | at most 7 core cycles | 7 | `scripts/readout_latency.py` |
 | Release on the programmed sample count | exact | exact in every response | bench, all runs |
 | Cells | about 50,000 (estimate), ceiling 100,000 | 96,188 after synthesis, 108,129 placed with tree and repair | `make synth`, flow run 4 |
 | SLVT share | at most 25% of cells | 7.4% after the tree | `scripts/slvt_share.py`, flow run 4 |
@@ -55,6 +57,9 @@ Open:
 - sign-off of the routed block: setup misses by 4.9 ps at SS, shift-mode hold by up to
   14.7 ps at FF, four pins break the slew limit, and five clock pins reach 65 ps of slew at TT
   against 60; the fix is a scripted ECO on the routed database, which is not written yet;
+- the layout with the output rotator's sample register, which answers a setup miss of about
+  60 ps at SS after the clock tree on the paths into the rotator's products, and which uses the
+  last spare cycle of the readout bound;
 - the clock trees miss 350 ps insertion and 80 ps skew in the own report (SRAM clock pins and
   the balance of the small trees at FF);
 - the hold-repair table and the tree figures on the final database with extracted parasitics;
