@@ -26,7 +26,7 @@ Checks
    * - ``fourstate.py``
      - no control output unknown after reset
      - Icarus on the RTL with the SRAM and clock-gate models, every input known, state unknown at start, each reset held for three cycles of its clock, then 2,000 core cycles sampled every 250 ps
-     - an RTL copy whose ``irq_q`` keeps its value in reset (``cfg_irq`` unknown for 8 samples); the RTL itself, which Icarus does not compile (see below)
+     - an RTL copy whose ``irq_q`` keeps its value in reset (``cfg_irq`` unknown for 8 samples); an earlier RTL that Icarus could not compile (assignments of a conditional to an enumerated state)
    * - ``readout_latency.py``
      - symbol-bank read to output FIFO write at most 7 core cycles
      - Verilator on the RTL under the top-level testbench, with probes bound into every symbol bank and into the sample FIFO, over every bench run without a reset
@@ -88,10 +88,10 @@ Results
      - Result
    * - ``fourstate.py``
      - RTL
-     - FAIL, Icarus cannot compile it (below)
+     - PASS, no unknown control output in 8,134 samples
    * - ``readout_latency.py``
      - RTL
-     - PASS, 6 core cycles for every sample (127,552 in 8 runs)
+     - PASS, 7 core cycles for every sample (127,552 in 8 runs)
    * - ``transform_slack.py``
      - RTL
      - PASS, 2,116 core cycles in ``eight_ltfs`` against a floor of 2,102, and 2,586 in each of the other eleven runs (234 sets in 12 runs, about 50 s with the build)
@@ -127,12 +127,6 @@ The two bad inputs end as follows:
 
    TRANSFORM_SLACK FAIL: eight_ltfs 2116 cycles under its floor 2117 (eight_ltfs 2116 cycles (floor 2117, given), other runs 2586 to 2586 cycles, 12 of 12 runs measured)
    TRANSFORM_SLACK FAIL: eight_ltfs measured no slack (workload: 11 sets read without being seen done; ...; reset_tx: 11 sets read without being seen done)
-
-Icarus stops on three assignments of a conditional expression to an enumerated state variable
-(``uls_ldpc_encoder.sv`` line 615, ``uls_mapper.sv`` lines 313 and 330) with "This assignment
-requires an explicit cast". With a cast added on those lines in a scratch copy, the four-state run
-passes with no unknown control output in 8,134 samples. We leave the RTL as it is, so the check
-fails until the lines are cast.
 
 Control outputs
 ---------------
