@@ -59,16 +59,23 @@ Checks
 Commands
 --------
 
+``make checks`` runs them all on the final database of the ECO variant and fails at the end if
+any failed. One at a time:
+
 .. code-block:: sh
 
    python3 scripts/fourstate.py
    python3 scripts/readout_latency.py
    python3 scripts/transform_slack.py
-   python3 scripts/slvt_share.py build/flow/results/asap7/nukus_uls/base/1_2_yosys.v
-   FLOW_HOME=/opt/orfs/flow openroad -no_init -no_splash -exit scripts/hold_table.tcl
+   python3 scripts/slvt_share.py build/flow/results/asap7/nukus_uls/run7_eco/6_final.odb
+   python3 scripts/scan_chains.py build/flow/results/asap7/nukus_uls/run7_eco/6_final.odb
+   python3 scripts/scan_shift.py build/flow/results/asap7/nukus_uls/run7_eco/6_final.odb
+   ULS_CHECK_ODB=build/flow/results/asap7/nukus_uls/run7_eco/6_final.odb \
+   ULS_CHECK_SPEF=build/flow/results/asap7/nukus_uls/run7_eco/6_final.spef \
    FLOW_HOME=/opt/orfs/flow openroad -no_init -no_splash -exit scripts/tree_report.tcl
-   python3 scripts/scan_chains.py build/flow/results/asap7/nukus_uls/base/3_place.odb
-   python3 scripts/scan_shift.py build/flow/results/asap7/nukus_uls/base/3_place.odb
+
+``hold_table.tcl`` takes the same variables. Without ``ULS_CHECK_SPEF`` both estimate the wires
+from placement.
 
 ``fourstate.py``, ``readout_latency.py`` and ``transform_slack.py`` take ``--rtl DIR`` to run on a
 copy of the RTL, which is how the RTL bad inputs above were made. ``transform_slack.py`` also
@@ -96,17 +103,27 @@ Results
      - RTL
      - PASS, 2,116 core cycles in ``eight_ltfs`` against a floor of 2,102, and 2,586 in each of the other eleven runs (234 sets in 12 runs, about 50 s with the build)
    * - ``slvt_share.py``
-     - synthesized netlist
-     - PASS, 10,945 of 95,468 cells (11.5%)
+     - final database, flow run 7
+     - PASS, 20,587 SLVT of 259,751 standard cells (7.9%), 20.0% without the 156,634 tap, fill and decap cells
    * - ``scan_chains.py``
-     - placed, resized
-     - PASS, 16 chains of 791 to 792 flops, 12,659 scan flops, 34 lockup latches
+     - final database, flow run 7
+     - PASS, 16 chains of 843 to 844 flops, 13,499 scan flops, 34 lockup latches
    * - ``scan_shift.py``
-     - placed, resized
-     - PASS, 2,077 bits compared, 14,679 cells simulated
-   * - ``hold_table.tcl``, ``tree_report.tcl``
-     - none yet
-     - not run on the design, which has no clock tree yet
+     - final database, flow run 7
+     - PASS, 2,069 bits through 16 chains, 21,074 cells simulated
+   * - ``tree_report.tcl``
+     - final database and its extraction, flow run 7
+     - PASS, 316.4 ps insertion and 59.9 ps skew at worst (clk_scan, shift mode at SS)
+   * - ``hold_table.tcl``
+     - final database and its extraction, flow run 7
+     - PASS, 5,655 hold-repair cells, 569.4 um2, 4.04% of 14,111.4 um2 of standard cells
+
+The RTL checks ran on the frozen RTL (readout latency 7) and the layout checks on flow run 7,
+whose RTL is one commit older (readout latency 6 there). The tree report reads the late arrival
+of the clock's rising edge at every register and macro clock pin. Its first form took OpenSTA's
+clock latency report, which also counts the clock gates' own clock pins and spreads the early
+and late arrivals by the 5% derate, and read 140.2 ps of skew on run 7. A register planted on
+the clk_core port in a scratch copy of run 7's database fails the present form with 371.9 ps.
 
 The slack of a set is counted in core cycles from the edge on which it turns done to the first
 cycle in which the readout, back from the guard cycles after the previous set, waits for it.

@@ -35,7 +35,7 @@ was built.
      - A unit clock gate whose enable resets to 0 hides the synchronous reset, so the IFFT set pointer keeps a random value.
      - serious
      - Every gate is open while its domain's reset is asserted, and a reset lasts at least three cycles.
-     - bench run ``reset_core`` (core reset before release, then a trigger checked sample by sample). Open: the gates' reset term survives the mutant draw (no test yet shows a gate opened by reset), and gate-level simulation from random starts has not run
+     - bench run ``reset_core`` (core reset before release, then a trigger checked sample by sample). sign-off gatesim on the synthesized and final netlists of flow run 7, from three random starts and from all ones. Open: the gates' reset term survives the mutant draw (no test yet shows a gate opened by reset)
    * - R-5
      - A port accepts one transfer after its reset asserts (cfg_awready, mac_tready), and table writes during a core reset are answered OKAY and lost.
      - serious
@@ -50,12 +50,12 @@ was built.
      - clk_scan sees about 200 ps of skew between the four trees in shift mode.
      - serious
      - All four trees are balanced to one insertion target within 80 ps and under 350 ps, with root delay on clk_mac and clk_tx.
-     - ``scripts/tree_report.tcl`` in both modes at SS, TT and FF (not yet run on the design: no tree is built yet)
+     - ``scripts/tree_report.tcl`` in both modes at SS, TT and FF on the final database of flow run 7 with its extraction (clk_scan 59.9 ps of skew at SS, 316.4 ps insertion at worst), and sign-off slack in shift mode at every corner (hold met)
    * - R-8
      - With 14 um channels the IFFT macro rows leave rows without taps, and the macro stack fills the core height.
      - serious
      - Channels of at least 18 um, a band of at least 18 um, and an outline derived from area and checked against the stack height.
-     - ``scripts/check_floorplan.tcl`` in CI (1,749 row segments, none under 14 um, none without a tap, placement run 3); sign-off placement check not yet run
+     - ``scripts/check_floorplan.tcl`` in CI (1,749 row segments, none under 14 um, none without a tap, placement run 3); sign-off placement on flow run 7
    * - R-9
      - The first sample leaves two or three clk_tx cycles after the programmed count.
      - minor
@@ -75,7 +75,7 @@ was built.
      - The SRAM view charges 2.7 mW at 1 GHz with a free-running clock, against the 1.5 mW estimate.
      - minor
      - The clocks of idle sets are gated, and the power and drop records state both figures.
-     - IFFT unit test (idle sets get no clock edge); power run's per-instance macro figures not yet run
+     - IFFT unit test (idle sets get no clock edge); sign-off power on flow run 7 (each bank 0.57 to 0.58 mW from its Liberty view on the workload, 60.1 mW in all)
    * - S-1
      - One HE descriptor program can't follow the guard interval, LTF type and LTF count that each trigger sets.
      - serious
@@ -110,4 +110,14 @@ was built.
      - After the clock tree, the layout misses setup at SS by about 60 ps from the IFFT's transport register into the output rotator's products (about 30 gate levels and the wire across the die in one cycle), and the sums (0 to 17 ps) and the rounding (about 60 ps) have no time to lend.
      - serious
      - The rotator registers the sample ahead of its products, and the NCO folds the phase in a stage of its own to stay aligned. The readout then takes 7 of its 7 core cycles.
-     - ``scripts/readout_latency.py`` (7 cycles for every sample), output unit test and every bench run (each sample against the model); the layout has not been rerun
+     - ``scripts/readout_latency.py`` (7 cycles for every sample), output unit test and every bench run (each sample against the model); the layout has not been rerun, and flow run 7, built without the register, misses by 33.5 ps at sign-off
+   * - P-3
+     - Root delays sized at SS alone leave the small trees early at FF, where their buffers shrink more than clk_core's long wires, and the flow's hold repair never sees shift mode: the MAC FIFO's Gray pointer into its synchronizer missed hold by 14.7 ps at FF in shift mode (flow run 4).
+     - serious
+     - The root chains are sized for the least mismatch at SS and FF together, and a session after the tree repairs hold with the shift SDC alone.
+     - sign-off slack on flow run 7 (shift-mode hold met at SS, TT and FF, worst +3.2 ps at FF)
+   * - P-4
+     - SRAM clock pins hung on their registers' leaf nets clock the banks up to 80 ps after the earliest register and raise the leaf's slew to 65 ps at TT, over the 60 ps limit (flow run 4).
+     - serious
+     - Each SRAM gets its own leaf buffer beside its clock pin, driven from the parent of its registers' leaf.
+     - sign-off clocks on flow run 7 (no clock pin over its slew limit) and ``scripts/tree_report.tcl`` (banks within the 59.9 ps of skew)

@@ -57,3 +57,26 @@ The block's supply pins are its VDD and VSS straps on M9. The chip's grid lands 
 block uses M1 to M7 for signals and M8 and M9 for its grid, so the chip must not route over it
 on M1 to M7. Static drop inside the block is budgeted at 2% of the supply from those straps;
 the chip's own drop to the straps comes on top and must be budgeted by the chip.
+
+Figures of the current layout
+-----------------------------
+
+These come from flow run 7 and its sign-off run, and they change with each pass (the run
+records in ``runs/`` give them). The views come from ``make views`` on the same database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - clock insertion at the registers, SS
+     - clk_core 254 to 310 ps, clk_cfg 307 to 316 ps, clk_mac 287 to 295 ps, clk_tx 279 to 296 ps
+   * - clock insertion at the registers, FF
+     - clk_core 156 to 201 ps, the other three within 166 to 187 ps
+   * - power on the workload at TT
+     - 60.1 mW, of which 10.8 mW in the clock network
+   * - static drop inside the block at that power
+     - VDD 1.77%, VSS 2.14% (over the 2% budget, at the descriptor SRAM)
+
+The block does not meet setup at SS yet (-33.5 ps inside, on the output rotator). The Liberty
+views model the port paths only, so that miss does not show in them.

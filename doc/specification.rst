@@ -198,6 +198,14 @@ word. The wrappers' simulation models (``sim/``) are the project's own.
      - 1
      - HE and EHT descriptor programs, written over AXI, read by the sequencer
 
+RTL freeze
+----------
+
+The RTL is frozen at commit f6eb22e. Its last change registers the sample ahead of the output
+rotator's products, because the layout of flow run 7 missed setup at SS on that stage. Any later
+change to ``rtl/`` needs a reason from a report, a review row or a failing test, and it is
+recorded with that reason in the commit and in the review table or the run record.
+
 Units
 -----
 

@@ -80,3 +80,13 @@ not run before routing. Cell area includes the SRAMs.
      - as run 4
      - as run 4
      - Clock tree and routing
+   * - 7
+     - final database and GDS after the timing ECO, full sign-off
+     - -33.5 (sign-off the same)
+     - -386.4
+     - 3.2 (sign-off, shift mode at FF)
+     - 0 (22.4% of tracks)
+     - 0 (router); sign-off: 19 markers of M7.W.2 in a sample of windows
+     - 19,193
+     - 103,117
+     - Second pass to GDS (run 7)

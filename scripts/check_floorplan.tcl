@@ -1,6 +1,6 @@
 # Floorplan, constraint and scan targets of the placed design
 
-set odb_file build/flow/results/asap7/nukus_uls/base/3_place.odb
+set odb_file build/flow/results/asap7/nukus_uls/run7/3_place.odb
 if {[info exists ::env(ULS_CHECK_ODB)]} {
   set odb_file $::env(ULS_CHECK_ODB)
 }

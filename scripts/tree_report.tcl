@@ -1,6 +1,6 @@
 # Clock insertion delay and skew of every clock, by mode and corner
 
-set odb_file build/flow/results/asap7/nukus_uls/base/4_cts.odb
+set odb_file build/flow/results/asap7/nukus_uls/run7_eco/6_final.odb
 if {[info exists ::env(ULS_CHECK_ODB)]} {
   set odb_file $::env(ULS_CHECK_ODB)
 }

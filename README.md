@@ -8,69 +8,75 @@ after the trigger ended on air. It is one flat ASAP7 block at 1.0 GHz with 14 SR
 
 ![Routed layout](runs/routed.png)
 
-The design is **not signed off**. The RTL and its testbench are complete and pass, and the
-block has been taken once through clock trees, routing and GDS (flow run 4). The first full
-sign-off run on that database had judged part of its checks when these figures were taken:
-lock, size, placement, structure, grid, design, crossings, lvs, parasitics, corners, bench,
-sdc, constrained and exceptions pass; slack, electrical and clocks fail by small margins (below).
-The other checks (drc, equivalence, gate-level simulation, power, IR drop, routing and the
-rest) have no verdict on this database yet. `signoff/pending` lists every known miss.
+The design is **not signed off**. The block has been through a second full pass to GDS (flow
+run 7), with a scripted timing ECO on the global-routed database, and a complete sign-off run on
+that layout ended SIGNOFF FAIL with 22 checks passing. Hold is met in both modes at SS, TT and
+FF, and gate-level simulation, equivalence with the synthesized netlist, LVS, routing, power,
+crossings, clocks and electrical rules pass. Four items stay open: setup at SS misses by
+33.5 ps on the output rotator, the VSS drop reads 2.14% at the descriptor SRAM, the DRC deck
+finds 19 M7 width markers in the SRAM supply stacks, and the RTL comparison finds registers it
+cannot match. `signoff/pending` gives each with its figure and cause.
+
+The RTL is frozen at commit f6eb22e, which adds one register ahead of the rotator's products
+for the setup miss. Run 7 was built from the RTL before that change, so its layout is one RTL
+commit behind, and the next pass builds the frozen RTL.
 
 ## Targets and results
 
-Bench and readout-latency figures come from the RTL with the output rotator's sample register
-(the commit after 9b25ccd). Layout figures come from flow run 4, built from the RTL of commit
-7ca2fbe. Of the later RTL commits, 3cdb0a4 rewrites two statements for Icarus with the same
-logic, and the sample register (one more stage ahead of the rotator's products) has not been
-through the flow yet.
+Layout and sign-off figures come from flow run 7 and its sign-off run, built from the RTL of
+commit f288b38 (unchanged up to commit 40c478a) with the flow of commit 9b25ccd. Bench figures
+are the sign-off run's, on that RTL. Where the frozen RTL (f6eb22e) gives another figure, it is
+given in brackets, from `signoff run --only lock,design,bench` and `scripts/readout_latency.py`.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
 | 1,024-point transform | at most 5,200 core cycles | 5,146 | bench `test=workload` |
 | 1,024-point data-symbol fill | at most 13,600 core cycles | 1,350 | bench `test=workload` |
-| Trigger's last word to first legacy sample queued | at most 2,000 core cycles | 1,535 | bench `test=workload` |
-| Symbol-bank read to output FIFO write | at most 7 core cycles | 7 | `scripts/readout_latency.py` |
+| Trigger's last word to first legacy sample queued | at most 2,000 core cycles | 1,534 (frozen RTL 1,535) | bench `test=workload` |
+| Symbol-bank read to output FIFO write | at most 7 core cycles | 6 (frozen RTL 7) | `scripts/readout_latency.py` |
 | Release on the programmed sample count | exact | exact in every response | bench, all runs |
-| Cells | about 50,000 (estimate), ceiling 100,000 | 96,188 after synthesis, 108,129 placed with tree and repair | `make synth`, flow run 4 |
-| SLVT share | at most 25% of cells | 7.4% after the tree | `scripts/slvt_share.py`, flow run 4 |
-| Setup at SS, both modes | met | functional -4.9 ps on 6 endpoints (output rotator); shift met | sign-off `slack`, flow run 4 |
-| Hold at SS, TT and FF, both modes | met | functional met at all three; shift met at SS, -4.2 ps at TT and -14.7 ps at FF (MAC FIFO Gray pointer into its synchronizer) | sign-off `slack`, flow run 4 |
-| Hold-repair cells | at most 10% of standard-cell area | 4.11% (5,655 cells, 577 um2), by clock pair, mode and corner in `runs/flow_05_clock_tree_and_routing.rst` | `scripts/hold_table.tcl` on the tree database, flow run 4 |
-| Clock insertion and skew, every clock | at most 350 ps and 80 ps | missed: 420.5 ps and 159.5 ps at worst (estimated wires, SRAM clock pins counted) | `scripts/tree_report.tcl` on the tree database, flow run 4 |
-| Outline | 2:1, west to east, 52% utilization | 280.80 x 142.56 um die, 50.2% after routing | `doc/floorplan.rst`, flow run 4 |
-| Signals M1 to M7, grid on M8 and M9 | as stated | held by the flow and `scripts/check_floorplan.tcl` | flow run 4 |
-| Scan chains | 16 on the south edge, lengths within 5% | 16 of 843 to 844 flops | `scripts/scan_chains.py` |
-| Router violations | none | 0 at the end of detailed routing | flow run 4 |
-| Static IR drop per rail | at most 2% | not judged yet | sign-off `ir` |
-| Sign-off | SIGNOFF PASS | open | `signoff run signoff/nukus_uls.toml` |
+| Least transform slack, eight 1x LTFs | not negative | 2,116 core cycles (model 2,102) | `scripts/transform_slack.py` |
+| Cells | about 50,000 (estimate), ceiling 100,000 | 95,788 after synthesis, 103,117 placed with tree and repair | sign-off `size` and `placement`, flow run 7 |
+| SLVT share | at most 25% of cells | 7.9% of all cells, 20.0% without taps, fill and decap | `scripts/slvt_share.py`, flow run 7 |
+| Setup at SS, both modes | met | functional -33.5 ps on 27 of 27,719 endpoints (transport register into the output rotator); shift +4,334 ps | sign-off `slack`, flow run 7 |
+| Hold at SS, TT and FF, both modes | met | met: functional +16.0, +8.4 and +3.3 ps; shift +14.2, +6.1 and +3.2 ps | sign-off `slack`, flow run 7 |
+| Hold-repair cells | at most 10% of standard-cell area | 4.04% (5,655 cells, 569.4 um2), by clock pair, mode and corner in `runs/flow_07_second_pass.rst` | `scripts/hold_table.tcl` on the final database with its extraction, flow run 7 |
+| Clock insertion and skew, every clock | at most 350 ps and 80 ps | met: 316.4 ps and 59.9 ps at worst (clk_scan, shift SS) | `scripts/tree_report.tcl` on the final database with its extraction, flow run 7 |
+| Outline | 2:1, west to east, 52% utilization | 280.80 x 142.56 um die, 50.2% after routing | sign-off `placement`, flow run 7 |
+| Signals M1 to M7, grid on M8 and M9 | as stated | held; no signal wire above M7 | sign-off `routing`, flow run 7 |
+| Scan chains | 16 on the south edge, lengths within 5% | 16 of 843 to 844 flops; a pattern shifts through every chain of the routed netlist | `scripts/scan_chains.py`, `scripts/scan_shift.py`, flow run 7 |
+| Router violations | none | 0 | flow run 7, sign-off `routing` |
+| DRC | no class of error beyond a stock block's | 19 markers of rule M7.W.2 (SRAM supply stacks) | sign-off `drc`, flow run 7 |
+| Static IR drop per rail | at most 2% | VDD 1.77%, VSS 2.14% (descriptor SRAM) at 60.1 mW | sign-off `ir` and `power`, flow run 7 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 passed; rtl, ir, drc and slack fail, and clocks and electrical fail only on pending rows of run 4 that run 7 no longer needed (since removed) | `signoff run signoff/nukus_uls.toml`, flow run 7 |
 
 ## Closed and open
 
 Closed: the specification and its review table (`doc/`), the bit-exact Python model
-(`model/uls_model/`), the RTL of every unit at full size (`rtl/`), the top-level testbench
-(twelve runs, every sample checked against the model; mutants 26 of 30 and 16 of 20 in control
-logic; lines 99.1% and branches 97.3% with the four generated constant tables excluded), the
-constraints by mode, the least transform slack measured on the RTL by an own check (2,116 core
-cycles in `eight_ltfs` against the model's 2,102), and the flow through placement (placed
-clk_core slack +0.3 ps at SS).
+(`model/uls_model/`), the RTL of every unit at full size (`rtl/`, frozen), the top-level
+testbench (twelve runs, every sample checked against the model; mutants 26 of 30 and 16 of 20
+in control logic; lines 99.1% and branches 97.3% with the four generated constant tables
+excluded), the constraints by mode, the flow from synthesis to GDS with the timing ECO, the
+hand-off views (`make views`: GDS, LEF, Liberty for both modes at SS, TT and FF, SPEF, netlist
+and SDC), hold in both modes at every corner, the clock trees, scan, and the own checks listed
+in `doc/checks.rst`, all of which pass on run 7.
 
 Open:
 
-- sign-off of the routed block: setup misses by 4.9 ps at SS, shift-mode hold by up to
-  14.7 ps at FF, four pins break the slew limit, and five clock pins reach 65 ps of slew at TT
-  against 60; the fix is a scripted ECO on the routed database, which is not written yet;
-- the layout with the output rotator's sample register, which answers a setup miss of about
-  60 ps at SS after the clock tree on the paths into the rotator's products, and which uses the
-  last spare cycle of the readout bound;
-- the clock trees miss 350 ps insertion and 80 ps skew in the own report (SRAM clock pins and
-  the balance of the small trees at FF);
-- the hold-repair table and the tree figures on the final database with extracted parasitics;
-- the hand-off views beyond the GDS (LEF, Liberty for both modes, SPEF by corner), which
-  `make views` builds but which have not been checked against sign-off's `rebuilt` rule;
-- the bank registers are not yet fenced into their channels (flow run 5 tried it at placement);
+- setup at SS on the rotator (-33.5 ps); the register that answers it is in the frozen RTL and
+  has not been through the flow, and it uses the last spare cycle of the readout bound;
+- the VSS drop at the descriptor SRAM (2.14% against 2%) at a workload power of 60.1 mW,
+  twice the figure that the grid was sized for;
+- the M7 width markers, which come from the SRAM grid's M4-to-M8 via stacks (`flow/pdn.tcl`),
+  and the DRC deck sampled 87 of the die's 435 windows, so the count is a sample;
+- the RTL comparison: 7 registers proved different and 6,522 not matched, while equivalence
+  with the synthesized netlist and gate-level simulation pass; the cause is not found yet;
+- the ECO starts from the global-routed database, because the detailed router routes every net
+  again whatever it is given; a round on the routed database costs a full detailed route;
+- the ECO's slew repair of the test inputs (`scan_mode`) was added after run 7 and has run only
+  in a scratch session;
+- the bank registers are not fenced into their channels (flow run 5 tried it at placement);
 - the design is about twice the planned cell count (`runs/synth_01_cell_count.rst`).
-
-The RTL is not frozen yet.
 
 ## Using the repository
 
@@ -84,9 +90,10 @@ installed and fails on any tool that is missing.
 | `make ci` | the test command: unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan check, `signoff run --early` on the placed database, and the four-state, readout-latency, transform-slack and SLVT checks (22 minutes in a clean clone before the transform-slack check, which adds about 50 s) |
 | `make test` | the unit tests and the set hand-off check |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the model |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make views` | the flow, stage by stage, into `build/flow/` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make eco`, `make final`, `make views` | the flow, stage by stage, into `build/flow/`; the ECO and everything after it go into the variant `run7_eco` |
+| `make picture` | `runs/routed.png` from the final report's routing image |
 | `make checks` | the project's own checks of the built layout (`doc/checks.rst`) |
-| `make signoff` | the full sign-off run |
+| `make signoff` | builds the final layout if needed, runs the full sign-off and then `make checks` |
 
 The specification is `doc/specification.rst`, with the ports and registers in
 `doc/interface.rst`, the floorplan, grid and clocks in `doc/floorplan.rst`, the integration
