@@ -48,6 +48,9 @@ define_pdn_grid -name sram_grid -voltage_domains CORE -macro \
   -cells {fakeram7_256x32 fakeram7_128x64} -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid sram_grid -layer M8 -width 1.6 -spacing 1.4 -pitch 8.4 -offset 1.0 \
   -starts_with POWER
-add_pdn_connect -grid sram_grid -layers {M4 M8} -cut_pitch {0.114 0.114}
+# The M4 bars and the M8 straps are both horizontal, so a stack over their whole overlap leaves
+# M7 pads up to the macro's width, over the deck's 640 nm limit (M7.W.2 in run 7). Four columns
+# keep the pads narrow.
+add_pdn_connect -grid sram_grid -layers {M4 M8} -cut_pitch {0.114 0.114} -max_columns 4
 add_pdn_connect -grid sram_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid sram_grid -layers {M4 M9} -cut_pitch {0.114 0.114}
