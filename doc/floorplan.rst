@@ -217,7 +217,10 @@ The M9 pitch is a quarter of the period of a bank pair and its channel, (2 x 8.3
 8.73 um, and the first VDD strap starts 2 um into the westmost bank of the north row. A VDD and
 a VSS strap (0.4 um wide, 1.0 um apart) then cross every 8.36 um bank at the same place, and
 each channel gets two pairs. All via arrays use a cut pitch of 0.114 um, because pdngen's
-default arrays break the deck's cut spacing on V6 (45 nm) and V8 (57 nm).
+default arrays break the deck's cut spacing on V6 (45 nm) and V8 (57 nm). The M4 bars and the M8
+straps run the same way, so a stack over their whole overlap would leave M7 pads as wide as the
+macro, over the deck's 640 nm limit for M7 (run 7 had 542 of them). Their arrays take four
+columns at most, and pdngen then places several narrow arrays along each overlap.
 
 The drop is set by the rails and the stacks. We take about 30 mW for the logic (12,700 flops
 with their share of the clock at about 2 uW each, and a tenth of the other cells switching every
@@ -231,6 +234,13 @@ strap and more from the M8 straps, under 1 mV. The total stays under 0.2% of 0.7
 specification's 2%, with margin for the SRAMs' clock power (2.7 mW each at 1 GHz with a free
 clock, which the gating of idle sets avoids). The straps take 9% of the vertical tracks of M3
 to M7 under them, at the stacks.
+
+That estimate missed twice over. Sign-off's power run on the workload of flow run 7 read
+60.1 mW at TT, twice the 30 mW assumed, and its drop analysis, fed over all the M9 straps, read
+1.77% on VDD and 2.14% on VSS, both at the descriptor SRAM rather than in the rows. The worst
+point lies on that macro's own supply pins, a part of the path that the estimate above counts
+only as a number of stacks. It has not been examined further, and the grid has not been changed
+for it yet.
 
 Clocks
 ------
