@@ -11,11 +11,12 @@ after the trigger ended on air. It is one flat ASAP7 block at 1.0 GHz with 14 SR
 The design is **not signed off**. The block has been through a second full pass to GDS (flow
 run 7), with a scripted timing ECO on the global-routed database, and a complete sign-off run on
 that layout ended SIGNOFF FAIL with 22 checks passing. Hold is met in both modes at SS, TT and
-FF, and gate-level simulation, equivalence with the synthesized netlist, LVS, routing, power,
-crossings, clocks and electrical rules pass. Four items stay open: setup at SS misses by
-33.5 ps on the output rotator, the VSS drop reads 2.14% at the descriptor SRAM, the DRC deck
-finds 19 M7 width markers in the SRAM supply stacks, and the RTL comparison finds registers it
-cannot match. `signoff/pending` gives each with its figure and cause.
+FF, and gate-level simulation, equivalence with the synthesized netlist, LVS, routing, power
+and crossings pass, as do every item of the clock and electrical checks (those two failed only
+on run 4's pending rows, which nothing failed any more). Four items stay open: setup at SS
+misses by 33.5 ps on the output rotator, the VSS drop reads 2.14% at the descriptor SRAM, the
+DRC deck finds M7 width markers in the SRAM supply stacks, and the RTL comparison finds
+registers it cannot match. `signoff/pending` gives each with its figure and cause.
 
 The RTL is frozen at commit f6eb22e, which adds one register ahead of the rotator's products
 for the setup miss. Run 7 was built from the RTL before that change, so its layout is one RTL
@@ -67,8 +68,9 @@ Open:
   has not been through the flow, and it uses the last spare cycle of the readout bound;
 - the VSS drop at the descriptor SRAM (2.14% against 2%) at a workload power of 60.1 mW,
   twice the figure that the grid was sized for;
-- the M7 width markers, which come from the SRAM grid's M4-to-M8 via stacks (`flow/pdn.tcl`),
-  and the DRC deck sampled 87 of the die's 435 windows, so the count is a sample;
+- the M7 width markers, which come from the SRAM grid's M4-to-M8 via stacks; the grid now
+  limits those arrays to four columns, which left no wide pad when it was built again on run 7's
+  floorplan, but no layout with it has been through sign-off;
 - the RTL comparison: 7 registers proved different and 6,522 not matched, while equivalence
   with the synthesized netlist and gate-level simulation pass; the cause is not found yet;
 - the ECO starts from the global-routed database, because the detailed router routes every net
