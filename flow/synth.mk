@@ -2,10 +2,12 @@
 
 # The stock adder map (FAx1, HAxp5) is slow at 1 GHz. Without it and with the fine-grained
 # ABC pass skipped, ABC maps the adders for delay over three threshold flavors. LVT comes
-# first, so flops, ties and clock buffers are LVT.
+# first, so flops, ties and clock buffers are LVT. State machines keep the RTL's encoding: a
+# recoded one (run 7 made u_ldpc.data_tones one-hot) keeps its register names with another
+# meaning, which sign-off's comparison with the RTL reads as a difference.
 export ASAP7_USE_VT   = LVT RVT SLVT
 export ADDER_MAP_FILE :=
-export SYNTH_ARGS     = -noabc
+export SYNTH_ARGS     = -noabc -nofsm
 
 # DFFHQx4 has no scan twin. The Makefile adds it to DONT_USE_CELLS on make's command line,
 # because the platform overwrites the variable, so every flop maps to DFFHQN.
