@@ -89,7 +89,7 @@ installed and fails on any tool that is missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan check, `signoff run --early` on the placed database, and the four-state, readout-latency, transform-slack and SLVT checks (22 minutes in a clean clone before the transform-slack check, which adds about 50 s) |
+| `make ci` | the test command: unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan check, `signoff run --early` on the placed database, and the four-state, readout-latency, transform-slack and SLVT checks (25 minutes in a clean clone with an empty HOME, at commit b5deff4) |
 | `make test` | the unit tests and the set hand-off check |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make eco`, `make final`, `make views` | the flow, stage by stage, into `build/flow/`; the ECO and everything after it go into the variant `run7_eco` |
