@@ -135,7 +135,11 @@ after it (about 60 ps) had time to lend. The RTL now registers the sample ahead 
 (commit 4754cbc, readout latency 7 of 7), which the next pass builds.
 
 The VSS drop peaks at the descriptor SRAM, the one 128x64, which stands alone in the west half.
-The workload's power was 60.1 mW at TT, about twice the figure that the grid was sized for.
+Its current reaches the grid at one node 15.0 mV down, while every bank and cell stays under
+3.3 mV. Two M9 straps of each net cross it, but the grid placed M4-to-M9 stacks on only four of
+its 28 VSS bars under each strap (at y 105 to 106 and 113 to 114 um), and why the others got
+none is not known yet. The workload's power was 60.1 mW at TT, about twice the figure that the
+grid was sized for.
 The M7 markers lie inside the banks. The SRAM grid joins each macro's horizontal M4 supply bars
 to the horizontal M8 straps above them, so the stacked vias' M7 pads run along the whole
 overlap. The DRC deck sampled 87 of 435 windows, so 19 is not a full count. The RTL comparison

@@ -66,8 +66,8 @@ Open:
 
 - setup at SS on the rotator (-33.5 ps); the register that answers it is in the frozen RTL and
   has not been through the flow, and it uses the last spare cycle of the readout bound;
-- the VSS drop at the descriptor SRAM (2.14% against 2%) at a workload power of 60.1 mW,
-  twice the figure that the grid was sized for;
+- the VSS drop at the descriptor SRAM (2.14% against 2%, every bank and cell under 0.5%), where
+  the grid stacked only four of the macro's 28 supply bars under each M9 strap;
 - the M7 width markers, which come from the SRAM grid's M4-to-M8 via stacks; the grid now
   limits those arrays to four columns, which left no wide pad when it was built again on run 7's
   floorplan, but no layout with it has been through sign-off;
