@@ -90,3 +90,13 @@ not run before routing. Cell area includes the SRAMs.
      - 19,193
      - 103,117
      - Second pass to GDS (run 7)
+   * - 8
+     - global routing with repair (frozen RTL, -nofsm, SRAM via-column limit)
+     - -0.44
+     - -1.48
+     - not measured
+     - 0 (22.9% of tracks)
+     - not run
+     - 19,303
+     - not recorded
+     - Frozen RTL through global routing (run 8)

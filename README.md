@@ -20,7 +20,10 @@ registers it cannot match. `signoff/pending` gives each with its figure and caus
 
 The RTL is frozen at commit f6eb22e, which adds one register ahead of the rotator's products
 for the setup miss. Run 7 was built from the RTL before that change, so its layout is one RTL
-commit behind, and the next pass builds the frozen RTL.
+commit behind. Flow run 8 takes the frozen RTL, with synthesis keeping state machine encodings
+and the SRAM grid's via-column limit, through global routing: setup reads -0.44 ps there on
+global-routing parasitics (run 7: -75.4 ps), with no overflow (`runs/flow_08_frozen_rtl.rst`).
+Its ECO, detailed routing and sign-off are not done yet, so the table below is run 7's.
 
 ## Targets and results
 
@@ -64,15 +67,18 @@ in `doc/checks.rst`, all of which pass on run 7.
 
 Open:
 
-- setup at SS on the rotator (-33.5 ps); the register that answers it is in the frozen RTL and
-  has not been through the flow, and it uses the last spare cycle of the readout bound;
+- setup at SS on the rotator (-33.5 ps in run 7); the register that answers it is in the frozen
+  RTL, uses the last spare cycle of the readout bound, and in run 8 took the block to -0.44 ps at
+  global routing, but no layout with it has been through sign-off;
 - the VSS drop at the descriptor SRAM (2.14% against 2%, every bank and cell under 0.5%), where
   the grid stacked only four of the macro's 28 supply bars under each M9 strap;
 - the M7 width markers, which come from the SRAM grid's M4-to-M8 via stacks; the grid now
   limits those arrays to four columns, which left no wide pad when it was built again on run 7's
   floorplan, but no layout with it has been through sign-off;
 - the RTL comparison: 7 registers proved different and 6,522 not matched, while equivalence
-  with the synthesized netlist and gate-level simulation pass; the cause is not found yet;
+  with the synthesized netlist and gate-level simulation pass; Yosys had recoded
+  `u_ldpc.data_tones` into one-hot flops under the binary register's names, and run 8 keeps the
+  encodings (`-nofsm`), not yet through sign-off;
 - the ECO starts from the global-routed database, because the detailed router routes every net
   again whatever it is given; a round on the routed database costs a full detailed route;
 - the ECO's slew repair of the test inputs (`scan_mode`) was added after run 7 and has run only
