@@ -137,8 +137,9 @@ after it (about 60 ps) had time to lend. The RTL now registers the sample ahead 
 The VSS drop peaks at the descriptor SRAM, the one 128x64, which stands alone in the west half.
 Its current reaches the grid at one node 15.0 mV down, while every bank and cell stays under
 3.3 mV. Two M9 straps of each net cross it, but the grid placed M4-to-M9 stacks on only four of
-its 28 VSS bars under each strap (at y 105 to 106 and 113 to 114 um), and why the others got
-none is not known yet. The workload's power was 60.1 mW at TT, about twice the figure that the
+its 28 VSS bars under each strap, all in the gaps between the macro's M8 straps (at y 105 to 106
+and 113 to 114 um). The bars under a VDD M8 strap get no VSS stack, and those under a VSS M8 strap
+join through M8. Why the same grid keeps the banks under 0.5% is not known yet. The workload's power was 60.1 mW at TT, about twice the figure that the
 grid was sized for.
 The M7 markers lie inside the banks. The SRAM grid joins each macro's horizontal M4 supply bars
 to the horizontal M8 straps above them, so the stacked vias' M7 pads run along the whole
