@@ -56,11 +56,18 @@ checks:
 	exit $$status
 
 # From a clean checkout this builds the block to its final GDS, ECO included, and its views,
-# runs the full sign-off and then the project's own checks of the same layout.
+# runs the full sign-off and the project's own checks of the same layout. The two read the
+# same files and run side by side; the sign-off log is printed when both have ended. SIGNOFF_FLAGS=--record writes the run's figures to
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: final views
+	@mkdir -p $(FLOW_WORK)
 	status=0; \
-	signoff run signoff/nukus_uls.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/nukus_uls.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(FLOW_WORK)/signoff.log 2>&1 & pid=$$!; \
 	$(MAKE) checks || status=1; \
+	wait $$pid || status=1; \
+	cat $(FLOW_WORK)/signoff.log; \
 	exit $$status
 
 # Generated hold pages
