@@ -161,19 +161,20 @@ picture:
 
 # Hand-off views
 # Every file lands in build/flow/views/VARIANT: GDS, LEF abstract, final netlist, SPEF, and an
-# SDC and a Liberty model per mode and corner. VIEW_SOURCE may name another copy of the ECO
-# variant's results. It is an absolute path, so that no rule of the flow matches it and make
-# views never rebuilds the layout (make final does).
+# SDC, a late and an early Liberty model per mode and corner. VIEW_SOURCE may name another copy
+# of the ECO variant's results. It is an absolute path, so that no rule of the flow matches it
+# and make views never rebuilds the layout (make final does).
 VIEW_SOURCE  ?= $(abspath $(FINAL_RESULTS))
 VIEW_THREADS ?= 1
 VIEWS        := $(FLOW_WORK)/views/$(FLOW_VARIANT)
 VIEW_SDCS    := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(VIEWS)/nukus_uls_$(mode)_$(corner).sdc))
 VIEW_MODELS  := $(VIEW_SDCS:.sdc=.lib)
+VIEW_EARLY   := $(VIEW_SDCS:.sdc=_early.lib)
 VIEW_COMMIT   = $(shell git log -1 --format=%h -- $(VIEWS_INPUTS))$(shell git diff --quiet HEAD -- $(VIEWS_INPUTS) || echo -modified)
 VIEW_SESSION  = ULS_SOURCE=$(VIEW_SOURCE) ULS_VIEWS=$(VIEWS) ULS_RUN=$(FLOW_VARIANT) ULS_COMMIT=$(VIEW_COMMIT) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -no_splash -exit -threads $(VIEW_THREADS) flow/views.tcl
 
-views: $(VIEWS)/nukus_uls.lef $(VIEW_SDCS) $(VIEW_MODELS) $(VIEWS)/nukus_uls.gds $(VIEWS)/nukus_uls.v
+views: $(VIEWS)/nukus_uls.lef $(VIEW_SDCS) $(VIEW_MODELS) $(VIEW_EARLY) $(VIEWS)/nukus_uls.gds $(VIEWS)/nukus_uls.v
 
 $(VIEWS)/nukus_uls.lef $(VIEWS)/nukus_uls.spef &: $(VIEW_SOURCE)/6_final.odb $(STAMPS)/views.digest
 	@mkdir -p $(VIEWS)
@@ -184,6 +185,9 @@ $(VIEW_SDCS): $(VIEWS)/nukus_uls_%.sdc: $(VIEWS)/nukus_uls.spef
 
 $(VIEW_MODELS): $(VIEWS)/nukus_uls_%.lib: $(VIEWS)/nukus_uls_%.sdc
 	ULS_VIEW="model $(subst _, ,$*)" $(VIEW_SESSION) -log $(VIEWS)/model_$*.log < /dev/null
+
+$(VIEW_EARLY): $(VIEWS)/nukus_uls_%_early.lib: $(VIEWS)/nukus_uls_%.lib
+	ULS_VIEW="early $(subst _, ,$*)" $(VIEW_SESSION) -log $(VIEWS)/early_$*.log < /dev/null
 
 $(VIEWS)/nukus_uls.gds: $(VIEW_SOURCE)/6_final.gds
 	@mkdir -p $(VIEWS)

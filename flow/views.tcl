@@ -144,6 +144,213 @@ if {$view eq "sdc"} {
   exit 0
 }
 
+# Early timing model of one mode at one corner
+# write_timing_model gives each clock-to-output and input-to-output arc the latest arrival at
+# the port, which a hold check at the top would take as the earliest. We time the earliest and
+# the latest arrival under the model's conditions and move every delay table of the model by
+# their difference. Each output is driven by one buffer, so the two tables differ only by that
+# buffer's input slew.
+if {$view eq "early"} {
+  proc table_value {index values load} {
+    if {[llength $index] < 2} {
+      return [lindex $values 0]
+    }
+    set segment 0
+    while {$segment < [llength $index] - 2 && $load > [lindex $index $segment+1]} {
+      incr segment
+    }
+    lassign [lrange $index $segment $segment+1] x0 x1
+    lassign [lrange $values $segment $segment+1] y0 y1
+    return [expr {$y0 + ($y1 - $y0) / ($x1 - $x0) * ($load - $x0)}]
+  }
+
+  set file [open $views/nukus_uls_${mode}_$corner.lib]
+  set model [read $file]
+  close $file
+
+  # Delay tables of the model at each output's own load
+  set tables {}
+  set loads {}
+  set reach {}
+  set inputs {}
+  set pin ""
+  set group ""
+  foreach line [split $model \n] {
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    regexp {^\s*capacitance : ([-0-9.eE+]+);} $line -> load
+    if {[regexp {^\s*(\w+)\((\w*)\)\s*\{} $line -> group] && $group eq "timing"} {
+      set related ""
+      set type ""
+    }
+    regexp {^\s*related_pin : "([^"]+)";} $line -> related
+    regexp {^\s*timing_type : (\w+);} $line -> type
+    if {[regexp {^\s*index_1\("([^"]+)"\);} $line -> index]} {
+      set index [split [string map {" " ""} $index] ,]
+    }
+    if {$group in {cell_rise cell_fall} && $type in {rising_edge falling_edge combinational}
+        && [regexp {^\s*values\("([^"]+)"\);} $line -> values]} {
+      set values [split [string map {" " ""} $values] ,]
+      dict set tables [list $pin $related $type [string range $group 5 end]] \
+        [table_value [expr {[llength $values] > 1 ? $index : ""}] $values $load]
+      dict set loads $pin $load
+      dict set reach $pin [expr {[llength $values] > 1 ? [lindex $index end] : $load}]
+      if {$type eq "combinational"} {
+        lappend inputs $related
+      }
+    }
+  }
+  if {![dict size $tables]} {
+    utl::error FLW 965 "no clock-to-output table in the model of $mode at $corner"
+  }
+
+  # The model's conditions: the delivered SDC without drivers, port delays, output loads and
+  # derates, which the writer sets aside. The resets' hold false path is dropped as well,
+  # because it leaves the resets no earliest arrival.
+  set file [open $views/nukus_uls_${mode}_$corner.sdc]
+  set text [read $file]
+  close $file
+  regsub -all -line {^set_driving_cell .*$} $text {} text
+  regsub -all -line {^set_input_delay .*$} $text {} text
+  regsub -all -line {^set_false_path -hold -from \$reset_ports$} $text {} text
+  set file [open $views/nukus_uls_${mode}_${corner}_early.sdc w]
+  puts -nonewline $file $text
+  close $file
+  read_sdc $views/nukus_uls_${mode}_${corner}_early.sdc
+  file delete $views/nukus_uls_${mode}_${corner}_early.sdc
+  unset_timing_derate
+  set_load 0 [all_outputs]
+
+  # Each input with a combinational arc gets a virtual clock of its own, so that its arrivals
+  # at the outputs stay apart from those of the registers.
+  foreach input [lsort -unique $inputs] {
+    create_clock -name ${input}_arrival -period 1000
+    set_input_delay 0 -clock ${input}_arrival [get_ports $input]
+  }
+
+  # Earliest and latest arrival at every output, by launching clock edge
+  proc output_arrivals {} {
+    set arrivals {}
+    foreach port [all_outputs] {
+      set name [get_full_name $port]
+      sta::redirect_string_begin
+      report_arrival -digits 4 $name
+      set report [sta::redirect_string_end]
+      foreach line [split $report \n] {
+        if {[regexp {^\s*\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock edge \
+               rise_min rise_max fall_min fall_max]} {
+          dict set arrivals $name $clock $edge rise [list $rise_min $rise_max]
+          dict set arrivals $name $clock $edge fall [list $fall_min $fall_max]
+        } elseif {[string trim $line] ne "" && ![regexp {^\s*r \S+:\S+ f \S+:\S+$} $line]} {
+          utl::error FLW 966 "unread line in the arrival report of $name: $line"
+        }
+      }
+    }
+    return $arrivals
+  }
+  set arrivals [output_arrivals]
+
+  # The same at the last load of each output's tables, to see how far the difference of the
+  # earliest and latest arrival moves with load
+  dict for {pin load} $loads {
+    set_load [expr {max(0.0, [dict get $reach $pin] - $load)}] [get_ports $pin]
+  }
+  set loaded [output_arrivals]
+  set_load 0 [all_outputs]
+
+  # Offset of each table: the earliest arrival less the model's value at the output's load
+  set clock_of {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict lappend clock_of [get_full_name $source] [get_name $clock]
+    }
+  }
+  set offsets {}
+  set largest 0.0
+  set largest_drift 0.0
+  dict for {key value} $tables {
+    lassign $key pin related type transition
+    if {$type eq "combinational"} {
+      set clocks [list ${related}_arrival]
+      set edge "^"
+    } else {
+      set clocks [expr {[dict exists $clock_of $related] ? [dict get $clock_of $related] : ""}]
+      set edge [expr {$type eq "rising_edge" ? "^" : "v"}]
+    }
+    if {[llength $clocks] != 1} {
+      utl::error FLW 967 "$related has [llength $clocks] clocks in the session of $mode at $corner"
+    }
+    set clock [lindex $clocks 0]
+    set start [sta::time_sta_ui [[get_clocks $clock] time [expr {$edge eq "^" ? "rise" : "fall"}]]]
+    if {![dict exists $arrivals $pin $clock $edge $transition]} {
+      utl::error FLW 968 "no $transition arrival at $pin from $clock $edge in the session of $mode at $corner"
+    }
+    lassign [dict get $arrivals $pin $clock $edge $transition] earliest latest
+    if {![string is double -strict $earliest] || ![string is double -strict $latest]} {
+      utl::error FLW 968 "no $transition arrival at $pin from $clock $edge in the session of $mode at $corner"
+    }
+    set earliest [expr {$earliest - $start}]
+    set latest [expr {$latest - $start}]
+    if {abs($latest - $value) > 0.5} {
+      utl::error FLW 969 "latest $transition arrival at $pin from $related is [format %.2f $latest] ps in\
+        the session and [format %.2f $value] ps in the model of $mode at $corner"
+    }
+
+    # A constant offset holds while the difference stays put over the table's loads. It does
+    # when one buffer drives the output, as every output of run 9, and then moves only with
+    # that buffer's input slew.
+    lassign [dict get $loaded $pin $clock $edge $transition] earliest_loaded latest_loaded
+    set drift [expr {abs(($earliest_loaded - $latest_loaded) - ($earliest - $latest))}]
+    if {$drift > 0.5} {
+      utl::error FLW 970 "the earliest $transition arrival at $pin from $related moves [format %.2f $drift] ps\
+        against the latest between no load and [dict get $reach $pin] fF in the model of $mode at $corner"
+    }
+    set largest_drift [expr {max($largest_drift, $drift)}]
+
+    # A port with a single path keeps the late table rather than take on its interpolation error.
+    set offset [expr {min(0.0, $earliest - $value)}]
+    dict set offsets $key $offset
+    set largest [expr {min($largest, $offset)}]
+    puts [format "early %s from %s %s %s: earliest %.2f, latest %.2f, model %.2f, drift %.2f ps" $pin \
+      $related $type $transition $earliest $latest $value $drift]
+  }
+  puts [format "early model of %s at %s: %d delay tables, lowered by up to %.2f ps, drift up to %.2f ps" \
+    $mode $corner [dict size $offsets] [expr {-$largest}] $largest_drift]
+
+  # The early model: the late model's text with its delay tables moved
+  set text "/* $header, mode $mode at corner $corner. Early model for read_liberty -min, derived\
+    from nukus_uls_${mode}_$corner.lib: each clock-to-output and input-to-output delay table is\
+    moved by the earliest less the latest arrival at its port, both timed under the model's\
+    conditions at the port's own load. */\n"
+  set lines [split $model \n]
+  if {[string match {/\* Generated by *} [lindex $lines 0]]} {
+    set lines [lrange $lines 1 end]
+  }
+  set edited {}
+  foreach line $lines {
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    if {[regexp {^\s*(\w+)\((\w*)\)\s*\{} $line -> group] && $group eq "timing"} {
+      set related ""
+      set type ""
+    }
+    regexp {^\s*related_pin : "([^"]+)";} $line -> related
+    regexp {^\s*timing_type : (\w+);} $line -> type
+    set key [list $pin $related $type [string range $group 5 end]]
+    if {$group in {cell_rise cell_fall} && [dict exists $offsets $key]
+        && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> before values after]} {
+      set offset [dict get $offsets $key]
+      set moved [lmap entry [split $values ,] {format %.5f [expr {[string trim $entry] + $offset}]}]
+      set line $before[join $moved ,]$after
+    }
+    regsub {^library \((\w+)\)} $line "library (\\1_early)" line
+    lappend edited $line
+  }
+  append text [join $edited \n]
+  set file [open $views/nukus_uls_${mode}_${corner}_early.lib w]
+  puts -nonewline $file $text
+  close $file
+  exit 0
+}
+
 # Timing model of one mode at one corner
 # The model's SDC has no set_driving_cell, which would add the port driver's delay to every
 # arc of the clock ports and make hold at the top look better than it is.
