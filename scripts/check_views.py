@@ -13,6 +13,7 @@ from pathlib import Path
 CORNERS = ["SS", "TT", "FF"]
 MODES = ["func", "shift"]
 CLOCK_PINS = ["clk_core", "clk_cfg", "clk_mac", "clk_tx"]
+DELAY_ARCS = ("rising_edge", "falling_edge", "combinational")
 TOLERANCE_PS = 0.5
 SESSION_SECONDS = 1800
 SIDE_LAYER = {"west": "M4", "east": "M4", "north": "M5", "south": "M5"}
@@ -39,6 +40,7 @@ MODEL_OUTPUTS = [
     ("tx_i[0]", "clk_tx"), ("tx_q[11]", "clk_tx"), ("tx_valid", "clk_tx"),
     ("scan_out[0]", "clk_core"), ("scan_out[15]", "clk_core"),
 ]
+MODEL_RESET_ARCS = [("cfg_awready", "rst_cfg_n"), ("mac_tready", "rst_mac_n"), ("tx_valid", "rst_tx_n")]
 SLACK_PORTS = {
     "func": ["mac_tvalid", "mac_tready", "cfg_awaddr[2]", "cfg_rdata[0]", "tx_sample_count[0]",
              "tx_i[0]", "scan_in[0]", "scan_out[0]", "rst_core_n", "rst_mac_n"],
@@ -414,18 +416,100 @@ def check_func_model(args, corner, rows):
                         f" and {'no session' if session == 'none' else 'the session'}")
                 continue
             compare(f"{kind} {edge} of {name}", table_value(table(found[0], f"{edge}_constraint"), 0.0), float(session))
-        if row[0] == "OUTPUT":
-            name, clock, edge, session = row[1:]
+        if row[0] in ("OUTPUT", "RESET"):
+            name, start, edge, session = row[1:5]
             pin = pins.get(name, {"groups": [], "attrs": {}})
-            found = arcs(pin, "rising_edge", clock)
+            found = arcs(pin, "rising_edge" if row[0] == "OUTPUT" else "combinational", start)
             if session == "none" or not found:
-                problem(f"func {corner}: clock to output of {name} from {clock} is missing")
+                problem(f"func {corner}: the arc from {start} to {name} is missing")
                 continue
             load = float(pin["attrs"]["capacitance"])
-            compare(f"{clock} to {name} {edge}", table_value(table(found[0], f"cell_{edge}"), load), float(session))
+            compare(f"{start} to {name} {edge}", table_value(table(found[0], f"cell_{edge}"), load), float(session))
     verdict = "pass" if len(problems) == before else "fail"
     print(f"  Liberty func {corner}: {verdict}, {compared} figures against a timing session, largest "
           f"difference {worst:.3f} ps")
+
+
+def group_key(node):
+    return (node["name"], tuple(node["args"]), node["attrs"].get("related_pin"),
+            node["attrs"].get("timing_type"), node["attrs"].get("timing_sense"))
+
+
+def check_early_model(args, mode, corner, rows):
+    before = len(problems)
+    name = f"{mode} {corner} early"
+    model_header(args.views / f"nukus_uls_{mode}_{corner}_early.lib")
+    late = parse_liberty(args.views / f"nukus_uls_{mode}_{corner}.lib")
+    early = parse_liberty(args.views / f"nukus_uls_{mode}_{corner}_early.lib")
+    counts = {"tables": 0, "moved": 0}
+    largest = 0.0
+
+    def compare_groups(first, second, path, delay_arc):
+        nonlocal largest
+        if first["attrs"].keys() != second["attrs"].keys():
+            problem(f"{name}: {path} has the attributes {sorted(second['attrs'])}, not {sorted(first['attrs'])}")
+        delay_table = delay_arc and first["name"] in ("cell_rise", "cell_fall")
+        for key, value in first["attrs"].items():
+            other = second["attrs"].get(key)
+            if key == "values" and delay_table and other is not None:
+                counts["tables"] += 1
+                late_values, early_values = numbers(value[0]), numbers(other[0])
+                if len(late_values) != len(early_values):
+                    problem(f"{name}: {path} has {len(early_values)} values, not {len(late_values)}")
+                    continue
+                raised = [(a, b) for a, b in zip(late_values, early_values) if b > a + 1e-6]
+                if raised:
+                    problem(f"{name}: {path} is above the late model ({raised[0][1]} against {raised[0][0]} ps)")
+                lowered = max(a - b for a, b in zip(late_values, early_values))
+                counts["moved"] += lowered > 1e-6
+                largest = max(largest, lowered)
+            elif other != value:
+                problem(f"{name}: {path} {key} is {other}, not {value} as in the late model")
+        children = defaultdict(list)
+        for child in second["groups"]:
+            children[group_key(child)].append(child)
+        for child in first["groups"]:
+            key = group_key(child)
+            label = f"{path}/{child['name']}({','.join(child['args'])})"
+            if child["name"] == "timing":
+                label += f"[{child['attrs'].get('related_pin', '')} {child['attrs'].get('timing_type')}]"
+            if not children[key]:
+                problem(f"{name}: {label} is missing")
+                continue
+            compare_groups(child, children[key].pop(0), label,
+                           delay_arc or child["attrs"].get("timing_type") in DELAY_ARCS)
+        for key, extra in children.items():
+            for child in extra:
+                problem(f"{name}: {path}/{child['name']}({','.join(child['args'])}) is not in the late model")
+
+    if early["args"] != [f"{late['args'][0]}_early"]:
+        problem(f"{name}: the library is {early['args']}, not {late['args'][0]}_early")
+    compare_groups(late, early, "library", False)
+
+    # Earliest arrivals of the timing session at the outputs' own loads
+    compared = 0
+    worst = 0.0
+    pins = pins_of(early)
+    for row in rows or []:
+        if row[0] not in ("OUTPUT", "RESET"):
+            continue
+        port, start, edge, session = row[1], row[2], row[3], row[5]
+        pin = pins.get(port, {"groups": [], "attrs": {}})
+        found = arcs(pin, "rising_edge" if row[0] == "OUTPUT" else "combinational", start)
+        if session == "none" or not found:
+            problem(f"{name}: the earliest arc from {start} to {port} is missing")
+            continue
+        value = table_value(table(found[0], f"cell_{edge}"), float(pin["attrs"]["capacitance"]))
+        compared += 1
+        worst = max(worst, abs(value - float(session)))
+        if abs(value - float(session)) > TOLERANCE_PS:
+            problem(f"{name}: {start} to {port} {edge} is {value:.2f} ps in the model and "
+                    f"{float(session):.2f} ps at the earliest in the session")
+    verdict = "pass" if len(problems) == before else "fail"
+    against = (f", {compared} earliest arrivals against a timing session, largest difference {worst:.3f} ps"
+               if rows is not None else "")
+    print(f"  Liberty {name}: {verdict}, {counts['tables']} delay tables at or below the late model "
+          f"({counts['moved']} lowered, by up to {largest:.2f} ps), every other entry compared with it{against}")
 
 
 def main():
@@ -441,7 +525,8 @@ def main():
     if not args.odb.is_file():
         fail(f"no database {args.odb}")
     for name in ["nukus_uls.lef", "nukus_uls.v", "nukus_uls.spef"] + [
-            f"nukus_uls_{mode}_{corner}.{kind}" for mode in MODES for corner in CORNERS for kind in ("sdc", "lib")]:
+            f"nukus_uls_{mode}_{corner}{kind}" for mode in MODES for corner in CORNERS
+            for kind in (".sdc", ".lib", "_early.lib")]:
         if not (args.views / name).is_file():
             fail(f"no view {args.views / name}")
     args.out.mkdir(parents=True, exist_ok=True)
@@ -459,7 +544,8 @@ def main():
         for corner in CORNERS:
             sessions[f"model_{corner}"] = (f"model func {corner}", "openroad", {
                 "ULS_CHECK_INPUTS": " ".join(f"{name} {clock}" for name, clock in MODEL_INPUTS),
-                "ULS_CHECK_OUTPUTS": " ".join(f"{name} {clock}" for name, clock in MODEL_OUTPUTS)})
+                "ULS_CHECK_OUTPUTS": " ".join(f"{name} {clock}" for name, clock in MODEL_OUTPUTS),
+                "ULS_CHECK_RESET_ARCS": " ".join(f"{name} {reset}" for name, reset in MODEL_RESET_ARCS)})
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = {name: pool.submit(run_session, args, name, *spec) for name, spec in sessions.items()}
         results = {name: future.result() for name, future in futures.items()}
@@ -478,6 +564,8 @@ def main():
         for corner in CORNERS:
             check_shift_model(args, corner)
             check_func_model(args, corner, rows[f"model_{corner}"])
+            check_early_model(args, "func", corner, rows[f"model_{corner}"])
+            check_early_model(args, "shift", corner, None)
 
     if problems:
         fail(f"{len(problems)} mismatches in {args.views}, the first: {problems[0]}")

@@ -156,6 +156,8 @@ if {$session in {project delivered}} {
 }
 
 # Functional model conditions: the delivered SDC without drivers, output loads or derates
+# The resets' hold false path is dropped too, so that their earliest paths to the outputs are
+# timed. No other row starts at a reset.
 if {$session eq "model"} {
   read_db $::env(ULS_CHECK_ODB)
   read_spef $views/nukus_uls.spef
@@ -163,6 +165,9 @@ if {$session eq "model"} {
   set text [read $file]
   close $file
   regsub -all -line {^set_driving_cell .*$} $text {} text
+  if {![regsub -all -line {^set_false_path -hold -from \$reset_ports$} $text {} text]} {
+    error "no hold false path from the resets in nukus_uls_func_$corner.sdc"
+  }
   set copy $::env(ULS_CHECK_ROWS).sdc
   set file [open $copy w]
   puts -nonewline $file $text
@@ -199,18 +204,39 @@ if {$session eq "model"} {
     }
   }
 
-  # Latest arrival at each output from a register of its clock
+  # Latest and earliest arrival at each output from a register of its clock
   foreach {name clock} $::env(ULS_CHECK_OUTPUTS) {
     foreach edge {rise fall} {
-      set latest ""
-      foreach end [sta::find_timing_paths -${edge}_to [get_ports $name] -path_delay max \
-                     -group_path_count 100000 -endpoint_path_count 100000] {
-        if {![$end is_output_delay] || [[[[$end path] start_path] pin] is_top_level_port]} continue
-        if {[get_name [sta::get_property $end startpoint_clock]] ne $clock} continue
-        set arrival [$end data_arrival_time]
-        set latest [expr {$latest eq "" ? $arrival : max($latest, $arrival)}]
+      set row [list OUTPUT $name $clock $edge]
+      foreach side {max min} {
+        set found ""
+        foreach end [sta::find_timing_paths -${edge}_to [get_ports $name] -path_delay $side \
+                       -group_path_count 100000 -endpoint_path_count 100000] {
+          if {![$end is_output_delay] || [[[[$end path] start_path] pin] is_top_level_port]} continue
+          if {[get_name [sta::get_property $end startpoint_clock]] ne $clock} continue
+          set arrival [$end data_arrival_time]
+          set found [expr {$found eq "" ? $arrival : $side eq "max" ? max($found, $arrival) : min($found, $arrival)}]
+        }
+        lappend row [expr {$found eq "" ? "none" : [picoseconds $found]}]
       }
-      emit OUTPUT $name $clock $edge [expr {$latest eq "" ? "none" : [picoseconds $latest]}]
+      emit {*}$row
+    }
+  }
+
+  # Latest and earliest delay from a reset to the outputs that drop with it
+  foreach {name input} $::env(ULS_CHECK_RESET_ARCS) {
+    foreach edge {rise fall} {
+      set row [list RESET $name $input $edge]
+      foreach side {max min} {
+        set found ""
+        foreach end [sta::find_timing_paths -from [get_ports $input] -${edge}_to [get_ports $name] \
+                       -path_delay $side -group_path_count 100000 -endpoint_path_count 100000] {
+          set delay [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
+          set found [expr {$found eq "" ? $delay : $side eq "max" ? max($found, $delay) : min($found, $delay)}]
+        }
+        lappend row [expr {$found eq "" ? "none" : [picoseconds $found]}]
+      }
+      emit {*}$row
     }
   }
   emit DONE
