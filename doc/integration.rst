@@ -361,13 +361,66 @@ Timing views
 ------------
 
 ``make views`` writes the hand-off views of a run. For chip-level timing the block is the cell
-``nukus_uls`` in ``nukus_uls_func_SS.lib``, ``nukus_uls_func_TT.lib`` and
-``nukus_uls_func_FF.lib``, and in ``nukus_uls_shift_SS.lib``, ``_TT`` and ``_FF`` for the shift
-mode, each read at its own corner. ``nukus_uls.lef`` is the abstract for place and route and
-``nukus_uls.gds`` the layout. The models were written from each mode's SDC with propagated
-clocks, no source latency and no driving cell, and they hold the port arcs and the block's own
-trees. They hold no internal path, so the block's own setup and hold, the paths between clk_cfg
-and clk_core among them, do not show in them.
+``nukus_uls`` in two models for each mode and corner, read at that corner. The model
+(``nukus_uls_func_FF.lib`` for the functional mode at FF, and likewise for the other five)
+carries the latest delay from each clock pin and reset to each output and is read as the
+``-max`` library. The early model (``nukus_uls_func_FF_early.lib`` and so on) carries the
+earliest of those delays and is read as the ``-min`` library. Everything else in the two is the
+same. The timer then takes setup from the model and hold from the early model. In OpenSTA, for
+example:
+
+.. code-block:: tcl
+
+   define_corners SS TT FF
+   read_liberty -corner FF -max nukus_uls_func_FF.lib
+   read_liberty -corner FF -min nukus_uls_func_FF_early.lib
+
+Read alone, the model serves both checks, and hold on a path that starts at a block output is
+then optimistic by the spread between the latest and the earliest path to that output, up to
+77.5 ps at FF (``cfg_awready``). The Hand-off views page (section Early models) gives the spread
+of each interface and how exact the early tables are.
+
+As an example we timed a chip flop (DFFHQNx1_ASAP7_75t_R) that captures ``cfg_awready`` on
+clk_cfg, with the block's views of flow run 9 (run9_eco2) in the functional mode at FF, no
+wire between the two and no chip tree. The arrival at the flop's D pin and the flop's hold slack
+in OpenSTA were:
+
+.. list-table:: Hold from ``cfg_awready`` into a chip flop at FF (ps)
+   :header-rows: 1
+
+   * - Models read
+     - Clocks
+     - Earliest arrival at D
+     - Hold slack
+   * - model alone
+     - ideal
+     - 161.66
+     - 153.64
+   * - model as ``-max``, early model as ``-min``
+     - ideal
+     - 84.13
+     - 76.11
+   * - model alone
+     - propagated
+     - 325.07
+     - 317.05
+   * - model as ``-max``, early model as ``-min``
+     - propagated
+     - 247.55
+     - 239.53
+
+The setup arrival (325.72 ps propagated) is the same in both readings. With ideal clocks
+OpenSTA takes the block's registers to be clocked at the ideal edge, so it subtracts the clock
+tree arc of the clock pin (the earliest insertion, 163.4 ps, for hold, and the latest, 187.8 ps,
+for setup) from the clock-to-output delay. With propagated clocks the chip's tree must deliver
+the pin early by the block's insertion (section Clock insertion), which this example leaves out,
+so its slacks are large.
+
+``nukus_uls.lef`` is the abstract for place and route and ``nukus_uls.gds`` the layout. The
+models were written from each mode's SDC with propagated clocks, no source latency and no
+driving cell, and they hold the port arcs and the block's own trees. They hold no internal path,
+so the block's own setup and hold, the paths between clk_cfg and clk_core among them, do not
+show in them.
 
 For a flat check at the chip level, ``nukus_uls.v`` is read with ``nukus_uls_SS.spef`` (or
 ``_TT``, ``_FF``, which are the same extraction because the kit has one set of rules) and the

@@ -5,8 +5,10 @@ Nukus-ULS goes to the chip as one hard block, ``nukus_uls``, 276.48 x 140.40 um.
 it from its LEF abstract, times it from its Liberty models and merges its GDS. For timing of the
 block alone, or flat timing of the chip, the final netlist, its SPEF and an SDC for each mode and
 corner come with it. ``make views`` writes all of them from the final database of the ECO
-variant. The abstract and the six Liberty models are also committed in ``views/``, and sign-off
-compares them with the ones that ``make views`` builds again (check ``rebuilt``).
+variant. The abstract and the Liberty models are also committed in ``views/``, and sign-off
+compares them with the ones that ``make views`` builds again (check ``rebuilt``). The early
+models of run 9 have been built and checked in ``build/flow/views/run9`` but are not in
+``views/``.
 
 The views of flow run 9 are those in ``views/``. The block is not signed off, and run 9 misses
 hold at FF by 0.482 ps inside the block, at the twiddle table's SRAM. The models describe the
@@ -33,7 +35,11 @@ Views
    * - ``nukus_uls_func_SS.sdc`` and the other five
      - constraints of each mode (func, shift) at each corner (SS, TT, FF)
    * - ``nukus_uls_func_SS.lib`` and the other five
-     - timing model of each mode at each corner (committed)
+     - timing model of each mode at each corner, with the latest clock-to-output delays, read
+       as the ``-max`` library (committed)
+   * - ``nukus_uls_func_SS_early.lib`` and the other five
+     - early timing model of each mode at each corner, with the earliest clock-to-output
+       delays, read as the ``-min`` library
 
 Every committed view starts with a line that names its generator (``flow/views.tcl`` through
 ``make views``), the flow run and the commit of the generator and constraints. A view that is
@@ -46,8 +52,9 @@ unless given. It never starts a flow step. For flow run 9, for example:
 
    make -j4 views FLOW_VARIANT=run9
 
-Each session uses one thread (``VIEW_THREADS``) and about 1.7 GB, and all 13 take five minutes
-at ``-j4``.
+Each session uses one thread (``VIEW_THREADS``) and about 1.7 GB, and the 13 sessions up to the
+models take five minutes at ``-j4``. The six early models follow their models, about one minute
+each.
 
 Abstract
 --------
@@ -135,36 +142,87 @@ every pin the insertion over all four trees (130.4 to 187.8 ps at FF) and the sa
 port. The model is true when the tester's clock reaches the four pins from one point with equal
 delay, as the integration notes require.
 
-Note that an arc of a model carries one delay. For a clock-to-output arc this is the latest
-path to the port, and a hold check at the chip on a path that starts at a block output uses it
-as if it were the earliest. The difference at FF is up to 76.5 ps (``cfg_awready``).
+Early models
+~~~~~~~~~~~~
 
-.. list-table:: Clock to output of run 9 at FF without port load (ps)
+An arc of a Liberty model carries one delay. ``write_timing_model`` gives each clock-to-output
+arc, and each combinational arc from a reset to the ready and valid outputs, the latest path to
+its port. A hold check at the chip on a path that starts at a block output would take that
+delay as the earliest, so ``make views`` also writes an early model beside each model, for
+example ``nukus_uls_func_FF_early.lib`` beside ``nukus_uls_func_FF.lib``. The chip reads the
+model as the ``-max`` library and the early model as the ``-min`` library of the same corner
+(Integration notes, section Timing views).
+
+The early model is the model with its library renamed (``nukus_uls_func_FF_early``) and the
+delay tables of its clock-to-output and reset arcs lowered. Cell, pins, clock tree arcs, setup
+and hold arcs and output transitions are the model's. Each early model is written in a session
+of its own under the model's conditions (one corner's libraries, the block's SPEF, the delivered
+SDC without drivers, port delays, output loads and derates). The session times the earliest and
+the latest arrival at every output for each launching clock edge and output transition. Each
+reset that has an arc gets a virtual clock of its own, so that its paths are timed apart from
+the registers'. Every table is then moved by the earliest arrival less the model's own value at
+the port's load (the pin's ``capacitance``), so the early table gives the earliest arrival at
+that load. The session stops with an error when its latest arrival differs from the model's by
+more than 0.5 ps, because it would then not be timing what the writer timed.
+
+At the port's own load the early delay is exact. At any other load the table keeps the shape of
+the latest path's table, which is exact when both paths end in the same cell arc. Every output of
+run 9 is driven by one buffer with nothing else on its net (108 BUFx2, two BUFx16f and one
+BUFx12f, and six tie cells without arcs), so the two paths differ only in that buffer's input
+slew. The session also times every output at the last load of its tables (92.16 fF, and
+737.28 fF for the three large buffers) and stops when the difference between the earliest and
+the latest arrival moves by more than 0.5 ps between the two loads. On run 9 it moves by at most
+0.08 ps at FF, 0.11 ps at TT and 0.35 ps at SS. A scratch session at FF that also loaded every
+output with 10 and 40 fF found at most 0.12 ps. The output transitions of the early model are
+those of the latest path, which we have not compared with the earliest path's.
+
+The input arcs need no early copy. For setup the writer takes, over the registers that an input
+reaches, the largest latest data arrival less the capture clock plus the setup time, and for hold
+the largest capture clock less the earliest data arrival plus the hold time. Both are already the
+bounding values of their checks, and the Liberty check below compares them with sessions that
+time setup on the latest and hold on the earliest paths. The clock tree arcs carry the earliest
+and the latest insertion already.
+
+.. list-table:: Earliest and latest arrival at the outputs, flow run 9 with its second ECO round (run9_eco2), functional mode at FF, at each port's own load (ps)
    :header-rows: 1
 
-   * - Outputs
+   * - Paths
      - Earliest
      - Latest
-     - Largest spread at one port
-   * - ``mac_*``
-     - 199.5
-     - 272.8
-     - 50.0 (``mac_status_valid``)
-   * - ``cfg_*``
-     - 228.1
-     - 323.4
-     - 76.5 (``cfg_awready``)
-   * - ``tx_*``
-     - 219.6
-     - 280.8
-     - 21.9 (``tx_valid``)
-   * - ``scan_out*``
-     - 211.9
-     - 317.9
-     - 21.4 (``scan_out[14]``)
+     - Largest spread at one port and transition
+   * - clk_mac to ``mac_*``
+     - 199.6
+     - 273.1
+     - 46.5 (``mac_status_valid`` falling)
+   * - clk_cfg to ``cfg_*``
+     - 228.0
+     - 325.0
+     - 77.5 (``cfg_awready`` falling)
+   * - clk_tx to ``tx_*``
+     - 219.4
+     - 283.2
+     - 21.4 (``tx_valid`` falling)
+   * - clk_core to ``scan_out*``
+     - 211.7
+     - 318.5
+     - 15.0 (``scan_out[15]`` falling)
+   * - ``rst_cfg_n`` to the ``cfg_*`` ready and valid outputs and ``cfg_irq``
+     - 65.6
+     - 119.7
+     - 17.2 (``cfg_awready`` falling)
+   * - ``rst_mac_n`` to ``mac_tready``, ``mac_req_valid`` and ``mac_status_valid``
+     - 68.3
+     - 88.3
+     - 16.4 (``mac_tready`` falling)
+   * - ``rst_tx_n`` to ``tx_valid``
+     - 101.7
+     - 107.6
+     - 4.1 (``tx_valid`` falling)
 
-The table comes from a timing session on the final database under the models' conditions, which
-took the earliest and the latest path to each output from a register of its interface's clock.
+The figures come from the log of the early session at FF (``early_func_FF.log`` beside the
+views). Over all ports the early models lie below the models by up to 131.2 ps at SS, 96.8 ps at
+TT and 77.5 ps at FF in the functional mode (``cfg_awready``), and by up to 94.2, 70.7 and
+56.0 ps in the shift mode (``cfg_wready``).
 
 Constraints
 -----------
@@ -203,9 +261,10 @@ drives its pins. The chip's tree must deliver each clock pin early by the block'
 that the block's registers are clocked with the chip's. The models give that insertion, and
 the chip's timing counts it in every arc. clk_core and clk_cfg must arrive in phase, and in
 shift mode the four clock pins must be driven from one point. The chip applies its
-own derates to the model's arcs, as to any cell. For hold on paths that start at block outputs,
-we recommend flat timing with the block's netlist and SPEF (OpenSTA ``read_spef -path`` on the
-block's instance), or a margin of the spread above.
+own derates to the model's arcs, as to any cell. Hold on paths that start at block outputs
+needs the early model read as the ``-min`` library beside the model. Flat timing with the
+block's netlist and SPEF (OpenSTA ``read_spef -path`` on the block's instance) does without
+models and also takes each output's slew from its own path.
 
 To time the block alone, read the kit's libraries of one corner (with the corrected sequential
 libraries), the netlist, the SPEF and the SDC of that corner:
@@ -225,8 +284,8 @@ Checks
 
 ``scripts/check_views.py`` compares the views with the final database they come from. It runs
 16 OpenROAD and OpenSTA sessions with one thread each, three at a time unless ``--jobs`` says
-otherwise, and took five minutes at ``--jobs 4``. ``make checks`` runs it on
-``build/flow/views/VARIANT`` and ``VIEW_SOURCE``.
+otherwise. It took five minutes at ``--jobs 4`` and 17 minutes at ``--jobs 1``. ``make checks``
+runs it on ``build/flow/views/VARIANT`` and ``VIEW_SOURCE``.
 
 .. list-table::
    :header-rows: 1
@@ -252,9 +311,19 @@ otherwise, and took five minutes at ``--jobs 4``. ``make checks`` runs it on
    * - functional Liberty
      - In a timing session on the database at the same corner, with the delivered SDC under the
        model's conditions (no drivers, loads or derates), the insertion of each clock, setup and
-       hold of 11 inputs and clock to output of 11 outputs agree with the model within 0.5 ps.
+       hold of 11 inputs, clock to output of 11 outputs and the delay of three reset arcs
+       (``rst_cfg_n`` to ``cfg_awready``, ``rst_mac_n`` to ``mac_tready``, ``rst_tx_n`` to
+       ``tx_valid``) agree with the model within 0.5 ps.
+   * - early Liberty
+     - Each early model is read and compared with its model. The library must be the model's
+       with ``_early`` added, and every pin, attribute, arc and table must be equal, except the
+       delay tables of the clock-to-output and reset arcs, where every value must be at most the
+       model's. For the functional early models the session above also takes the earliest
+       arrival at the same 11 outputs and three reset arcs, and the early table at each port's
+       own load must agree with it within 0.5 ps.
 
-Results on run 9 (``make views`` at commit 87e7bbe):
+Results on run 9 with its second ECO round (run9_eco2, ``make views`` at commit c79f57d, which
+gave the same models as commit 87e7bbe apart from the header line):
 
 .. list-table::
    :header-rows: 1
@@ -267,10 +336,14 @@ Results on run 9 (``make views`` at commit 87e7bbe):
        M8 and M9 lie inside pins, and the blockages are on M1 to M7. The six SDCs give 965 (func)
        and 942 (shift) constraints equal to the project's, and the 18 and 14 port slacks are
        equal to the 0.001 ps printed. The shift models have 479 equal arcs on each clock pin. The
-       82 figures of each functional model agree with the session to within 0.001 ps.
+       88 figures of each functional model agree with the session to within 0.001 ps. Each
+       early model keeps every other entry of its model, and its 242 (func) or 888 (shift)
+       delay tables lie below the model's, by up to 131.2 ps (func, SS). The 28 earliest
+       arrivals of each functional early model agree with the session to within 0.001 ps.
    * - sign-off ``rebuilt``
      - PASS, 7 of 7 (LEF equal, no Liberty entry differs), against the views that ``make views``
-       built for run 9 in ``build/flow/views/run9``
+       built for run 9 at commit 87e7bbe. It has not been run on the early models, which are not
+       committed.
 
 Each part was seen to fail on a bad input:
 
@@ -283,9 +356,24 @@ Each part was seen to fail on a bad input:
 - Liberty: a func model at SS written with the drivers (insertion 4 to 14 ps high, input checks
   up to 21 ps and clock to output up to 14 ps off, 71 mismatches), and a shift model at FF
   written with clk_scan on clk_core only (three clock pins are no clocks). Both also lack the
-  header line.
+  header line. The reset arcs: a func model at SS with ``rst_cfg_n`` to ``cfg_awready`` raised
+  by 5 ps.
+- Early Liberty: one copy of the views with four faulty early models gave 32 mismatches. They
+  were a func model at FF with one clock-to-output value of ``cfg_awready`` 1 ps above the
+  model's, a func model at TT that is the model renamed (all 28 session figures off, by up to
+  58.7 ps), a func model at SS without the reset arc of ``cfg_irq`` and with a hold value of
+  ``cfg_wdata[31]`` raised by 3 ps, and a shift model at FF with the model's library name. A
+  missing shift model at TT and one cut in half stop the check.
+- Early model session (``flow/views.tcl``): a func model at FF with the clock-to-output of
+  ``cfg_rdata[0]`` raised by 2 ps (FLW-0969, the latest arrival differs from the model), and a
+  func SDC at FF whose hold false path from the resets names the ports itself, so the session
+  keeps it (FLW-0968, no earliest arrival from ``rst_cfg_n``). The load check (FLW-0970) was
+  seen to stop only with its limit lowered from 0.5 to 0.05 ps in a scratch copy, on
+  ``mac_status_valid`` (0.07 ps).
 
 Not checked: the GDS and the netlist are copies of the flow's files, judged by sign-off on the
 database. The abstract has not been through a chip's place and route, and the models have not
 been compared with flat timing at a chip. Only the ports listed in the script are compared in
-timing, and the shift models only for their clock pins.
+timing, and the shift models only for their clock pins. The shift early models are compared with
+their models only, and with a timing session only in their own generating session. The output
+transitions of the early models are not checked against the earliest paths.
