@@ -157,7 +157,7 @@ The early model is the model with its library renamed (``nukus_uls_func_FF_early
 delay tables of its clock-to-output and reset arcs lowered. Cell, pins, clock tree arcs, setup
 and hold arcs and output transitions are the model's. Each early model is written in a session
 of its own under the model's conditions (one corner's libraries, the block's SPEF, the delivered
-SDC without drivers, port delays, output loads and derates). The session times the earliest and
+SDC without drivers, input delays, output loads and derates). The session times the earliest and
 the latest arrival at every output for each launching clock edge and output transition. Each
 reset that has an arc gets a virtual clock of its own, so that its paths are timed apart from
 the registers'. Every table is then moved by the earliest arrival less the model's own value at

@@ -203,9 +203,9 @@ if {$view eq "early"} {
     utl::error FLW 965 "no clock-to-output table in the model of $mode at $corner"
   }
 
-  # The model's conditions: the delivered SDC without drivers, port delays, output loads and
-  # derates, which the writer sets aside. The resets' hold false path is dropped as well,
-  # because it leaves the resets no earliest arrival.
+  # The model's conditions: the delivered SDC without drivers, input delays, output loads and
+  # derates, which the writer sets aside. Output delays stay, since they move no arrival. The
+  # resets' hold false path is dropped as well, because it leaves the resets no earliest arrival.
   set file [open $views/nukus_uls_${mode}_$corner.sdc]
   set text [read $file]
   close $file
