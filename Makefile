@@ -1,7 +1,7 @@
 # Nukus-ULS build
 
 FLOW_HOME    ?= /opt/orfs/flow
-FLOW_VARIANT ?= run10
+FLOW_VARIANT ?= run11
 FLOW_WORK    := build/flow
 RESULTS      := $(FLOW_WORK)/results/asap7/nukus_uls/$(FLOW_VARIANT)
 STAMPS       := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Stage inputs
 # A stage reruns when the content of its own inputs changes or when the stage before it
 # was rebuilt. Each stamp holds a digest and is rewritten only when the digest differs.
-SYNTH_INPUTS     = $(sort $(wildcard rtl/*.sv rtl/gen/*.sv)) flow/config.mk flow/synth.mk flow/synth_registers.tcl
+SYNTH_INPUTS     = $(sort $(wildcard rtl/*.sv rtl/gen/*.sv)) flow/config.mk flow/synth.mk flow/synth_registers.tcl flow/synth_keepdc.tcl
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl \
                    constraints/nukus_uls_flow.sdc constraints/nukus_uls_func.sdc
 PLACE_INPUTS     = flow/place.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl \

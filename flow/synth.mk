@@ -22,3 +22,8 @@ export SYNTH_MEMORY_MAX_BITS = 32768
 # Register arrays are mapped to flops word by word and every register is kept
 # (flow/synth_registers.tcl).
 export SYNTH_CANONICALIZE_TCL = flow/synth_registers.tcl
+
+# Synthesis keeps the RTL's behaviour on undefined start states (-keepdc), so that registers
+# which only a free start value makes constant or equal to a neighbour stay registers
+# (flow/synth_keepdc.tcl, which runs the flow's synthesis script).
+export SYNTH_SCRIPT = flow/synth_keepdc.tcl

@@ -101,7 +101,64 @@ stopped with an error instead::
 
 Random inputs never start an encode or fill a bank, which takes a trigger frame, a descriptor
 table and a dispatch, so the entry was taken out again. What is left is to keep those flops
-through synthesis. They go in Yosys's flop optimization (``opt_dff``, whose SAT step in
-``opt -full`` reasons in two-valued logic and replaces or merges such flops), which only
-``-keepdc`` holds back, and the flow's synthesis script runs it after the last hook it offers. Reset values for these registers in the RTL would also pair them, but the RTL is frozen
-and that is a change of the design. The 13 bits and this record are the item's state for now.
+through synthesis. Reset values for these registers in the RTL would also pair them, but the
+RTL is frozen and that is a change of the design.
+
+Synthesis that keeps undefined start values (flow run 11's settings)
+--------------------------------------------------------------------
+
+A small module with the same two structures (a register loaded only with 27, 54 or 81, and a
+5 x 5 signed product stored in 11 bits), put through the flow's synthesis steps in Yosys 0.69,
+showed where the bits go. ``keep`` on the register cells does not hold either step:
+
+- ``opt_dff`` in the fine stage (``opt -fast -full``) logs ``Setting constant 1-bit at
+  position 4`` on the register: its next value is 1 or itself, and its start is undefined.
+- ``wreduce`` in the coarse stage logs ``Removed top 1 bits (of 11) from FF cell``: the top
+  bit's next value is a copy of the bit below it.
+
+Both steps read an undefined start value as a free choice. Yosys's ``-keepdc`` switches off
+every optimization that does so, on ``opt``, ``opt_expr`` and ``wreduce``, and with it the
+small module kept all 18 flops (16 without). The flow's synthesis script calls ``synth`` and
+``opt`` without it and offers no hook after the coarse stage, so ``flow/synth_keepdc.tcl``
+becomes the flow's ``SYNTH_SCRIPT``: it defines ``synth`` (Yosys's own coarse and fine steps,
+in Yosys's order, with ``-keepdc`` where the pass takes it) and ``opt`` (with ``-keepdc``) as
+Tcl procedures, which the flow's ``yosys -import`` leaves in place, and then sources the
+flow's script unchanged. An option of ``synth`` that the procedure does not implement stops
+synthesis; seen once with ``-booth`` on the small module (``synth option -booth is not
+implemented``).
+
+.. list-table:: Synthesis with and without undefined start values kept
+   :header-rows: 1
+
+   * - Synthesis
+     - Cells
+     - Flops
+     - Area (um2)
+   * - run 10's settings (every register kept)
+     - 97,710
+     - 13,850
+     - 17,157
+   * - and ``-keepdc`` (run 11's settings)
+     - 99,156
+     - 14,047
+     - 17,373
+
+The 197 flops more hold the 13 unpaired bits (``u_ldpc.z[4]``, ``fill_addr[10]``,
+``threshold_2592[7]``, ``rr_q[2][22]``, ``preamble[0]`` and ``symbol[4]`` checked by name in
+the netlist); the others were not classed one by one. The cost is 216 um2 (1.3%) at
+synthesis. Two runs of the synthesis gave the same netlist (same MD5).
+
+``signoff run --only rtl`` on run 11's synthesized database (a scratch copy of the
+configuration whose ``odb`` named ``1_synth.odb``; 399 s)::
+
+    PASS  rtl          7 of 7 items passed, 399 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+            note: not a full proof: 35 of 42444 compare points rest on 20000 random cycles (u_parser.crc[0], u_parser.crc[10], u_parser.crc[11] and 32 more)
+
+Every register now has a partner. The 35 points on random cycles (the check's
+``points.txt``) are the 32 bits of the trigger parser's CRC register (``u_parser.crc``) and 3
+bits of the SIG encoder's CRC (``u_sequencer.u_sig_encoder.crc_bits``), whose next states the
+proof left undecided; they rest on sign-off's 64 random runs and are not proved. This pass is on the synthesized netlist only: the check on a final layout
+built from run 11's synthesis has not been run, so the ``rtl`` item stays pending until it
+has.
