@@ -56,9 +56,9 @@ Checks
      - openroad on the final database with the flow's SDC
      - flow run 7's final database on the first outline (50.22%)
    * - ``check_views.py``
-     - the delivered SDCs stand alone and give the project SDCs' constraints; the shift models have clk_scan on all four clock pins; the functional models' insertion and port timing agree with a session on the final database
+     - the delivered SDCs stand alone and give the project SDCs' constraints; the shift models have clk_scan on all four clock pins; the functional models' insertion and port timing agree with a session on the final database; each early model has its model's pins and arcs, no delay above the model's, and the session's earliest arrival at the outputs within 0.5 ps
      - OpenSTA sessions per mode and corner on the final netlist and the views of ``make views``
-     - an SDC with one reference register moved and one with its ``source`` line back, a functional model written with the port drivers, a shift model with clk_scan on clk_core only, and an earlier abstract with supply shapes outside its pins
+     - an SDC with one reference register moved and one with its ``source`` line back, a functional model written with the port drivers, a shift model with clk_scan on clk_core only, an earlier abstract with supply shapes outside its pins, and early models that were missing, cut short, raised above the model at one value, the late model renamed, or short of a reset arc (the views page lists them)
    * - ``scan_shift.py``
      - every chain shifts without losing or corrupting a bit
      - Icarus on the scan paths of the stitched layout, cut out with their clock trees, clock gates and scan-enable buffers, shifting a random pattern for the longest chain plus 128 cycles
@@ -130,7 +130,7 @@ Results
      - PASS, all 13 items, utilization 52.02% among them (cells 14,339 um2 and macros 4,926 um2 in a core of 37,036 um2, 16,126 um2 of fill left out)
    * - ``check_views.py``
      - views of flow run 9 and its final database
-     - PASS, LEF, SDC and Liberty views agree with the database (the views page gives the figures)
+     - PASS, LEF, SDC and Liberty views agree with the database (the views page gives the figures); the early models were checked on run 9's second ECO round (``run9_eco2``), 17 minutes with one job
 
 The RTL checks ran on the frozen RTL (readout latency 7), and the layout checks on flow run 9,
 which was built from the same RTL. On run 9 the tree report misses only in the shift mode at SS,

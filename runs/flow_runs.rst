@@ -120,3 +120,13 @@ not run before routing. Cell area includes the SRAMs.
      - not recorded
      - 103,791
      - Frozen RTL on the 52% outline (run 9)
+   * - 10
+     - closing run from a clean clone (every register kept in synthesis, new root chains); stopped in the ECO on GRT-0116
+     - -54.5 (ECO, functional mode, global-routing parasitics)
+     - -247
+     - +13.5 (ECO, functional mode, before repair)
+     - 0 after global routing; the ECO's incremental route stopped with congestion
+     - not run
+     - 17,157 (synthesis)
+     - 97,710 (synthesis)
+     - Flow run 10: closing run stopped at the ECO
