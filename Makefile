@@ -1,7 +1,7 @@
 # Nukus-ULS build
 
 FLOW_HOME    ?= /opt/orfs/flow
-FLOW_VARIANT ?= run11
+FLOW_VARIANT ?= run12
 FLOW_WORK    := build/flow
 RESULTS      := $(FLOW_WORK)/results/asap7/nukus_uls/$(FLOW_VARIANT)
 STAMPS       := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)

@@ -7,9 +7,12 @@
 # meaning, which sign-off's comparison with the RTL reads as a difference. For the same reason a
 # register after a constant table stays a register (-nordff) and is not taken into the table's
 # read port, where it came out under the table's name (u_mapper.ru_rom.seg1_hi).
+# Multipliers are Booth-encoded (-booth). The deepest paths are the butterfly's 17 x 7 products,
+# the rotator's and the mapper's, and with the stock array they had 22 to 49 ps at synthesis
+# without wires (run 11), which placement and the tree's OCV used up.
 export ASAP7_USE_VT   = LVT RVT SLVT
 export ADDER_MAP_FILE :=
-export SYNTH_ARGS     = -noabc -nofsm -nordff
+export SYNTH_ARGS     = -noabc -nofsm -nordff -booth
 
 # DFFHQx4 has no scan twin. The Makefile adds it to DONT_USE_CELLS on make's command line,
 # because the platform overwrites the variable, so every flop maps to DFFHQN.

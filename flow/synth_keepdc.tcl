@@ -36,6 +36,7 @@ proc synth {args} {
   set nofsm 0
   set nordff 0
   set noabc 0
+  set booth 0
   set extra_maps {}
   for {set i 0} {$i < [llength $args]} {incr i} {
     set arg [lindex $args $i]
@@ -46,6 +47,7 @@ proc synth {args} {
       -nofsm { set nofsm 1 }
       -nordff { set nordff 1 }
       -noabc { set noabc 1 }
+      -booth { set booth 1 }
       -extra-map { incr i; lappend extra_maps [lindex $args $i] }
       default { error "synth_keepdc: synth option $arg is not implemented" }
     }
@@ -80,6 +82,7 @@ proc synth {args} {
         yosys wreduce -keepdc
         yosys peepopt
         yosys opt_clean
+        if {$booth} { yosys booth }
         yosys alumacc
         yosys share
         uls_keepdc_opt
