@@ -162,3 +162,22 @@ bits of the SIG encoder's CRC (``u_sequencer.u_sig_encoder.crc_bits``), whose ne
 proof left undecided; they rest on sign-off's 64 random runs and are not proved. This pass is on the synthesized netlist only: the check on a final layout
 built from run 11's synthesis has not been run, so the ``rtl`` item stays pending until it
 has.
+
+Booth-encoded multipliers (flow run 12's settings)
+--------------------------------------------------
+
+Flow run 12 adds ``-booth`` to synthesis for setup (``runs/flow_10_closing.rst``). The same
+check on its synthesized database passed again, with more of the comparison resting on random
+cycles::
+
+    PASS  rtl          7 of 7 items passed, 738 s
+            note: not a full proof: 579 of 42444 compare points rest on 20000 random cycles (u_ifft.u_engine.bank_a_q[0][1], u_ifft.u_engine.bank_b_q[0][1], u_ifft.u_engine.read_hit[0] and 576 more)
+
+The 579 undecided points are the registers after a Booth-encoded product and what they feed
+(the butterfly's ``rr_q``, ``ri_q``, ``ir_q`` and ``ii_q``, 57 bits each; the mapper's
+``part`` and ``d4_prod``; the rotator's and the NCO's products), the parser's CRC (32) and a
+few bank and read-hit bits of the engine. The proof does not decide a product whose structure
+differs from the RTL's, which is the case the check's random runs are there for. Those runs
+start from random register states, so every product register sees random operands. The
+products are also simulated at gate level on the bench's workload by sign-off's ``gatesim``,
+which compares every sample with the model. They are not proved equal to the RTL.
