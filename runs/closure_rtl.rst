@@ -177,7 +177,7 @@ The 579 undecided points are the registers after a Booth-encoded product and wha
 (the butterfly's ``rr_q``, ``ri_q``, ``ir_q`` and ``ii_q``, 57 bits each; the mapper's
 ``part`` and ``d4_prod``; the rotator's and the NCO's products), the parser's CRC (32) and a
 few bank and read-hit bits of the engine. The proof does not decide a product whose structure
-differs from the RTL's, which is the case the check's random runs are there for. Those runs
-start from random register states, so every product register sees random operands. The
+differs from the RTL's, which is the case the check's random runs are there for. How far those
+runs vary the products' operands was not measured (random inputs start no transform). The
 products are also simulated at gate level on the bench's workload by sign-off's ``gatesim``,
 which compares every sample with the model. They are not proved equal to the RTL.
