@@ -56,13 +56,25 @@ proc load_mode {odb sdc} {
 
 # On the routed database the ECO times with the extraction of that layout (ULS_ECO_SPEF, one
 # set of rules for both corners), and new nets go without parasitics until the next extraction.
+# The repairs' incremental routing needs the global router's own routes, so the block is routed
+# globally there too, after its detailed wires come off (the route step takes them all off
+# anyway). In run 11's second round the resizer stopped on a net that the global router could not
+# route past the detailed wires (RSZ-0074), and without incremental routing it crashed on a pin
+# swap.
 proc route_for_estimates {} {
+  if {[env_var_exists_and_non_empty ULS_ECO_SPEF]} {
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -congestion_report_file $::env(ULS_ECO_RESULTS)/congestion_$::env(ULS_ECO_STEP).rpt
   if {[env_var_exists_and_non_empty ULS_ECO_SPEF]} {
     read_spef -corner slow $::env(ULS_ECO_SPEF)
     read_spef -corner fast $::env(ULS_ECO_SPEF)
     return
   }
-  global_route -congestion_report_file $::env(ULS_ECO_RESULTS)/congestion_$::env(ULS_ECO_STEP).rpt
   estimate_parasitics -global_routing
 }
 
