@@ -91,21 +91,6 @@ module = "uls_mapper_amp_rom"
 reason = "constant table of tone amplitudes by field, RU size, LTF type and modulation, printed by model/uls_model/tables.py from the same amplitude rule that the model applies; the bench reaches only the combinations its runs use"
 
 [[allow]]
-what = "constant_output"
-names = ["cfg_bresp[0]", "cfg_rresp[0]"]
-reason = "the register file answers only OKAY (00) and SLVERR (10), so bit 0 of every response is 0"
-
-[[allow]]
-what = "constant_output"
-names = ["mac_status[6]", "mac_status[7]"]
-reason = "status codes run from 0x00 to 0x2F (the sequencer's outcome table), so the two top bits are 0"
-
-[[allow]]
-what = "constant_output"
-names = ["mac_req_bytes[21]", "mac_req_bytes[22]"]
-reason = "the longest PSDU of an 80 MHz single-stream TB PPDU (UL Length 4095 at EHT-MCS 13 on RU996) is about 490 kB, under 2^21 bytes, so synthesis keeps the top two request bits at 0"
-
-[[allow]]
 what = "unread_input"
 names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]"]
 reason = "registers sit at word addresses and address bits 1:0 are ignored, as the interface specification states"
