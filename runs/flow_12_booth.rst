@@ -91,3 +91,70 @@ With that, the second round's sessions ran through on run 11's first-round layou
 
 The detailed route of that round and its final report were not run, so whether the changed
 nets route clean and what sign-off reads afterwards is open.
+
+Sign-off of run 11's first round
+--------------------------------
+
+``signoff run signoff/nukus_uls.toml -D final=run11_eco -j 8`` (not recorded, 40 minutes) on
+run 11's first-round layout, at commit 2fa8ddd of the flow, gave SIGNOFF FAIL with 25 checks
+passing::
+
+    FAIL  structure    6 of 7 items passed, 66 s
+            fail listed: 6 [[allow]] names that match no finding: constant_output cfg_bresp[0], constant_output cfg_rresp[0], constant_output mac_status[6], constant_output mac_status[7], constant_output mac_req_bytes[21] and 1 more
+    FAIL  slack        35 of 36 items passed, 395 s
+            fail setup/func/SS: -0.004565 ns (at least 0), u_output.u_nco.phasor_cos[4]$_DFF_P_/QN to u_output.u_rotator.cos_q_low[22]$_DFF_P_/D; 1 of 28345 endpoints miss, by 0.004565 ns in all
+    FAIL  rtl          7 of 8 items passed, 1756 s
+            fail pending/registers: nothing fails under the pending row nukus_uls:rtl:registers: remove the row
+            note: not a full proof: 9 of 42444 compare points rest on 20000 random cycles (u_parser.crc[13], u_parser.crc[14], u_parser.crc[15] and 6 more)
+    FAIL  record       15 of 19 items passed, 0 s
+    SIGNOFF FAIL nukus_uls (not signed off): 25 passed; failed: rtl, structure, slack, rebuilt, record; not applicable: frozen, antenna, levels, faults
+
+The RTL comparison passes on a routed layout for the first time: every register pairs, and the
+check failed only on its pending row, which is now removed. The six constant outputs that the
+configuration listed (response bit 0, the top status and request bits) are now driven by their
+kept registers, whose start value is undefined, so they are no longer constant in the netlist;
+their entries are out. ``rebuilt`` ran before the views were written and found none (the
+committed views are run 9's in any case), and ``record`` compares with run 9's recorded
+figures. Hold is met in both modes at every corner, at +2.96 ps at worst (the twiddle table's
+write enable into its SRAM at FF, the endpoint that missed by 0.48 ps in run 9's first round).
+Drop (0.85%), DRC, LVS, crossings, equivalence, gate-level simulation and the rest passed.
+
+.. list-table:: Worst setup and hold by mode and corner (sign-off, run 11, first round)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup (ps)
+     - Hold (ps)
+   * - functional SS
+     - -4.6 (``u_output.u_nco.phasor_cos[4]`` to ``u_output.u_rotator.cos_q_low[22]``)
+     - +19.2
+   * - functional TT
+     - +255.7
+     - +16.4
+   * - functional FF
+     - +280.9
+     - +3.0 (twiddle table ``we_q`` to its SRAM's ``we_in``)
+   * - shift SS
+     - +4,347
+     - +13.3
+   * - shift TT
+     - +4,454
+     - +10.1
+   * - shift FF
+     - +4,511
+     - +3.0 (the same twiddle path)
+
+``make checks ECO_ROUNDS=1`` on the same layout::
+
+    TREE_REPORT PASS: worst insertion 319.5 ps (limit 350), worst skew 61.8 ps (limit 80), 15 clock reports
+    HOLD_TABLE PASS: 6011 hold-repair cells, 603.6 um2, 4.14% of 14595.3 um2 of standard cells (limit 10%)
+    FAIL utilization            53.12% (52% planned, within 1 points), cells 14747 um2, macros 4926 um2, core 37036 um2, fill 15718 um2 left out
+    SLVT_SHARE PASS: 19134 SLVT of 250542 standard cells, 7.6% (17.9% without 143895 tap, fill and decap cells), limit 25%
+    SCAN_CHAINS PASS: 16 chains of 864 to 865 flops (0.1%, limit 5%), 13832 of 13832 scan flops chained, 34 lockup latches, scan ports on the south edge
+
+The root chains of run 10's flow bring clk_scan's skew to 61.8 ps (run 9: 87.5 ps), which closes
+the tree class on this layout. The utilization check fails: keeping every register and every
+undefined start value added 408 um2 of cells against run 9, and the outline is held to the
+specification's die-area goal (38,818 um2 against at most 38,900), so 52% within one point
+cannot be met with it. Run 12's Booth multipliers add about 170 um2 more. The miss is listed in
+the README; neither the outline nor the check was changed for it.
