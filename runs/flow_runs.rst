@@ -130,3 +130,23 @@ not run before routing. Cell area includes the SRAMs.
      - 17,157 (synthesis)
      - 97,710 (synthesis)
      - Flow run 10: closing run stopped at the ECO
+   * - 11
+     - final database after the first ECO round (undefined start values kept in synthesis), sign-off; the second round's sessions after the fix, not routed
+     - -4.6 (sign-off, functional mode at SS, one endpoint)
+     - -4.6
+     - +3.0 (sign-off, both modes at FF)
+     - 0 (global routing)
+     - 0 (router); sign-off: none beyond a stock block's
+     - 19,521 (cells 14,595 and SRAMs 4,926, sign-off)
+     - 106,647
+     - Flow runs 11 and 12
+   * - 12
+     - first ECO round on the global-routed database (Booth multipliers)
+     - +10.0 (ECO, functional mode, global-routing parasitics)
+     - 0
+     - +13.9 (ECO, functional mode)
+     - 0 (global routing)
+     - not run
+     - 17,545 (synthesis)
+     - 101,365 (synthesis)
+     - Flow runs 11 and 12
