@@ -181,3 +181,17 @@ differs from the RTL's, which is the case the check's random runs are there for.
 runs vary the products' operands was not measured (random inputs start no transform). The
 products are also simulated at gate level on the bench's workload by sign-off's ``gatesim``,
 which compares every sample with the model. They are not proved equal to the RTL.
+
+On a routed layout
+------------------
+
+Sign-off of flow run 11's first-round layout, built from the ``-keepdc`` synthesis, passed the
+comparison of every register and failed only because the pending row no longer had anything
+to hold::
+
+    FAIL  rtl          7 of 8 items passed, 1756 s
+            fail pending/registers: nothing fails under the pending row nukus_uls:rtl:registers: remove the row
+            note: not a full proof: 9 of 42444 compare points rest on 20000 random cycles (u_parser.crc[13], u_parser.crc[14], u_parser.crc[15] and 6 more)
+
+The row is removed. Run 12's Booth multipliers have been compared on the synthesized
+database only (above).

@@ -49,3 +49,16 @@ encoder (``u_ldpc.gather_offset[1]`` to ``u_ldpc.store[1][61]``), not in the rot
 butterfly. The repair at global routing left run 9 18 ps short where run 8 had been within
 0.5 ps; the two runs differ in the outline (52% against 50%), which was not separated from the
 rest. Detailed routing and extraction gave 22 ps back in run 9 and 35 ps in run 7.
+
+Runs 10 to 12
+-------------
+
+Run 10, with every register kept in synthesis, lost setup on the butterfly's 17 x 7 products
+(-53.7 ps after repair at global routing, -54.5 ps after the ECO), and its closing run stopped
+there (``runs/flow_10_closing.rst``). The products had 22 to 49 ps at synthesis without wires,
+and the derate on clock branches that part near the root took 43 ps of that on the worst path.
+Run 11 ended its first round at -4.6 ps at sign-off (one rotator product endpoint). Booth
+encoding of every multiplier (run 12) gave the products 4 to 55 ps at synthesis, and run 12
+reached +1.4 ps after repair at global routing and +10.0 ps after its first ECO round, where
+runs 9 to 11 had stood at -10.8 to -54.5 ps (``runs/flow_12_booth.rst``). Its routed result is
+open.

@@ -65,3 +65,19 @@ inside clk_core's 298.3 to 402.7 ps. The routed result is for the next full run;
 keeps its chains, so its clk_scan skew stays open. clk_cfg 11 ps ahead of clk_core at SS moves
 the synchronous crossings' margins (integration notes, clk_cfg and clk_core), which the next
 run's sign-off times.
+
+Result on a routed layout
+-------------------------
+
+Flow run 11 (run 10's tree step, with synthesis that keeps undefined start values) chose 8, 8
+and 7 root buffers for clk_cfg, clk_mac and clk_tx. The tree report on its first-round final
+database with its extraction passed::
+
+    shift  SS     clk_scan          257.7        319.5       61.8
+    TREE_REPORT PASS: worst insertion 319.5 ps (limit 350), worst skew 61.8 ps (limit 80), 15 clock reports
+
+clk_scan's skew went from 87.5 ps (run 9) to 61.8 ps, and the insertion from 332.5 to 319.5 ps.
+Run 10's tree-stage database, read the same way as above, had put clk_cfg 26 ps ahead of
+clk_core's earliest register and read 134.7 ps for clk_scan; run 10 was never routed, so that
+figure was not carried to an extracted layout. Run 12's tree (8, 7 and 6 buffers) has not been
+routed either.
