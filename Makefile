@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(ULS_DONT_USE)"
 
-.PHONY: synth floorplan place place-gp cts grt route eco final picture views check-floorplan ci-flow clean-flow FORCE
+.PHONY: synth floorplan place place-gp cts grt route eco final picture views update-views check-floorplan ci-flow clean-flow FORCE
 
 # Stage inputs
 # A stage reruns when the content of its own inputs changes or when the stage before it
@@ -196,6 +196,12 @@ $(VIEWS)/nukus_uls.gds: $(VIEW_SOURCE)/6_final.gds
 $(VIEWS)/nukus_uls.v: $(VIEW_SOURCE)/6_final.v
 	@mkdir -p $(VIEWS)
 	cp $< $@
+
+# Committed views
+# Sign-off's rebuilt check compares the LEF and Liberty files in views/ with those of make views,
+# so after a new final layout they are copied here and committed with its records.
+update-views: views
+	cp $(VIEWS)/nukus_uls.lef $(VIEW_MODELS) $(VIEW_EARLY) views/
 
 # Checks of the placed design
 check-floorplan: $(RESULTS)/3_place.odb

@@ -78,9 +78,10 @@ listed in `doc/checks.rst`.
 
 Open:
 
-- the closing run: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of this commit
-  (flow run 12 with both ECO rounds), then the views of that layout committed and the sign-off
-  run again, since `rebuilt` compares the committed views with the rebuilt ones;
+- the closing run: `make final views` from a clean checkout of this commit (flow run 12 with
+  both ECO rounds), `make update-views` and a commit of the views, then
+  `make signoff SIGNOFF_FLAGS=--record`, since `rebuilt` compares the committed views with the
+  rebuilt ones;
 - setup at SS on run 12's routed layout: met at its first ECO round (+10.0 ps), not yet routed;
   run 11 missed by 4.6 ps;
 - the second ECO round's new global routing on a routed start ran through its sessions on run
@@ -109,6 +110,7 @@ installed and fails on any tool that is missing.
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make eco`, `make final` | the flow, stage by stage, into `build/flow/` in the variant `FLOW_VARIANT` (default `run12`); the ECO and everything after it go into `VARIANT_eco`, and the second round on the routed layout (`ECO_ROUNDS=2`, the default; 1 stops after the first) goes into `VARIANT_eco2` |
 | `make views` | the hand-off views of the final layout into `build/flow/views/VARIANT/` |
+| `make update-views` | copies the built LEF and Liberty files into `views/`, to be committed with the layout's records, since sign-off compares the committed ones with the rebuilt ones |
 | `make picture` | `runs/routed.png` from the final report's routing image |
 | `make checks` | the project's own checks of the built layout (`doc/checks.rst`) |
 | `make hold-doc`, `make hold-risks` | regenerate `doc/hold_repair.rst` and `runs/hold_risks.rst` from the final layout |
