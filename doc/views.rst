@@ -165,16 +165,18 @@ the port's load (the pin's ``capacitance``), so the early table gives the earlie
 that load. The session stops with an error when its latest arrival differs from the model's by
 more than 0.5 ps, because it would then not be timing what the writer timed.
 
-At the port's own load the early delay is exact. At any other load the table keeps the shape of
-the latest path's table, which is exact when both paths end in the same cell arc. Every output of
-run 9 is driven by one buffer with nothing else on its net (108 BUFx2, two BUFx16f and one
-BUFx12f, and six tie cells without arcs), so the two paths differ only in that buffer's input
-slew. The session also times every output at the last load of its tables (92.16 fF, and
-737.28 fF for the three large buffers) and stops when the difference between the earliest and
-the latest arrival moves by more than 0.5 ps between the two loads. On run 9 it moves by at most
-0.08 ps at FF, 0.11 ps at TT and 0.35 ps at SS. A scratch session at FF that also loaded every
-output with 10 and 40 fF found at most 0.12 ps. The output transitions of the early model are
-those of the latest path, which we have not compared with the earliest path's.
+At the port's own load the early delay is exact. Every output of run 9 is driven by one buffer
+with nothing else on its net (108 BUFx2, two BUFx16f and one BUFx12f, and six tie cells without
+arcs), so the earliest and the latest path differ only in that buffer's input slew, and their
+difference moves a little with the load. The session also times every output at the last load of
+its tables (92.16 fF, and 737.28 fF for the three large buffers) and halfway to it. The offset of
+each table follows the difference in a straight line from the port's own load to the last load,
+and the session stops when the difference lies more than 0.5 ps off that line halfway. On run 9
+the difference moved by at most 0.08 ps at FF, 0.11 ps at TT and 0.35 ps at SS over the whole
+table, and on run 11 by 0.53 ps at SS (``cfg_rvalid`` from ``rst_cfg_n``), which stopped the
+first version of the session, whose offset was constant. A scratch session at FF that also
+loaded every output with 10 and 40 fF found at most 0.12 ps. The output transitions of the early
+model are those of the latest path, which we have not compared with the earliest path's.
 
 The input arcs need no early copy. For setup the writer takes, over the registers that an input
 reaches, the largest latest data arrival less the capture clock plus the setup time, and for hold
@@ -367,9 +369,11 @@ Each part was seen to fail on a bad input:
 - Early model session (``flow/views.tcl``): a func model at FF with the clock-to-output of
   ``cfg_rdata[0]`` raised by 2 ps (FLW-0969, the latest arrival differs from the model), and a
   func SDC at FF whose hold false path from the resets names the ports itself, so the session
-  keeps it (FLW-0968, no earliest arrival from ``rst_cfg_n``). The load check (FLW-0970) was
-  seen to stop only with its limit lowered from 0.5 to 0.05 ps in a scratch copy, on
-  ``mac_status_valid`` (0.07 ps).
+  keeps it (FLW-0968, no earliest arrival from ``rst_cfg_n``). The load check (FLW-0970) in its
+  first form, a constant offset, stopped on run 11's real views at SS (0.53 ps on
+  ``cfg_rvalid``). In its present form, a straight line checked halfway, it was seen to stop
+  only with its limit lowered from 0.5 to 0.005 ps in a scratch copy, on run 11's func model
+  at SS (``cfg_awready`` from ``rst_cfg_n``, 0.03 ps off the line).
 
 Not checked: the GDS and the netlist are copies of the flow's files, judged by sign-off on the
 database. The abstract has not been through a chip's place and route, and the models have not
