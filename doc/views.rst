@@ -174,7 +174,9 @@ each table follows the difference in a straight line from the port's own load to
 and the session stops when the difference lies more than 0.5 ps off that line halfway. On run 9
 the difference moved by at most 0.08 ps at FF, 0.11 ps at TT and 0.35 ps at SS over the whole
 table, and on run 11 by 0.53 ps at SS (``cfg_rvalid`` from ``rst_cfg_n``), which stopped the
-first version of the session, whose offset was constant. A scratch session at FF that also
+first version of the session, whose offset was constant. Halfway it lay 0.29 ps off the line,
+so an early table of run 11 can be up to about 0.3 ps off between the port's own load and its
+last load. A scratch session at FF that also
 loaded every output with 10 and 40 fF found at most 0.12 ps. The output transitions of the early
 model are those of the latest path, which we have not compared with the earliest path's.
 
