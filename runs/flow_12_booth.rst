@@ -158,3 +158,45 @@ undefined start value added 408 um2 of cells against run 9, and the outline is h
 specification's die-area goal (38,818 um2 against at most 38,900), so 52% within one point
 cannot be met with it. Run 12's Booth multipliers add about 170 um2 more. The miss is listed in
 the README; neither the outline nor the check was changed for it.
+
+Run 12 routed
+-------------
+
+Run 12's first round was then routed and reported in its work folder: detailed routing took 66
+minutes on 10 threads (35.8 GB) and ended with 0 violations, and the final report read setup
++5.99 ps (``u_regs.cfg_sifs_samples[0]`` to ``u_sequencer.release_sum[31]``) and no negative
+TNS. ``signoff run signoff/nukus_uls.toml -D final=run12_eco --only slack`` on that layout, at
+commit c8d2631 of the flow (not recorded, 4 minutes)::
+
+    PASS  slack        36 of 36 items passed, 239 s
+    figures: period_ns=1 setup_slack_ns=0.00599 hold_slack_ns=0.00137
+
+.. list-table:: Worst setup and hold by mode and corner (sign-off slack only, run 12, first round)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup (ps)
+     - Hold (ps)
+   * - functional SS
+     - +6.0 (``u_regs.cfg_sifs_samples[0]`` to ``u_sequencer.release_sum[31]``)
+     - +13.3
+   * - functional TT
+     - +248.6
+     - +7.3
+   * - functional FF
+     - +281.4
+     - +1.8 (``scan_in[4]`` to ``u_output.u_rotator.sin_q_high[13]`` SI)
+   * - shift SS
+     - +4,347
+     - +10.6
+   * - shift TT
+     - +4,463
+     - +8.3
+   * - shift FF
+     - +4,525
+     - +1.4 (the same scan input)
+
+Setup and hold are met at every corner in both modes on run 12's first round, and the butterfly,
+rotator and mapper products are off the worst list. Hold is thin at FF on one scan input into
+the rotator (+1.4 ps), which the second round's 10 ps hold margin would repair. The other
+checks, the second round and the views were not run on run 12.

@@ -141,12 +141,12 @@ not run before routing. Cell area includes the SRAMs.
      - 106,647
      - Flow runs 11 and 12
    * - 12
-     - first ECO round on the global-routed database (Booth multipliers)
-     - +10.0 (ECO, functional mode, global-routing parasitics)
+     - final database after the first ECO round (Booth multipliers), sign-off of slack only
+     - +6.0 (sign-off, functional mode at SS)
      - 0
-     - +13.9 (ECO, functional mode)
+     - +1.4 (sign-off, shift mode at FF)
      - 0 (global routing)
-     - not run
+     - 0 (router); sign-off DRC not run
      - 17,545 (synthesis)
      - 101,365 (synthesis)
      - Flow runs 11 and 12

@@ -15,8 +15,10 @@ from a clean checkout yet. The flow at this commit is flow run 12's: synthesis k
 register and every undefined start value (so that sign-off's RTL comparison pairs every
 register), multipliers are Booth-encoded (for setup on the butterfly's, the rotator's and the
 mapper's products), and the second ECO round on the routed layout routes the block globally
-again before it repairs. Run 12 has been built only as far as its first ECO round, where setup
-at SS read +10.0 ps in the functional mode. Its detailed routing was not finished.
+again before it repairs. Run 12 was routed through its first ECO round in a work folder (0
+router violations), and sign-off's slack check alone passed on it: setup +6.0 ps at SS and hold
++1.4 ps at worst, met at every corner in both modes. The rest of sign-off, the second round and
+the views were not run on it.
 
 The last sign-off is flow run 11's, the same flow without Booth encoding, on its first-round
 layout (variant `run11_eco`, flow of commit 2fa8ddd, not from a clean checkout, not recorded in
@@ -82,8 +84,8 @@ Open:
   both ECO rounds), `make update-views` and a commit of the views, then
   `make signoff SIGNOFF_FLAGS=--record`, since `rebuilt` compares the committed views with the
   rebuilt ones;
-- setup at SS on run 12's routed layout: met at its first ECO round (+10.0 ps), not yet routed;
-  run 11 missed by 4.6 ps;
+- the full sign-off of run 12: only its slack check has run (pass, setup +6.0 ps, hold +1.4 ps
+  at FF on one scan input into the rotator); run 11 missed setup by 4.6 ps;
 - the second ECO round's new global routing on a routed start ran through its sessions on run
   11 (setup -4.6 to +9.6 ps) but its detailed route was not run;
 - utilization: 53.12% on run 11 and about 0.5 points more expected with Booth encoding, against
