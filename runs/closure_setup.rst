@@ -60,5 +60,6 @@ and the derate on clock branches that part near the root took 43 ps of that on t
 Run 11 ended its first round at -4.6 ps at sign-off (one rotator product endpoint). Booth
 encoding of every multiplier (run 12) gave the products 4 to 55 ps at synthesis, and run 12
 reached +1.4 ps after repair at global routing and +10.0 ps after its first ECO round, where
-runs 9 to 11 had stood at -10.8 to -54.5 ps (``runs/flow_12_booth.rst``). Its routed result is
-open.
+runs 9 to 11 had stood at -10.8 to -54.5 ps (``runs/flow_12_booth.rst``). Routed, its first
+round read +6.0 ps at SS in sign-off's slack check (``u_sequencer.release_sum[31]``), with
+the products off the worst list.
