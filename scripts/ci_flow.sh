@@ -4,11 +4,14 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 variant=${FLOW_VARIANT:?set by make ci-flow}
+# The floorplan check reads the kit's libraries under FLOW_HOME, which the Makefile defaults but
+# does not export (a CI shell without it stopped the check before its first line).
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 results=build/flow/results/asap7/nukus_uls/$variant
 make place-gp FLOW_VARIANT="$variant"
 
 orfs_var() {
-  make --no-print-directory -f "${FLOW_HOME:-/opt/orfs/flow}/Makefile" DESIGN_CONFIG=flow/config.mk \
+  make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG=flow/config.mk \
     WORK_HOME=build/flow FLOW_VARIANT="$variant" "print-$1" | sed 's/.*: //'
 }
 export MIN_ROUTING_LAYER=$(orfs_var MIN_ROUTING_LAYER)
