@@ -116,15 +116,11 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_1_grt.odb
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 	$(ORFS_ECO) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-finish do-gds
 
-# Second ECO round (ECO_ROUNDS=2; the default is 1). Run 9's first round left a 0.48 ps hold
-# miss at FF that only the routed layout's extraction showed; run 12's first round met setup and
-# hold at every corner in both modes (sign-off slack: +6.0 ps and +1.4 ps), and the round's new
-# global routing on a routed start has been run through its sessions but not through detailed
-# routing, so the closing run stops after the first round.
-# It starts from the routed layout of the first round and times it with that layout's own
-# extraction, which is sign-off's too (the same rules; run 7's SPEF files differ only in their
-# date line). The detailed router then routes the block again, in the variant VARIANT_eco2.
-ECO_ROUNDS   ?= 1
+# Second ECO round (ECO_ROUNDS=2, the default)
+# Run 9's first round left a 0.48 ps hold miss at FF that only the routed layout's extraction
+# showed, and run 12's left 32 loads of one net over the slew limit at FF, which the round's
+# functional session splits.
+ECO_ROUNDS   ?= 2
 ECO2_VARIANT := $(FLOW_VARIANT)_eco2
 ECO2_RESULTS := $(FLOW_WORK)/results/asap7/nukus_uls/$(ECO2_VARIANT)
 ECO_LOGS     := $(FLOW_WORK)/logs/asap7/nukus_uls/$(ECO_VARIANT)

@@ -78,6 +78,101 @@ proc route_for_estimates {} {
   estimate_parasitics -global_routing
 }
 
+# Loads over the slew limit
+# On run 12's routed layout a BUFx24 from placement drove 150 loads across the datapath, and the
+# extraction put 32 of them over the 320 ps limit at FF (333 ps). repair_design passes over that
+# net, whose driver pin is within the limit, so each such net gets one BUFx12f for each group of
+# at most 40 loads, placed at the group's centre.
+proc slew_violators {} {
+  with_output_to_variable report {
+    report_check_types -max_slew -violators
+  }
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc split_slow_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach pin [slew_violators] {
+    set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    if {$net ni $nets} {
+      lappend nets $net
+    }
+  }
+  set group_size 40
+  foreach name $nets {
+    set loads {}
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list [$iterm getName "/"] $x $y]
+      }
+    }
+    set groups [expr {([llength $loads] + $group_size - 1) / $group_size}]
+    if {$groups < 2} {
+      utl::warn FLW 955 "$name: [llength $loads] loads over the slew limit, left to repair_design"
+      continue
+    }
+
+    # Groups by k-means over the load positions, seeded in slices from west to east
+    set loads [lsort -real -index 1 $loads]
+    set centres {}
+    for {set group 0} {$group < $groups} {incr group} {
+      set first [expr {$group * [llength $loads] / $groups}]
+      lappend centres [lrange [lindex $loads $first] 1 2]
+    }
+    for {set pass 0} {$pass < 10} {incr pass} {
+      set members [lrepeat $groups {}]
+      foreach load $loads {
+        lassign $load pin x y
+        set best 0
+        set best_distance inf
+        for {set group 0} {$group < $groups} {incr group} {
+          lassign [lindex $centres $group] cx cy
+          set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+          if {$distance < $best_distance} {
+            set best $group
+            set best_distance $distance
+          }
+        }
+        lset members $best [linsert [lindex $members $best] end $load]
+      }
+      set centres {}
+      foreach group_loads $members {
+        set sx 0.0
+        set sy 0.0
+        foreach load $group_loads {
+          set sx [expr {$sx + [lindex $load 1]}]
+          set sy [expr {$sy + [lindex $load 2]}]
+        }
+        set count [expr {max(1, [llength $group_loads])}]
+        lappend centres [list [expr {$sx / $count}] [expr {$sy / $count}]]
+      }
+    }
+
+    set dbu [$block getDbUnitsPerMicron]
+    set index 0
+    foreach group_loads $members centre $centres {
+      if {$group_loads eq {}} {
+        continue
+      }
+      set pins [lmap load $group_loads {lindex $load 0}]
+      lassign $centre cx cy
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $name -load_pins [get_pins $pins] \
+        -location [list [expr {$cx / $dbu}] [expr {$cy / $dbu}]] \
+        -buffer_name eco_slew_${index}_[regsub -all {\W} $name _]
+      incr index
+    }
+    utl::info FLW 956 "$name: [llength $loads] loads split over $index buffers"
+  }
+}
+
 proc estimate_after_repair {} {
   if {![env_var_exists_and_non_empty ULS_ECO_SPEF]} {
     estimate_parasitics -global_routing
@@ -105,6 +200,9 @@ switch $step {
     unset_case_analysis [get_ports {scan_mode scan_en}]
     repair_design -slew_margin 10 -cap_margin 10
     set_case_analysis 0 [get_ports {scan_mode scan_en}]
+    if {[env_var_exists_and_non_empty ULS_ECO_SPEF]} {
+      split_slow_nets
+    }
     repair_timing -setup -setup_margin $::env(ULS_ECO_SETUP_MARGIN) -verbose
     repair_timing -hold -hold_margin $::env(ULS_ECO_HOLD_MARGIN) -verbose
     detailed_placement

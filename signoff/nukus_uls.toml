@@ -10,7 +10,7 @@ related_clocks = [["clk_cfg", "clk_core"]]
 # The flow variant that was synthesized, and its ECO variant, which holds the final layout
 [vars]
 variant = "run12"
-final = "run12_eco"
+final = "run12_eco2"
 
 [files]
 synth = "build/flow/results/asap7/nukus_uls/$variant/1_2_yosys.v"

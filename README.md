@@ -110,7 +110,7 @@ installed and fails on any tool that is missing.
 | `make ci` | the test command: unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan check, `signoff run --early` on the placed database, and the four-state, readout-latency, transform-slack and SLVT checks (22.0 minutes in a clean clone with an empty HOME, at commit 7f01fb0) |
 | `make test` | the unit tests and the set hand-off check |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the model |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make eco`, `make final` | the flow, stage by stage, into `build/flow/` in the variant `FLOW_VARIANT` (default `run12`); the ECO and everything after it go into `VARIANT_eco`, and the second round on the routed layout (`ECO_ROUNDS=2`; the default, 1, stops after the first) goes into `VARIANT_eco2` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make eco`, `make final` | the flow, stage by stage, into `build/flow/` in the variant `FLOW_VARIANT` (default `run12`); the ECO and everything after it go into `VARIANT_eco`, and the second round on the routed layout (`ECO_ROUNDS=2`, the default; 1 stops after the first) goes into `VARIANT_eco2` |
 | `make views` | the hand-off views of the final layout into `build/flow/views/VARIANT/` |
 | `make update-views` | copies the built LEF and Liberty files into `views/`, to be committed with the layout's records, since sign-off compares the committed ones with the rebuilt ones |
 | `make picture` | `runs/routed.png` from the final report's routing image |
