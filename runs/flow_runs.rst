@@ -150,3 +150,13 @@ not run before routing. Cell area includes the SRAMs.
      - 17,545 (synthesis)
      - 101,365 (synthesis)
      - Flow runs 11 and 12
+   * - 13
+     - closing run: first round from a clean clone of 03f658a, second round (slow nets split) at 9db7948, full sign-off of both
+     - +3.5 (sign-off, functional mode at SS; first round +6.0)
+     - 0
+     - +8.6 (sign-off, FF; first round +1.4)
+     - 0 (global routing)
+     - 0 (router, 66 minutes); sign-off: none beyond a stock block's
+     - 19,536 (cells 14,610 and SRAMs 4,926, sign-off)
+     - 107,095
+     - Flow run 13: the closing run

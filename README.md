@@ -6,43 +6,33 @@ trigger asks for (LDPC coding, BPSK to 4096-QAM, any resource unit of an 80 MHz 
 hands it to the RF as 12-bit I/Q samples at 80 Msps, with the first sample exactly one SIFS
 after the trigger ended on air. It is one flat ASAP7 block at 1.0 GHz with 14 SRAMs.
 
-![Routed layout of flow run 11](runs/routed.png)
+![Routed layout of flow run 13](runs/routed.png)
 
-The picture is flow run 11's routed layout after its first ECO round.
+The picture is flow run 13's routed layout after its second ECO round (variant `run12_eco2`).
 
-The design is **not signed off**. No run of the current flow has been taken to GDS and sign-off
-from a clean checkout yet. The flow at this commit is flow run 12's: synthesis keeps every
-register and every undefined start value (so that sign-off's RTL comparison pairs every
-register), multipliers are Booth-encoded (for setup on the butterfly's, the rotator's and the
-mapper's products), and the second ECO round on the routed layout routes the block globally
-again before it repairs. Run 12 was routed through its first ECO round in a work folder (0
-router violations), and sign-off's slack check alone passed on it: setup +6.0 ps at SS and hold
-+1.4 ps at worst, met at every corner in both modes. The rest of sign-off, the second round and
-the views were not run on it.
+Flow run 13 is the closing run: the flow at commit 03f658a built from a clean clone with an
+empty build folder to the first ECO round's GDS, and its second ECO round run with the flow at
+commit 9db7948 in the same build (`runs/flow_13_closing.rst`). The full sign-off of the first
+round failed only on the slew at 32 loads of one net at FF (and on `rebuilt`, since that run
+compared run 9's committed views). The second round, which now splits such nets, was routed
+again with 0 violations, its views were committed at b55c13b, and its sign-off was recorded in
+`runs/signoff.csv`. It gave **SIGNOFF PASS** (29 checks passed, none failed): setup +3.5 ps
+at SS and hold +8.6 ps at worst (FF), met at every corner in both modes. The design is signed
+off on that layout.
 
-The last sign-off is flow run 11's, the same flow without Booth encoding, on its first-round
-layout (variant `run11_eco`, flow of commit 2fa8ddd, not from a clean checkout, not recorded in
-`runs/signoff.csv`). It passed 25 checks. Setup at SS missed by 4.6 ps on one rotator endpoint,
-which Booth encoding targets. The RTL comparison passed on a routed layout for the first time
-and failed only on its pending row (removed since), and six listed constant outputs were no
-longer constant (their entries are removed). The views were not rebuilt for it. Hold was met at
-every corner in both modes, and the project's tree report passed. The floorplan check failed on
-utilization (53.12% against 52% within one point), because the kept registers enlarged the
-design while the outline is held to the specification's die-area goal.
-
-Flow run 10, started as the closing run from a clean clone of commit b0c4df3, stopped in its
-first ECO round with setup at -54.5 ps on the butterfly's products (`runs/flow_10_closing.rst`).
-Flow run 9's second ECO round (commit b0c4df3's flow) is the last layout on which setup and hold
-were both met at sign-off (+15.4 ps and +7.7 ps); its RTL comparison and tree report failed.
+The project's own checks of that layout pass except the floorplan check's utilization: 53.16%
+against 52% within one point, with the die at the specification's area goal. The first round
+was not rebuilt after commit 9db7948, whose change to `flow/eco.tcl` touches only the round on
+a routed start, so a `make signoff` from a clean checkout of this commit, which would build both
+rounds from the start, has not been run.
 
 ## Targets and results
 
-Figures come from the sign-off of flow run 11's first round at commit 2fa8ddd
-(`signoff run signoff/nukus_uls.toml -D final=run11_eco`, whose variant there is run 11) and
-`make checks ECO_ROUNDS=1` on the same tree, with run 9's second round beside them. Bench
-figures are the sign-off run's. `runs/signoff.csv` still holds run 9's first round.
+Figures come from flow run 13's second round (sign-off `signoff run signoff/nukus_uls.toml -j 12
+--record` and `make checks` at commit b55c13b, the views' commit), with its first round beside
+them (sign-off at commit 03f658a). Bench figures are the sign-off run's.
 
-| Target | Limit | Run 11, first round | Run 9, second round | From |
+| Target | Limit | Run 13, second round | Run 13, first round | From |
 |---|---|---|---|---|
 | 1,024-point transform | at most 5,200 core cycles | 5,146 | 5,146 | bench `test=workload` |
 | 1,024-point data-symbol fill | at most 13,600 core cycles | 1,350 | 1,350 | bench `test=workload` |
@@ -50,20 +40,22 @@ figures are the sign-off run's. `runs/signoff.csv` still holds run 9's first rou
 | Symbol-bank read to output FIFO write | at most 7 core cycles | 7 | 7 | `scripts/readout_latency.py` |
 | Release on the programmed sample count | exact | exact in every response | exact | bench, all runs |
 | Least transform slack, eight 1x LTFs | not negative | 2,116 core cycles (model 2,102) | 2,116 | `scripts/transform_slack.py` |
-| Cells | about 50,000 (estimate); planned size 100,000 | 99,142 after synthesis, 106,647 in the layout (run 12: 101,365 after synthesis) | 96,013 and 103,791 | sign-off `size` and `placement` |
-| SLVT share | at most 25% of cells | 7.6% of all cells, 17.9% without taps, fill and decap | 7.9% | `scripts/slvt_share.py` |
-| Setup at SS, both modes | met | **functional -4.6 ps** (one endpoint, `u_output.u_rotator.cos_q_low[22]`), shift +4,347 ps | +15.4 ps | sign-off `slack` |
-| Hold at SS, TT and FF, both modes | met | met: functional +19.2, +16.4 and +3.0 ps; shift +13.3, +10.1 and +3.0 ps | met, +7.7 ps at worst | sign-off `slack` |
-| Hold-repair cells | at most 10% of standard-cell area | 4.14% (6,011 cells, 603.6 um2) | 3.89% | `scripts/hold_table.tcl` |
-| Clock insertion and skew, every clock | at most 350 ps and 80 ps | 319.5 ps and 61.8 ps at worst (clk_scan, shift SS) | 332.5 ps; **87.5 ps** | `scripts/tree_report.tcl` |
-| Outline | 2:1, west to east, 52% utilization | 276.48 x 140.40 um die (38,818 um2 against the 38,900 goal), **53.12%** | 52.02% | sign-off `placement` and `goals`, `scripts/check_floorplan.tcl` |
+| Cells | about 50,000 (estimate); planned size 100,000 | 101,351 after synthesis, 107,095 in the layout | 101,351 and 107,076 | sign-off `size` and `placement` |
+| SLVT share | at most 25% of cells | 6.8% of all cells, 16.0% without taps, fill and decap | not run | `scripts/slvt_share.py` |
+| Setup at SS, both modes | met | met: functional +3.5 ps (`u_regs.cfg_sifs_samples[0]` to `u_sequencer.release_sum[31]`), shift +4,346 ps | met, +6.0 ps | sign-off `slack` |
+| Hold at SS, TT and FF, both modes | met | met: functional +18.2, +17.9 and +8.6 ps; shift +11.5, +12.5 and +8.6 ps | met, +1.4 ps at worst (shift, FF) | sign-off `slack` |
+| Hold-repair cells | at most 10% of standard-cell area | 3.97% (5,753 cells, 580.1 um2) | not run | `scripts/hold_table.tcl` |
+| Clock insertion and skew, every clock | at most 350 ps and 80 ps | 336.6 ps and 71.6 ps at worst (clk_scan over the four trees, shift SS) | not run | `scripts/tree_report.tcl` |
+| Outline | 2:1, west to east, 52% utilization | 276.48 x 140.40 um die (38,818 um2 against the 38,900 goal), **53.16%** | 53.15% (sign-off's count) | sign-off `placement` and `goals`, `scripts/check_floorplan.tcl` |
 | Signals M1 to M7, grid on M8 and M9 | as stated | held | held | sign-off `routing` |
-| Scan chains | 16 on the south edge, lengths within 5% | 16 of 864 to 865 flops; a pattern shifts through every chain | 16 of 846 | `scripts/scan_chains.py`, `scripts/scan_shift.py` |
-| Router violations | none | 0 (detailed routing 72 minutes) | 0 | flow, sign-off `routing` |
+| Scan chains | 16 on the south edge, lengths within 5% | 16 of 864 to 865 flops; a pattern shifts through every chain | not run | `scripts/scan_chains.py`, `scripts/scan_shift.py` |
+| Slew and load at every corner | within the Liberty limits | met | **32 loads of one net at FF over 320 ps (333 ps)** | sign-off `electrical` |
+| Router violations | none | 0 (detailed routing 66 minutes) | 0 (62 minutes) | flow, sign-off `routing` |
 | DRC | no class of error beyond a stock block's | none (84 of 420 windows sampled) | none | sign-off `drc` |
-| Static IR drop per rail | at most 2% | 0.85% at 61.0 mW | 0.85% at 60.4 mW | sign-off `ir` and `power` |
-| RTL comparison | proved or over random cycles | pass, 9 of 42,444 points on random cycles | open (5,521 registers not proved) | sign-off `rtl` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; slack (setup), the rtl pending row, the six constant-output entries, rebuilt (views not built) and record (run 9's figures) failed | SIGNOFF FAIL on two stale rows | `signoff run signoff/nukus_uls.toml` |
+| Static IR drop per rail | at most 2% | 0.85% at 61.0 mW (TT) | 0.85% at 61.0 mW | sign-off `ir` and `power` |
+| RTL comparison | proved or over random cycles | pass, 575 of 42,444 points on random cycles (the Booth products) | pass, 390 points on random cycles | sign-off `rtl` |
+| Hand-off views | rebuilt equal to the committed ones | pass (13 of 13), views of this layout committed | failed (run 9's views compared) | sign-off `rebuilt`, `scripts/check_views.py` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed | SIGNOFF FAIL: electrical, rebuilt | `signoff run signoff/nukus_uls.toml` |
 
 ## Closed and open
 
@@ -71,28 +63,32 @@ Closed: the specification and its review table (`doc/`), the bit-exact Python mo
 (`model/uls_model/`), the RTL of every unit at full size (`rtl/`, frozen), the top-level
 testbench (twelve runs, every sample checked against the model), the constraints by mode with
 every exception and its proof in `doc/constraints.rst`, the flow from synthesis to GDS with two
-ECO rounds, hold at every corner in both modes, the static drop, DRC, hold-repair area, scan,
-the clock trees (run 11), the RTL comparison (run 11), the hand-off views (`make views`: GDS,
-LEF, Liberty for both modes at SS, TT and FF with an early model of each for hold at the chip,
-SPEF, netlist and stand-alone SDCs; the LEF and Liberty files committed in `views/` are run 9's
-and sign-off compares them with the rebuilt ones), the integration notes, and the own checks
-listed in `doc/checks.rst`.
+ECO rounds, and on flow run 13's second round: SIGNOFF PASS in both modes at SS, TT and FF
+(setup, hold, slew and load, static drop, DRC, LVS, crossings, equivalence, RTL comparison,
+gate-level simulation), hold-repair area 3.97%, scan, the clock trees, and the hand-off views
+(`make views`: GDS, LEF, Liberty for both modes at SS, TT and FF with an early model of each for
+hold at the chip, SPEF, netlist and stand-alone SDCs; the LEF and Liberty files in `views/` are
+this layout's, and sign-off's `rebuilt` passes on them). The hold-repair table in
+`doc/hold_repair.rst` is generated from this layout.
 
 Open:
 
-- the closing run: `make final views` from a clean checkout of this commit (flow run 12 with
-  both ECO rounds), `make update-views` and a commit of the views, then
-  `make signoff SIGNOFF_FLAGS=--record`, since `rebuilt` compares the committed views with the
-  rebuilt ones;
-- the full sign-off of run 12: only its slack check has run (pass, setup +6.0 ps, hold +1.4 ps
-  at FF on one scan input into the rotator); run 11 missed setup by 4.6 ps;
-- the second ECO round's new global routing on a routed start ran through its sessions on run
-  11 (setup -4.6 to +9.6 ps) but its detailed route was not run;
-- utilization: 53.12% on run 11 and about 0.5 points more expected with Booth encoding, against
-  52% within one point, with the die at the specification's area goal (`runs/flow_12_booth.rst`);
-- Booth-encoded products are not proved equal to the RTL: the comparison rests 579 points of
-  run 12's synthesized netlist on random cycles, and gate-level simulation covers them on the
-  bench's workload (`runs/closure_rtl.rst`);
+- utilization: 53.16% against 52% within one point (the floorplan check fails), with the die at
+  the specification's area goal of 38,900 um2; synthesis that keeps every register (+1.3% area)
+  and Booth-encoded multipliers grew the cells after the outline was fixed
+  (`runs/flow_12_booth.rst`);
+- a `make signoff` from a clean checkout with both rounds built from the start: run 13's first
+  round was built at commit 03f658a and its second round at 9db7948 in the same build
+  (`runs/flow_13_closing.rst`); the release run is still to be made;
+- the integration notes (`doc/integration.rst`) and the views page (`doc/views.rst`) still give
+  flow run 9's figures, as they say; `runs/hold_risks.rst` is regenerated from run 13 where its
+  header says so;
+- Booth-encoded products are not proved equal to the RTL: the comparison rests 575 of 42,444
+  points on random cycles, and gate-level simulation covers them on the bench's workload
+  (`runs/closure_rtl.rst`);
+- setup margin at SS is +3.5 ps after the second round (+6.0 ps after the first), and hold at
+  FF +8.6 ps; flat timing at the chip can read hold inside a block a few picoseconds worse than
+  the block alone;
 - the flow's own shift-mode hold sessions do not time the registers behind the five clock gates
   (OpenSTA passes no rising edge through a gate whose test enable is held at 1); sign-off times
   them;
@@ -107,7 +103,7 @@ installed and fails on any tool that is missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan check, `signoff run --early` on the placed database, and the four-state, readout-latency, transform-slack and SLVT checks (22.0 minutes in a clean clone with an empty HOME, at commit 7f01fb0) |
+| `make ci` | the test command: unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan check, `signoff run --early` on the placed database, and the four-state, readout-latency, transform-slack and SLVT checks (passed in a clean clone with an empty HOME and an otherwise empty environment at commit 9db7948, 34.6 minutes beside a detailed route; 22.0 minutes alone at 7f01fb0) |
 | `make test` | the unit tests and the set hand-off check |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make eco`, `make final` | the flow, stage by stage, into `build/flow/` in the variant `FLOW_VARIANT` (default `run12`); the ECO and everything after it go into `VARIANT_eco`, and the second round on the routed layout (`ECO_ROUNDS=2`, the default; 1 stops after the first) goes into `VARIANT_eco2` |
