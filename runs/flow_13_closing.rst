@@ -177,6 +177,9 @@ The project's own checks (``make checks``) of the second round pass except utili
     HOLD_TABLE PASS: 5753 hold-repair cells, 580.1 um2, 3.97% of 14610.1 um2 of standard cells (limit 10%)
     CHECK_VIEWS PASS: lef, sdc, liberty of build/flow/views/run12 agree with .../run12_eco2/6_final.odb
 
+``make hold-doc`` and ``make hold-risks`` wrote ``doc/hold_repair.rst`` and
+``runs/hold_risks.rst`` from this layout.
+
 The SLVT figures differ between the checks because ``slvt_share.py`` counts the 251,850 cells
 with fill, and the floorplan check counts 107,095 without.
 

@@ -69,7 +69,8 @@ gate-level simulation), hold-repair area 3.97%, scan, the clock trees, and the h
 (`make views`: GDS, LEF, Liberty for both modes at SS, TT and FF with an early model of each for
 hold at the chip, SPEF, netlist and stand-alone SDCs; the LEF and Liberty files in `views/` are
 this layout's, and sign-off's `rebuilt` passes on them). The hold-repair table in
-`doc/hold_repair.rst` is generated from this layout.
+`doc/hold_repair.rst` and the record of the known hold risks in `runs/hold_risks.rst` are
+generated from this layout.
 
 Open:
 
@@ -81,8 +82,7 @@ Open:
   round was built at commit 03f658a and its second round at 9db7948 in the same build
   (`runs/flow_13_closing.rst`); the release run is still to be made;
 - the integration notes (`doc/integration.rst`) and the views page (`doc/views.rst`) still give
-  flow run 9's figures, as they say; `runs/hold_risks.rst` is regenerated from run 13 where its
-  header says so;
+  flow run 9's figures, as they say;
 - Booth-encoded products are not proved equal to the RTL: the comparison rests 575 of 42,444
   points on random cycles, and gate-level simulation covers them on the bench's workload
   (`runs/closure_rtl.rst`);
