@@ -111,29 +111,31 @@ Results
      - RTL
      - PASS, 2,116 core cycles in ``eight_ltfs`` against a floor of 2,102, and 2,586 in each of the other eleven runs (234 sets in 12 runs, about 50 s with the build)
    * - ``slvt_share.py``
-     - final database, flow run 9
-     - PASS, 19,606 SLVT of 247,284 standard cells (7.9%), 18.9% without the 143,507 tap, fill and decap cells
+     - final database, flow run 13
+     - PASS, 17,082 SLVT of 251,850 standard cells (6.8%), 16.0% without the 144,755 tap, fill and decap cells
    * - ``scan_chains.py``
-     - final database, flow run 9
-     - PASS, 16 chains of 846 to 846 flops, 13,536 scan flops, 34 lockup latches
+     - final database, flow run 13
+     - PASS, 16 chains of 864 to 865 flops, 13,832 scan flops, 34 lockup latches
    * - ``scan_shift.py``
-     - final database, flow run 9
-     - PASS, 2,064 bits through 16 chains, 21,070 cells simulated
+     - final database, flow run 13
+     - PASS, 2,072 bits through 16 chains, 21,525 cells simulated
    * - ``tree_report.tcl``
-     - final database and its extraction, flow run 9
-     - FAIL, 332.5 ps insertion and 88.0 ps skew at worst (clk_scan, shift mode at SS), the one miss of 15 clock reports
+     - final database and its extraction, flow run 13
+     - PASS, 336.6 ps insertion and 71.6 ps skew at worst (clk_scan, shift mode at SS), 15 clock reports
    * - ``hold_table.tcl``
-     - final database and its extraction, flow run 9
-     - PASS, 5,469 hold-repair cells, 550.6 um2, 3.88% of 14,188.1 um2 of standard cells
+     - final database and its extraction, flow run 13
+     - PASS, 5,753 hold-repair cells, 580.1 um2, 3.97% of 14,610.1 um2 of standard cells
    * - ``check_floorplan.tcl``
-     - final database, flow run 9
-     - PASS, all 13 items, utilization 52.02% among them (cells 14,339 um2 and macros 4,926 um2 in a core of 37,036 um2, 16,126 um2 of fill left out)
+     - final database, flow run 13
+     - FAIL on utilization, 53.16% against 52% within one point (cells 14,762 um2 and macros 4,926 um2 in a core of 37,036 um2, 15,703 um2 of fill left out); the other 12 items pass
    * - ``check_views.py``
-     - views of flow run 9 and its final database
-     - PASS, LEF, SDC and Liberty views agree with the database (the views page gives the figures); the early models were checked on run 9's second ECO round (``run9_eco2``), 17 minutes with one job
+     - views of flow run 13 and its final database
+     - PASS, LEF, SDC and Liberty views, the early models among them, agree with the database
 
-The RTL checks ran on the frozen RTL (readout latency 7), and the layout checks on flow run 9,
-which was built from the same RTL. On run 9 the tree report misses only in the shift mode at SS,
+Flow run 13 is the closing run, on its second ECO round (``run12_eco2``, ``make checks`` at
+commit b55c13b). The RTL checks ran on the frozen RTL (readout latency 7).
+
+Run 9's tree report missed. On run 9 the tree report misses only in the shift mode at SS,
 where clk_scan reaches its registers from 244.5 to 332.5 ps. Those two figures are, within 0.1 ps,
 clk_core's earliest and clk_cfg's latest arrival in the functional mode. Each tree meets the
 target alone (69.2 ps of skew on clk_core at SS at worst), but the latest clk_cfg register is
