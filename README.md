@@ -103,7 +103,7 @@ installed and fails on any tool that is missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan check, `signoff run --early` on the placed database, and the four-state, readout-latency, transform-slack and SLVT checks (passed in a clean clone with an empty HOME and an otherwise empty environment at commit 9db7948, 34.6 minutes beside a detailed route; 22.0 minutes alone at 7f01fb0) |
+| `make ci` | the test command: unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan check, `signoff run --early` on the placed database, and the four-state, readout-latency, transform-slack and SLVT checks (passed in a clean clone with an empty HOME and an otherwise empty environment at commit 45831e8, 24.2 minutes) |
 | `make test` | the unit tests and the set hand-off check |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make eco`, `make final` | the flow, stage by stage, into `build/flow/` in the variant `FLOW_VARIANT` (default `run12`); the ECO and everything after it go into `VARIANT_eco`, and the second round on the routed layout (`ECO_ROUNDS=2`, the default; 1 stops after the first) goes into `VARIANT_eco2` |
