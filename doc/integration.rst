@@ -4,8 +4,10 @@ Integration notes
 Nukus-ULS reaches the chip as one hard block, ``nukus_uls``, with a die of 276.48 x 140.40 um.
 It takes trigger frames from the MAC on its west edge, is set up over AXI4-Lite from its north
 edge, and sends I/Q samples to the RF front end from its east edge. Scan enters and leaves on the
-south edge. Figures on this page come from flow run 9 and its sign-off run unless a section
-says otherwise, and they change with every run.
+south edge. Figures on this page come from flow run 13, the closing run, and its sign-off run
+unless a section says otherwise, and they change with every run. Run 13's final layout is its
+second ECO round (run12_eco2), built with the flow at commit 9db7948, and its views were
+committed at b55c13b.
 
 Pins
 ----
@@ -112,46 +114,49 @@ skew that the block's margins on those paths leave:
      - clk_cfg may lag by
      - clk_cfg may lead by
    * - SS
-     - 27.6
-     - 89.2
-     - 205.9
-     - 54.7
-     - 27.6
-     - 89.2
+     - 3.5
+     - 101.9
+     - 194.5
+     - 55.3
+     - 3.5
+     - 101.9
    * - TT
-     - 302.5
-     - 50.3
-     - 261.0
-     - 32.7
-     - 32.7
-     - 50.3
+     - 284.2
+     - 56.6
+     - 255.3
+     - 39.1
+     - 39.1
+     - 56.6
    * - FF
-     - 450.0
-     - 23.9
-     - 293.7
-     - 19.6
-     - 19.6
-     - 23.9
+     - 438.2
+     - 27.3
+     - 287.7
+     - 31.0
+     - 31.0
+     - 27.3
 
 A late clk_cfg uses up the setup of the cfg-to-core paths and the hold of the core-to-cfg paths,
 and an early one uses up the other two. Over all three corners, clk_cfg may therefore reach its
-pin at most 19.6 ps after clk_core (hold at FF, from the twiddle window's read data into the AXI
-read data register) and at most 23.9 ps before it (hold at FF, from the request's write data
-into the descriptor window's table write data). These margins are what is left after the block's
+pin at most 3.5 ps after clk_core (setup at SS, from the SIFS sample count register into the
+sequencer's release sum) and at most 27.3 ps before it (hold at FF, from the action mask into
+the interrupt status). The window is 30.8 ps wide but lopsided, so a chip tree aimed exactly in
+phase leaves only 3.5 ps for a late clk_cfg. These margins are what is left after the block's
 own uncertainties. They come from a scratch STA session, one per corner, on the final database
-of flow run 9 with its extraction and the functional SDC, which took the worst slack over every
+of flow run 13 with its extraction and the functional SDC, which took the worst slack over every
 path between the two clocks, scan inputs included. The session is not one of the project's
-checks, and no check repeats it. The two pins sit side by side on the north edge (x = 109.7 and
-109.8 um in run 9), so that a balanced pair of chip trees can end there.
+checks, and no check repeats it. The two pins sit side by side on the north edge (clk_core at
+x = 109.6 um and clk_cfg at 109.7 um in run 13), so that a balanced pair of chip trees can end
+there.
 
 Clock insertion
 ---------------
 
 The chip balances its trees against the insertion from each clock pin to the block's registers.
 The block adds buffers at the roots of its three small trees so that all four match clk_core,
-because clk_scan drives every tree in the shift mode. In flow run 9 the latest clk_cfg register
-is clocked 18.9 ps after the latest clk_core register at SS, so clk_scan misses the skew target
-in the shift mode (see Open items).
+because clk_scan drives every tree in the shift mode. In flow run 13 the latest clk_cfg register
+is clocked 18.3 ps before the latest clk_core register at SS. In the shift mode clk_scan drives
+all four trees and reads 71.6 ps of skew and at most 336.6 ps of insertion at SS, within the
+80 ps and 350 ps targets.
 
 .. list-table:: Insertion from the clock pin, earliest to latest (mean), ps
    :header-rows: 1
@@ -161,32 +166,32 @@ in the shift mode (see Open items).
      - TT
      - FF
    * - clk_core
-     - 244.4 to 313.6 (265.1)
-     - 183.6 to 239.1 (202.8)
-     - 150.7 to 199.1 (168.2)
+     - 265.0 to 331.5 (262.4)
+     - 199.9 to 256.4 (201.6)
+     - 162.6 to 215.5 (167.7)
    * - clk_cfg
-     - 307.5 to 332.5 (293.2)
-     - 226.0 to 247.8 (218.0)
-     - 179.1 to 199.6 (175.1)
+     - 307.1 to 313.2 (291.0)
+     - 225.4 to 231.4 (214.7)
+     - 177.5 to 183.4 (170.0)
    * - clk_mac
-     - 275.0 to 287.0 (262.2)
-     - 202.4 to 214.3 (195.0)
-     - 160.7 to 172.8 (156.5)
+     - 286.6 to 292.9 (270.3)
+     - 211.2 to 216.9 (200.0)
+     - 167.0 to 172.4 (158.8)
    * - clk_tx
-     - 300.8 to 308.2 (286.1)
-     - 223.0 to 229.2 (212.5)
-     - 177.7 to 183.9 (170.2)
+     - 271.4 to 287.0 (263.1)
+     - 200.4 to 215.1 (196.4)
+     - 159.5 to 174.1 (158.3)
    * - clk_scan, shift mode
-     - 244.5 to 332.5 (266.0)
-     - 186.3 to 247.8 (203.0)
-     - 154.5 to 204.4 (167.8)
+     - 265.0 to 336.6 (263.7)
+     - 200.4 to 267.0 (201.9)
+     - 159.5 to 228.4 (167.2)
 
 Earliest and latest are late arrivals, with the 5% derate, at every register and SRAM clock
-pin, from ``scripts/tree_report.tcl`` on the final database of flow run 9 with its extraction.
+pin, from ``scripts/tree_report.tcl`` on the final database of flow run 13 with its extraction.
 The mean is sign-off's, midway between the early and late arrival and averaged over the clock's
 registers, which is why it can lie below the earliest late arrival. Every port budget counts
-from that mean. In the functional mode the port registers of each clock lie within 19.4 ps of
-it at every corner, and in the shift mode within 33.8 ps of clk_scan's mean (sign-off clock
+from that mean. In the functional mode the port registers of each clock lie within 15.9 ps of
+it at every corner, and in the shift mode within 29.1 ps of clk_scan's mean (sign-off clock
 check). The Liberty views carry the block's trees as minimum and maximum clock tree path arcs on
 each clock pin.
 
@@ -306,7 +311,7 @@ four pins at the same instant. The block's constraints treat scan_en and scan_mo
 in each mode and time no change of either, so the test controller should switch them only while
 the clocks are stopped.
 
-Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, 846 flops each in flow run 9,
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, 864 or 865 flops each in flow run 13,
 with a lockup latch at every change of clock tree. The scan flop (SDFHx1) has only an inverted
 output, so the data inverts at every flop of a chain.
 
@@ -325,20 +330,20 @@ analysis fed every strap as an ideal source along its whole length, so the chip 
 every strap of both nets, often enough along it that the drop on the strap stays within the
 chip's share.
 
-In flow run 9 the block used 0.84971% on VDD (5.95 mV), at an IFFT symbol bank, and 0.82329%
+In flow run 13 the block used 0.84957% on VDD (5.95 mV), at an IFFT symbol bank, and 0.82329%
 on VSS (5.76 mV), at the descriptor SRAM, at TT and at the power below. Both are within the
 block's share.
 
-Sign-off's power check read 60.43 mW at TT in the functional mode on flow run 9. The activity
+Sign-off's power check read 61.00 mW at TT in the functional mode on flow run 13. The activity
 comes from the testbench's ``workload`` run (Verification, section Runs), an EHT TB PPDU on
 RU996 at EHT-MCS 13 with four data symbols, simulated on the final netlist without cell delays,
 so glitch power is left out. The run lasts 136.2 us. It loads the twiddle table and the
 descriptor programs, takes one trigger and sends one response, which fills 105.6 us of the run.
-The figure is the average over that run. Even if all of the run's 8,228 nJ fell in the
-response, the response would average 77.9 mW, so that bounds the power while symbols are being
+The figure is the average over that run. Even if all of the run's 8,306 nJ fell in the
+response, the response would average 78.7 mW, so that bounds the power while symbols are being
 sent.
 
-.. list-table:: Power on the workload, TT, flow run 9
+.. list-table:: Power on the workload, TT, flow run 13
    :header-rows: 1
 
    * - Part
@@ -346,13 +351,13 @@ sent.
    * - SRAMs (estimate)
      - 32.7
    * - registers
-     - 14.9
+     - 15.3
    * - clock network
      - 11.1
    * - other logic
-     - 1.7
+     - 1.8
    * - total, with 2.0 mW of leakage
-     - 60.43
+     - 61.00
 
 Sign-off adds the specification's estimates (1.5 mW for each 256x32 and 2.5 mW for the 128x64)
 to what the SRAMs' typical view gives, which makes 22.0 mW of the SRAMs' 32.7 mW.
@@ -377,11 +382,11 @@ example:
 
 Read alone, the model serves both checks, and hold on a path that starts at a block output is
 then optimistic by the spread between the latest and the earliest path to that output, up to
-77.5 ps at FF (``cfg_awready``). The Hand-off views page (section Early models) gives the spread
+79.2 ps at FF (``cfg_awready``). The Hand-off views page (section Early models) gives the spread
 of each interface and how exact the early tables are.
 
 As an example we timed a chip flop (DFFHQNx1_ASAP7_75t_R) that captures ``cfg_awready`` on
-clk_cfg, with the block's views of flow run 9 (run9_eco2) in the functional mode at FF, no
+clk_cfg, with the block's views of flow run 13 (run12_eco2) in the functional mode at FF, no
 wire between the two and no chip tree. The arrival at the flop's D pin and the flop's hold slack
 in OpenSTA were:
 
@@ -394,24 +399,24 @@ in OpenSTA were:
      - Hold slack
    * - model alone
      - ideal
-     - 161.66
-     - 153.64
+     - 152.58
+     - 144.04
    * - model as ``-max``, early model as ``-min``
      - ideal
-     - 84.13
-     - 76.11
+     - 73.37
+     - 64.83
    * - model alone
      - propagated
-     - 325.07
-     - 317.05
+     - 314.91
+     - 306.37
    * - model as ``-max``, early model as ``-min``
      - propagated
-     - 247.55
-     - 239.53
+     - 235.71
+     - 227.17
 
-The setup arrival (325.72 ps propagated) is the same in both readings. With ideal clocks
+The setup arrival (314.91 ps propagated) is the same in both readings. With ideal clocks
 OpenSTA takes the block's registers to be clocked at the ideal edge, so it subtracts the clock
-tree arc of the clock pin (the earliest insertion, 163.4 ps, for hold, and the latest, 187.8 ps,
+tree arc of the clock pin (the earliest insertion, 162.3 ps, for hold, and the latest, 172.4 ps,
 for setup) from the clock-to-output delay. With propagated clocks the chip's tree must deliver
 the pin early by the block's insertion (section Clock insertion), which this example leaves out,
 so its slacks are large.
@@ -440,24 +445,65 @@ figures rest on it and are estimates:
 The port arcs of the Liberty views pass no SRAM, because every port has a flop at the boundary.
 The clock insertion figures count the SRAM clock pins, but only as loads of the tree.
 
-Open items
-----------
+Sign-off and open items
+-----------------------
 
-The block is not signed off. Sign-off of flow run 9 ends in FAIL, with crossings, ir, drc and
-slack failed and rtl open. These items reach the chip:
+The block is signed off. Sign-off of flow run 13 ends in SIGNOFF PASS, with 29 checks passed and
+none failed. The antenna check judged nothing, because the kit has no antenna rules, and four
+checks (frozen, levels, faults and record) had nothing to judge on this flat block. The results that
+reach the chip are these:
 
-* Hold at FF misses by 0.482 ps inside the block, in both modes, on one endpoint (the twiddle
-  table's write enable ``u_ifft.u_twiddle_table.we_q`` into its SRAM). The path ends at an SRAM,
-  so the figure is an estimate, and the views do not show it.
-* The tree report, one of the project's own checks, reads 88.0 ps of skew on clk_scan in the
-  shift mode at SS against the 80 ps target. Each functional tree is within it, but clk_cfg
-  ends later than clk_core, and in the shift mode one clock drives both trees.
+.. list-table:: Sign-off of flow run 13
+   :header-rows: 1
+   :widths: 22 78
 
-The other failures do not reach the chip. Setup at SS (+11.86 ps), the VSS drop and rule M7.W.2,
-which run 7 missed, pass on run 9 (the DRC deck ran on 84 of the die's 420 windows), so sign-off
-fails their pending rows, which must be removed. A synchronizer entry of the crossing check names
-two sample FIFO pointer bits (``u_output.u_fifo.read_binary[4]`` and ``write_binary[4]``) that
-match no crossing of run 9. The register comparison with the RTL stays open. It finds 5,518 of
-13,774 registers whose next states differ from the RTL, every one through registers without a
-partner on the other side (212 in the RTL and 134 in the netlist), while the equivalence check
-passes.
+   * - Check
+     - Result
+   * - Setup and hold
+     - Setup +3.5 ps at SS, +255.3 ps at TT and +287.7 ps at FF in the functional mode, and
+       +4,345.7 ps at SS in the shift mode. Hold +18.2, +17.9 and +8.6 ps at SS, TT and FF in
+       the functional mode, and +11.5, +12.5 and +8.6 ps in the shift mode.
+   * - Clocks
+     - Port registers within 15.9 ps of their clock's mean in the functional mode and 29.1 ps in
+       the shift mode. Clock slew at most 26.6 ps at TT.
+   * - Slew and load
+     - Worst slew 300.4 ps at FF (limit 320 ps), worst load 13.82 fF (limit 23.04 fF).
+   * - Static IR drop
+     - 0.85% on VDD and 0.82% on VSS (limit 2%), at 61.0 mW.
+   * - DRC
+     - No violation in the windows checked.
+   * - LVS
+     - No short, and no open among 107,109 nets. Every one of the 317 ports is labeled on its pin.
+   * - Crossings
+     - 2,884 crossings, every one listed with its synchronizer or reason.
+   * - Netlist against the RTL
+     - All 101 compared outputs and 13,331 of 13,906 registers' next states proved equal, and no
+       difference in 64 random runs of 20,000 cycles.
+   * - Hand-off views
+     - The LEF and all 12 Liberty files rebuilt equal to the committed views.
+
+The two items that run 9 left open for the chip are closed on run 13. Hold at FF inside the block
+is met, and clk_scan is within the skew target in the shift mode.
+
+Some of these results are less than a full check:
+
+* The DRC deck ran on 84 of the die's 420 windows, so the other 336 were not checked. It also
+  leaves 59,768 markers unjudged, in 17 rules that the kit's stock blocks break too.
+* The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and
+  extracted no device, and it took the SRAMs as black boxes with their LEF pins.
+* The comparison of the final netlist with the RTL is not a full proof. 575 of its 42,444 compare
+  points (the registers after the Booth-encoded products and what they feed) rest on the random
+  runs above, and gate-level simulation covers them on the testbench's runs. The final netlist
+  is proved equal to the synthesized one at every compare point. Both comparisons hold scan_en
+  low and leave out the 16 scan outputs, which the scan shift simulation covers.
+* The margins are small. Setup at SS is +3.5 ps, on a path from clk_cfg into clk_core
+  (``u_regs.cfg_sifs_samples[0]`` to ``u_sequencer.release_sum[31]``), which is why clk_cfg may
+  lag so little (section Clocks). Hold at FF is +8.6 ps, on the write data of an IFFT bank into
+  its SRAM (``u_ifft.gen_set[0].gen_bank[0].u_bank.wdata_q[14]``), so that figure is an
+  estimate. The views hold no internal path, so only a flat check at the chip sees these paths
+  again.
+
+The project's own checks of the layout pass except the floorplan check's utilization (53.16%
+against 52% within one point), which changes neither the die nor the pins. The first ECO round of
+run 13 was built with the flow at commit 03f658a and the second at 9db7948, so no single build
+from a clean checkout of one commit has produced this layout yet.
