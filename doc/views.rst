@@ -4,15 +4,14 @@ Hand-off views
 Nukus-ULS goes to the chip as one hard block, ``nukus_uls``, 276.48 x 140.40 um. The chip places
 it from its LEF abstract, times it from its Liberty models and merges its GDS. For timing of the
 block alone, or flat timing of the chip, the final netlist, its SPEF and an SDC for each mode and
-corner come with it. ``make views`` writes all of them from the final database of the ECO
-variant. The abstract and the Liberty models are also committed in ``views/``, and sign-off
-compares them with the ones that ``make views`` builds again (check ``rebuilt``). The early
-models of run 9 have been built and checked in ``build/flow/views/run9`` but are not in
-``views/``.
+corner come with it. ``make views`` writes all of them from the final database of the last
+ECO round. The abstract, the models and the early models are also committed in ``views/``, and
+sign-off compares them with the ones that ``make views`` builds again (check ``rebuilt``).
 
-The views of flow run 9 are those in ``views/``. The block is not signed off, and run 9 misses
-hold at FF by 0.482 ps inside the block, at the twiddle table's SRAM. The models describe the
-port paths only, so that miss does not show in them.
+The views in ``views/`` are those of flow run 13, the closing run, second ECO round
+run12_eco2, views at commit b55c13b. The block is signed off on that layout (SIGNOFF PASS,
+29 checks), with setup and hold met inside the block at every corner in both modes. The models
+describe the port paths only, and the chip relies on that sign-off for the paths inside.
 
 Views
 -----
@@ -39,22 +38,26 @@ Views
        as the ``-max`` library (committed)
    * - ``nukus_uls_func_SS_early.lib`` and the other five
      - early timing model of each mode at each corner, with the earliest clock-to-output
-       delays, read as the ``-min`` library
+       delays, read as the ``-min`` library (committed)
 
 Every committed view starts with a line that names its generator (``flow/views.tcl`` through
 ``make views``), the flow run and the commit of the generator and constraints. A view that is
 rebuilt from the same database and the same commit is equal to the committed one, byte for byte.
+The closing run's views name run12 and commit a4bbabc, the last change to the generator and the
+constraints.
 
-``make views`` reads the layout from ``VIEW_SOURCE``, which is the ECO variant's result folder
-unless given. It never starts a flow step. For flow run 9, for example:
+``make views`` reads the layout from ``VIEW_SOURCE``, which is the result folder of the last ECO
+round unless given (``run12_eco2`` for ``FLOW_VARIANT=run12``). It never starts a flow step. For
+the closing run, for example:
 
 .. code-block:: sh
 
-   make -j4 views FLOW_VARIANT=run9
+   make -j4 views FLOW_VARIANT=run12
 
-Each session uses one thread (``VIEW_THREADS``) and about 1.7 GB, and the 13 sessions up to the
-models take five minutes at ``-j4``. The six early models follow their models, about one minute
-each.
+Each session uses one thread (``VIEW_THREADS``) and about 1.6 GB, the peak of a model session
+of our own on the closing run's database. On the closing run, ``make -j4 views`` had written the
+last model after six minutes and the last early model after seven. Each early model follows its
+model and took one to two minutes.
 
 Abstract
 --------
@@ -103,9 +106,9 @@ Timing models
 Each model is written by ``write_timing_model`` in a session that holds one corner's libraries,
 the block's SPEF and the delivered SDC of that mode and corner without its ``set_driving_cell``.
 With several corners loaded, the fast model would take the slow clock-to-output. With the
-driver, its delay would enter every arc of the clock pins (up to 14 ps on clk_core at SS) and
-hold at the chip would look better than it is. The writer also sets port loads and derates
-aside, so the models carry no OCV margin and no load of the chip's.
+driver, its delay would enter every arc of the clock pins (up to 15 ps on clk_core at SS on the
+closing run) and hold at the chip would look better than it is. The writer also sets port loads
+and derates aside, so the models carry no OCV margin and no load of the chip's.
 
 Each functional model holds, for every clock pin, the earliest and latest insertion of that
 clock at the block's registers and SRAMs (``min_clock_tree_path`` and ``max_clock_tree_path``).
@@ -113,7 +116,7 @@ Setup and hold at an input and the clock-to-output delay at an output count from
 so they include the insertion. The reset inputs also have combinational arcs to the ready and
 valid outputs that drop with them.
 
-.. list-table:: Insertion of run 9 in the functional models, rising edge (ps)
+.. list-table:: Insertion in the functional models of flow run 13, the closing run, second ECO round run12_eco2, views at commit b55c13b, rising edge (ps)
    :header-rows: 1
 
    * - Corner
@@ -122,25 +125,25 @@ valid outputs that drop with them.
      - clk_mac
      - clk_tx
    * - SS
-     - 202.9 to 284.3
-     - 276.8 to 312.1
-     - 245.4 to 268.7
-     - 273.1 to 288.8
+     - 222.4 to 300.5
+     - 277.7 to 293.8
+     - 257.5 to 274.4
+     - 246.7 to 268.8
    * - TT
-     - 156.1 to 218.9
-     - 205.1 to 232.7
-     - 181.9 to 200.8
-     - 203.3 to 215.0
+     - 170.1 to 234.8
+     - 204.9 to 217.1
+     - 190.9 to 203.3
+     - 183.1 to 201.6
    * - FF
-     - 130.4 to 183.7
-     - 163.5 to 187.8
-     - 145.2 to 162.2
-     - 163.1 to 172.8
+     - 140.7 to 199.1
+     - 162.3 to 172.4
+     - 152.0 to 161.9
+     - 146.3 to 163.5
 
 The shift models have clk_scan on all four clock pins. Because it is one clock, the writer gives
-every pin the insertion over all four trees (130.4 to 187.8 ps at FF) and the same arcs to every
-port. The model is true when the tester's clock reaches the four pins from one point with equal
-delay, as the integration notes require.
+every pin the insertion over all four trees (140.7 to 199.1 ps at FF, which is clk_core's range)
+and the same arcs to every port. The model is true when the tester's clock reaches the four pins
+from one point with equal delay, as the integration notes require.
 
 Early models
 ~~~~~~~~~~~~
@@ -165,20 +168,25 @@ the port's load (the pin's ``capacitance``), so the early table gives the earlie
 that load. The session stops with an error when its latest arrival differs from the model's by
 more than 0.5 ps, because it would then not be timing what the writer timed.
 
-At the port's own load the early delay is exact. Every output of run 9 is driven by one buffer
-with nothing else on its net (108 BUFx2, two BUFx16f and one BUFx12f, and six tie cells without
-arcs), so the earliest and the latest path differ only in that buffer's input slew, and their
-difference moves a little with the load. The session also times every output at the last load of
-its tables (92.16 fF, and 737.28 fF for the three large buffers) and halfway to it. The offset of
-each table follows the difference in a straight line from the port's own load to the last load,
-and the session stops when the difference lies more than 0.5 ps off that line halfway. On run 9
-the difference moved by at most 0.08 ps at FF, 0.11 ps at TT and 0.35 ps at SS over the whole
-table, and on run 11 by 0.53 ps at SS (``cfg_rvalid`` from ``rst_cfg_n``), which stopped the
-first version of the session, whose offset was constant. Halfway it lay 0.29 ps off the line,
-so an early table of run 11 can be up to about 0.3 ps off between the port's own load and its
-last load. A scratch session at FF that also
-loaded every output with 10 and 40 fF found at most 0.12 ps. The output transitions of the early
-model are those of the latest path, which we have not compared with the earliest path's.
+At the port's own load the early delay is exact. Every output of the closing run is driven by one
+buffer with nothing else on its net (115 BUFx2 and two BUFx16f), so the earliest and the latest
+path differ only in that buffer's input slew, and their difference moves a little with the load.
+The session also times every output at the last load of its tables (92.16 fF, and 737.28 fF for the
+two BUFx16f) and halfway to it. The offset of each table follows the difference in a straight line
+from the port's own load to the last load, and the session stops when the difference lies more than
+0.5 ps off that line halfway. On the closing run the difference moved by at most 0.10 ps at FF,
+0.24 ps at TT and 0.65 ps at SS over the whole table (``mac_status_valid`` falling at SS), and
+halfway it lay at most 0.35 ps off the line, so an early table can be up to about 0.35 ps off
+between the port's own load and its last load. The first version of the session, whose offset was
+constant, stopped on run 11 at SS, where the difference moved by 0.53 ps (``cfg_rvalid`` from
+``rst_cfg_n``). A scratch session on the closing run at FF that loaded every output with 10 and 40
+fF more found the early table's offset within 0.16 ps of the timed difference (run record *Views of
+the closing run*). The tables themselves lay above that session's arrivals, in the model and the
+early model alike, by up to 5.4 ps on the ``cfg_*`` and ``mac_*`` outputs and by up to 15 ps (10
+fF) and 43 ps (40 fF) on ``tx_*`` and ``scan_out*``. We have not found why. Until we have, hold at
+the chip on paths that start at block outputs is better checked by flat timing. The output
+transitions of the early model are those of the latest path, which we have not compared with the
+earliest path's.
 
 The input arcs need no early copy. For setup the writer takes, over the registers that an input
 reaches, the largest latest data arrival less the capture clock plus the setup time, and for hold
@@ -187,7 +195,7 @@ bounding values of their checks, and the Liberty check below compares them with 
 time setup on the latest and hold on the earliest paths. The clock tree arcs carry the earliest
 and the latest insertion already.
 
-.. list-table:: Earliest and latest arrival at the outputs, flow run 9 with its second ECO round (run9_eco2), functional mode at FF, at each port's own load (ps)
+.. list-table:: Earliest and latest arrival at the outputs, flow run 13, the closing run, second ECO round run12_eco2, views at commit b55c13b, functional mode at FF, at each port's own load (ps)
    :header-rows: 1
 
    * - Paths
@@ -195,38 +203,38 @@ and the latest insertion already.
      - Latest
      - Largest spread at one port and transition
    * - clk_mac to ``mac_*``
-     - 199.6
-     - 273.1
-     - 46.5 (``mac_status_valid`` falling)
+     - 206.2
+     - 284.1
+     - 58.1 (``mac_status_valid`` falling)
    * - clk_cfg to ``cfg_*``
-     - 228.0
-     - 325.0
-     - 77.5 (``cfg_awready`` falling)
+     - 221.2
+     - 314.2
+     - 79.2 (``cfg_awready`` falling)
    * - clk_tx to ``tx_*``
-     - 219.4
-     - 283.2
-     - 21.4 (``tx_valid`` falling)
-   * - clk_core to ``scan_out*``
      - 211.7
-     - 318.5
-     - 15.0 (``scan_out[15]`` falling)
+     - 273.1
+     - 33.8 (``tx_valid`` falling)
+   * - clk_core to ``scan_out*``
+     - 205.5
+     - 293.2
+     - 19.8 (``scan_out[6]`` falling)
    * - ``rst_cfg_n`` to the ``cfg_*`` ready and valid outputs and ``cfg_irq``
-     - 65.6
-     - 119.7
-     - 17.2 (``cfg_awready`` falling)
+     - 46.3
+     - 118.4
+     - 20.7 (``cfg_bvalid`` falling)
    * - ``rst_mac_n`` to ``mac_tready``, ``mac_req_valid`` and ``mac_status_valid``
-     - 68.3
-     - 88.3
-     - 16.4 (``mac_tready`` falling)
+     - 63.1
+     - 95.7
+     - 16.6 (``mac_status_valid`` falling)
    * - ``rst_tx_n`` to ``tx_valid``
-     - 101.7
-     - 107.6
-     - 4.1 (``tx_valid`` falling)
+     - 100.6
+     - 107.5
+     - 4.8 (``tx_valid`` falling)
 
 The figures come from the log of the early session at FF (``early_func_FF.log`` beside the
-views). Over all ports the early models lie below the models by up to 131.2 ps at SS, 96.8 ps at
-TT and 77.5 ps at FF in the functional mode (``cfg_awready``), and by up to 94.2, 70.7 and
-56.0 ps in the shift mode (``cfg_wready``).
+views). Over all ports the early models lie below the models by up to 156.9 ps at SS, 107.2 ps at
+TT and 79.2 ps at FF in the functional mode (``cfg_awready``), and by up to 80.2, 58.1 and
+45.4 ps in the shift mode (``cfg_wready``).
 
 Constraints
 -----------
@@ -240,22 +248,22 @@ named. For clk_mac in the functional mode at SS, for example:
 
 .. code-block:: tcl
 
-   set clk_mac_reference [get_pins {u_mac_if.fifo_mem[7][48]$_DFFE_PP_/CLK}]
+   set clk_mac_reference [get_pins {u_mac_if.fifo_mem[1][63]$_DFFE_PP_/CLK}]
    set_input_delay -clock clk_mac -reference_pin $clk_mac_reference -max 1000 $mac_inputs
 
-The pick changes with the corner (at TT it is ``u_mac_if.fifo_mem[3][17]``), which is why there is
-an SDC for each corner. Every other line, the reasons for the exceptions included, is the
+The pick changes with the corner (at TT it is ``u_mac_if.fifo_mem[4][64]``), which is why there
+is an SDC for each corner. Every other line, the reasons for the exceptions included, is the
 project's. The delivered SDCs also set every clock propagated, since the trees are built. The
-registers that they name in run 9 are those that sign-off's timing of run 9 picked, in both
-modes at all three corners.
+registers that the closing run's SDCs name are those that sign-off's timing of the same layout
+picked, in both modes at all three corners.
 
 The kit's ICG cells need one correction in OpenSTA. With scan_en held at 1 in shift mode, the
 condition of the gate's falling clock arc (``(ENA) + (!ENA * SE)``) holds, and OpenSTA then
-disables the gate's unconditional arc from CLK to GCLK. Only the falling edge passes, and the
-1,560 registers behind the five gates lose their rising clock. The view sessions therefore read
-the sequential libraries from a copy without that condition, as sign-off does, and every
-register is clocked. Anyone who times shift mode in OpenSTA with the kit's libraries needs the
-same copy.
+disables the gate's unconditional arc from CLK to GCLK. Only the falling edge passes, and the 1,549
+registers and 13 SRAMs behind the five gates (closing run's netlist) lose their rising clock. The
+view sessions therefore read the sequential libraries from a copy without that condition, as
+sign-off does, and every register is clocked. Anyone who times shift mode in OpenSTA with the kit's
+libraries needs the same copy.
 
 Timing the block
 ----------------
@@ -288,8 +296,8 @@ Checks
 
 ``scripts/check_views.py`` compares the views with the final database they come from. It runs
 16 OpenROAD and OpenSTA sessions with one thread each, three at a time unless ``--jobs`` says
-otherwise. It took five minutes at ``--jobs 4`` and 17 minutes at ``--jobs 1``. ``make checks``
-runs it on ``build/flow/views/VARIANT`` and ``VIEW_SOURCE``.
+otherwise. On the closing run it took seven minutes at ``--jobs 3``. ``make checks`` runs it on
+``build/flow/views/VARIANT`` and ``VIEW_SOURCE``.
 
 .. list-table::
    :header-rows: 1
@@ -326,8 +334,8 @@ runs it on ``build/flow/views/VARIANT`` and ``VIEW_SOURCE``.
        arrival at the same 11 outputs and three reset arcs, and the early table at each port's
        own load must agree with it within 0.5 ps.
 
-Results on run 9 with its second ECO round (run9_eco2, ``make views`` at commit c79f57d, which
-gave the same models as commit 87e7bbe apart from the header line):
+Results on flow run 13, the closing run, second ECO round run12_eco2, views at commit b55c13b
+(``check_views.py --jobs 3`` on a copy of the views, against the final database of run12_eco2):
 
 .. list-table::
    :header-rows: 1
@@ -339,17 +347,16 @@ gave the same models as commit 87e7bbe apart from the header line):
      - PASS. The LEF has 315 signal pins on their edges and layers, the 55,862 supply shapes on
        M8 and M9 lie inside pins, and the blockages are on M1 to M7. The six SDCs give 965 (func)
        and 942 (shift) constraints equal to the project's, and the 18 and 14 port slacks are
-       equal to the 0.001 ps printed. The shift models have 479 equal arcs on each clock pin. The
+       equal to the 0.001 ps printed. The shift models have 485 equal arcs on each clock pin. The
        88 figures of each functional model agree with the session to within 0.001 ps. Each
-       early model keeps every other entry of its model, and its 242 (func) or 888 (shift)
-       delay tables lie below the model's, by up to 131.2 ps (func, SS). The 28 earliest
+       early model keeps every other entry of its model, and its 254 (func) or 936 (shift)
+       delay tables lie below the model's, by up to 156.9 ps (func, SS). The 28 earliest
        arrivals of each functional early model agree with the session to within 0.001 ps.
    * - sign-off ``rebuilt``
-     - PASS, 7 of 7 (LEF equal, no Liberty entry differs), against the views that ``make views``
-       built for run 9 at commit 87e7bbe. It has not been run on the early models, which are not
-       committed.
+     - PASS, 13 of 13 (LEF equal, no entry differs in the six models and the six early models),
+       against the views that ``make views`` built for run12 in the closing run's sign-off.
 
-Each part was seen to fail on a bad input:
+Each part was seen to fail on a bad input, on the views of runs before the closing run:
 
 - LEF: the abstract of the earlier views script, with supply pins on M9 only and blockages on
   every layer (no header, 43,908 supply shapes outside pins, blockages on M8, M9 and the
@@ -362,6 +369,10 @@ Each part was seen to fail on a bad input:
   written with clk_scan on clk_core only (three clock pins are no clocks). Both also lack the
   header line. The reset arcs: a func model at SS with ``rst_cfg_n`` to ``cfg_awready`` raised
   by 5 ps.
+- Liberty on the closing run: a copy of its views with the func model at SS written with the
+  drivers (clock tree arcs 4.2 to 15.2 ps high) gave 856 mismatches. They were the missing
+  header, 73 session figures (up to 15.3 ps, ``scan_out`` clock to output) and 782 entries of
+  the early model at SS that no longer equal the model's.
 - Early Liberty: one copy of the views with four faulty early models gave 32 mismatches. They
   were a func model at FF with one clock-to-output value of ``cfg_awready`` 1 ps above the
   model's, a func model at TT that is the model renamed (all 28 session figures off, by up to
@@ -382,4 +393,6 @@ database. The abstract has not been through a chip's place and route, and the mo
 been compared with flat timing at a chip. Only the ports listed in the script are compared in
 timing, and the shift models only for their clock pins. The shift early models are compared with
 their models only, and with a timing session only in their own generating session. The output
-transitions of the early models are not checked against the earliest paths.
+transitions of the early models are not checked against the earliest paths. Away from each
+port's own load the delay tables have been compared with timing only in the scratch session of
+the closing run, which they did not match (section Early models).
