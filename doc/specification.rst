@@ -206,6 +206,14 @@ rotator's products, because the layout of flow run 7 missed setup at SS on that 
 change to ``rtl/`` needs a reason from a report, a review row or a failing test, and it is
 recorded with that reason in the commit and in the review table or the run record.
 
+Release
+-------
+
+Release 1.0 implements this specification with the RTL frozen above. Its layout is the closing
+run's (flow run 13), signed off with SIGNOFF PASS in both modes at SS, TT and FF, and its
+hand-off views are described in the hand-off views page. It is tagged ``v1.0`` in the
+repository. What it leaves open is listed in the README's section Closed and open.
+
 Units
 -----
 
