@@ -96,60 +96,69 @@ Attempts
 
 3. Downsizing by slack. ``scripts/area_probe.tcl`` (``ULS_PROBE_MODE=sizedown``) gives every
    logic cell whose outputs have at least a set setup slack, and drive at most a set number of
-   pins, the smallest cell of its drive family in the same threshold voltage. Candidates are
-   chosen on the slacks before any swap. Cells on no timed path, register, clock, hold and tap
-   cells are left alone. On the closing run's global-routed database with placement estimates
-   (functional mode at SS, where that database reads -11.6 ps before any swap):
+   pins, the smallest allowed cell of its drive family in the same threshold voltage.
+   Candidates are chosen on the slacks before any swap. Cells on no timed path, register,
+   clock, hold and tap cells are left alone. On the closing run's global-routed database with
+   placement estimates (functional mode at SS, where that database reads -11.6 ps before any
+   swap):
 
-   .. list-table:: Downsizing probe, flow run 13 global-routed database
+   .. list-table:: Downsizing probe within the flow's cells, flow run 13 global-routed database
       :header-rows: 1
 
       * - Slack at least, fanout at most
         - Cells swapped
         - Area saved (um2)
-        - Utilization
         - Worst slack (ps)
         - Total negative slack (ps)
         - Slew and load violators
       * - none (before)
         - 0
         - 0
-        - 53.15%
         - -11.6
         - -98.4
         - 5
       * - 150 ps, 1 pin
-        - 13,523
-        - 479.3
-        - 51.85%
+        - 62
+        - 4.4
         - -11.6
-        - -79.5
-        - 18
-      * - 100 ps, 2 pins
-        - 16,971
-        - 603.9
-        - 51.52%
-        - -86.6
-        - -260.9
-        - 40
+        - -100.9
+        - 5
+      * - 100 ps, 4 pins
+        - 135
+        - 9.8
+        - -16.3
+        - -211.4
+        - 5
 
-   At 150 ps and one load the worst path does not move, the clk_core group goes from -1.8 to
-   -2.4 ps and the total improves, so the sweep gives back 1.3 points of utilization at almost
-   no cost in timing. At 100 ps and two loads, chains of slowed cells add up on the symbol banks'
-   row registers (-86.6 ps). A first version that also swapped the 231 cells on no timed path
-   lost 4.2 ps on the worst path, which is why those are now left alone.
+   The logic is already at the smallest drive that the flow allows. The platform's list of cells
+   not to use bars every xp and x1p size ("to ease congestion"), so a NAND2x1 or an OAI21x1 has
+   nothing smaller to go to, and a sweep within the allowed cells recovers under 10 um2 of the
+   60 um2 needed.
 
-   This attempt is limited by the flow, not by the design. The sweep is a probe and not yet a
-   step of the flow, and it must be followed by the ECO's repair on global-routing parasitics,
-   then detailed routing, extraction and sign-off, about four and a half hours on this machine.
-   Detailed routing takes 37 GB of the machine's 47, so that run could not go beside the release
-   run, and release 1.0 keeps the miss. The next step is to run the sweep at 150 ps and one load
-   at the start of the first ECO round's functional session, so that the ECO's repair times the
-   downsized cells on global-routing parasitics.
+   The first version of the probe read the Liberty ``dont_use`` property, which does not show
+   ``set_dont_use``, and so swapped into the barred sizes. Its figures (13,523 cells and 479.3
+   um2 at 150 ps and one pin, with the worst slack unchanged) describe what the barred cells
+   would give, not the flow. A scratch branch, not kept in the repository, put that version at the start of the first ECO
+   round of the closing run's global-routed database (4 threads, not routed). It took 12,740
+   cells from x1 and x2 sizes to xp33 and xp5 (449.6 um2). The round's repair then added 158
+   buffers for 74 slew violations and 284 hold buffers, and ended at +10.0 ps setup and +10.0 ps
+   hold in the functional mode and +10.0 ps hold in the shift mode, as run 13's first round did,
+   at 14,349.1 um2 of cells (52.04%). Before the repair the swaps had taken functional hold from
+   +13.9 to -7.8 ps, because smaller inputs speed up the nets that feed them. The first try of that branch also
+   swapped the SRAMs' clock buffers and the root delay buffers, whose outputs show a finite
+   slack, and it now skips every cell with a pin in a clock network (``sta::is_clock``).
+
+   This attempt is limited by the platform's bar on the smallest cells. Lifting it for the
+   ECO's area recovery is the one lever left that keeps the outline. Whether detailed routing
+   reaches the pins of some 12,700 xp33 and xp5 cells without violations, as the bar's reason
+   doubts, can only be judged by a routed run (about four and a half hours with sign-off), and
+   detailed routing takes 35 GB of the machine's 47, so that run could not go beside the release
+   run. Release 1.0 keeps the miss.
 
 What was not done
 -----------------
 
 No attempt changed the outline, which is at the specification's area goal, or the hold-repair
-margins. The probes read placement estimates and one corner (SS). Hold at FF after downsizing
-was not timed.
+margins. The probes read placement estimates and one corner (SS). A probe of the tree step's hold
+margin (15 ps) was started and given up, because taking the hold cells out with
+``remove_buffers`` left a database that no longer timed (-595 ns).

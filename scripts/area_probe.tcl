@@ -61,8 +61,15 @@ if {$::env(ULS_PROBE_MODE) eq "recover_power"} {
 
 # Drive families by name, within one threshold voltage
 set families [dict create]
+# The Liberty dont_use property does not show set_dont_use, so the flow's patterns are matched
+# by name.
+set dont_use_patterns {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 foreach lib_cell [get_lib_cells */*_ASAP7_75t_*] {
-  if {[get_property $lib_cell dont_use]} continue
+  set allowed 1
+  foreach pattern $dont_use_patterns {
+    if {[string match $pattern [get_name $lib_cell]]} { set allowed 0 }
+  }
+  if {!$allowed} continue
   if {[regexp {^(.*?)(x[0-9p]+f?)_ASAP7_75t_(.)$} [get_name $lib_cell] -> function drive vt]} {
     dict lappend families "$function:$vt" $lib_cell
   }
