@@ -181,12 +181,25 @@ between the port's own load and its last load. The first version of the session,
 constant, stopped on run 11 at SS, where the difference moved by 0.53 ps (``cfg_rvalid`` from
 ``rst_cfg_n``). A scratch session on the closing run at FF that loaded every output with 10 and 40
 fF more found the early table's offset within 0.16 ps of the timed difference (run record *Views of
-the closing run*). The tables themselves lay above that session's arrivals, in the model and the
-early model alike, by up to 5.4 ps on the ``cfg_*`` and ``mac_*`` outputs and by up to 15 ps (10
-fF) and 43 ps (40 fF) on ``tx_*`` and ``scan_out*``. We have not found why. Until we have, hold at
-the chip on paths that start at block outputs is better checked by flat timing. The output
-transitions of the early model are those of the latest path, which we have not compared with the
-earliest path's.
+the closing run*).
+
+Away from the port's own load the tables follow the driving buffer's lumped load, because
+``write_timing_model`` evaluates that buffer's delay table along its load axis. The chip's load
+sits behind the block's wire, and the resistance of that wire (2.5 kOhm on ``scan_out[13]``)
+adds a delay that no lumped table holds. Timed with its SPEF read after the load was set
+(``dmp_ceff_elmore``, six outputs of the func model at FF), the block gives later arrivals than
+both tables, by up to 12 ps with 10 fF and 48 ps with 40 fF on ``scan_out[13]``, and by about 2 ps
+on a port with a short wire (``tx_i[4]``). Hold at the chip on paths that start at block outputs
+therefore errs on the safe side with the early model. Setup and output transition on those paths
+are optimistic with the model by the same amount and must be checked by flat timing (run record
+*Views of the closing run*, section Early tables at other loads).
+
+A flat session in OpenSTA must read the SPEF again after it changes the load on a block output.
+The pi model that OpenSTA reduced at the first timing is kept, and the new load is then either
+lost or timed without the wire. The early session's own timings at the last load and halfway,
+and the scratch session above, were made that way, so their drift figures are those of the bare
+load. The output transitions of the early model are those of the latest path, which we have not
+compared with the earliest path's.
 
 The input arcs need no early copy. For setup the writer takes, over the registers that an input
 reaches, the largest latest data arrival less the capture clock plus the setup time, and for hold
@@ -394,5 +407,5 @@ been compared with flat timing at a chip. Only the ports listed in the script ar
 timing, and the shift models only for their clock pins. The shift early models are compared with
 their models only, and with a timing session only in their own generating session. The output
 transitions of the early models are not checked against the earliest paths. Away from each
-port's own load the delay tables have been compared with timing only in the scratch session of
-the closing run, which they did not match (section Early models).
+port's own load the delay tables have been compared with timing on six outputs of the func models
+at FF only (section Early models).
