@@ -93,11 +93,15 @@ Open:
 - the flow's own shift-mode hold sessions do not time the registers behind the five clock gates
   (OpenSTA passes no rising edge through a gate whose test enable is held at 1); sign-off times
   them;
-- away from each port's own load, the output delays of the Liberty models do not follow a
-  timing session on the extraction: with 40 fF added to every output the models lie up to
-  42.7 ps above the session's arrivals (`scan_out`), and some of the session's arrivals fall as
-  load is added; the cause is not found, and until it is, flat timing with the block's netlist
-  and SPEF is the safer check of hold on paths that start at block outputs (`runs/views_closing.rst`);
+- away from each port's own load, the output delays of the Liberty models follow the driving
+  buffer's lumped load and leave out the resistance of the block's wire in front of the chip's
+  load: timed on the extraction with the SPEF read after the load is set, the block's outputs
+  arrive later than both models, by up to 12 ps with 10 fF and 48 ps with 40 fF added
+  (`scan_out[13]`, six outputs of the func model at FF timed). Hold from block outputs with the
+  early model therefore errs on the safe side, but setup and output transition from block outputs
+  are optimistic with the model by that much and need flat timing with the block's netlist and
+  SPEF; the early model's own drift figures were timed without that wire
+  (`runs/views_closing.rst`, section Early tables at other loads);
 - the DRC deck is run on 84 of the die's 420 windows, and the kit has no LVS deck, so sign-off's
   `lvs` traces metal only;
 - the design is about twice the first cell estimate (`runs/synth_01_cell_count.rst`).
