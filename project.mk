@@ -85,3 +85,27 @@ hold-risks:
 	ULS_RISK_TREE_ODB=$(RESULTS)/4_cts.odb ULS_RISK_ROUTE_ODB=$(RESULTS)/5_1_grt.odb \
 	ULS_RUN_NAME=$(FINAL_VARIANT) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -no_splash -exit scripts/hold_risks.tcl < /dev/null
+
+# Multiplier registers against the RTL
+# Every register loaded from a product is proved equal to the RTL on the synthesized netlist,
+# with the registers around it as cut points. The mutant run changes the gate that drives one
+# product bit and passes only if the check reports exactly that register.
+.PHONY: prove-products prove-products-mutant
+
+PRODUCT_RTL  = $(sort $(wildcard rtl/*.sv rtl/gen/*.sv))
+MUTANT_FLOP ?= u_ifft.u_engine.u_butterfly.rr_q[2][10]$$_DFF_P_
+MUTANT_REGISTER = $(shell echo '$(MUTANT_FLOP)' | sed 's/\[[0-9]*\]\$$_.*//')
+
+prove-products: $(RESULTS)/1_synth.odb
+	libraries=$$($(ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p'); \
+	python3 scripts/prove_products.py --netlist $(RESULTS)/1_2_yosys.v --liberty $$libraries \
+	  --rtl $(PRODUCT_RTL) --work build/prove_products --jobs $(NUM_CORES)
+
+prove-products-mutant: $(RESULTS)/1_synth.odb
+	libraries=$$($(ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p'); \
+	python3 scripts/prove_products.py --netlist $(RESULTS)/1_2_yosys.v --liberty $$libraries \
+	  --rtl $(PRODUCT_RTL) --work build/prove_products_mutant --jobs $(NUM_CORES) \
+	  --mutate '$(MUTANT_FLOP)' | tee build/prove_products_mutant.log; \
+	grep ' DIFFERS ' build/prove_products_mutant.log > build/prove_products_mutant.differs; \
+	test "$$(wc -l < build/prove_products_mutant.differs)" -eq 1 && \
+	grep -qF '$(MUTANT_REGISTER) ' build/prove_products_mutant.differs
