@@ -387,8 +387,8 @@ def prove(rtl_path, netlist_path, bit_names, timeout):
     if verdict.startswith("Networks are equivalent."):
         return "PROVED", verdict
     if verdict.startswith("Networks are NOT EQUIVALENT."):
-        number = re.search(r"zero-based number (\d+)", result.stdout)
-        bit = bit_names[int(number.group(1))] if number else "unknown bit"
+        number = re.search(r"zero-based number (\d+)|Output (\d+) ", result.stdout)
+        bit = bit_names[int(number.group(1) or number.group(2))] if number else "an unnamed output"
         return "DIFFERS", f"{verdict} First difference at {bit}."
     return "UNDECIDED", verdict
 
