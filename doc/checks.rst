@@ -63,6 +63,10 @@ Checks
      - every chain shifts without losing or corrupting a bit
      - Icarus on the scan paths of the stitched layout, cut out with their clock trees, clock gates and scan-enable buffers, shifting a random pattern for the longest chain plus 128 cycles
      - a DEF in which one flop gets its scan enable through an inverter (chain 11, 130 of 130 bits wrong), which ``scan_chains.py`` passes
+   * - ``prove_products.py``
+     - every register loaded from a product has the RTL's next state on the synthesized netlist
+     - Yosys cuts each such register's next-state cone out of the RTL and out of the netlist (cell functions from the Liberty) at the surrounding registers, the registers are paired by name, and the cones are proved equal, by exhaustive simulation up to 26 inputs and by ABC's ``&cec`` above
+     - netlist copies (``make prove-products-mutant``) with the gate in front of ``rr_q[2][10]`` swapped from XNOR2 to AND2, and with the gate in front of ``least_slack[3]`` swapped from AO221 to AOI221; a netlist copy with the flop of ``rr_q[2][10]`` renamed; yosys missing from ``PATH``
 
 Commands
 --------
@@ -81,6 +85,9 @@ any failed. One at a time:
    ULS_CHECK_ODB=build/flow/results/asap7/nukus_uls/run9_eco/6_final.odb \
    ULS_CHECK_SPEF=build/flow/results/asap7/nukus_uls/run9_eco/6_final.spef \
    FLOW_HOME=/opt/orfs/flow openroad -no_init -no_splash -exit scripts/tree_report.tcl
+
+``make prove-products`` runs ``prove_products.py`` on the synthesized netlist, after synthesis
+if that is not built yet, and is not part of ``make checks``.
 
 ``hold_table.tcl`` takes the same variables. Without ``ULS_CHECK_SPEF`` both estimate the wires
 from placement.
@@ -131,6 +138,9 @@ Results
    * - ``check_views.py``
      - views of flow run 13 and its final database
      - PASS, LEF, SDC and Liberty views, the early models among them, agree with the database
+   * - ``prove_products.py``
+     - synthesized netlist of the closing settings (flow run 12's synthesis, MD5 366de7ad)
+     - PASS, 39 registers and 771 bits proved, 632 cut points, 86 s with four jobs
 
 Flow run 13 is the closing run, on its second ECO round (``run12_eco2``, ``make checks`` at
 commit b55c13b). The RTL checks ran on the frozen RTL (readout latency 7).

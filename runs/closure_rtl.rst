@@ -180,7 +180,137 @@ few bank and read-hit bits of the engine. The proof does not decide a product wh
 differs from the RTL's, which is the case the check's random runs are there for. How far those
 runs vary the products' operands was not measured (random inputs start no transform). The
 products are also simulated at gate level on the bench's workload by sign-off's ``gatesim``,
-which compares every sample with the model. They are not proved equal to the RTL.
+which compares every sample with the model. Sign-off does not prove them equal to the RTL.
+
+Own proof of the product registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make prove-products`` (``scripts/prove_products.py``) proves every register that is loaded
+from a product equal to the RTL on the synthesized netlist (``1_2_yosys.v``). For each register
+bit it compares the logic in front of the flop, from the product through any shift, extension or
+truncation, and takes every other register, macro output and input port as a cut point.
+
+On the RTL side, Yosys reads the RTL with read_slang as the flow does, maps the register arrays
+word by word, flattens, and takes every register whose next state depends on a ``$mul`` in the
+same cycle. On the netlist side, Yosys reads the ASAP7 Liberty of the flow for the cell
+functions. The netlist names each flop after its RTL register and bit with the flop type
+appended (``u_ifft.u_engine.u_butterfly.rr_q[2][10]$_DFF_P_``), and the check pairs registers by
+that name. DFFHQNx1 stores D and drives QN inverted (``next_state : "!D"``, ``function :
+"IQN"``), so a netlist flop enters the cones as the inverse of its RTL register. A register bit
+without exactly one partner fails the check, as do a cut point that is not a register of the
+other design, a cone that reaches a latch or a flop with a set or reset, a missing tool or file,
+a time-out and an undecided answer.
+
+Where the two cones of a register read 26 cut points or fewer, both are simulated over every
+assignment of those cut points, which is a proof. Every product of the butterfly, the mapper,
+the rotator and the NCO is proved this way (``rr_q[2]`` reads 17 bits of ``diff_re_q`` and 5 of
+the twiddle). Larger cones go to ABC's ``&cec``. Undefined RTL bits are free inputs of their own,
+so a pass also shows that the register does not depend on them (the cones of ``least_slack``,
+``n_cbps`` and ``n_cbps_short`` read some). As a second opinion, 4,096 random patterns are
+compared as well.
+
+Besides the products listed above, the search found the QAM level map's constant products,
+the parameter table's products and the output unit's slack (``queued`` times 12), and proves
+them too.
+
+.. list-table:: Registers proved on flow run 12's synthesized netlist
+   :header-rows: 1
+
+   * - Registers
+     - Bits
+     - Cut points read
+     - Method
+   * - butterfly ``rr_q``, ``ii_q``, ``ri_q``, ``ir_q`` (3 parts each)
+     - 276
+     - 22 or 23
+     - exhaustive
+   * - rotator ``cos_i_high`` to ``sin_q_low`` (8)
+     - 184
+     - 22 or 23
+     - exhaustive
+   * - mapper ``part[0]`` to ``part[3]``
+     - 80
+     - 20
+     - exhaustive
+   * - mapper ``d4_prod_i``, ``d4_prod_q``
+     - 48
+     - 23
+     - exhaustive
+   * - NCO ``sin_high_4``, ``sin_low_4``, ``cos_high_4``, ``cos_low_4``
+     - 70
+     - 17 or 18
+     - exhaustive
+   * - mapper ``d3_level_i``, ``d3_level_q``
+     - 14
+     - 10 and 15
+     - exhaustive
+   * - sequencer ``prep_pe``, parameter table ``cbps_rate``, ``cbps_short_rate``, ``preamble``
+     - 55
+     - 16 to 21
+     - exhaustive
+   * - parameter table ``n_cbps``, ``n_cbps_short``
+     - 28
+     - 58
+     - ``&cec``
+   * - output unit ``least_slack``
+     - 16
+     - 250
+     - ``&cec``
+   * - total, 39 registers
+     - 771
+     - 632 in all
+     -
+
+Some lines of the run (86 s with four jobs after synthesis, 1.1 GB at most)::
+
+    u_ifft.u_engine.u_butterfly.rr_q[2]                23  PROVED  exhaustive over 2^22 input patterns
+    u_mapper.d4_prod_i                                 24  PROVED  exhaustive over 2^23 input patterns
+    u_output.u_nco.sin_high_4                          17  PROVED  exhaustive over 2^17 input patterns
+    u_output.u_rotator.sin_i_high                      22  PROVED  exhaustive over 2^22 input patterns
+    u_sequencer.u_params.n_cbps                        14  PROVED  &cec over 58 inputs: Networks are equivalent.  Time =     0.04 sec
+    PROVE_PRODUCTS PASS: 39 registers, 771 bits, 632 cut points, 86 s
+
+Yosys takes about 40 s to read the netlist with the Liberty and 12 s for the RTL. The check can
+go into CI after synthesis.
+
+``make prove-products-mutant`` runs the check on a copy of the netlist in which the gate that
+drives one product bit's D pin is swapped for another cell with the same pins (``MUTANT_FLOP``
+names the flop), and passes only if that register alone is reported. Both mutant runs failed
+the check, and the make target passed on each::
+
+    mutant: _170323_ (XNOR2x2_ASAP7_75t_R, drives u_ifft.u_engine.u_butterfly.rr_q[2][10]$_DFF_P_ D) changed to AND2x2_ASAP7_75t_R
+    u_ifft.u_engine.u_butterfly.rr_q[2]                23  DIFFERS  exhaustive: u_ifft.u_engine.u_butterfly.rr_q[2][10] differs at pattern 0x22 of 2^22 (random patterns differ at u_ifft.u_engine.u_butterfly.rr_q[2][10])
+    PROVE_PRODUCTS FAIL: 1 of 39 registers not proved equal (82 s)
+
+The second mutant (``MUTANT_FLOP='u_output.least_slack[3]$$_SDFFE_PN1P_'``) is decided by
+``&cec``::
+
+    mutant: _133291_ (AO221x1_ASAP7_75t_SL, drives u_output.least_slack[3]$_SDFFE_PN1P_ D) changed to AOI221x1_ASAP7_75t_SL
+    u_output.least_slack                               16  DIFFERS  &cec over 250 inputs: Networks are NOT EQUIVALENT. Output 3 trivially differs (different phase).  Time =     0.00 sec First difference at u_output.least_slack[3]. (random patterns differ at u_output.least_slack[3])
+    PROVE_PRODUCTS FAIL: 1 of 39 registers not proved equal (87 s)
+
+A netlist copy in which the flop of ``rr_q[2][10]`` is renamed fails before any proof::
+
+    PROVE_PRODUCTS FAIL: product register bit ['u_ifft.u_engine.u_butterfly.rr_q[2][10]'] pairs with 0 netlist flops
+
+A first version handed ABC one miter with an output for each bit (``&cec -m``). ABC reads such
+a file as a single-output miter and answered ``Networks are equivalent`` in 0.01 s for every
+register, and it gave the same answer on a small miter with one output stuck at 1. The check now
+gives ABC the RTL and the netlist as two circuits, which it compares output by output. On the
+products ``&cec`` then ran for more than 9 minutes each without an answer (the rotator's
+``sin_i_high`` and ``sin_q_high``, whose run was stopped there), which is why the products are
+simulated exhaustively instead.
+
+What is left unproved:
+
+- The registers after the products (the butterfly's ``part_re_q`` and what follows, the
+  rotator's ``sum_i`` and ``sum_q``, the NCO's corrections, the mapper's ``prod_lo``,
+  ``prod_hi`` and ``fill_data``) are adders and saturations. This check does not cover them,
+  and sign-off's comparison still rests them on random cycles because it does not decide the
+  products in front of them.
+- The proof is per register with the surrounding registers paired by name. That the cut-point
+  registers themselves agree rests on sign-off's comparison of the other registers.
+- It reads the synthesized netlist only. The layout's netlist is not compared by this check.
 
 On a routed layout
 ------------------
