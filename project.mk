@@ -94,7 +94,7 @@ hold-risks:
 
 PRODUCT_RTL  = $(sort $(wildcard rtl/*.sv rtl/gen/*.sv))
 MUTANT_FLOP ?= u_ifft.u_engine.u_butterfly.rr_q[2][10]$$_DFF_P_
-MUTANT_REGISTER = $(shell echo '$(MUTANT_FLOP)' | sed 's/\[[0-9]*\]\$$_.*//')
+MUTANT_REGISTER = $(shell echo '$(MUTANT_FLOP)' | sed -E 's/(\[[0-9]+\])?\$$_[A-Z0-9_]+_$$//')
 
 prove-products: $(RESULTS)/1_synth.odb
 	libraries=$$($(ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p'); \
