@@ -34,6 +34,7 @@ ci:
 	python3 scripts/readout_latency.py
 	python3 scripts/transform_slack.py
 	python3 scripts/slvt_share.py $(RESULTS)/1_2_yosys.v
+	$(MAKE) prove-products
 
 # Own checks of the built layout
 checks:
