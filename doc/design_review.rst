@@ -139,10 +139,20 @@ was built.
    * - P-8
      - The delivered Liberty models carry only the latest clock-to-output of each arc, so hold at the chip on a path from a block output is optimistic by up to 105.6 ps at FF (``cfg_rvalid``), and the shift models give all four clock pins one insertion.
      - serious
-     - The hand-off views document states both limits, and chip integration must time hold at the block's outputs flat or with the SPEF and netlist.
-     - ``scripts/check_views.py`` (models against a session on the final database, flow run 7)
+     - Each mode and corner has an early model, read as the ``-min`` library, whose clock-to-output tables carry the earliest path. The integration notes give the reading, and the shift models' single insertion is stated in the hand-off views document.
+     - ``scripts/check_views.py`` (models against a session on the final database, flow run 13) and the early session of ``make views``, which stops when an early table leaves the timed difference
    * - P-9
      - clk_cfg may arrive at most 8.8 ps later than clk_core at SS before a clk_cfg to clk_core path misses setup (flow run 7, the SIFS register into the release sum).
      - serious
      - The integration notes give the window that the chip must hold between the two clock pins.
      - a scratch timing session on flow run 7 (not part of the checks)
+   * - P-10
+     - Synthesis Booth-encodes every multiplier, and sign-off's comparison with the RTL leaves the registers after the products on random cycles (575 of 42,444 points on flow run 13), so a wrong product bit could pass that comparison.
+     - serious
+     - An own proof pairs every register loaded from a product with its netlist flop and proves the next state equal, with the registers around it as cut points.
+     - ``make prove-products`` in CI (39 registers, 771 bits, on the synthesized netlist), failing on the mutant netlist of ``make prove-products-mutant``. Open: registers after the products and the layout's netlist
+   * - P-11
+     - The models' output tables follow the block's driving buffer with a lumped load, so a chip load behind a long block wire arrives later than the models say, by up to 48 ps with 40 fF on ``scan_out[13]`` at FF.
+     - serious
+     - The integration notes say that setup and output transition from block outputs are checked flat with the netlist and SPEF, and that hold with the early model errs on the safe side.
+     - ``scripts/output_load_sweep.tcl`` on flow run 13 (six outputs of the func model at FF, SPEF read at each load). Open: the other outputs, modes and corners
