@@ -19,6 +19,14 @@ test:
 cases:
 	python3 tests/gen_cases.py
 
+# ECO net split on synthetic placed nets
+# The split breaks the run record's group and slew claims in three listed cases, so this
+# target fails and stays out of test and ci until split_slow_nets is fixed.
+.PHONY: test-eco-split
+
+test-eco-split:
+	FLOW_HOME=$(FLOW_HOME) python3 tests/unit/eco/run.py
+
 signoff-bench:
 	signoff run signoff/nukus_uls.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/ci_function -j $(SIGNOFF_JOBS)
