@@ -15,13 +15,26 @@ ROOT = Path(__file__).resolve().parents[3]
 CASE_SCRIPT = Path(__file__).resolve().parent / "split_case.tcl"
 CASES = ["even_144", "even_41", "even_40", "scatter_300", "uneven_108"]
 
-# Cases that break the run record's claims with the present eco.tcl. They still fail the test.
-# A listed case that starts to pass fails it too, so that the list is kept true.
+# Cases that break the run record's claims with the present eco.tcl, with the failures that are
+# expected of each. They still fail the test. Any other failure of a listed case counts as
+# unexpected, and a listed case that passes fails the test too, so that the list is kept true.
+OVERSIZE = r"eco_slew_\S+ drives \d+ loads, more than 40"
 LISTED_MISSES = {
-    "even_144": "k-means gives a group of 45 loads on an even grid",
-    "scatter_300": "k-means gives a group of 45 loads, and 6 buffer inputs on the driver's net read over the limit",
-    "uneven_108": "the tight cluster is split into two groups of 50 loads",
+    "even_144": ("k-means gives a group of 45 loads on an even grid", [OVERSIZE]),
+    "scatter_300": ("k-means gives a group of 45 loads, and 6 buffer inputs on the driver's net "
+                    "read over the limit",
+                    [OVERSIZE, r"\d+ other pins over the slew limit after the split"]),
+    "uneven_108": ("the tight cluster is split into two groups of 50 loads", [OVERSIZE]),
 }
+
+
+def listed(result):
+    if result["case"] not in LISTED_MISSES or not result["failures"]:
+        return False
+    patterns = LISTED_MISSES[result["case"]][1]
+    return all(any(re.fullmatch(pattern, text) for pattern in patterns)
+               for text in result["failures"])
+
 
 CASE_LINE = re.compile(r"^SPLIT_CASE (\S+) (PASS|FAIL) (.*)$", re.M)
 FAIL_LINE = re.compile(r"^SPLIT_FAIL (\S+) (.*)$", re.M)
@@ -101,7 +114,7 @@ def main():
     for result in results:
         if not result["failures"]:
             verdict = "PASS"
-        elif result["case"] in LISTED_MISSES:
+        elif listed(result):
             verdict = "FAIL (listed miss)"
         else:
             verdict = "FAIL"
@@ -114,10 +127,10 @@ def main():
             print(f"  {result['case']}: {text}")
 
     # Verdict
-    listed = [r["case"] for r in results if r["failures"] and r["case"] in LISTED_MISSES]
-    unexpected = [r["case"] for r in results if r["failures"] and r["case"] not in LISTED_MISSES]
+    misses = [r["case"] for r in results if listed(r)]
+    unexpected = [r["case"] for r in results if r["failures"] and not listed(r)]
     cleared = [r["case"] for r in results if not r["failures"] and r["case"] in LISTED_MISSES]
-    passed = len(results) - len(listed) - len(unexpected)
+    passed = len(results) - len(misses) - len(unexpected)
     summary = f"{passed} of {len(results)} cases pass, {time.monotonic() - start:.0f} s"
     if unexpected or cleared:
         notes = []
@@ -127,10 +140,10 @@ def main():
             notes.append(f"listed miss now passes in {', '.join(cleared)} (take it off the list)")
         print(f"ECO_SPLIT FAIL: {'; '.join(notes)}; {summary}")
         return 2
-    if listed:
-        misses = "; ".join(f"{case}: {LISTED_MISSES[case]}" for case in listed)
-        print(f"ECO_SPLIT FAIL: the split breaks the run record's claims in {len(listed)} listed "
-              f"cases ({misses}); {summary}")
+    if misses:
+        notes = "; ".join(f"{case}: {LISTED_MISSES[case][0]}" for case in misses)
+        print(f"ECO_SPLIT FAIL: the split breaks the run record's claims in {len(misses)} listed "
+              f"cases ({notes}); {summary}")
         return 1
     print(f"ECO_SPLIT PASS: {summary}")
     return 0

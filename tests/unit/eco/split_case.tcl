@@ -302,7 +302,9 @@ if {$expected < 2} {
     fail "$over_after loads over the slew limit after the split"
   }
   if {$others_after > 0} {
-    puts "SPLIT_OTHERS $case [lsearch -all -inline -not $violators_after load_*/D]"
+    foreach pin [lsearch -all -inline -not $violators_after load_*/D] {
+      puts [format "SPLIT_OVER %s %s %.1f ps" $case $pin [get_property [get_pins $pin] slew_max]]
+    }
     fail "$others_after other pins over the slew limit after the split"
   }
 }
