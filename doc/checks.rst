@@ -67,6 +67,10 @@ Checks
      - every register loaded from a product has the RTL's next state on the synthesized netlist
      - Yosys cuts each such register's next-state cone out of the RTL and out of the netlist (cell functions from the Liberty) at the surrounding registers, the registers are paired by name, and the cones are proved equal, by exhaustive simulation up to 26 inputs and by ABC's ``&cec`` above
      - netlist copies (``make prove-products-mutant``) with the gate in front of ``rr_q[2][10]`` swapped from XNOR2 to AND2, and with the gate in front of ``least_slack[3]`` swapped from AO221 to AOI221; a netlist copy with the flop of ``rr_q[2][10]`` renamed; yosys missing from ``PATH``
+   * - ``tests/unit/eco/run.py``
+     - the ECO's net split gives at most 40 loads to each buffer and leaves no pin over the slew limit, as the record of flow run 13 claims (section First round)
+     - one openroad session per synthetic placed net (144, 41, 40 and 300 loads, and an uneven net of 108), running the procs of ``flow/eco.tcl`` on placement estimates
+     - the checker set to accept groups of at most 20, and a scratch copy of ``flow/eco.tcl`` that leaves the first load of each group on the old driver
 
 Commands
 --------
@@ -88,6 +92,11 @@ any failed. One at a time:
 
 ``make prove-products`` runs ``prove_products.py`` on the synthesized netlist, after synthesis
 if that is not built yet, and is not part of ``make checks``.
+
+``make test-eco-split`` runs the ECO split test, with its sessions' logs in
+``build/eco_split/``. It is not part of ``make checks``, ``make test`` or ``make ci``, because it
+fails on the three listed cases until the split is fixed. ``--eco FILE`` tests the procs of
+another copy of the ECO script, and ``--group-size`` sets the largest group the checker accepts.
 
 ``hold_table.tcl`` takes the same variables. Without ``ULS_CHECK_SPEF`` both estimate the wires
 from placement.
@@ -141,6 +150,9 @@ Results
    * - ``prove_products.py``
      - synthesized netlist of the closing settings (flow run 12's synthesis, MD5 366de7ad)
      - PASS, 39 registers and 771 bits proved, 632 cut points, 86 s with four jobs
+   * - ``tests/unit/eco/run.py``
+     - five synthetic nets
+     - FAIL on three listed cases, largest groups of 45 (even grid of 144 and scatter of 300) and 50 loads (uneven net), and six buffer inputs up to 620.3 ps on the net of 300; 13 to 20 s
 
 Flow run 13 is the closing run, on its second ECO round (``run12_eco2``, ``make checks`` at
 commit b55c13b). The RTL checks ran on the frozen RTL (readout latency 7).

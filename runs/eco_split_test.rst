@@ -1,0 +1,241 @@
+ECO net split: unit test on synthetic nets
+==========================================
+
+The second ECO round splits every net whose loads read over the slew limit in the routed
+layout's extraction. ``split_slow_nets`` in ``flow/eco.tcl`` takes the load pins that
+``slew_violators`` finds, groups the net's input loads by k-means into ceil(N/40) groups and
+drives each group from a BUFx12f_ASAP7_75t_L placed at the group's centre. A net with 40 loads
+or fewer is left to repair_design (FLW-0955). On the layout it has acted on one net so far
+(``net20559``, 144 loads over four buffers), and the record of flow run 13 (section First round)
+says each group holds at most 40 loads and that no slew violation is left on placement
+estimates. This unit test holds the proc to both claims on synthetic nets.
+
+How the test works
+------------------
+
+``make test-eco-split`` runs ``tests/unit/eco/run.py``, which starts one OpenROAD session per
+case (``split_case.tcl``, one thread each, two sessions at a time). Each session evaluates only
+the ``proc`` commands of ``flow/eco.tcl``, read as complete Tcl commands, so the real
+``slew_violators`` and ``split_slow_nets`` run and the file's step code does not. It then
+builds its own block from the kit:
+
+- the ASAP7 technology LEF and the LVT cell LEF, and the LVT Liberty at SS and FF as the
+  flow's slow and fast corners, all read in place from ``$FLOW_HOME/platforms/asap7``
+- a netlist of one BUFx24_ASAP7_75t_L driving N DFFHQNx1_ASAP7_75t_L D pins on ``wide_net``,
+  written to ``build/eco_split/``
+- a core 10 um larger than the field of loads on every side, loads snapped to sites and rows,
+  and the driver 4 um west of the field at half its height
+- the flow's own wire parasitics (``flow/set_rc.tcl``), 20 ps on the driver's input, the
+  Liberty limit of 320 ps, and ``estimate_parasitics -placement``
+
+The driver is the layout's BUFx24. Its own pin stays within the limit and the far loads read
+over it, as on ``net20559``. A first form of the cases had a BUFx2 and a pitch of 8 um by 7 um.
+There the driver pin itself read 1,681 ps before the split on the 144-load grid, and on the
+300-load net the driver pin and all eight buffer inputs were still over the limit after it.
+The split never resizes the driver, so such a case tests the driver rather than the split.
+
+After ``split_slow_nets`` the session estimates parasitics again and checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Passes when
+   * - buffers
+     - exactly ceil(N/40) cells named ``eco_slew_*``, each a BUFx12f_ASAP7_75t_L; none for 40 loads or fewer, with FLW-0955 in the log and the old driver still on all N loads
+   * - drivers
+     - every load's net has one driver and it is a new buffer, and the old driver drives the new buffers and nothing else
+   * - group size
+     - no buffer drives more than 40 loads
+   * - place
+     - every buffer is placed, lies inside the core, and its centre is within 2 um (Manhattan) of the mean of its loads' pin positions
+   * - slew
+     - no pin of the block is over its limit after the split, loads and buffer inputs alike
+
+Each session prints a ``SPLIT_CASE`` line with its figures and one ``SPLIT_FAIL`` line per
+failure. The runner also looks for the proc's FLW-0955 or FLW-0956 line in the log, because a
+string redirect in the session would clash with the one inside ``slew_violators``. It prints a
+table and one line starting ``ECO_SPLIT PASS`` or ``ECO_SPLIT FAIL``. The exit status is 0 on a
+pass, 1 when the only failures are the listed misses below, each failing only in the way it is
+listed, and 2 for any other failure, a crash, a session without a result line, or a listed
+case that passes.
+
+Cases
+-----
+
+Positions are in um from the field's lower-left corner. The scattered positions come from Tcl's
+``rand()`` after ``srand(7)``, so every run places the same loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Case
+     - Loads
+     - Placement
+   * - ``even_144``
+     - 144
+     - grid of 16 columns and 9 rows at 12 um by 10 um, the size of ``net20559``
+   * - ``even_41``
+     - 41
+     - grid of 9 columns at the same pitch, five rows, the last holding 5 loads (the smallest net that is split)
+   * - ``even_40``
+     - 40
+     - grid of 8 columns and 5 rows at the same pitch (the largest net left to repair_design)
+   * - ``scatter_300``
+     - 300
+     - uniform at random over 240 um by 120 um
+   * - ``uneven_108``
+     - 108
+     - 100 loads at random in a 12 um by 6 um cluster, and 8 at random in a 10 um by 20 um patch 150 um east and 30 um north of it
+
+Results
+-------
+
+The test was run at commit befb7ab on the installed OpenROAD (26Q2). ``make test-eco-split``
+took 13 to 20 s with two sessions at a time, at about 290 MB a session, and fails::
+
+    ECO_SPLIT FAIL: the split breaks the run record's claims in 3 listed cases (even_144: k-means
+    gives a group of 45 loads on an even grid; scatter_300: k-means gives a group of 45 loads, and
+    6 buffer inputs on the driver's net read over the limit; uneven_108: the tight cluster is split
+    into two groups of 50 loads); 2 of 5 cases pass, 20 s
+
+.. list-table:: Slew of the loads before and after the split, worst over both corners
+   :header-rows: 1
+
+   * - Case
+     - Loads over, before
+     - Worst before (ps)
+     - Buffers
+     - Groups
+     - Loads over, after
+     - Worst after (ps)
+     - Other pins over, after
+     - Result
+   * - ``even_144``
+     - 135
+     - 2,385.5
+     - 4
+     - 23, 35, 41, 45
+     - 0
+     - 153.6
+     - 0
+     - FAIL, listed
+   * - ``even_41``
+     - 12
+     - 363.7
+     - 2
+     - 20, 21
+     - 0
+     - 71.3
+     - 0
+     - PASS
+   * - ``even_40``
+     - 9
+     - 332.7
+     - 0 (FLW-0955)
+     - none
+     - 9
+     - 332.7
+     - 0
+     - PASS
+   * - ``scatter_300``
+     - 300
+     - 3,734.0
+     - 8
+     - 22, 33, 37, 37, 40, 43, 43, 45
+     - 0
+     - 145.6
+     - 6
+     - FAIL, listed
+   * - ``uneven_108``
+     - 8
+     - 346.7
+     - 3
+     - 8, 50, 50
+     - 0
+     - 42.6
+     - 0
+     - FAIL, listed
+
+In every split case each load was driven by exactly one new buffer, the old driver drove only
+the buffers, and every buffer was inside the core, 0.62 um from its group's centre.
+``insert_buffer -location`` puts the cell's origin, not its centre, at the point given, so the
+offset is half the cell's width and height. The 40-load net kept its nine loads over the limit
+(332.7 ps), as the proc intends.
+
+What the test found
+-------------------
+
+The claim of at most 40 loads to a group does not hold. k-means places the centres to shorten
+the distance from each load to its centre and has no term for the size of a group, so only the
+number of groups is fixed by the count. It went over 40 in three of the four split cases, and
+not only in the uneven one:
+
+- On the even grid of 144 loads the seeds are the first load of each west-to-east slice, so they
+  sit on the slices' west edges, and after the proc's ten passes the groups hold 23, 35, 41 and
+  45 loads.
+- On the uneven net one centre goes to the 8 far loads, and the other two share the cluster,
+  50 loads each.
+- The 300 scattered loads end with groups of 43, 43 and 45.
+
+No load was left over the limit by a large group in these cases. The worst load after a split
+was 153.6 ps, with the buffer at the centre of its own group. On placement estimates the limit
+of 40 is not what keeps these loads within 320 ps, but a larger group on a longer extracted
+wire could read over it, and that is what the record's figure was meant to guard.
+
+The claim that no slew violation is left also fails, on the net of 300 loads. There the
+BUFx24 drives eight BUFx12f inputs spread over 240 um, and six of them read over the limit after
+the split (391.4 to 620.3 ps, the farthest east worst)::
+
+    SPLIT_OVER scatter_300 eco_slew_7_wide_net8/A 620.3 ps
+    SPLIT_OVER scatter_300 eco_slew_6_wide_net7/A 596.3 ps
+    SPLIT_OVER scatter_300 eco_slew_1_wide_net2/A 391.4 ps
+
+The proc checks neither the net that is left on the old driver nor the new nets, and in the
+flow's functional step nothing repairs slew after it (repair_design runs before the split).
+``net20559`` spans the butterfly's datapath, so a longer net of that kind could end the same
+way.
+
+On the uneven net only the 8 far loads were over the limit, but all 108 loads were moved onto
+new buffers, 100 of them onto two buffers inside their own cluster. This follows from the proc,
+which groups every input load of a net that has any load over the limit.
+
+The three cases stay in the test as listed misses, with the failures that are expected of each,
+and ``make test-eco-split`` fails until the split caps its groups and checks its own nets. For
+that reason the target is not part of ``make test`` or ``make ci``. ``flow/eco.tcl`` was not
+changed here.
+
+Bad inputs
+----------
+
+The test was run twice on inputs that must fail it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Input
+     - Outcome
+   * - ``--group-size 20`` (the checker assumes groups of at most 20) on ``even_41``
+     - FAIL, exit 2, "2 buffers inserted, 3 expected" and "eco_slew_1_wide_net2 drives 21 loads, more than 20"
+   * - ``--eco`` on a scratch copy of ``flow/eco.tcl`` outside the repository whose ``insert_buffer`` leaves out the first load of each group, on ``even_41`` and ``even_144``
+     - FAIL, exit 2, "the old driver still drives 2 loads (load_9, load_40)" on ``even_41``, and on ``even_144`` four loads left on the old driver, one load over the limit (327.7 ps) and one other pin over, which the runner does not accept as the listed miss
+
+A missing platform folder (``--flow-home /nonexistent``) ends the session on ORD-0001 and
+fails the case with no result line.
+
+What was not tested
+-------------------
+
+- Routed parasitics. The flow calls the split after reading the layout's SPEF, and this test
+  uses placement estimates only, so it cannot show a load that reads over the limit only in the
+  extraction, which was the reason for the split.
+- Other cells. The driver is always a BUFx24 and the loads are always flop D pins. Loads on
+  other cells, several nets split in one call, a net driven from a port or by a multi-output
+  cell, and the other threshold flavors were not run.
+- The rest of the functional step. The test does not run repair_design before the split nor
+  repair_timing, detailed placement and incremental global routing after it, so the legalized
+  place of each buffer and its effect on timing are not checked.
+- Slew at TT. The block has two corners, SS and FF, as in the flow.
