@@ -23,8 +23,8 @@ builds its own block from the kit:
   flow's slow and fast corners, all read in place from ``$FLOW_HOME/platforms/asap7``
 - a netlist of one BUFx24_ASAP7_75t_L driving N DFFHQNx1_ASAP7_75t_L D pins on ``wide_net``,
   written to ``build/eco_split/``
-- a core 10 um larger than the field of loads on every side, loads snapped to sites and rows,
-  and the driver 4 um west of the field at half its height
+- a core that leaves at least 10 um around the field of loads, loads snapped to sites and
+  rows, and the driver 4 um west of the field at half its height
 - the flow's own wire parasitics (``flow/set_rc.tcl``), 20 ps on the driver's input, the
   Liberty limit of 320 ps, and ``estimate_parasitics -placement``
 
