@@ -75,7 +75,7 @@ only three other nets, because the driver pin itself is within its limit. The se
 splits such a net. Its functional session collects the load pins that
 ``report_check_types -max_slew`` gives, groups each net's loads by k-means over their
 positions (one group for every 40 loads; k-means does not cap a group's size, and the unit test
-in the run record *ECO split test* found groups of up to 50 loads) and drives each group from a BUFx12f placed at its
+in the run record *ECO net split: unit test on synthetic nets* found groups of up to 50 loads) and drives each group from a BUFx12f placed at its
 centre (``split_slow_nets`` in ``flow/eco.tcl``). A scratch session on run 12's identical layout
 split the 144 loads over four buffers, with no slew violation left on placement estimates.
 
