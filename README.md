@@ -121,7 +121,7 @@ installed and fails on any tool that is missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan check, `signoff run --early` on the placed database, and the four-state, readout-latency, transform-slack and SLVT checks and the product proof (passed in a clean clone with an empty HOME and an otherwise empty environment at commit 45831e8, 24.2 minutes) |
+| `make ci` | the test command: unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan check, `signoff run --early` on the placed database, and the four-state, readout-latency, transform-slack and SLVT checks and the product proof (passed in a clean clone with an empty HOME and an otherwise empty environment at commit 04c9ad8, 30.3 minutes at low priority beside a detailed route; 22.3 minutes at commit 30fc7b9 before the product proof was added) |
 | `make test` | the unit tests and the set hand-off check |
 | `make test-eco-split` | runs the ECO's split of slow nets on five synthetic placed nets; fails on three listed cases (`runs/eco_split_test.rst`) |
 | `make prove-products` | proves every product register of the synthesized netlist equal to the RTL (`make prove-products-mutant` shows it failing on a changed gate) |
