@@ -155,4 +155,4 @@ was built.
      - The models' output tables follow the block's driving buffer with a lumped load, so a chip load behind a long block wire arrives later than the models say, by up to 48 ps with 40 fF on ``scan_out[13]`` at FF.
      - serious
      - The integration notes say that setup and output transition from block outputs are checked flat with the netlist and SPEF, and that hold with the early model errs on the safe side.
-     - ``scripts/output_load_sweep.tcl`` on flow run 13 (six outputs of the func model at FF, SPEF read at each load). Open: the other outputs, modes and corners
+     - ``scripts/output_load_sweep.tcl`` on flow run 13 (six outputs of the func model at FF, six delay calculators) and on flow run 14 (all 117 outputs of the func models at SS, TT and FF), SPEF read at each load. Open: the shift models

@@ -433,9 +433,10 @@ block's own ``nukus_uls_func.sdc`` or ``nukus_uls_shift.sdc``.
 
 The models' output tables follow the block's driving buffer and its lumped load, and leave out
 the resistance of the block's wire in front of the chip's load. Timed flat with the SPEF, the
-block's outputs arrive later than both models as the chip's load grows, by up to 12 ps with 10 fF
-and 48 ps with 40 fF added on ``scan_out[13]`` (six outputs of the func model at FF were timed;
-Hand-off views page, section Early models). Hold from block outputs is therefore safe with the
+block's outputs arrive later than the model as the chip's load grows, by up to 12 ps with 10 fF
+and 48 ps with 40 fF added on ``scan_out[13]`` at FF, and never earlier than the early model by
+more than 0.1 ps (all 117 outputs of the func models at SS, TT and FF were timed, the shift models
+not; Hand-off views page, section Early models). Hold from block outputs is therefore safe with the
 early model, but setup and output transition from block outputs are optimistic with the model by
 that much, and are checked flat on outputs with a long wire and a heavy chip load. In OpenSTA,
 read the SPEF again after any change of the load on a block output, since the reduced model of

@@ -187,9 +187,11 @@ Away from the port's own load the tables follow the driving buffer's lumped load
 ``write_timing_model`` evaluates that buffer's delay table along its load axis. The chip's load
 sits behind the block's wire, and the resistance of that wire (2.5 kOhm on ``scan_out[13]``)
 adds a delay that no lumped table holds. Timed with its SPEF read after the load was set
-(``dmp_ceff_elmore``, six outputs of the func model at FF), the block gives later arrivals than
-both tables, by up to 12 ps with 10 fF and 48 ps with 40 fF on ``scan_out[13]``, and by about 2 ps
-on a port with a short wire (``tx_i[4]``). Hold at the chip on paths that start at block outputs
+(``dmp_ceff_elmore``), the block gives later arrivals than both tables, by up to 12 ps with 10 fF
+and 48 ps with 40 fF on ``scan_out[13]`` at FF, and by about 2 ps on a port with a short wire
+(``tx_i[4]``). Over all 117 outputs of the func models at SS, TT and FF, the timed earliest arrival
+was never more than 0.1 ps below the early model, and the latest lay up to 41 (SS), 44 (TT) and 48
+ps (FF) above the model with 40 fF added. Hold at the chip on paths that start at block outputs
 therefore errs on the safe side with the early model. Setup and output transition on those paths
 are optimistic with the model by the same amount and must be checked by flat timing (run record
 *Views of the closing run*, section Early tables at other loads).
@@ -407,5 +409,5 @@ been compared with flat timing at a chip. Only the ports listed in the script ar
 timing, and the shift models only for their clock pins. The shift early models are compared with
 their models only, and with a timing session only in their own generating session. The output
 transitions of the early models are not checked against the earliest paths. Away from each
-port's own load the delay tables have been compared with timing on six outputs of the func models
-at FF only (section Early models).
+port's own load the delay tables of the func models have been compared with timing on every
+output at SS, TT and FF, and those of the shift models not at all (section Early models).

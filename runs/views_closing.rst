@@ -233,6 +233,41 @@ must be timed flat, with the block's netlist and SPEF and the default ``dmp_ceff
 gave up to 16 ps more at 40 fF), or with that amount as margin. A flat session must read the SPEF after every change of the loads
 at the block's outputs, or set them before the first timing, because of the kept pi model above.
 
+All outputs at three corners
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same script then timed all 117 outputs of the functional models at SS, TT and FF with
+``dmp_ceff_elmore`` only and 0, 10 and 40 fF added, on the final layout and views of flow run 14
+(the release run, which repeats run 13's layout). The three sessions ran side by side with one
+thread each, beside that run's sign-off, and took about 12 minutes. ``scripts/output_load_summary.py``
+reads the lines timed with the SPEF read again::
+
+    func_SS.log: 40 fF added, 117 outputs: latest less late model up to +41.3 ps (scan_out[14] fall), earliest less early model at least +1.4 ps (mac_status_valid fall), 0 outputs with the earliest arrival more than 0.5 ps below the early model
+    func_TT.log: 40 fF added, 117 outputs: latest less late model up to +44.4 ps (scan_out[14] fall), earliest less early model at least +1.5 ps (mac_status_valid fall), 0 outputs with the earliest arrival more than 0.5 ps below the early model
+    func_FF.log: 40 fF added, 117 outputs: latest less late model up to +48.4 ps (scan_out[13] fall), earliest less early model at least +1.6 ps (mac_req_valid fall), 0 outputs with the earliest arrival more than 0.5 ps below the early model
+
+.. list-table:: Timed arrivals against the models, all 117 func outputs, SPEF read at each load (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Latest less late model, 10 / 40 fF
+     - Earliest less early model, least, 10 / 40 fF
+   * - SS
+     - +10.1 / +41.3
+     - -0.1 / +1.4
+   * - TT
+     - +11.0 / +44.4
+     - +0.2 / +1.5
+   * - FF
+     - +12.1 / +48.4
+     - +0.4 / +1.6
+
+At the port's own load (0 fF added) every output equals both models to within 0.01 ps. The early
+model is never above the timed earliest arrival by more than 0.1 ps (``mac_status_valid`` at SS
+with 10 fF), so hold with the early model is safe on every functional output at every corner,
+and the setup optimism of the late model grows to 41 to 48 ps at 40 fF on the longest scan
+output wires. The shift models were not swept.
+
 Model with the drivers
 ----------------------
 
@@ -261,7 +296,8 @@ the page gives its figures::
 
     CHECK_VIEWS PASS: lef, sdc, liberty of build/views_run12 agree with /var/cache/nukus_closing/flow/results/asap7/nukus_uls/run12_eco2/6_final.odb
 
-Neither scratch session was checked against anything else. The sweep covers six outputs of the
-func model at FF, and no other mode or corner. No circuit simulation of the output buffers and
+Neither scratch session was checked against anything else. The sweep with six calculators
+covers six outputs of the func model at FF, and the sweep with ``dmp_ceff_elmore`` every output
+of the func models at SS, TT and FF. The shift models were not swept. No circuit simulation of the output buffers and
 their wires was run, so which RC calculator is closest is not known. ``dmp_ceff_elmore`` and
 arnoldi differ by up to 16 ps at 40 fF on ``scan_out[13]``, and both lie above the tables.

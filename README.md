@@ -102,11 +102,12 @@ Open:
 - away from each port's own load, the output delays of the Liberty models follow the driving
   buffer's lumped load and leave out the resistance of the block's wire in front of the chip's
   load: timed on the extraction with the SPEF read after the load is set, the block's outputs
-  arrive later than both models, by up to 12 ps with 10 fF and 48 ps with 40 fF added
-  (`scan_out[13]`, six outputs of the func model at FF timed). Hold from block outputs with the
-  early model therefore errs on the safe side, but setup and output transition from block outputs
-  are optimistic with the model by that much and need flat timing with the block's netlist and
-  SPEF; the early model's own drift figures were timed without that wire
+  arrive later than the model, by up to 12 ps with 10 fF and 48 ps with 40 fF added
+  (`scan_out[13]` at FF; all 117 outputs of the func models at SS, TT and FF timed, the shift
+  models not), and never earlier than the early model by more than 0.1 ps. Hold from block
+  outputs with the early model therefore errs on the safe side, but setup and output transition
+  from block outputs are optimistic with the model by that much and need flat timing with the
+  block's netlist and SPEF; the early model's own drift figures were timed without that wire
   (`runs/views_closing.rst`, section Early tables at other loads);
 - the DRC deck is run on 84 of the die's 420 windows, and the kit has no LVS deck, so sign-off's
   `lvs` traces metal only;
