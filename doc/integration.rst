@@ -516,5 +516,6 @@ Some of these results are less than a full check:
 
 The project's own checks of the layout pass except the floorplan check's utilization (53.16%
 against 52% within one point), which changes neither the die nor the pins. The first ECO round of
-run 13 was built with the flow at commit 03f658a and the second at 9db7948, so no single build
-from a clean checkout of one commit has produced this layout yet.
+run 13 was built with the flow at commit 03f658a and the second at 9db7948. The release run
+(flow run 14) then built the same layout in one go from a clean checkout of commit 30fc7b9,
+release 1.0, and its sign-off passed with the same figures.

@@ -209,10 +209,11 @@ recorded with that reason in the commit and in the review table or the run recor
 Release
 -------
 
-Release 1.0 implements this specification with the RTL frozen above. Its layout is the closing
-run's (flow run 13), signed off with SIGNOFF PASS in both modes at SS, TT and FF, and its
-hand-off views are described in the hand-off views page. It is tagged ``v1.0`` in the
-repository. What it leaves open is listed in the README's section Closed and open.
+Release 1.0 implements this specification with the RTL frozen above. It is commit 30fc7b9,
+tagged ``v1.0`` in the repository. Its layout is the closing run's (flow run 13), which the
+release run (flow run 14) built again from a clean clone of that commit and signed off with
+SIGNOFF PASS in both modes at SS, TT and FF. Its hand-off views are described in the hand-off
+views page. What it leaves open is listed in the README's section Closed and open.
 
 Units
 -----

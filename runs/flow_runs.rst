@@ -160,3 +160,13 @@ not run before routing. Cell area includes the SRAMs.
      - 19,536 (cells 14,610 and SRAMs 4,926, sign-off)
      - 107,095
      - Flow run 13: the closing run
+   * - 14
+     - release run: both rounds and the views from a clean clone of 30fc7b9 in one build, full sign-off with the release bars
+     - +3.5 (sign-off, functional mode at SS; first round +6.0)
+     - 0
+     - +8.6 (sign-off, FF)
+     - 0 (global routing)
+     - 0 (router, 61 minutes); sign-off: none beyond a stock block's
+     - 19,536 (cells 14,610 and SRAMs 4,926, sign-off)
+     - 107,095
+     - Flow run 14: the release run

@@ -12,27 +12,28 @@ The picture is the routed layout of flow run 13, the closing run, after its seco
 
 ## Release 1.0
 
-This is release 1.0 of the block, and the block is signed off. Sign-off of the closing run's
-final layout (`signoff run signoff/nukus_uls.toml`) gives **SIGNOFF PASS** with 29 checks
-passed and none failed: setup +3.5 ps at SS and hold +8.6 ps at worst (FF), met at SS, TT and FF
-in both modes, with the hold-repair cells at 3.97% of standard-cell area. The project's own
-checks pass except one, the floorplan check's utilization (53.16% against 52% within one point),
-which is listed under Open below.
+Release 1.0 is commit 30fc7b9, tagged `v1.0`, and the block is signed off. The release run
+(flow run 14, `runs/flow_14_release.rst`) built it once from a clean clone of that commit with an
+empty build folder, by `make signoff SIGNOFF_FLAGS=--release` at 10 flow threads, synthesis, both
+ECO rounds and the views included. Sign-off with the release bars gave **SIGNOFF PASS** with 30
+checks passed and none failed: setup +3.5 ps at SS and hold +8.6 ps at worst (FF), met at SS,
+TT and FF in both modes, with the hold-repair cells at 3.97% of standard-cell area. Its `record`
+check found all recorded figures equal to those of flow run 13, from which the table below
+comes, and `rebuilt` found the committed LEF and Liberty files equal to the rebuilt ones. The
+project's own checks pass except one, the floorplan check's utilization (53.16% against 52%
+within one point), which is listed under Open below; because of it `make signoff` exits with a
+failure status although sign-off passes.
 
-The closing run built the block from a clean clone with an empty build folder at 10 threads.
-Its first ECO round was built with the flow at commit 03f658a and its second round, which splits
-nets with too many slow loads, at commit 9db7948 in the same build (`runs/flow_13_closing.rst`).
-The release run is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the release
-commit with an empty build folder. It builds both rounds from synthesis on, and the flow repeats
-exactly at a fixed thread count (run 13's first round gave netlists byte-equal to run 12's), so it
-must give the figures below. Sign-off's `record` check compares its figures with
-`runs/signoff.csv`, and its record is added to `runs/` when it has ended.
+The picture and the table come from flow run 13, the closing run, whose second round the release
+run repeated figure for figure (`runs/flow_13_closing.rst`). Commits after 30fc7b9 add records,
+documents and own checks (the product proof, the ECO split test, the output load sweep) and do
+not change the flow, the constraints or the RTL.
 
 ## Targets and results
 
 Figures come from flow run 13's second round: sign-off `signoff run signoff/nukus_uls.toml -j 12
 --record` and `make checks` at commit b55c13b, the commit of its views. Bench figures are the
-sign-off run's.
+sign-off run's. The release run at commit 30fc7b9 gave the same figures.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
@@ -52,12 +53,12 @@ sign-off run's.
 | Signals M1 to M7, grid on M8 and M9 | as stated | held | sign-off `routing` |
 | Scan chains | 16 on the south edge, lengths within 5% | 16 of 864 to 865 flops; a pattern shifts through every chain | `scripts/scan_chains.py`, `scripts/scan_shift.py` |
 | Slew and load at every corner | within the Liberty limits | met (300.4 ps at FF against 320 ps) | sign-off `electrical` |
-| Router violations | none | 0 (detailed routing 66 minutes) | flow, sign-off `routing` |
+| Router violations | none | 0 (detailed routing 66 minutes; 61 in the release run) | flow, sign-off `routing` |
 | DRC | no class of error beyond a stock block's | none (84 of 420 windows sampled) | sign-off `drc` |
 | Static IR drop per rail | at most 2% | 0.85% at 61.0 mW (TT) | sign-off `ir` and `power` |
-| RTL comparison | proved or over random cycles | pass, 575 of 42,444 points on random cycles (the Booth products) | sign-off `rtl` |
+| RTL comparison | proved or over random cycles | pass, 575 of 42,444 points on random cycles (the Booth products and what they feed); the 39 product registers proved by the own `make prove-products` | sign-off `rtl`, `scripts/prove_products.py` |
 | Hand-off views | rebuilt equal to the committed ones | pass (13 of 13) | sign-off `rebuilt`, `scripts/check_views.py` |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed | `signoff run signoff/nukus_uls.toml` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed (30 in the release run, where `record` applies) | `signoff run signoff/nukus_uls.toml` |
 
 ## Closed and open
 
