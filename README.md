@@ -66,7 +66,7 @@ Closed: the specification and its review table (`doc/`), the bit-exact Python mo
 (`model/uls_model/`), the RTL of every unit at full size (`rtl/`, frozen), the top-level
 testbench (twelve runs, every sample checked against the model), the constraints by mode with
 every exception and its proof in `doc/constraints.rst`, the flow from synthesis to GDS with two
-ECO rounds, and on flow run 13's second round: SIGNOFF PASS in both modes at SS, TT and FF
+ECO rounds, and on flow run 13's second round and again on the release run (flow run 14): SIGNOFF PASS in both modes at SS, TT and FF
 (setup, hold, slew and load, static drop, DRC, LVS, crossings, equivalence, RTL comparison,
 gate-level simulation), hold-repair area 3.97%, scan, the clock trees, and the hand-off views
 (`make views`: GDS, LEF, Liberty for both modes at SS, TT and FF with an early model of each for
