@@ -155,6 +155,56 @@ Attempts
    detailed routing takes 35 GB of the machine's 47, so that run could not go beside the release
    run. Release 1.0 keeps the miss.
 
+4. The bar lifted for the first ECO round, routed. The scratch branch's downsizing step (the
+   attempt above with the platform's bar on xp and x1p sizes lifted for the swaps only, at 150
+   ps and one pin) was run again at the start of the first ECO round, on the release run's
+   global-routed database (flow run 14), and this time routed. The round gave the same figures
+   as before, and detailed routing at 10 threads, after the release run had ended, converged
+   like the release run's own first routing:
+
+   .. list-table:: First ECO round with and without the downsizing, flow run 14's global-routed database
+      :header-rows: 1
+
+      * - Figure
+        - Release run (flow as landed)
+        - Trial (bar lifted in the ECO)
+      * - Cells swapped to a smaller size
+        - 0
+        - 12,740 (449.6 um2)
+      * - Functional setup / hold after the round's repair (ps, estimates)
+        - +10.0 / +13.9
+        - +10.0 / +11.6
+      * - Shift hold after the round's repair (ps)
+        - +13.9
+        - +11.0
+      * - Buffers added by the round for slew, setup and hold
+        - 2, 7 and 2
+        - 158, 6 and 7
+      * - Violations after detailed-routing iterations 0, 1, 2 and 3
+        - 28,783, 4,701, 3,692, 183
+        - 29,846, 4,787, 3,832, 193
+      * - Violations at the end
+        - 0
+        - 0
+      * - Detailed routing time and peak memory
+        - 65 min 43 s (beside CI), 36.4 GB
+        - 63 min 3 s, 36.3 GB
+
+   The earlier trial's 284 hold buffers are not repeated here (7), and the difference was not
+   traced. So detailed routing does reach some 12,700 xp33 and xp5 cells on this layout, at about 3%
+   more violations in the first iterations and no more time. The floorplan check on the trial's
+   final database passes::
+
+       PASS utilization            51.97% (52% planned, within 1 points), cells 14321 um2, macros 4926 um2, core 37036 um2, fill 16144 um2 left out
+
+   The flow's final report on the routed extraction, however, reads -3.76 ps of setup at SS
+   (total -7.66 ps), where the release run's first round read +5.99 ps, so the smaller cells
+   cost about 10 ps once the wires are real. The second ECO round, which repairs on that
+   extraction, was not run on the trial, and hold was not read from the final report.
+   The trial is not a release: it ran one ECO round without the second, and it was not signed
+   off. Adopting it means moving the downsizing into ``flow/eco.tcl`` and a full run with
+   sign-off from a clean checkout, about four and a half hours.
+
 What was not done
 -----------------
 

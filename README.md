@@ -82,7 +82,9 @@ Open:
   the specification's area goal of 38,900 um2. Synthesis that keeps every register (+1.3% area)
   and the Booth-encoded multipliers grew the cells after the outline was fixed
   (`runs/flow_12_booth.rst`), and the attempts at recovering area are recorded in
-  `runs/closure_utilization.rst`;
+  `runs/closure_utilization.rst`. A routed trial of the last one, downsizing 12,740 cells with
+  the platform's bar on the xp sizes lifted in the first ECO round, routed clean and reached
+  51.97%, but read -3.76 ps of setup at SS before a second round and is not in the flow;
 - sign-off's RTL comparison rests 575 of 42,444 points on random cycles. The Booth-encoded
   product registers among them are proved equal to the RTL on the synthesized netlist by the
   project's own `make prove-products` (39 registers, 771 bits, with the registers around them
