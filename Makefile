@@ -94,12 +94,14 @@ ORFS_ECO     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(ULS_DONT_USE)"
 
-# ECO_FROM is 5_1_grt (global-routed) or 5_route (routed).
+# ECO_FROM is 5_1_grt (global-routed) or 5_route (routed). From the global-routed database the
+# round starts with area recovery (steps area and area_check, flow/eco.tcl).
 ECO_FROM ?= 5_1_grt
 
 $(ECO_RESULTS)/5_1_grt.odb: $(RESULTS)/$(ECO_FROM).odb $(STAMPS)/eco.digest
 	@mkdir -p $(ECO_RESULTS)
-	for step in func shift route; do \
+	rm -f $(ECO_RESULTS)/eco_area.odb $(ECO_RESULTS)/eco_area.swaps
+	for step in $(if $(filter 5_1_grt,$(ECO_FROM)),area area_check) func shift route; do \
 	  ULS_ECO_STEP=$$step ULS_ECO_FROM=$(ECO_FROM) ULS_ECO_RESULTS=$(ECO_RESULTS) \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco_$$step || exit 1; \
 	  grep -q FLW-0953 $(LOGS)/7_eco_$$step.log || exit 1; \

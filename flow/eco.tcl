@@ -82,7 +82,9 @@ proc route_for_estimates {} {
 # On run 12's routed layout a BUFx24 from placement drove 150 loads across the datapath, and the
 # extraction put 32 of them over the 320 ps limit at FF (333 ps). repair_design passes over that
 # net, whose driver pin is within the limit, so each such net gets one BUFx12f for each group of
-# at most 40 loads, placed at the group's centre.
+# at most 40 loads, placed at the group's centre. The split does not check the driver's new net:
+# on a net that spans the die the buffers' own inputs can stay over the limit (the unit test's
+# scattered case of 300 loads leaves 6 of 8 over).
 proc slew_violators {} {
   with_output_to_variable report {
     report_check_types -max_slew -violators
@@ -128,20 +130,28 @@ proc split_slow_nets {} {
       lappend centres [lrange [lindex $loads $first] 1 2]
     }
     for {set pass 0} {$pass < 10} {incr pass} {
-      set members [lrepeat $groups {}]
+      # Each load goes to the nearest centre that still has room, the closest pairs first, so
+      # that no group takes more than group_size loads (plain nearest-centre k-means gave groups
+      # of 45 and 50 in the split's unit test).
+      set pairs {}
+      set index 0
       foreach load $loads {
         lassign $load pin x y
-        set best 0
-        set best_distance inf
         for {set group 0} {$group < $groups} {incr group} {
           lassign [lindex $centres $group] cx cy
-          set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-          if {$distance < $best_distance} {
-            set best $group
-            set best_distance $distance
-          }
+          lappend pairs [list [expr {abs($x - $cx) + abs($y - $cy)}] $index $group]
         }
-        lset members $best [linsert [lindex $members $best] end $load]
+        incr index
+      }
+      set members [lrepeat $groups {}]
+      set placed [lrepeat [llength $loads] 0]
+      foreach pair [lsort -real -index 0 $pairs] {
+        lassign $pair distance index group
+        if {[lindex $placed $index] || [llength [lindex $members $group]] >= $group_size} {
+          continue
+        }
+        lset placed $index 1
+        lset members $group [linsert [lindex $members $group] end [lindex $loads $index]]
       }
       set centres {}
       foreach group_loads $members {
@@ -173,6 +183,253 @@ proc split_slow_nets {} {
   }
 }
 
+# Area recovery
+# The resizer sizes for slack only, so cells keep the drive that synthesis or placement gave
+# them wherever slack is left over, and run 13 ended 0.16 points over its utilization. In the
+# first round, before the functional repair, a logic cell that drives one pin and has at least
+# 150 ps of setup slack takes the smallest cell of its function and threshold voltage. The
+# platform bars the xp and x1p sizes "to ease congestion"; the swaps lift that bar (a trial on
+# run 14's layout routed some 12,700 of them with no violation and no more time), and the
+# repairs after them keep it. A cell is left alone when:
+# - a pin of it is in a clock network (the SRAMs' clock buffers and the root delay buffers show
+#   a finite slack);
+# - it is on no timed path (a probe on run 13 lost 4.2 ps on the worst path through such swaps);
+# - it lies between a port and the first or last register, so that the delivered views' port
+#   timing stays that of the flow without the swaps;
+# - the logic cell that it drives has less than 100 ps of setup slack, since the timer takes a
+#   cell's worst input slew to its output and a weak side input slows the critical path through
+#   that cell (a trial on run 14 lost about 10 ps at extraction without this rule).
+# A second session times the swaps and takes back each one whose output reads under 100 ps of
+# slack or whose net goes over the slew limit (downsize_check).
+set area_dont_use {SDF* ICG* DFFHQx4*}
+set area_slack 150
+set area_keep 100
+
+proc is_sequential {master} {
+  return [expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [$master getName]]}]
+}
+
+# Instances between a port and the first or last register, clock ports left out
+proc port_cone_insts {block} {
+  set cone [dict create]
+  set todo {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+        || [string match clk_* [$bterm getName]]} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend todo [list fanout $net]
+    } else {
+      lappend todo [list fanin $net]
+    }
+  }
+  while {[llength $todo]} {
+    set todo [lassign $todo item]
+    lassign $item direction net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$direction eq "fanout" && ![$iterm isInputSignal]} {
+        continue
+      }
+      if {$direction eq "fanin" && ![$iterm isOutputSignal]} {
+        continue
+      }
+      if {[is_sequential [$inst getMaster]] || [dict exists $cone [$inst getName]]} {
+        continue
+      }
+      dict set cone [$inst getName] 1
+      foreach next [$inst getITerms] {
+        if {($direction eq "fanout" && [$next isOutputSignal])
+            || ($direction eq "fanin" && [$next isInputSignal])} {
+          set next_net [$next getNet]
+          if {$next_net ne "NULL" && [$next_net getSigType] ni {POWER GROUND}} {
+            lappend todo [list $direction $next_net]
+          }
+        }
+      }
+    }
+  }
+  return $cone
+}
+
+proc worst_output_slack {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc sta_cell {inst} {
+  return [get_cells -quiet [string map {[ \[ ] \]} [$inst getName]]]
+}
+
+proc downsize_by_slack {threshold keep swap_file} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set families [dict create]
+  foreach lib_cell [get_lib_cells */*_ASAP7_75t_*] {
+    # The dont_use property shows the Liberty's own flag only, not set_dont_use
+    set allowed 1
+    foreach pattern $::area_dont_use {
+      if {[string match $pattern [get_name $lib_cell]]} {
+        set allowed 0
+      }
+    }
+    if {$allowed && [regexp {^(.*?)(x[0-9p]+f?)_ASAP7_75t_(.)$} [get_name $lib_cell] -> function drive vt]} {
+      dict lappend families "$function:$vt" $lib_cell
+    }
+  }
+  set cone [port_cone_insts $block]
+  set skipped [dict create clock 0 untimed 0 slack 0 fanout 0 port 0 load 0]
+
+  set swaps {}
+  set saved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [$inst isFixed] || [regexp {^(HB|DFF|SDF|ICG|TAP|FILL|DECAP)} $name]} {
+      continue
+    }
+    if {![regexp {^(.*?)(x[0-9p]+f?)_ASAP7_75t_(.)$} $name -> function drive vt]
+        || ![dict exists $families "$function:$vt"]} {
+      continue
+    }
+    set cell [sta_cell $inst]
+    if {$cell eq ""} {
+      continue
+    }
+    set on_clock 0
+    foreach pin [get_pins -of_objects $cell] {
+      if {[sta::is_clock $pin]} {
+        set on_clock 1
+      }
+    }
+    set worst [worst_output_slack $cell]
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads $load
+          }
+        }
+      }
+    }
+    if {$on_clock} {
+      dict incr skipped clock
+      continue
+    }
+    if {$worst >= 1e9} {
+      dict incr skipped untimed
+      continue
+    }
+    if {$worst < $threshold} {
+      dict incr skipped slack
+      continue
+    }
+    if {[llength $loads] != 1} {
+      dict incr skipped fanout
+      continue
+    }
+    if {[dict exists $cone [$inst getName]]} {
+      dict incr skipped port
+      continue
+    }
+    set load_inst [[lindex $loads 0] getInst]
+    if {![is_sequential [$load_inst getMaster]]
+        && [worst_output_slack [sta_cell $load_inst]] < $keep} {
+      dict incr skipped load
+      continue
+    }
+    set best ""
+    set best_area [expr {[$master getWidth] * [$master getHeight]}]
+    set area $best_area
+    foreach lib_cell [dict get $families "$function:$vt"] {
+      set candidate [$db findMaster [get_name $lib_cell]]
+      set candidate_area [expr {[$candidate getWidth] * [$candidate getHeight]}]
+      if {$candidate_area < $best_area} {
+        set best $lib_cell
+        set best_area $candidate_area
+      }
+    }
+    if {$best ne ""} {
+      lappend swaps $inst $name [get_name $best]
+      incr saved [expr {$area - $best_area}]
+    }
+  }
+
+  # The swap goes through the database, whose callbacks keep timing and the parasitics
+  # estimator in step. OpenSTA's replace_cell left the estimator inconsistent (EST-0104 on the
+  # next slew report).
+  set file [open $swap_file w]
+  foreach {inst from to} $swaps {
+    $inst swapMaster [$db findMaster $to]
+    puts $file [list [$inst getName] $from $to]
+  }
+  close $file
+  set dbu [$block getDbUnitsPerMicron]
+  utl::info FLW 957 [format "Downsized %d cells with %g ps of slack, %.1f um2 recovered; left alone: %s." \
+    [expr {[llength $swaps] / 3}] $threshold [expr {double($saved) / $dbu / $dbu}] $skipped]
+}
+
+# Takes back each swap whose output reads under keep ps of setup slack or whose net has a pin
+# over the slew limit, in a session of its own after the swaps
+proc downsize_check {keep swap_file} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set slow [dict create]
+  foreach pin [slew_violators] {
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    if {$net ne ""} {
+      dict set slow [get_full_name $net] 1
+    }
+  }
+  set file [open $swap_file]
+  set lines [split [string trim [read $file]] "\n"]
+  close $file
+  set undo {}
+  set kept 0
+  set saved 0
+  foreach line $lines {
+    lassign $line name from to
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $to} {
+      utl::error FLW 959 "$name is no longer a $to."
+    }
+    set cell [sta_cell $inst]
+    set reason ""
+    if {[worst_output_slack $cell] < $keep} {
+      set reason slack
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && [dict exists $slow [get_full_name $net]]} {
+        set reason slew
+      }
+    }
+    if {$reason ne ""} {
+      lappend undo $inst $from
+    } else {
+      incr kept
+      set old [$db findMaster $from]
+      set new [$db findMaster $to]
+      incr saved [expr {[$old getWidth] * [$old getHeight] - [$new getWidth] * [$new getHeight]}]
+    }
+  }
+  foreach {inst from} $undo {
+    $inst swapMaster [$db findMaster $from]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  utl::info FLW 958 [format "Area recovery: %d swaps kept (%.1f um2), %d taken back." \
+    $kept [expr {double($saved) / $dbu / $dbu}] [expr {[llength $undo] / 2}]]
+}
+
 proc estimate_after_repair {} {
   if {![env_var_exists_and_non_empty ULS_ECO_SPEF]} {
     estimate_parasitics -global_routing
@@ -180,8 +437,28 @@ proc estimate_after_repair {} {
 }
 
 switch $step {
+  area {
+    # Area recovery, first round only
+    # The swaps leave the parasitics estimator with invalid nets that only a new session clears
+    # (EST-0104 at the next repair when they ran in the functional session).
+    load_mode $start $::env(ULS_FUNC_SDC)
+    route_for_estimates
+    report_mode "functional mode before area recovery"
+    downsize_by_slack $area_slack $area_keep $eco_dir/eco_area.swaps
+    write_db $eco_dir/eco_area.odb
+  }
+  area_check {
+    load_mode $eco_dir/eco_area.odb $::env(ULS_FUNC_SDC)
+    route_for_estimates
+    report_mode "functional mode after the swaps"
+    downsize_check $area_keep $eco_dir/eco_area.swaps
+    write_db $eco_dir/eco_area.odb
+  }
   func {
     # Slew, load, setup and hold in the functional mode
+    if {[file exists $eco_dir/eco_area.odb]} {
+      set start $eco_dir/eco_area.odb
+    }
     load_mode $start $::env(ULS_FUNC_SDC)
     set block [ord::get_db_block]
     set file [open $eco_dir/routed_nets.sig w]

@@ -18,13 +18,9 @@ CASES = ["even_144", "even_41", "even_40", "scatter_300", "uneven_108"]
 # Cases that break the run record's claims with the present eco.tcl, with the failures that are
 # expected of each. They still fail the test. Any other failure of a listed case counts as
 # unexpected, and a listed case that passes fails the test too, so that the list is kept true.
-OVERSIZE = r"eco_slew_\S+ drives \d+ loads, more than 40"
 LISTED_MISSES = {
-    "even_144": ("k-means gives a group of 45 loads on an even grid", [OVERSIZE]),
-    "scatter_300": ("k-means gives a group of 45 loads, and 6 buffer inputs on the driver's net "
-                    "read over the limit",
-                    [OVERSIZE, r"\d+ other pins over the slew limit after the split"]),
-    "uneven_108": ("the tight cluster is split into two groups of 50 loads", [OVERSIZE]),
+    "scatter_300": ("the buffers' inputs on the driver's net read over the limit (7 of 8)",
+                    [r"\d+ other pins over the slew limit after the split"]),
 }
 
 
