@@ -95,7 +95,8 @@ if that is not built yet, and is not part of ``make checks``.
 
 ``make test-eco-split`` runs the ECO split test, with its sessions' logs in
 ``build/eco_split/``. It is not part of ``make checks``, ``make test`` or ``make ci``, because it
-fails on the three listed cases until the split is fixed. ``--eco FILE`` tests the procs of
+fails on the one listed case (the 300-load net, whose new buffers' inputs stay over the slew
+limit) until the split checks the driver's own net. ``--eco FILE`` tests the procs of
 another copy of the ECO script, and ``--group-size`` sets the largest group the checker accepts.
 
 ``hold_table.tcl`` takes the same variables. Without ``ULS_CHECK_SPEF`` both estimate the wires

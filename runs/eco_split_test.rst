@@ -8,7 +8,9 @@ drives each group from a BUFx12f_ASAP7_75t_L placed at the group's centre. A net
 or fewer is left to repair_design (FLW-0955). On the layout it has acted on one net so far
 (``net20559``, 144 loads over four buffers), and the record of flow run 13 (section First round)
 says each group holds at most 40 loads and that no slew violation is left on placement
-estimates. This unit test holds the proc to both claims on synthetic nets.
+estimates. This unit test holds the proc to both claims on synthetic nets. Its first run found
+both broken; since commit 7249de8 the groups are capped and only the second claim fails, on one
+case (section Groups capped at 40).
 
 How the test works
 ------------------
@@ -93,7 +95,10 @@ Positions are in um from the field's lower-left corner. The scattered positions 
 Results
 -------
 
-The test was run at commit befb7ab on the installed OpenROAD (26Q2). ``make test-eco-split``
+First run, plain k-means
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The test was first run at commit befb7ab on the installed OpenROAD (26Q2). ``make test-eco-split``
 took 13 to 20 s with two sessions at a time, at about 290 MB a session, and fails::
 
     ECO_SPLIT FAIL: the split breaks the run record's claims in 3 listed cases (even_144: k-means
@@ -202,10 +207,79 @@ On the uneven net only the 8 far loads were over the limit, but all 108 loads we
 new buffers, 100 of them onto two buffers inside their own cluster. This follows from the proc,
 which groups every input load of a net that has any load over the limit.
 
-The three cases stay in the test as listed misses, with the failures that are expected of each,
-and ``make test-eco-split`` fails until the split caps its groups and checks its own nets. For
-that reason the target is not part of ``make test`` or ``make ci``. ``flow/eco.tcl`` was not
-changed here.
+The three cases stayed in the test as listed misses, with the failures that were expected of
+each, and ``make test-eco-split`` failed. ``flow/eco.tcl`` was not changed by that run.
+
+Groups capped at 40
+-------------------
+
+Commit 7249de8 changed the assignment step of the k-means in ``split_slow_nets``: in each of the
+ten passes, every (load, centre) pair is taken in order of distance and a load goes to the
+nearest centre that holds fewer than 40 loads. The number of groups, the seeds, the centre update
+and the buffer placement are as before. The test then gave, in 15 to 18 s::
+
+    ECO_SPLIT FAIL: the split breaks the run record's claims in 1 listed cases (scatter_300: the
+    buffers' inputs on the driver's net read over the limit (7 of 8)); 4 of 5 cases pass, 15 s
+
+.. list-table:: Slew of the loads before and after the split, groups capped at 40 (commit 7249de8)
+   :header-rows: 1
+
+   * - Case
+     - Buffers
+     - Groups
+     - Loads over, after
+     - Worst after (ps)
+     - Other pins over, after
+     - Result
+   * - ``even_144``
+     - 4
+     - 36, 36, 36, 36
+     - 0
+     - 121.6
+     - 0
+     - PASS
+   * - ``even_41``
+     - 2
+     - 20, 21
+     - 0
+     - 71.3
+     - 0
+     - PASS
+   * - ``even_40``
+     - 0 (FLW-0955)
+     - none
+     - 9
+     - 332.7
+     - 0
+     - PASS
+   * - ``scatter_300``
+     - 8
+     - 31, 33, 36, 40, 40, 40, 40, 40
+     - 0
+     - 191.9
+     - 7
+     - FAIL, listed
+   * - ``uneven_108``
+     - 3
+     - 28, 40, 40
+     - 0
+     - 219.8
+     - 0
+     - PASS
+
+The cap holds in every case, and the first run's listed misses on ``even_144`` and
+``uneven_108`` were taken off the list (a listed case that passes fails the test). The groups
+are less compact: the worst load after the split rose from 42.6 to 219.8 ps on the uneven net,
+where 20 loads of the cluster now go with the far group, and from 145.6 to 191.9 ps on the
+scattered net, all within the 320 ps limit on placement estimates.
+
+The net of 300 loads still fails on the driver's own net, now with seven of the eight buffer
+inputs over the limit (361.6 to 648.3 ps), since the capped groups sit farther from the driver.
+The split does not check or repair the net that it leaves on the old driver, and nothing in the
+functional step after it repairs slew. That case stays a listed miss, and ``make
+test-eco-split`` fails; for that reason the target is not part of ``make test`` or ``make ci``.
+A second level of buffers on the driver's net would change the count of buffers that the test
+expects and was not written.
 
 Bad inputs
 ----------

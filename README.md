@@ -95,10 +95,11 @@ Open:
   inside a block a few picoseconds worse than the block alone, and clk_cfg may lag clk_core by
   at most 3.5 ps at the pins (`doc/integration.rst`, section Clocks);
 - the second round's split of nets with too many slow loads acted on one net of one layout, and
-  nets with fewer than 41 violating loads are left to the resizer's repair (with a warning). On
-  synthetic nets its k-means groups exceed the record's 40 loads in three of four split cases
-  (up to 50), and on a net of 300 loads six of the new buffers' inputs stay over the slew
-  limit, so `make test-eco-split` fails (`runs/eco_split_test.rst`);
+  nets with fewer than 41 violating loads are left to the resizer's repair (with a warning).
+  Since commit 7249de8 its groups are capped at 40 loads, but on a synthetic net of 300 loads
+  spread over the die seven of the eight new buffers' inputs stay over the slew limit, because
+  the split does not check the driver's own net, so `make test-eco-split` fails
+  (`runs/eco_split_test.rst`);
 - the flow's own shift-mode hold sessions do not time the registers behind the five clock gates
   (OpenSTA passes no rising edge through a gate whose test enable is held at 1); sign-off times
   them;
@@ -125,9 +126,9 @@ installed and fails on any tool that is missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan check, `signoff run --early` on the placed database, and the four-state, readout-latency, transform-slack and SLVT checks and the product proof (passed in a clean clone with an empty HOME and an otherwise empty environment at commit 04c9ad8, 30.3 minutes at low priority beside a detailed route; 22.3 minutes at commit 30fc7b9 before the product proof was added) |
+| `make ci` | the test command: unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan check, `signoff run --early` on the placed database, and the four-state, readout-latency, transform-slack and SLVT checks and the product proof (passed in a clean clone with an empty HOME and an otherwise empty environment at commit 7249de8, 22.0 minutes at low priority beside a flow run's synthesis and placement; 30.3 minutes at commit 04c9ad8 beside a detailed route) |
 | `make test` | the unit tests and the set hand-off check |
-| `make test-eco-split` | runs the ECO's split of slow nets on five synthetic placed nets; fails on three listed cases (`runs/eco_split_test.rst`) |
+| `make test-eco-split` | runs the ECO's split of slow nets on five synthetic placed nets; fails on one listed case (`runs/eco_split_test.rst`) |
 | `make prove-products` | proves every product register of the synthesized netlist equal to the RTL (`make prove-products-mutant` shows it failing on a changed gate) |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make eco`, `make final` | the flow, stage by stage, into `build/flow/` in the variant `FLOW_VARIANT` (default `run12`); the ECO and everything after it go into `VARIANT_eco`, and the second round on the routed layout (`ECO_ROUNDS=2`, the default; 1 stops after the first) goes into `VARIANT_eco2` |
