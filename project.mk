@@ -62,6 +62,7 @@ checks:
 	ULS_CHECK_ODB=$(FINAL_RESULTS)/6_final.odb ULS_CHECK_SPEF=$(FINAL_RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
 	ULS_RUN_NAME=$(FINAL_VARIANT) openroad -no_init -no_splash -exit scripts/hold_table.tcl || status=1; \
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_views.py --views $(VIEWS) --odb $(VIEW_SOURCE)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory prove-products-layout || status=1; \
 	exit $$status
 
 # From a clean checkout this builds the block to its final GDS, ECO included, and its views,
@@ -118,3 +119,25 @@ prove-products-mutant: $(RESULTS)/1_synth.odb
 	grep ' DIFFERS ' build/prove_products_mutant.log > build/prove_products_mutant.differs; \
 	test "$$(wc -l < build/prove_products_mutant.differs)" -eq 1 && \
 	grep -qF '$(MUTANT_REGISTER) ' build/prove_products_mutant.differs
+
+# The same proof on the final layout's netlist. Scan flops are modelled with their test enable
+# (SE) at 0, as in the functional mode, and product register bits that the floorplan step
+# removed as unused are listed (ABSENT) rather than failed. The mutant run changes the gate in
+# front of the same product bit in a copy of the layout's netlist. Neither builds the layout: a
+# missing netlist fails the proof.
+.PHONY: prove-products-layout prove-products-layout-mutant
+
+prove-products-layout:
+	libraries=$$($(ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p'); \
+	python3 scripts/prove_products.py --netlist $(FINAL_RESULTS)/6_final.v --liberty $$libraries \
+	  --rtl $(PRODUCT_RTL) --work build/prove_products_layout --jobs $(NUM_CORES) \
+	  --scan-enable-low SE --allow-absent
+
+prove-products-layout-mutant:
+	libraries=$$($(ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p'); \
+	python3 scripts/prove_products.py --netlist $(FINAL_RESULTS)/6_final.v --liberty $$libraries \
+	  --rtl $(PRODUCT_RTL) --work build/prove_products_layout_mutant --jobs $(NUM_CORES) \
+	  --scan-enable-low SE --allow-absent --mutate '$(MUTANT_FLOP)' | tee build/prove_products_layout_mutant.log; \
+	grep ' DIFFERS ' build/prove_products_layout_mutant.log > build/prove_products_layout_mutant.differs; \
+	test "$$(wc -l < build/prove_products_layout_mutant.differs)" -eq 1 && \
+	grep -qF '$(MUTANT_REGISTER) ' build/prove_products_layout_mutant.differs

@@ -67,6 +67,10 @@ Checks
      - every register loaded from a product has the RTL's next state on the synthesized netlist
      - Yosys cuts each such register's next-state cone out of the RTL and out of the netlist (cell functions from the Liberty) at the surrounding registers, the registers are paired by name, and the cones are proved equal, by exhaustive simulation up to 26 inputs and by ABC's ``&cec`` above
      - netlist copies (``make prove-products-mutant``) with the gate in front of ``rr_q[2][10]`` swapped from XNOR2 to AND2, and with the gate in front of ``least_slack[3]`` swapped from AO221 to AOI221; a netlist copy with the flop of ``rr_q[2][10]`` renamed; yosys missing from ``PATH``
+   * - ``prove_products.py`` on the layout (``make prove-products-layout``)
+     - the same on the final layout's netlist, in the functional mode
+     - as above, with each scan flop's next state evaluated at SE = 0 and accepted only when it reduces to one data pin; product register bits with no flop in the layout are listed as absent
+     - a copy of the release 1.0 layout's netlist with the gate in front of ``rr_q[2][10]`` swapped from XNOR2 to AND2 (``make prove-products-layout-mutant``); SI given as the pin held at 0; the scan modelling left off
    * - ``tests/unit/eco/run.py``
      - the ECO's net split gives at most 40 loads to each buffer and leaves no pin over the slew limit, as the record of flow run 13 claims (section First round)
      - one openroad session per synthetic placed net (144, 41, 40 and 300 loads, and an uneven net of 108), running the procs of ``flow/eco.tcl`` on placement estimates
@@ -91,7 +95,10 @@ any failed. One at a time:
    FLOW_HOME=/opt/orfs/flow openroad -no_init -no_splash -exit scripts/tree_report.tcl
 
 ``make prove-products`` runs ``prove_products.py`` on the synthesized netlist, after synthesis
-if that is not built yet, and is not part of ``make checks``.
+if that is not built yet, and is not part of ``make checks``. ``make prove-products-layout``
+runs it on the final layout's netlist, with scan flops modelled at SE = 0 and product register
+bits that have no flop listed as absent; it is part of ``make checks`` and fails when the
+netlist is missing.
 
 ``make test-eco-split`` runs the ECO split test, with its sessions' logs in
 ``build/eco_split/``. It is not part of ``make checks``, ``make test`` or ``make ci``, because it
@@ -151,9 +158,12 @@ Results
    * - ``prove_products.py``
      - synthesized netlist of the closing settings (flow run 12's synthesis, MD5 366de7ad)
      - PASS, 39 registers and 771 bits proved, 632 cut points, 86 s with four jobs
+   * - ``prove_products.py`` (``make prove-products-layout``)
+     - final netlist of the release 1.0 layout (flow run 14)
+     - PASS, 39 registers and 755 bits proved, 16 bits absent (removed as unused at floorplan) listed and not proved, 80 s with four jobs
    * - ``tests/unit/eco/run.py``
-     - five synthetic nets
-     - FAIL on three listed cases, largest groups of 45 (even grid of 144 and scatter of 300) and 50 loads (uneven net), and six buffer inputs up to 620.3 ps on the net of 300; 13 to 20 s
+     - five synthetic nets, commit 7249de8
+     - FAIL on one listed case: seven of the eight buffer inputs on the driver's net of the scattered 300 loads over the limit (up to 648.3 ps); groups at most 40 in every case; 15 to 18 s
 
 Flow run 13 is the closing run, on its second ECO round (``run12_eco2``, ``make checks`` at
 commit b55c13b). The RTL checks ran on the frozen RTL (readout latency 7).

@@ -310,7 +310,51 @@ What is left unproved:
   products in front of them.
 - The proof is per register with the surrounding registers paired by name. That the cut-point
   registers themselves agree rests on sign-off's comparison of the other registers.
-- It reads the synthesized netlist only. The layout's netlist is not compared by this check.
+- On the synthesized netlist it says nothing about the layout; the section below runs the same
+  proof on the layout's netlist.
+
+On the layout's netlist
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make prove-products-layout`` runs the same proof on the final layout's netlist
+(``6_final.v`` of the last ECO round), and ``make checks`` runs it with the other own checks.
+Two things differ from the synthesized netlist:
+
+- Every flop of the layout is a scan flop (SDFHx1) with the next state
+  ``(!D*!SE)+(!D*!SI)+(SE*!SI)``. With ``--scan-enable-low SE`` the check evaluates that
+  function over every value of the other pins with SE at 0, and accepts the flop only when the
+  result is one data pin or its inverse (here ``!D``, as for the DFFHQN of synthesis). The proof
+  is therefore one of the functional mode; that SE is held at 0 there is the constraints' and
+  the scan checks' matter, not this check's.
+- The floorplan step's ``eliminate_dead_logic`` removed 392 instances that drive nothing
+  (``2_1_floorplan.log``), among them 16 product register bits: the low bits of the mapper's
+  ``part[0]`` (4) and of the NCO's ``cos_low_4`` and ``sin_low_4`` (6 each). With
+  ``--allow-absent`` such bits are listed as ``ABSENT`` and not proved, instead of failing the
+  pairing. The check does not show that they are unused; it shows that they have no flop.
+
+On the release 1.0 layout (flow run 14's ``run12_eco2/6_final.v``, four jobs)::
+
+    PROVE_PRODUCTS PASS: 39 registers, 755 bits, 632 cut points, 16 product register bits absent from the netlist and not proved, 80 s
+
+Every register was decided by exhaustive simulation (up to 2^23 patterns) except
+``least_slack`` and the parameter table's ``n_cbps`` and ``n_cbps_short``, which ``&cec``
+proved. Bad inputs, each run once on the same netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Input
+     - Outcome
+   * - ``make prove-products-layout-mutant``: the gate in front of ``rr_q[2][10]`` (``_170323_``, XNOR2x2) changed to AND2x2 in a copy of the netlist
+     - FAIL, ``rr_q[2]`` DIFFERS at ``rr_q[2][10]`` (pattern 0x22 of 2^22), the other 38 registers proved; the target passes because exactly that register differs
+   * - ``--scan-enable-low SI`` (the wrong pin held at 0)
+     - FAIL, "flop SDFHx1_ASAP7_75t_L: its next state with SI at 0 is not one data pin"
+   * - no ``--scan-enable-low``
+     - FAIL, "flop SDFHx1_ASAP7_75t_L has a next state or output that this check does not model"
+
+The registers after the products and the pairing of the cut points are left as on the
+synthesized netlist (above).
 
 On a routed layout
 ------------------

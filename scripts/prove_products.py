@@ -92,6 +92,84 @@ def read_liberty_cells(paths):
     return cells
 
 
+# Pin of a scan flop's test enable that the layout's proof holds at 0 (--scan-enable-low)
+SCAN_ENABLE_PIN = None
+
+LIBERTY_TOKEN = re.compile(r"\s*(?:(\w+)|([!*+()]))")
+
+
+def liberty_value(expression, values):
+    """Value of a Liberty function of !, * and + over the given pin values."""
+    tokens = []
+    position = 0
+    while position < len(expression):
+        match = LIBERTY_TOKEN.match(expression, position)
+        if match is None:
+            raise ValueError(f"unsupported Liberty function {expression!r}")
+        tokens.append(match.group(1) or match.group(2))
+        position = match.end()
+    tokens.append(None)
+    index = 0
+
+    def primary():
+        nonlocal index
+        token = tokens[index]
+        index += 1
+        if token == "!":
+            return not primary()
+        if token == "(":
+            value = disjunction()
+            if tokens[index] != ")":
+                raise ValueError(f"unbalanced Liberty function {expression!r}")
+            index += 1
+            return value
+        if token is None or token in "*+)":
+            raise ValueError(f"unsupported Liberty function {expression!r}")
+        return values[token]
+
+    def conjunction():
+        nonlocal index
+        value = primary()
+        while tokens[index] == "*":
+            index += 1
+            value = primary() and value
+        return value
+
+    def disjunction():
+        nonlocal index
+        value = conjunction()
+        while tokens[index] == "+":
+            index += 1
+            value = conjunction() or value
+        return value
+
+    value = disjunction()
+    if tokens[index] is not None:
+        raise ValueError(f"unsupported Liberty function {expression!r}")
+    return value
+
+
+def scan_data_pin(name, cell):
+    """Data pin and inversion of a scan flop's next state with the test enable at 0."""
+    inputs = [pin for pin, (direction, _) in cell["pins"].items() if direction == "input"]
+    used = [pin for pin in inputs if re.search(rf"\b{pin}\b", cell["flop"]["next_state"])]
+    if SCAN_ENABLE_PIN not in used:
+        return None
+    others = [pin for pin in used if pin != SCAN_ENABLE_PIN]
+    found = []
+    for candidate in others:
+        for inverted in (False, True):
+            if all(liberty_value(cell["flop"]["next_state"],
+                                 {SCAN_ENABLE_PIN: False, **dict(zip(others, bits))})
+                   == (bits[others.index(candidate)] != inverted)
+                   for bits in (tuple(number >> shift & 1 == 1 for shift in range(len(others)))
+                                for number in range(1 << len(others)))):
+                found.append((candidate, inverted))
+    if len(found) != 1:
+        fail(f"flop {name}: its next state with {SCAN_ENABLE_PIN} at 0 is not one data pin")
+    return found[0]
+
+
 def flop_polarity(name, cell):
     """Pin names and inversion of a flop: output = registered D xor inversion."""
     flop = cell["flop"]
@@ -99,11 +177,15 @@ def flop_polarity(name, cell):
         return None
     data_pins = [pin for pin, (direction, _) in cell["pins"].items()
                  if direction == "input" and flop["next_state"] in (pin, f"!{pin}")]
+    inverted = flop["next_state"].startswith("!")
+    if not data_pins and SCAN_ENABLE_PIN:
+        scan = scan_data_pin(name, cell)
+        if scan:
+            data_pins, inverted = [scan[0]], scan[1]
     outputs = [(pin, function) for pin, (direction, function) in cell["pins"].items()
                if direction == "output" and function in (flop["state"], flop["inverse_state"])]
     if len(data_pins) != 1 or len(outputs) != 1:
         fail(f"flop {name} has a next state or output that this check does not model")
-    inverted = flop["next_state"].startswith("!")
     if outputs[0][1] == flop["inverse_state"]:
         inverted = not inverted
     return data_pins[0], outputs[0][0], inverted
@@ -520,7 +602,13 @@ def main():
     parser.add_argument("--mutate", metavar="FLOP", help="first change the gate that drives this flop's D pin")
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--allow-absent", action="store_true",
+                        help="list product register bits without a flop in the netlist instead of failing")
+    parser.add_argument("--scan-enable-low", metavar="PIN",
+                        help="model scan flops with this test-enable pin at 0 (the layout's netlist)")
     arguments = parser.parse_args()
+    global SCAN_ENABLE_PIN
+    SCAN_ENABLE_PIN = arguments.scan_enable_low
     start = time.time()
 
     for tool in ("yosys", "yosys-abc"):
@@ -574,10 +662,14 @@ def main():
 
     rtl = Side(work / "rtl.json", graph, rtl_cut_point, "RTL")
     targets = []
+    absent = []
     for name, cell in rtl.cells.items():
         if cell["type"] == "$_DFF_P_" and "product_register" in cell["attributes"]:
             bit = cell["connections"]["Q"][0]
             candidates = [entry for entry in rtl.names.get(bit, []) if entry in by_register]
+            if not candidates and arguments.allow_absent:
+                absent.append(rtl.names.get(bit, [name])[0])
+                continue
             if len(candidates) != 1:
                 fail(f"product register bit {rtl.names.get(bit, [name])} pairs with {len(candidates)} netlist flops")
             targets.append((candidates[0], cell["connections"]["D"][0]))
@@ -585,7 +677,7 @@ def main():
              if "product_register" in cell["attributes"] and cell["type"] != "$_DFF_P_"]
     if other:
         fail(f"product registers of a kind this check does not model: {', '.join(other[:5])}")
-    registers = sorted({re.sub(r"\[\d+\]$", "", name) for name, _ in targets})
+    registers = sorted({re.sub(r"\[\d+\]$", "", name) for name in [*(name for name, _ in targets), *absent]})
     missing = [name for name in EXPECTED_REGISTERS if name not in registers]
     if missing:
         fail(f"expected product registers not found in the RTL: {', '.join(missing)}")
@@ -701,8 +793,17 @@ def main():
     if len(proved) != len(results):
         failed = len(results) - len(proved)
         fail(f"{failed} of {len(results)} registers not proved equal ({elapsed:.0f} s)")
+    absent_note = ""
+    if absent:
+        by_absent = {}
+        for name in absent:
+            by_absent.setdefault(re.sub(r"\[\d+\]$", "", name), []).append(name)
+        for register in sorted(by_absent):
+            print(f"ABSENT {register}: {len(by_absent[register])} bits have no flop in the netlist "
+                  f"({', '.join(sorted(by_absent[register])[:4])}{', ...' if len(by_absent[register]) > 4 else ''})")
+        absent_note = f", {len(absent)} product register bits absent from the netlist and not proved"
     print(f"PROVE_PRODUCTS PASS: {len(results)} registers, {bits} bits, "
-          f"{len(SHARED_INPUTS)} cut points, {elapsed:.0f} s")
+          f"{len(SHARED_INPUTS)} cut points{absent_note}, {elapsed:.0f} s")
 
 
 if __name__ == "__main__":

@@ -88,9 +88,10 @@ Open:
 - sign-off's RTL comparison rests 575 of 42,444 points on random cycles. The Booth-encoded
   product registers among them are proved equal to the RTL on the synthesized netlist by the
   project's own `make prove-products` (39 registers, 771 bits, with the registers around them
-  as cut points), but the registers after the products are not proved, the pairing of the cut
-  points rests on sign-off's comparison of the other registers, and the layout's netlist is not
-  part of that proof (`runs/closure_rtl.rst`);
+  as cut points), and on the layout's netlist in the functional mode by `make
+  prove-products-layout` (755 bits; 16 bits that the floorplan step removed as unused are
+  listed, not proved), but the registers after the products are not proved and the pairing of
+  the cut points rests on sign-off's comparison of the other registers (`runs/closure_rtl.rst`);
 - setup margin at SS is +3.5 ps and hold at FF +8.6 ps; flat timing at the chip can read hold
   inside a block a few picoseconds worse than the block alone, and clk_cfg may lag clk_core by
   at most 3.5 ps at the pins (`doc/integration.rst`, section Clocks);
@@ -130,6 +131,7 @@ installed and fails on any tool that is missing.
 | `make test` | the unit tests and the set hand-off check |
 | `make test-eco-split` | runs the ECO's split of slow nets on five synthetic placed nets; fails on one listed case (`runs/eco_split_test.rst`) |
 | `make prove-products` | proves every product register of the synthesized netlist equal to the RTL (`make prove-products-mutant` shows it failing on a changed gate) |
+| `make prove-products-layout` | the same proof on the final layout's netlist with scan enable at 0, part of `make checks` (`make prove-products-layout-mutant` shows it failing on a changed gate) |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make eco`, `make final` | the flow, stage by stage, into `build/flow/` in the variant `FLOW_VARIANT` (default `run12`); the ECO and everything after it go into `VARIANT_eco`, and the second round on the routed layout (`ECO_ROUNDS=2`, the default; 1 stops after the first) goes into `VARIANT_eco2` |
 | `make views` | the hand-off views of the final layout into `build/flow/views/VARIANT/` |
