@@ -200,10 +200,14 @@ proc split_slow_nets {} {
 #   cell's worst input slew to its output and a weak side input slows the critical path through
 #   that cell (a trial on run 14 lost about 10 ps at extraction without this rule).
 # A second session times the swaps and takes back each one whose output reads under 100 ps of
-# slack or whose net goes over the slew limit (downsize_check).
+# slack or whose load reads more than 150 ps of slew (downsize_check). Detailed routing lengthens
+# some of these one-load nets: in flow run 15 two xp33 NAND2s estimated at 246 and 272 ps read
+# 405 and 323 ps after routing, over the 320 ps limit, and nothing after the second round's
+# repair fixes a net that its detailed routing lengthens.
 set area_dont_use {SDF* ICG* DFFHQx4*}
 set area_slack 150
 set area_keep 100
+set area_slew 150
 
 proc is_sequential {master} {
   return [expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [$master getName]]}]
@@ -378,9 +382,9 @@ proc downsize_by_slack {threshold keep swap_file} {
     [expr {[llength $swaps] / 3}] $threshold [expr {double($saved) / $dbu / $dbu}] $skipped]
 }
 
-# Takes back each swap whose output reads under keep ps of setup slack or whose net has a pin
-# over the slew limit, in a session of its own after the swaps
-proc downsize_check {keep swap_file} {
+# Takes back each swap whose output reads under keep ps of setup slack, whose net has a pin over
+# the slew limit or whose loads read more than slew ps, in a session of its own after the swaps
+proc downsize_check {keep slew swap_file} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set slow [dict create]
@@ -394,6 +398,7 @@ proc downsize_check {keep swap_file} {
   set lines [split [string trim [read $file]] "\n"]
   close $file
   set undo {}
+  set reasons [dict create slack 0 slew 0]
   set kept 0
   set saved 0
   foreach line $lines {
@@ -409,12 +414,21 @@ proc downsize_check {keep swap_file} {
     }
     foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
       set net [get_nets -quiet -of_objects $pin]
-      if {$net ne "" && [dict exists $slow [get_full_name $net]]} {
+      if {$net eq ""} {
+        continue
+      }
+      if {[dict exists $slow [get_full_name $net]]} {
         set reason slew
+      }
+      foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        if {[get_property $load slew_max] > $slew} {
+          set reason slew
+        }
       }
     }
     if {$reason ne ""} {
       lappend undo $inst $from
+      dict incr reasons $reason
     } else {
       incr kept
       set old [$db findMaster $from]
@@ -426,8 +440,8 @@ proc downsize_check {keep swap_file} {
     $inst swapMaster [$db findMaster $from]
   }
   set dbu [$block getDbUnitsPerMicron]
-  utl::info FLW 958 [format "Area recovery: %d swaps kept (%.1f um2), %d taken back." \
-    $kept [expr {double($saved) / $dbu / $dbu}] [expr {[llength $undo] / 2}]]
+  utl::info FLW 958 [format "Area recovery: %d swaps kept (%.1f um2), %d taken back (%s)." \
+    $kept [expr {double($saved) / $dbu / $dbu}] [expr {[llength $undo] / 2}] $reasons]
 }
 
 proc estimate_after_repair {} {
@@ -451,7 +465,7 @@ switch $step {
     load_mode $eco_dir/eco_area.odb $::env(ULS_FUNC_SDC)
     route_for_estimates
     report_mode "functional mode after the swaps"
-    downsize_check $area_keep $eco_dir/eco_area.swaps
+    downsize_check $area_keep $area_slew $eco_dir/eco_area.swaps
     write_db $eco_dir/eco_area.odb
   }
   func {
