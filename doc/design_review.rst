@@ -156,3 +156,8 @@ was built.
      - serious
      - The integration notes say that setup and output transition from block outputs are checked flat with the netlist and SPEF, and that hold with the early model errs on the safe side.
      - ``scripts/output_load_sweep.tcl`` on flow run 13 (six outputs of the func model at FF, six delay calculators) and on flow run 14 (all 117 outputs of the func models at SS, TT and FF), SPEF read at each load. Open: the shift models
+   * - P-12
+     - The area recovery of the first ECO round puts some 11,000 cells into xp33 and xp5 sizes that the platform bars elsewhere. Weak one-load nets can go over the slew limit once detailed routing lengthens them, a weak side input can slow a critical path through its load, and the port figures of the delivered models move.
+     - serious
+     - Port cones and the loads of near-critical cells are left out of the swaps; a second session takes back swaps under 100 ps of slack or with loads over 150 ps of slew on the estimates; the models are committed again from the changed layout.
+     - Flow run 15 (52.13%, setup +6.49 ps, 0 router violations) showed two nets at 405.4 and 323.3 ps after routing and ``rebuilt`` failing on every Liberty file; the 150 ps rule of commit 7dc89f9 came from those nets. Open: a signed-off layout of the flow with area recovery

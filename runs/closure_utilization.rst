@@ -2,9 +2,9 @@ Utilization: cells over the outline
 ===================================
 
 The floorplan check holds the final database to 52% utilization within one point, counting
-cells, taps and SRAMs against the core and leaving fill and decap out. Flow run 13 ends at
-53.16%, 0.16 points over, with the die at the specification's area goal (276.48 x 140.40 um,
-38,818 um2 against 38,900)::
+cells, taps and SRAMs against the core and leaving fill and decap out. Flow run 13 (and release
+1.0) ends at 53.16%, 0.16 points over, with the die at the specification's area goal (276.48 x
+140.40 um, 38,818 um2 against 38,900)::
 
     FAIL utilization            53.16% (52% planned, within 1 points), cells 14762 um2, macros 4926 um2, core 37036 um2, fill 15703 um2 left out
 
@@ -204,6 +204,54 @@ Attempts
    The trial is not a release: it ran one ECO round without the second, and it was not signed
    off. Adopting it means moving the downsizing into ``flow/eco.tcl`` and a full run with
    sign-off from a clean checkout, about four and a half hours.
+
+5. Area recovery in the flow (flow run 15). Commit 7249de8 moved the downsizing into the first
+   ECO round of ``flow/eco.tcl`` (steps ``area`` and ``area_check`` before the functional
+   session, from the global-routed database only), with three changes that follow from the
+   trial above:
+
+   - Cells between a port and the first or last register are left alone, so that the port
+     timing of the delivered views does not follow the swaps.
+   - A cell whose one load is a logic cell with less than 100 ps of setup slack is left alone.
+     The timer takes a cell's worst input slew to its output, so a weak side input slows a
+     critical path that runs through the load, which the cell's own slack does not show. The
+     trial's worst path after extraction was not traced to such a cell; the rule was written
+     from how the timer works.
+   - A second session times the swaps on global-routing estimates and takes back each swap
+     whose output reads under 100 ps of setup slack or whose net has a pin over the slew
+     limit, so that the repair does not buffer the weak cells' nets.
+
+   On the global-routed database (the same figures in a scratch session on flow run 14's
+   database and in flow run 15 itself)::
+
+       [INFO FLW-0957] Downsized 11124 cells with 150 ps of slack, 385.6 um2 recovered; left alone: clock 1323 untimed 480 slack 37747 fanout 8227 port 1268 load 3490.
+       [INFO FLW-0958] Area recovery: 11076 swaps kept (384.2 um2), 48 taken back.
+
+   The swaps moved the functional setup from -15.9 to -16.0 ps and the total from -56.7 to
+   -39.1 ps, and hold from +13.9 to +0.7 ps (estimates). The functional repair then found 18
+   slew violations (32 buffers, against 158 in the trial), inserted 6 setup and 6 hold buffers
+   and ended at +10.0 ps setup and +11.6 ps hold, as in the trial.
+
+   Flow run 15 (``runs/flow_15_area.rst``) built that commit from a clean clone through both ECO
+   rounds. Detailed routing converged as before (0 violations, 50 and 44 minutes), and the final
+   database passes the floorplan check::
+
+       PASS utilization            52.13% (52% planned, within 1 points), cells 14382 um2, macros 4926 um2, core 37036 um2, fill 16083 um2 left out
+
+   The first round's final report read -1.68 ps of setup (release run: +5.99 ps), on the LDPC
+   path through the 144-load net that the second round splits, and the second round ended at
+   +6.49 ps (release run: +3.50 ps). The hold-repair share is 4.08%. Two nets of the area
+   recovery, each a NAND2xp33 driving one load, read 405.4 and 323.3 ps of slew after the
+   second detailed routing, over the 320 ps limit; on global-routing estimates they had read
+   246.1 and 272.3 ps. Commit 7dc89f9 takes back every swap whose loads read more than 150 ps
+   on the estimates (274 of 11,124 in flow run 16's first round, 6.7 um2). Sign-off did not run
+   on run 15, and the area change moved the port figures of the Liberty models by more than the
+   1% that sign-off's ``rebuilt`` allows, so the views of the fixed flow must be committed
+   before a release run can pass.
+
+   This attempt reaches the utilization without touching the outline or the hold margins. What
+   limits it is the router's lengthening of weak one-load nets, which the 150 ps rule guards
+   against with a margin that rests on two nets (factors 1.65 and 1.19), not on a bound.
 
 What was not done
 -----------------

@@ -170,3 +170,13 @@ not run before routing. Cell area includes the SRAMs.
      - 19,536 (cells 14,610 and SRAMs 4,926, sign-off)
      - 107,095
      - Flow run 14: the release run
+   * - 15
+     - both rounds and the views from a clean clone of 7249de8 (area recovery in the first round); sign-off not run
+     - +6.49 (flow final report; first round -1.68)
+     - 0
+     - +6.61 (flow final report, per-clock paths)
+     - 0 (global routing)
+     - 0 (router, 50 and 44 minutes); two pins over the slew limit in the flow's report (405.4 and 323.3 ps)
+     - 19,308 (cells 14,382 and SRAMs 4,926, floorplan check; 52.13%)
+     - 107,147
+     - Flow run 15: area recovery in the first ECO round

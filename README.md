@@ -26,8 +26,15 @@ failure status although sign-off passes.
 
 The picture and the table come from flow run 13, the closing run, whose second round the release
 run repeated figure for figure (`runs/flow_13_closing.rst`). Commits after 30fc7b9 add records,
-documents and own checks (the product proof, the ECO split test, the output load sweep) and do
-not change the flow, the constraints or the RTL.
+documents and own checks (the product proof on both netlists, the ECO split test, the output
+load sweep), and from commit 7249de8 on they change the flow: the first ECO round recovers area
+by downsizing cells with slack to spare, and the second round's net split caps its groups at 40
+loads. The RTL and the constraints are those of release 1.0. The flow at the head of the
+repository is not signed off: flow run 15 (commit 7249de8, `runs/flow_15_area.rst`) brought the
+utilization to 52.13% and setup to +6.49 ps in the flow's report, but left two nets over the
+slew limit, which commit 7dc89f9 addresses, and the changed layout needs its views committed
+before a release run can pass sign-off's `rebuilt`. Until then the signed-off block is release
+1.0 and the views in `views/` are its views.
 
 ## Targets and results
 
@@ -78,13 +85,15 @@ figures.
 
 Open:
 
-- utilization: 53.16% against 52% within one point (the floorplan check fails), with the die at
-  the specification's area goal of 38,900 um2. Synthesis that keeps every register (+1.3% area)
-  and the Booth-encoded multipliers grew the cells after the outline was fixed
-  (`runs/flow_12_booth.rst`), and the attempts at recovering area are recorded in
-  `runs/closure_utilization.rst`. A routed trial of the last one, downsizing 12,740 cells with
-  the platform's bar on the xp sizes lifted in the first ECO round, routed clean and reached
-  51.97%, but read -3.76 ps of setup at SS before a second round and is not in the flow;
+- utilization: release 1.0 is at 53.16% against 52% within one point (the floorplan check
+  fails), with the die at the specification's area goal of 38,900 um2. Synthesis that keeps
+  every register (+1.3% area) and the Booth-encoded multipliers grew the cells after the outline
+  was fixed (`runs/flow_12_booth.rst`), and the five attempts at recovering area are recorded in
+  `runs/closure_utilization.rst`. The last one is in the flow since commit 7249de8: flow run 15
+  passed the check at 52.13% with setup +6.49 ps in the flow's report, but two of its downsized
+  one-load nets read 405.4 and 323.3 ps of slew after detailed routing (limit 320 ps), and
+  sign-off did not run on it. Commit 7dc89f9 takes back every swap whose loads read over 150 ps
+  on the estimates; no layout of that commit has been signed off;
 - sign-off's RTL comparison rests 575 of 42,444 points on random cycles. The Booth-encoded
   product registers among them are proved equal to the RTL on the synthesized netlist by the
   project's own `make prove-products` (39 registers, 771 bits, with the registers around them
