@@ -200,14 +200,15 @@ proc split_slow_nets {} {
 #   cell's worst input slew to its output and a weak side input slows the critical path through
 #   that cell (a trial on run 14 lost about 10 ps at extraction without this rule).
 # A second session times the swaps and takes back each one whose output reads under 100 ps of
-# slack or whose load reads more than 150 ps of slew (downsize_check). Detailed routing lengthens
-# some of these one-load nets: in flow run 15 two xp33 NAND2s estimated at 246 and 272 ps read
-# 405 and 323 ps after routing, over the 320 ps limit, and nothing after the second round's
-# repair fixes a net that its detailed routing lengthens.
+# slack or whose net goes over the slew limit (downsize_check). Detailed routing lengthens some
+# of the kept one-load nets: in flow run 15 two xp33 NAND2s estimated at 246 and 272 ps read 405
+# and 323 ps after routing. Taking back every swap over 150 ps on the estimates instead (flow run
+# 16) changed the layout enough that the first detailed routing ran out of the machine's memory
+# in its stubborn-tiles iteration, so the second round strengthens such drivers on the
+# extraction instead (strengthen_weak_drivers).
 set area_dont_use {SDF* ICG* DFFHQx4*}
 set area_slack 150
 set area_keep 100
-set area_slew 150
 
 proc is_sequential {master} {
   return [expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [$master getName]]}]
@@ -382,9 +383,9 @@ proc downsize_by_slack {threshold keep swap_file} {
     [expr {[llength $swaps] / 3}] $threshold [expr {double($saved) / $dbu / $dbu}] $skipped]
 }
 
-# Takes back each swap whose output reads under keep ps of setup slack, whose net has a pin over
-# the slew limit or whose loads read more than slew ps, in a session of its own after the swaps
-proc downsize_check {keep slew swap_file} {
+# Takes back each swap whose output reads under keep ps of setup slack or whose net has a pin
+# over the slew limit, in a session of its own after the swaps
+proc downsize_check {keep swap_file} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set slow [dict create]
@@ -420,11 +421,6 @@ proc downsize_check {keep slew swap_file} {
       if {[dict exists $slow [get_full_name $net]]} {
         set reason slew
       }
-      foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
-        if {[get_property $load slew_max] > $slew} {
-          set reason slew
-        }
-      }
     }
     if {$reason ne ""} {
       lappend undo $inst $from
@@ -442,6 +438,77 @@ proc downsize_check {keep slew swap_file} {
   set dbu [$block getDbUnitsPerMicron]
   utl::info FLW 958 [format "Area recovery: %d swaps kept (%.1f um2), %d taken back (%s)." \
     $kept [expr {double($saved) / $dbu / $dbu}] [expr {[llength $undo] / 2}] $reasons]
+}
+
+# Weak drivers on the extraction
+# The second round reads the routed layout. A logic cell of the xp or x1p sizes (in practice the
+# first round's area recovery; the hold buffers are left alone) whose loads read more than
+# limit ps of slew takes the smallest size of its function and threshold voltage that the flow's
+# cell bar allows. repair_design passes over such a net while the driver's own pin is within
+# the limit, and the second detailed routing lays every net anew, so the drivers get a margin
+# below the 320 ps limit. detailed_placement after the repairs legalizes the wider cells.
+proc strengthen_weak_drivers {limit} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set allowed [dict create]
+  foreach lib_cell [get_lib_cells */*_ASAP7_75t_*] {
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern [get_name $lib_cell]]} {
+        set barred 1
+      }
+    }
+    if {!$barred && [regexp {^(.*?)(x[0-9p]+f?)_ASAP7_75t_(.)$} [get_name $lib_cell] -> function drive vt]} {
+      dict lappend allowed "$function:$vt" [get_name $lib_cell]
+    }
+  }
+  set changed 0
+  set missed 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*?)(xp[0-9]+|x1p[0-9]+)_ASAP7_75t_(.)$} $name -> function drive vt]
+        || [regexp {^(HB|DFF|SDF|ICG|TAP|FILL|DECAP)} $name]} {
+      continue
+    }
+    set cell [sta_cell $inst]
+    if {$cell eq ""} {
+      continue
+    }
+    set worst 0.0
+    foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set worst [expr {max($worst, [get_property $load slew_max])}]
+      }
+    }
+    if {$worst <= $limit} {
+      continue
+    }
+    set best ""
+    set best_area inf
+    if {[dict exists $allowed "$function:$vt"]} {
+      foreach candidate [dict get $allowed "$function:$vt"] {
+        set master [$db findMaster $candidate]
+        set area [expr {[$master getWidth] * [$master getHeight]}]
+        if {$area < $best_area} {
+          set best $candidate
+          set best_area $area
+        }
+      }
+    }
+    if {$best eq ""} {
+      utl::warn FLW 961 "[$inst getName] ($name) reads [format %.1f $worst] ps at its loads and has no allowed size."
+      incr missed
+      continue
+    }
+    utl::info FLW 960 "[$inst getName]: $name to $best, [format %.1f $worst] ps at its loads."
+    $inst swapMaster [$db findMaster $best]
+    incr changed
+  }
+  utl::info FLW 962 "Weak drivers over $limit ps: $changed strengthened, $missed without an allowed size."
 }
 
 proc estimate_after_repair {} {
@@ -465,7 +532,7 @@ switch $step {
     load_mode $eco_dir/eco_area.odb $::env(ULS_FUNC_SDC)
     route_for_estimates
     report_mode "functional mode after the swaps"
-    downsize_check $area_keep $area_slew $eco_dir/eco_area.swaps
+    downsize_check $area_keep $eco_dir/eco_area.swaps
     write_db $eco_dir/eco_area.odb
   }
   func {
@@ -493,6 +560,7 @@ switch $step {
     set_case_analysis 0 [get_ports {scan_mode scan_en}]
     if {[env_var_exists_and_non_empty ULS_ECO_SPEF]} {
       split_slow_nets
+      strengthen_weak_drivers 200
     }
     repair_timing -setup -setup_margin $::env(ULS_ECO_SETUP_MARGIN) -verbose
     repair_timing -hold -hold_margin $::env(ULS_ECO_HOLD_MARGIN) -verbose
