@@ -243,15 +243,24 @@ Attempts
    +6.49 ps (release run: +3.50 ps). The hold-repair share is 4.08%. Two nets of the area
    recovery, each a NAND2xp33 driving one load, read 405.4 and 323.3 ps of slew after the
    second detailed routing, over the 320 ps limit; on global-routing estimates they had read
-   246.1 and 272.3 ps. Commit 7dc89f9 takes back every swap whose loads read more than 150 ps
-   on the estimates (274 of 11,124 in flow run 16's first round, 6.7 um2). Sign-off did not run
-   on run 15, and the area change moved the port figures of the Liberty models by more than the
-   1% that sign-off's ``rebuilt`` allows, so the views of the fixed flow must be committed
-   before a release run can pass.
+   246.1 and 272.3 ps. Sign-off did not run on run 15, and the area change moved the port
+   figures of the Liberty models by more than the 1% that sign-off's ``rebuilt`` allows, so the
+   views of the fixed flow must be committed before a release run can pass.
+
+   Commit 7dc89f9 took back every swap whose loads read more than 150 ps on the estimates (274
+   of 11,124, 6.7 um2). Flow run 16 (``runs/flow_16_area_slew.rst``) restarted from run 15's
+   global-routed database with it, and its first detailed routing ran out of the machine's
+   memory (49.0 GB) in its stubborn-tiles iteration with 22 violations left. Commit 7389cdb
+   keeps run 15's first round and, in the second round, gives every xp or x1p logic driver whose
+   loads read more than 200 ps on the routed extraction the smallest allowed size of its
+   function (50 drivers on run 15's first-round extraction, the two of the violations among
+   them).
 
    This attempt reaches the utilization without touching the outline or the hold margins. What
-   limits it is the router's lengthening of weak one-load nets, which the 150 ps rule guards
-   against with a margin that rests on two nets (factors 1.65 and 1.19), not on a bound.
+   limits it is the router: it lengthens weak one-load nets after the estimates, it re-lays every
+   net in the second round, and its memory on this block is close to the machine's. The 200 ps
+   margin rests on the nets of run 15 (the two violations grew 1.65 and 1.19 times from the
+   estimates to the second routing), not on a bound.
 
 What was not done
 -----------------

@@ -111,8 +111,10 @@ them; detailed routing made them 1.65 and 1.19 times slower. The second round's 
 reach such a net: repair_design passes over a net whose driver pin is within the limit, the
 split handles only nets of more than 40 loads, and the route step takes every wire off, so the
 second detailed routing lays the nets anew. On the same estimates 227 of the 11,076 kept swaps
-read over 150 ps. Commit 7dc89f9 therefore takes back every swap whose loads read more than 150
-ps (274 swaps and 6.7 um2 in the first round of flow run 16).
+read over 150 ps. Commit 7dc89f9 took back every swap whose loads read more than 150 ps (274
+swaps and 6.7 um2 in the first round of flow run 16), and that run's first detailed routing ran
+out of memory (``runs/flow_16_area_slew.rst``). Commit 7389cdb keeps this run's first round and
+strengthens such drivers in the second round instead.
 
 The own checks (``make checks``) all passed::
 

@@ -180,3 +180,13 @@ not run before routing. Cell area includes the SRAMs.
      - 19,308 (cells 14,382 and SRAMs 4,926, floorplan check; 52.13%)
      - 107,147
      - Flow run 15: area recovery in the first ECO round
+   * - 16
+     - from flow run 15's global-routed database at 7dc89f9 (swaps with loads over 150 ps taken back); first detailed routing killed out of memory (49.0 GB) in iteration 8 with 22 violations
+     - +10.0 (first round, estimates)
+     - 0
+     - +11.6 (first round, estimates)
+     - 0 (global routing)
+     - not routed
+     - not measured
+     - not measured
+     - Flow run 16: area recovery with a slew margin, stopped by memory

@@ -32,8 +32,10 @@ by downsizing cells with slack to spare, and the second round's net split caps i
 loads. The RTL and the constraints are those of release 1.0. The flow at the head of the
 repository is not signed off: flow run 15 (commit 7249de8, `runs/flow_15_area.rst`) brought the
 utilization to 52.13% and setup to +6.49 ps in the flow's report, but left two nets over the
-slew limit, which commit 7dc89f9 addresses, and the changed layout needs its views committed
-before a release run can pass sign-off's `rebuilt`. Until then the signed-off block is release
+slew limit. A first fix (flow run 16, commit 7dc89f9) made the first detailed routing run out of
+memory; commit 7389cdb keeps run 15's first round and strengthens weak drivers on the second
+round's extraction, and has not yet been routed. The changed layout also needs its views
+committed before a release run can pass sign-off's `rebuilt`. Until then the signed-off block is release
 1.0 and the views in `views/` are its views.
 
 ## Targets and results
@@ -92,8 +94,10 @@ Open:
   `runs/closure_utilization.rst`. The last one is in the flow since commit 7249de8: flow run 15
   passed the check at 52.13% with setup +6.49 ps in the flow's report, but two of its downsized
   one-load nets read 405.4 and 323.3 ps of slew after detailed routing (limit 320 ps), and
-  sign-off did not run on it. Commit 7dc89f9 takes back every swap whose loads read over 150 ps
-  on the estimates; no layout of that commit has been signed off;
+  sign-off did not run on it. Taking back the swaps whose loads read over 150 ps on the
+  estimates (flow run 16) made the first detailed routing run out of the machine's 47 GB;
+  commit 7389cdb instead strengthens every weak driver whose loads read over 200 ps on the
+  second round's extraction. No layout with area recovery has been signed off;
 - sign-off's RTL comparison rests 575 of 42,444 points on random cycles. The Booth-encoded
   product registers among them are proved equal to the RTL on the synthesized netlist by the
   project's own `make prove-products` (39 registers, 771 bits, with the registers around them
