@@ -254,7 +254,14 @@ Attempts
    keeps run 15's first round and, in the second round, gives every xp or x1p logic driver whose
    loads read more than 200 ps on the routed extraction the smallest allowed size of its
    function (50 drivers on run 15's first-round extraction, the two of the violations among
-   them).
+   them). Flow run 17 (``runs/flow_17_area_drivers.rst``) built that second round and its views
+   from run 15's first round: 0 router violations, no pin over the slew limit (worst 288.4 ps),
+   setup +5.2 ps and hold +7.3 ps at worst in sign-off, and::
+
+       PASS utilization            52.14% (52% planned, within 1 points), cells 14383 um2, macros 4926 um2, core 37036 um2, fill 16082 um2 left out
+
+   Its sign-off failed only ``rebuilt``, on the models of release 1.0 that were still committed;
+   its models are now committed. A release run from a clean checkout has not been made.
 
    This attempt reaches the utilization without touching the outline or the hold margins. What
    limits it is the router: it lengthens weak one-load nets after the estimates, it re-lays every

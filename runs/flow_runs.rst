@@ -190,3 +190,13 @@ not run before routing. Cell area includes the SRAMs.
      - not measured
      - not measured
      - Flow run 16: area recovery with a slew margin, stopped by memory
+   * - 17
+     - second round and the views from flow run 15's first round at 7389cdb (weak drivers strengthened on the extraction), full sign-off with ``--record``
+     - +5.2 (sign-off, functional mode at SS; flow report +5.17)
+     - 0
+     - +7.3 (sign-off, shift mode at SS; FF +8.8)
+     - 0 (global routing)
+     - 0 (router, 41 minutes); sign-off DRC none beyond a stock block's; slew within limits (288.4 ps at SS)
+     - 19,158 (cells 14,232 and SRAMs 4,926, sign-off; 52.14% in the floorplan check)
+     - 107,147
+     - Flow run 17: area recovery with weak drivers strengthened in the second round

@@ -29,14 +29,42 @@ run repeated figure for figure (`runs/flow_13_closing.rst`). Commits after 30fc7
 documents and own checks (the product proof on both netlists, the ECO split test, the output
 load sweep), and from commit 7249de8 on they change the flow: the first ECO round recovers area
 by downsizing cells with slack to spare, and the second round's net split caps its groups at 40
-loads. The RTL and the constraints are those of release 1.0. The flow at the head of the
-repository is not signed off: flow run 15 (commit 7249de8, `runs/flow_15_area.rst`) brought the
-utilization to 52.13% and setup to +6.49 ps in the flow's report, but left two nets over the
-slew limit. A first fix (flow run 16, commit 7dc89f9) made the first detailed routing run out of
-memory; commit 7389cdb keeps run 15's first round and strengthens weak drivers on the second
-round's extraction, and has not yet been routed. The changed layout also needs its views
-committed before a release run can pass sign-off's `rebuilt`. Until then the signed-off block is release
-1.0 and the views in `views/` are its views.
+loads. The RTL and the constraints are those of release 1.0. The signed-off block is still
+release 1.0; the head of the repository is a release candidate that has not had its release run
+(section Release candidate below).
+
+## Release candidate
+
+Flow run 15 (commit 7249de8, `runs/flow_15_area.rst`) brought the utilization to 52.13% but left
+two downsized one-load nets over the slew limit after detailed routing. A first fix (flow run
+16, commit 7dc89f9, `runs/flow_16_area_slew.rst`) made the first detailed routing run out of the
+machine's memory. Commit 7389cdb keeps run 15's first round and strengthens 50 weak drivers on
+the second round's extraction. Flow run 17 (`runs/flow_17_area_drivers.rst`, picture
+`runs/flow_17_routed.png`) built that commit's second round and views from run 15's first round,
+and its sign-off with `--record` passed 27 checks and failed only `rebuilt`, because the
+committed Liberty files were still release 1.0's:
+
+| Figure | Flow run 17 | Release 1.0 (flow run 13) |
+|---|---|---|
+| Utilization (floorplan check, 52% within one point) | **52.14%**, pass | 53.16%, fail |
+| Standard-cell area, cells in the layout | 14,231.8 um2, 107,147 | 14,610.1 um2, 107,095 |
+| Setup at SS, functional | +5.2 ps | +3.5 ps |
+| Hold, functional SS / TT / FF | +9.4 / +11.0 / +8.8 ps | +18.2 / +17.9 / +8.6 ps |
+| Hold, shift SS / TT / FF | +7.3 / +8.9 / +8.8 ps | +11.5 / +12.5 / +8.6 ps |
+| Hold-repair cells | 4.08% (5,761 cells, 580.9 um2) | 3.97% (5,753 cells, 580.1 um2) |
+| Worst slew | 288.4 ps at SS (limit 320 ps) | 300.4 ps at FF |
+| Clock insertion and skew at worst | 334.8 ps and 71.4 ps | 336.6 ps and 71.6 ps |
+| Static IR drop, power on the workload (TT) | 0.849%, 60.9 mW | 0.850%, 61.0 mW |
+| Router violations, second detailed routing | 0 (41 minutes, 36.3 GB) | 0 (66 minutes) |
+| Sign-off | 27 passed, `rebuilt` failed (models not yet committed), `record` written | SIGNOFF PASS |
+
+The Liberty files in `views/` (the LEF was equal), `runs/signoff.csv`, `doc/hold_repair.rst` and
+`runs/hold_risks.rst` now come from flow run 17 at commit 7389cdb. Run 17 is not a release run:
+it did not start from an empty build and did not pass sign-off. Release 1.0's views are at tag
+`v1.0`, and the integration notes, the views page and the output load sweep still give release
+1.0's figures. Signing the candidate off takes one `make signoff SIGNOFF_FLAGS=--release` from
+a clean checkout of the head, beside the specification's lock, with build/ empty (about four
+and a half hours); it has not been run.
 
 ## Targets and results
 
@@ -79,11 +107,11 @@ ECO rounds, and on flow run 13's second round and again on the release run (flow
 (setup, hold, slew and load, static drop, DRC, LVS, crossings, equivalence, RTL comparison,
 gate-level simulation), hold-repair area 3.97%, scan, the clock trees, and the hand-off views
 (`make views`: GDS, LEF, Liberty for both modes at SS, TT and FF with an early model of each for
-hold at the chip, SPEF, netlist and stand-alone SDCs; the LEF and Liberty files in `views/` are
-this layout's, and sign-off's `rebuilt` passes on them). The hold-repair table
-(`doc/hold_repair.rst`), the record of the known hold risks (`runs/hold_risks.rst`), the views
-page (`doc/views.rst`) and the integration notes (`doc/integration.rst`) give this layout's
-figures.
+hold at the chip, SPEF, netlist and stand-alone SDCs; sign-off's `rebuilt` passed on release
+1.0's files, which are at tag `v1.0`; the files in `views/` at the head are flow run 17's). The
+views page (`doc/views.rst`) and the integration notes (`doc/integration.rst`) give release
+1.0's figures; the hold-repair table (`doc/hold_repair.rst`) and the record of the known hold
+risks (`runs/hold_risks.rst`) give flow run 17's.
 
 Open:
 
@@ -91,13 +119,11 @@ Open:
   fails), with the die at the specification's area goal of 38,900 um2. Synthesis that keeps
   every register (+1.3% area) and the Booth-encoded multipliers grew the cells after the outline
   was fixed (`runs/flow_12_booth.rst`), and the five attempts at recovering area are recorded in
-  `runs/closure_utilization.rst`. The last one is in the flow since commit 7249de8: flow run 15
-  passed the check at 52.13% with setup +6.49 ps in the flow's report, but two of its downsized
-  one-load nets read 405.4 and 323.3 ps of slew after detailed routing (limit 320 ps), and
-  sign-off did not run on it. Taking back the swaps whose loads read over 150 ps on the
-  estimates (flow run 16) made the first detailed routing run out of the machine's 47 GB;
-  commit 7389cdb instead strengthens every weak driver whose loads read over 200 ps on the
-  second round's extraction. No layout with area recovery has been signed off;
+  `runs/closure_utilization.rst`. The last one, area recovery in the ECO, is in the flow, and
+  flow run 17 passes the check at 52.14% with every other sign-off check passing but no release
+  run yet (section Release candidate). Its margin against slew after routing rests on one
+  layout's nets, and the detailed router's memory on this block (36 to 39 GB, and 49 GB when it
+  ran out in flow run 16) is close to the machine's 47 GB;
 - sign-off's RTL comparison rests 575 of 42,444 points on random cycles. The Booth-encoded
   product registers among them are proved equal to the RTL on the synthesized netlist by the
   project's own `make prove-products` (39 registers, 771 bits, with the registers around them
