@@ -117,6 +117,17 @@ The twelve Liberty files in ``views/`` (``make update-views``; the LEF was equal
 and the known-risk record ``runs/hold_risks.rst`` (``make hold-risks``), each generated at commit
 7389cdb from this run's final database.
 
+With those files committed (commit fa17907 checked out over this run's build), a partial
+sign-off on the same build passed what the full one could not::
+
+    PASS  rebuilt      13 of 13 items passed, 2 s
+    PASS  placement    4 of 4 items passed, 19 s
+    PASS  slack        36 of 36 items passed, 172 s
+    PASS  record       7 of 7 items passed, 0 s
+    SIGNOFF PARTIAL nukus_uls (not signed off): 4 passed; not run: lock, design, ...
+
+``record`` compared only the figures of the checks that ran (7 of the 17).
+
 Not done
 --------
 

@@ -42,7 +42,8 @@ machine's memory. Commit 7389cdb keeps run 15's first round and strengthens 50 w
 the second round's extraction. Flow run 17 (`runs/flow_17_area_drivers.rst`, picture
 `runs/flow_17_routed.png`) built that commit's second round and views from run 15's first round,
 and its sign-off with `--record` passed 27 checks and failed only `rebuilt`, because the
-committed Liberty files were still release 1.0's:
+committed Liberty files were still release 1.0's. With its models committed, a partial sign-off
+on the same build (`--only placement,slack,rebuilt,record`) passed all four checks:
 
 | Figure | Flow run 17 | Release 1.0 (flow run 13) |
 |---|---|---|
