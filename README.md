@@ -43,7 +43,8 @@ the second round's extraction. Flow run 17 (`runs/flow_17_area_drivers.rst`, pic
 `runs/flow_17_routed.png`) built that commit's second round and views from run 15's first round,
 and its sign-off with `--record` passed 27 checks and failed only `rebuilt`, because the
 committed Liberty files were still release 1.0's. With its models committed, a partial sign-off
-on the same build (`--only placement,slack,rebuilt,record`) passed all four checks:
+on the same build (`--only placement,slack,rebuilt,record`) passed all four checks. The run's
+figures:
 
 | Figure | Flow run 17 | Release 1.0 (flow run 13) |
 |---|---|---|
