@@ -166,7 +166,10 @@ Results
      - FAIL on one listed case: seven of the eight buffer inputs on the driver's net of the scattered 300 loads over the limit (up to 648.3 ps); groups at most 40 in every case; 15 to 18 s
 
 Flow run 13 is the closing run, on its second ECO round (``run12_eco2``, ``make checks`` at
-commit b55c13b). The RTL checks ran on the frozen RTL (readout latency 7).
+commit b55c13b). The RTL checks ran on the frozen RTL (readout latency 7). On flow run 17, the
+release candidate with area recovery, every own check passed, the floorplan check's utilization
+at 52.14% and the product proof on the layout's netlist among them
+(``runs/flow_17_area_drivers.rst``).
 
 Run 9's tree report missed. On run 9 the tree report misses only in the shift mode at SS,
 where clk_scan reaches its registers from 244.5 to 332.5 ps. Those two figures are, within 0.1 ps,

@@ -8,10 +8,13 @@ corner come with it. ``make views`` writes all of them from the final database o
 ECO round. The abstract, the models and the early models are also committed in ``views/``, and
 sign-off compares them with the ones that ``make views`` builds again (check ``rebuilt``).
 
-The views in ``views/`` are those of flow run 13, the closing run, second ECO round
-run12_eco2, views at commit b55c13b. The block is signed off on that layout (SIGNOFF PASS,
-29 checks), with setup and hold met inside the block at every corner in both modes. The models
-describe the port paths only, and the chip relies on that sign-off for the paths inside.
+The LEF in ``views/`` is that of flow run 13, the closing run (second ECO round run12_eco2,
+views at commit b55c13b), and flow run 17 rebuilt it equal. The Liberty models in ``views/``
+are those of flow run 17 (the release candidate with area recovery, commit 7389cdb), whose
+sign-off passed every check but ``rebuilt`` before they were committed; that layout is not yet
+signed off. Release 1.0's models, from flow run 13 and signed off there (SIGNOFF PASS, 29
+checks), are at tag ``v1.0``, and the figures on this page are theirs. The models describe the
+port paths only, and the chip relies on the block's sign-off for the paths inside.
 
 Views
 -----
