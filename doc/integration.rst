@@ -7,7 +7,11 @@ edge, and sends I/Q samples to the RF front end from its east edge. Scan enters 
 south edge. Figures on this page come from flow run 13, the closing run, and its sign-off run
 unless a section says otherwise, and they change with every run. Run 13's final layout is its
 second ECO round (run12_eco2), built with the flow at commit 9db7948, and its views were
-committed at b55c13b.
+committed at b55c13b. That layout is release 1.0 (tag ``v1.0``). The Liberty models committed at
+the head of the repository are those of flow run 17, a release candidate with area recovery in
+the ECO that is not yet signed off; its port figures differ from release 1.0's by up to a few
+percent (for example 1.7386 against 1.8435 fF on ``cfg_arvalid``), and this page has not been
+measured again on it.
 
 Pins
 ----
