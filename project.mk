@@ -67,8 +67,9 @@ checks:
 
 # From a clean checkout this builds the block to its final GDS, ECO included, and its views,
 # runs the full sign-off and the project's own checks of the same layout. The two read the
-# same files and run side by side; the sign-off log is printed when both have ended. SIGNOFF_FLAGS=--record writes the run's figures to
-# runs/signoff.csv.
+# same files and run side by side. The proof of the points that sign-off left undecided needs
+# its points file, so it runs after sign-off has ended. The sign-off log is printed last, also
+# when something failed. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff: final views
@@ -77,6 +78,7 @@ signoff: final views
 	signoff run signoff/nukus_uls.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(FLOW_WORK)/signoff.log 2>&1 & pid=$$!; \
 	$(MAKE) checks || status=1; \
 	wait $$pid || status=1; \
+	$(MAKE) --no-print-directory prove-undecided || status=1; \
 	cat $(FLOW_WORK)/signoff.log; \
 	exit $$status
 
@@ -141,3 +143,34 @@ prove-products-layout-mutant:
 	grep ' DIFFERS ' build/prove_products_layout_mutant.log > build/prove_products_layout_mutant.differs; \
 	test "$$(wc -l < build/prove_products_layout_mutant.differs)" -eq 1 && \
 	grep -qF '$(MUTANT_REGISTER) ' build/prove_products_layout_mutant.differs
+
+# Registers that sign-off's comparison leaves undecided
+# Sign-off's rtl check writes the compare points it rests on random cycles to points.txt of its
+# run. The same proof covers every register bit listed there, products or not, on the final
+# layout's netlist in the functional mode. The scan lockup latches it lists are accepted by name
+# and counted. A listed bit without a flop in the netlist fails unless UNDECIDED_ABSENT names
+# it, and a missing points file or netlist fails. The mutant run changes the gate in front
+# of one bit of the parser's CRC and passes only if exactly that register is reported.
+.PHONY: prove-undecided prove-undecided-mutant
+
+UNDECIDED_POINTS  ?= build/signoff/nukus_uls/rtl/points.txt
+UNDECIDED_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+UNDECIDED_ABSENT  ?=
+UNDECIDED_MUTANT_FLOP ?= u_parser.crc[18]$$_SDFFE_PP1P_
+UNDECIDED_MUTANT_REGISTER = $(shell echo '$(UNDECIDED_MUTANT_FLOP)' | sed -E 's/(\[[0-9]+\])?\$$_[A-Z0-9_]+_$$//')
+
+prove-undecided:
+	libraries=$$($(ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p'); \
+	python3 scripts/prove_products.py --netlist $(UNDECIDED_NETLIST) --liberty $$libraries \
+	  --rtl $(PRODUCT_RTL) --points $(UNDECIDED_POINTS) --work build/prove_undecided \
+	  --jobs $(NUM_CORES) --scan-enable-low SE $(if $(UNDECIDED_ABSENT),--allow-absent $(foreach bit,$(UNDECIDED_ABSENT),'$(bit)'))
+
+prove-undecided-mutant:
+	libraries=$$($(ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p'); \
+	python3 scripts/prove_products.py --netlist $(UNDECIDED_NETLIST) --liberty $$libraries \
+	  --rtl $(PRODUCT_RTL) --points $(UNDECIDED_POINTS) --work build/prove_undecided_mutant \
+	  --jobs $(NUM_CORES) --scan-enable-low SE --mutate '$(UNDECIDED_MUTANT_FLOP)' \
+	  | tee build/prove_undecided_mutant.log; \
+	grep ' DIFFERS ' build/prove_undecided_mutant.log > build/prove_undecided_mutant.differs; \
+	test "$$(wc -l < build/prove_undecided_mutant.differs)" -eq 1 && \
+	grep -qF '$(UNDECIDED_MUTANT_REGISTER) ' build/prove_undecided_mutant.differs

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Proof that the synthesized netlist loads the same products into its registers as the RTL."""
+"""Proof that a netlist loads the same next states into chosen registers as the RTL."""
 
 import argparse
 import concurrent.futures
@@ -12,6 +12,7 @@ import shutil
 import subprocess
 import sys
 import time
+from collections import Counter
 from pathlib import Path
 
 TOP = "nukus_uls"
@@ -38,9 +39,43 @@ SIMULATION_PATTERNS = 4096
 EXHAUSTIVE_LIMIT = 26
 
 
+# Result label, PROVE_UNDECIDED when the registers come from a points file
+LABEL = "PROVE_PRODUCTS"
+
+
 def fail(message):
-    print(f"PROVE_PRODUCTS FAIL: {message}")
+    print(f"{LABEL} FAIL: {message}")
     sys.exit(1)
+
+
+# Sign-off's points file
+
+POINT_LINE = re.compile(r"^undecided registers ([A-Za-z_][\w.$]*(?:\[\d+\])*)$")
+LOCKUP_LINE = re.compile(r"^only in the final netlist: (scan_lockup_\d+)$")
+
+
+def read_points(path):
+    """Register bits left undecided by sign-off, and the lockup latches it lists."""
+    bits = []
+    lockups = []
+    for number, line in enumerate(path.read_text().splitlines(), start=1):
+        line = line.strip()
+        if not line:
+            continue
+        point = POINT_LINE.match(line)
+        lockup = LOCKUP_LINE.match(line)
+        if point:
+            bits.append(point.group(1))
+        elif lockup:
+            lockups.append(lockup.group(1))
+        else:
+            fail(f"{path}:{number}: line not understood: {line[:120]}")
+    if not bits and not lockups:
+        fail(f"{path} lists no compare points")
+    for name, count in Counter(bits + lockups).items():
+        if count > 1:
+            fail(f"{path} lists {name} {count} times")
+    return bits, lockups
 
 
 # Liberty cells
@@ -88,7 +123,8 @@ def read_liberty_cells(paths):
                     "next_state": next_state.group(1).replace(" ", "") if next_state else None,
                     "asynchronous": bool(re.search(r"\b(clear|preset)\s*:", ff_body)),
                 }
-            cells[match.group(1)] = {"pins": pins, "flop": flop, "library": path.name}
+            latch = bool(re.search(r"\blatch\s*\(", body))
+            cells[match.group(1)] = {"pins": pins, "flop": flop, "latch": latch, "library": path.name}
     return cells
 
 
@@ -204,11 +240,16 @@ def run_yosys(script_path, log_path, timeout):
         fail(f"yosys stopped on {script_path.name} (see {log_path}): {result.stderr.strip()[-400:]}")
 
 
-def rtl_script(arguments, work):
+def rtl_script(arguments, work, named):
     libraries = " ".join(str(path) for path in arguments.liberty)
     sources = " ".join(str(path) for path in arguments.rtl)
     macros = " ".join(f"--blackboxed-module {path.name.removesuffix('.lib')}"
                       for path in arguments.liberty if path.name.startswith("fakeram"))
+    if named:
+        targets = (f"select -set named -read {named}\n"
+                   "select -set targets @named %ci1:+[Q] t:$*dff* t:$*dlatch* %u %i")
+    else:
+        targets = "select -set targets t:$mul %coe* %co1 t:$*dff* t:$*dlatch* %u %i"
     return f"""read_liberty -lib {libraries}
 read_slang -D SYNTHESIS --keep-hierarchy --compat=vcs --ignore-assertions --top {TOP} {sources} {macros}
 setattr -unset init
@@ -220,7 +261,7 @@ flatten
 opt_expr -keepdc
 opt_clean
 tee -q -o {work}/rtl_all_registers.txt select -list t:$*dff* %co1:+[Q] w:* %i %a
-select -set targets t:$mul %coe* %co1 t:$*dff* t:$*dlatch* %u %i
+{targets}
 tee -q -o {work}/rtl_registers.txt select -list @targets
 setattr -set product_register 1 @targets
 select -set outputs @targets %co1:+[Q] w:* %i
@@ -602,27 +643,50 @@ def main():
     parser.add_argument("--mutate", metavar="FLOP", help="first change the gate that drives this flop's D pin")
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--allow-absent", action="store_true",
-                        help="list product register bits without a flop in the netlist instead of failing")
+    parser.add_argument("--allow-absent", metavar="BIT", nargs="*",
+                        help="list these register bits (every bit if none is named) as absent "
+                             "instead of failing when they have no flop in the netlist")
     parser.add_argument("--scan-enable-low", metavar="PIN",
                         help="model scan flops with this test-enable pin at 0 (the layout's netlist)")
+    parser.add_argument("--points", type=Path, metavar="FILE",
+                        help="prove the registers that sign-off's points file lists as undecided "
+                             "instead of the product registers")
     arguments = parser.parse_args()
-    global SCAN_ENABLE_PIN
+    global SCAN_ENABLE_PIN, LABEL
     SCAN_ENABLE_PIN = arguments.scan_enable_low
+    if arguments.points:
+        LABEL = "PROVE_UNDECIDED"
     start = time.time()
+
+    def absent_allowed(name):
+        if arguments.allow_absent is None:
+            return False
+        return not arguments.allow_absent or name in arguments.allow_absent
 
     for tool in ("yosys", "yosys-abc"):
         if shutil.which(tool) is None:
             fail(f"{tool} is not on PATH")
-    for path in [arguments.netlist, *arguments.liberty, *arguments.rtl]:
+    for path in [arguments.netlist, *arguments.liberty, *arguments.rtl, *filter(None, [arguments.points])]:
         if not path.is_file():
             fail(f"missing file {path}")
     work = arguments.work
     work.mkdir(parents=True, exist_ok=True)
 
+    # Registers named by the points file
+    # A bit is looked up both as a wire of its own and as a bit of the word it indexes, since
+    # either can name the register in the RTL.
+    wanted = None
+    named = None
+    if arguments.points:
+        requested, lockups = read_points(arguments.points)
+        wanted = set(requested)
+        named = work / "rtl_named.sel"
+        wires = sorted({wire for bit in requested for wire in (bit, re.sub(r"\[\d+\]$", "", bit))})
+        named.write_text("".join(f"{TOP}/{wire}\n" for wire in wires))
+
     # RTL cones
     script = work / "rtl.ys"
-    script.write_text(rtl_script(arguments, work))
+    script.write_text(rtl_script(arguments, work, named))
     run_yosys(script, work / "rtl.log", arguments.timeout)
 
     # Liberty and netlist flops
@@ -641,7 +705,17 @@ def main():
         if len(names) > 1:
             fail(f"netlist has {len(names)} flops for {register}: {', '.join(names)}")
 
-    # Product registers and their netlist partners
+    # Lockup latches
+    # Scan stitching adds them and the RTL has none, so they are accepted only as latch
+    # instances of the netlist.
+    if wanted is not None:
+        latches = {name for name, cell in cells.items() if cell["latch"]}
+        latch_instances = netlist_instances(netlist, latches)
+        strangers = [name for name in lockups if name not in latch_instances]
+        if strangers:
+            fail(f"listed lockup latches that are no latch of the netlist ({len(strangers)}): {', '.join(strangers[:5])}")
+
+    # Registers to prove and their netlist partners
     graph = Graph()
 
     def rtl_cut_point(side, bit):
@@ -661,26 +735,39 @@ def main():
         return None
 
     rtl = Side(work / "rtl.json", graph, rtl_cut_point, "RTL")
+    kind = "product register" if wanted is None else "register"
     targets = []
     absent = []
+    found = set()
     for name, cell in rtl.cells.items():
         if cell["type"] == "$_DFF_P_" and "product_register" in cell["attributes"]:
             bit = cell["connections"]["Q"][0]
-            candidates = [entry for entry in rtl.names.get(bit, []) if entry in by_register]
-            if not candidates and arguments.allow_absent:
-                absent.append(rtl.names.get(bit, [name])[0])
+            names = rtl.names.get(bit, [])
+            if wanted is not None:
+                names = [entry for entry in names if entry in wanted]
+                if not names:
+                    continue
+                found.update(names)
+            candidates = [entry for entry in names if entry in by_register]
+            if not candidates and absent_allowed((names or [name])[0]):
+                absent.append((names or [name])[0])
                 continue
             if len(candidates) != 1:
-                fail(f"product register bit {rtl.names.get(bit, [name])} pairs with {len(candidates)} netlist flops")
+                fail(f"{kind} bit {names or [name]} pairs with {len(candidates)} netlist flops")
             targets.append((candidates[0], cell["connections"]["D"][0]))
     other = [name for name, cell in rtl.cells.items()
              if "product_register" in cell["attributes"] and cell["type"] != "$_DFF_P_"]
     if other:
-        fail(f"product registers of a kind this check does not model: {', '.join(other[:5])}")
-    registers = sorted({re.sub(r"\[\d+\]$", "", name) for name in [*(name for name, _ in targets), *absent]})
-    missing = [name for name in EXPECTED_REGISTERS if name not in registers]
-    if missing:
-        fail(f"expected product registers not found in the RTL: {', '.join(missing)}")
+        fail(f"{kind}s of a kind this check does not model: {', '.join(other[:5])}")
+    if wanted is None:
+        registers = sorted({re.sub(r"\[\d+\]$", "", name) for name in [*(name for name, _ in targets), *absent]})
+        missing = [name for name in EXPECTED_REGISTERS if name not in registers]
+        if missing:
+            fail(f"expected product registers not found in the RTL: {', '.join(missing)}")
+    else:
+        unknown = sorted(wanted - found)
+        if unknown:
+            fail(f"listed bits that are no register bit of the RTL ({len(unknown)}): {', '.join(unknown[:5])}")
     selection = work / "netlist_targets.sel"
     selection.write_text("".join(f"{TOP}/{by_register[name][0]}\n" for name, _ in targets))
 
@@ -770,10 +857,13 @@ def main():
             status, detail = prove(rtl_path, netlist_path, names, arguments.timeout)
             detail = f"&cec over {width} inputs: {detail}"
 
-        # The random patterns are a second opinion on the proof, not a proof.
+        # The random patterns are a second opinion on the proof, not a proof. A pattern on
+        # which the cones differ is a witness, though, so it decides what ABC left open.
         if register in differences:
             if status == "PROVED":
                 status = "ERROR"
+            elif status in ("UNDECIDED", "TIMEOUT"):
+                status = "DIFFERS"
             detail += f" (random patterns differ at {differences[register]})"
         return status, detail
 
@@ -801,9 +891,15 @@ def main():
         for register in sorted(by_absent):
             print(f"ABSENT {register}: {len(by_absent[register])} bits have no flop in the netlist "
                   f"({', '.join(sorted(by_absent[register])[:4])}{', ...' if len(by_absent[register]) > 4 else ''})")
-        absent_note = f", {len(absent)} product register bits absent from the netlist and not proved"
-    print(f"PROVE_PRODUCTS PASS: {len(results)} registers, {bits} bits, "
-          f"{len(SHARED_INPUTS)} cut points{absent_note}, {elapsed:.0f} s")
+        absent_note = f", {len(absent)} {kind} bits absent from the netlist and not proved"
+    if wanted is None:
+        print(f"PROVE_PRODUCTS PASS: {len(results)} registers, {bits} bits, "
+              f"{len(SHARED_INPUTS)} cut points{absent_note}, {elapsed:.0f} s")
+    else:
+        undefined = sum(name.startswith("undefined ") for name in SHARED_INPUTS)
+        print(f"PROVE_UNDECIDED PASS: {len(results)} registers, {bits} of {len(wanted)} undecided bits, "
+              f"{len(SHARED_INPUTS) - undefined} cut points and {undefined} undefined RTL bits{absent_note}, "
+              f"{len(lockups)} lockup latches only in the netlist accepted, {elapsed:.0f} s")
 
 
 if __name__ == "__main__":
