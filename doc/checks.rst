@@ -71,6 +71,10 @@ Checks
      - the same on the final layout's netlist, in the functional mode
      - as above, with each scan flop's next state evaluated at SE = 0 and accepted only when it reduces to one data pin; product register bits with no flop in the layout are listed as absent
      - a copy of the release 1.0 layout's netlist with the gate in front of ``rr_q[2][10]`` swapped from XNOR2 to AND2 (``make prove-products-layout-mutant``); SI given as the pin held at 0; the scan modelling left off
+   * - ``prove_products.py --points`` (``make prove-undecided``)
+     - every register bit that sign-off's RTL comparison leaves on random cycles has the RTL's next state on the final layout's netlist, in the functional mode
+     - as on the layout, with the register bits read from the ``undecided registers`` lines of sign-off's ``points.txt``; the ``only in the final netlist: scan_lockup_N`` lines are accepted when the netlist has a latch of that name, and counted
+     - a copy of flow run 17's netlist with the gate in front of ``u_parser.crc[18]`` swapped from AND3 to MAJ (``make prove-undecided-mutant``); points files with an unknown line, with no lines, cut off in a name, with a bit that the RTL does not have, with a lockup latch that the netlist does not have, and with a bit that the layout removed; no points file; no netlist
    * - ``tests/unit/eco/run.py``
      - the ECO's net split gives at most 40 loads to each buffer and leaves no pin over the slew limit, as the record of flow run 13 claims (section First round)
      - one openroad session per synthetic placed net (144, 41, 40 and 300 loads, and an uneven net of 108), running the procs of ``flow/eco.tcl`` on placement estimates
@@ -99,6 +103,15 @@ if that is not built yet, and is not part of ``make checks``. ``make prove-produ
 runs it on the final layout's netlist, with scan flops modelled at SE = 0 and product register
 bits that have no flop listed as absent; it is part of ``make checks`` and fails when the
 netlist is missing.
+
+``make prove-undecided`` runs ``prove_products.py --points`` on the points file of the last
+sign-off run of the build (``build/signoff/nukus_uls/rtl/points.txt``) and the final layout's
+netlist. ``UNDECIDED_POINTS`` and ``UNDECIDED_NETLIST`` point it at another run. It is not part
+of ``make checks``, because it needs sign-off's file, and ``make signoff`` runs it after sign-off
+has ended. A listed bit without a flop in the netlist fails unless ``UNDECIDED_ABSENT`` names
+it. The check fails on any line of the points file that it does not understand, on a missing
+file and on every register bit that is not proved, so a time-out or an undecided answer fails
+too.
 
 ``make test-eco-split`` runs the ECO split test, with its sessions' logs in
 ``build/eco_split/``. It is not part of ``make checks``, ``make test`` or ``make ci``, because it
@@ -161,6 +174,12 @@ Results
    * - ``prove_products.py`` (``make prove-products-layout``)
      - final netlist of the release 1.0 layout (flow run 14)
      - PASS, 39 registers and 755 bits proved, 16 bits absent (removed as unused at floorplan) listed and not proved, 80 s with four jobs
+   * - ``prove_products.py --points`` (``make prove-undecided``)
+     - points file and final netlist of flow run 17
+     - PASS, all 390 undecided bits proved (30 registers, the products and ``u_parser.crc``), 34 lockup latches accepted, 95 s with three jobs
+   * - ``prove_products.py --points`` (``make prove-undecided``)
+     - points file and final netlist of release 1.0 (flow run 14)
+     - PASS, all 575 undecided bits proved (37 registers, the products, ``u_parser.crc`` and 9 other bits), 34 lockup latches accepted, 104 s with three jobs
    * - ``tests/unit/eco/run.py``
      - five synthetic nets, commit 7249de8
      - FAIL on one listed case: seven of the eight buffer inputs on the driver's net of the scattered 300 loads over the limit (up to 648.3 ps); groups at most 40 in every case; 15 to 18 s

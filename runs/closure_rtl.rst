@@ -369,3 +369,115 @@ to hold::
 
 The row is removed. Run 12's Booth multipliers have been compared on the synthesized
 database only (above).
+
+Own proof of the undecided points
+---------------------------------
+
+Sign-off's ``rtl`` check writes the compare points that it leaves on 20,000 random cycles to
+``rtl/points.txt`` in its run folder, one line ``undecided registers NAME[bit]`` for each
+register bit, and lists the 34 scan lockup latches as ``only in the final netlist``. The product
+proof covered the product bits among them. The parser's CRC (``u_parser.crc``, 32 bits) and the
+single bits that release 1.0's run left open rested on random cycles alone.
+
+``make prove-undecided`` runs ``prove_products.py --points`` on that file and on the final
+layout's netlist. Every listed bit is proved with the method of the product proof: its
+next-state cone is cut at registers, macro outputs and input ports, the cut points are paired by
+name, scan flops are modelled with SE at 0, and the two cones are compared by exhaustive
+simulation up to 26 inputs and by ABC's ``&cec`` above. Lockup latches are accepted by name when
+the netlist has a latch of that name, and counted. A line of another form fails the run, as do a
+listed bit that is no register bit of the RTL, a listed bit without a flop in the netlist
+(unless ``UNDECIDED_ABSENT`` names it), a missing file, a time-out and an undecided answer.
+``make signoff`` now runs it after sign-off has ended and fails when it fails.
+
+We ran it on the two sign-off runs on this machine, at commit 9623083 with three jobs, with
+``UNDECIDED_NETLIST`` and ``UNDECIDED_POINTS`` set to each run's ``run12_eco2/6_final.v`` and
+``rtl/points.txt``::
+
+    PROVE_UNDECIDED PASS: 30 registers, 390 of 390 undecided bits, 415 cut points and 320 undefined RTL bits, 34 lockup latches only in the netlist accepted, 94 s
+    PROVE_UNDECIDED PASS: 37 registers, 575 of 575 undecided bits, 713 cut points and 325 undefined RTL bits, 34 lockup latches only in the netlist accepted, 102 s
+
+.. list-table:: Undecided points proved on the two layouts
+   :header-rows: 1
+
+   * - Run
+     - Undecided points
+     - Registers
+     - Proved
+     - Time, largest process
+   * - flow run 17 (release candidate)
+     - 390 (products, ``u_parser.crc``)
+     - 30
+     - 390
+     - 95 s, 1.2 GB
+   * - flow run 14 (release 1.0)
+     - 575 (products, ``u_parser.crc``, 9 other bits)
+     - 37
+     - 575
+     - 104 s, 1.2 GB
+
+The products were decided by exhaustive simulation as before. The CRC and the single bits of
+release 1.0 were decided as follows (release 1.0's run; run 17's CRC took 23.0 s as well)::
+
+    u_ifft.u_engine.bank_a_q[0]                         1  PROVED  exhaustive over 2^10 input patterns
+    u_ldpc.psdu_ready                                   1  PROVED  &cec over 120 inputs: Networks are equivalent.  Time =     0.04 sec
+    u_output.u_rotator.sum_q                            1  PROVED  &cec over 70 inputs: Networks are equivalent.  Time =     0.18 sec
+    u_parser.crc                                       32  PROVED  &cec over 482 inputs: Networks are equivalent.  Time =    22.98 sec
+    u_sequencer.u_params.puncture_over                  1  PROVED  &cec over 27 inputs: Networks are equivalent.  Time =     0.03 sec
+    u_sequencer.u_sig_encoder.assemble_bits             1  PROVED  exhaustive over 2^26 input patterns
+    u_sequencer.u_sig_encoder.crc_bits                  4  PROVED  &cec over 51 inputs: Networks are equivalent.  Time =     0.03 sec
+
+The CRC's cone reads 162 cut points (the MAC interface's ``out_word`` and ``out_valid``, the CRC
+itself, 32 bits of the tail word, the parser's step, tail length, word index and framing flags,
+the core reset's second stage, ``rst_core_n`` and ``scan_mode``) and 320 undefined RTL bits.
+Each undefined bit is a free input of its own, so the pass also shows that the CRC does not
+depend on them. No ``&cec`` call took more than 23 s, and none timed out.
+
+``make prove-undecided-mutant`` on run 17 swaps the gate in front of ``u_parser.crc[18]`` in a
+copy of the netlist. The check failed on exactly that register, so the target passed::
+
+    mutant: _137451_ (AND3x1_ASAP7_75t_SL, drives u_parser.crc[18]$_SDFFE_PP1P_ D) changed to MAJx2_ASAP7_75t_SL
+    u_parser.crc                                       32  DIFFERS  &cec over 482 inputs: Networks are NOT EQUIVALENT. Output 18 trivially differs (different phase).  Time =     0.00 sec First difference at u_parser.crc[18]. (random patterns differ at u_parser.crc[18])
+    PROVE_UNDECIDED FAIL: 1 of 30 registers not proved equal (70 s)
+
+A first mutant on ``u_parser.crc[5]`` (AO221 swapped for AOI221) failed the same way. Bad
+inputs, each run once against release 1.0's netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Input
+     - Outcome
+   * - release 1.0's points file with a line ``undecided outputs scan_out[0]`` added
+     - FAIL, ``points.txt:610: line not understood``
+   * - an empty points file
+     - FAIL, "lists no compare points"
+   * - the points file cut off in the middle of a name (``u_ifft.u_engine.u_``)
+     - FAIL, "listed bits that are no register bit of the RTL (1)"
+   * - ``u_parser.crc[32]`` added
+     - FAIL, the same
+   * - ``scan_lockup_99`` added
+     - FAIL, "listed lockup latches that are no latch of the netlist (1)"
+   * - ``u_mapper.part[0][0]`` added, one of the bits that the floorplan step removed
+     - FAIL, "register bit ['u_mapper.part[0][0]'] pairs with 0 netlist flops"; with ``UNDECIDED_ABSENT='u_mapper.part[0][0]'`` it passes and lists the bit as ``ABSENT``
+   * - no points file (``build/signoff`` empty), and no netlist (this worktree without a layout)
+     - FAIL, "missing file"
+
+The product proof is unchanged. ``make prove-products-layout`` on release 1.0's netlist gives
+39 registers, 755 bits, 632 cut points and 16 bits absent, and the script without ``--points``
+on the synthesized netlist (MD5 366de7ad) gives 39 registers, 771 bits and 632 cut points, as
+before.
+
+What is still not proved:
+
+- Each proof takes the cut-point registers to hold the same values as their RTL namesakes. That
+  rests on sign-off's comparison of those registers. On these two layouts every compare point is
+  now either decided by sign-off or proved by this check, but the two halves come from different
+  tools and no single run proves the whole netlist.
+- The proof is of the functional mode (SE at 0). The lockup latches have no RTL partner and are
+  only checked to be latches of the netlist.
+- ``make signoff`` with the new step has not been run. The two proofs above read the runs' own
+  files through the variables. Whether sign-off writes the points file when it decides every
+  point has not been seen; a missing file fails the step.
+- The check does not tell whether the points file and the netlist come from the same sign-off
+  run. Inside ``make signoff`` they do.

@@ -95,7 +95,7 @@ sign-off run's. The release run at commit 30fc7b9 gave the same figures.
 | Router violations | none | 0 (detailed routing 66 minutes; 61 in the release run) | flow, sign-off `routing` |
 | DRC | no class of error beyond a stock block's | none (84 of 420 windows sampled) | sign-off `drc` |
 | Static IR drop per rail | at most 2% | 0.85% at 61.0 mW (TT) | sign-off `ir` and `power` |
-| RTL comparison | proved or over random cycles | pass, 575 of 42,444 points on random cycles (the Booth products and what they feed); the 39 product registers proved by the own `make prove-products` | sign-off `rtl`, `scripts/prove_products.py` |
+| RTL comparison | proved or over random cycles | pass, 575 of 42,444 points on random cycles (the Booth products, the parser's CRC and 9 other bits), all 575 proved by the own `make prove-undecided` on release 1.0's layout; the 39 product registers also proved by the own `make prove-products` | sign-off `rtl`, `scripts/prove_products.py` |
 | Hand-off views | rebuilt equal to the committed ones | pass (13 of 13) | sign-off `rebuilt`, `scripts/check_views.py` |
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed (30 in the release run, where `record` applies) | `signoff run signoff/nukus_uls.toml` |
 
@@ -126,13 +126,19 @@ Open:
   run yet (section Release candidate). Its margin against slew after routing rests on one
   layout's nets, and the detailed router's memory on this block (36 to 39 GB, and 49 GB when it
   ran out in flow run 16) is close to the machine's 47 GB;
-- sign-off's RTL comparison rests 575 of 42,444 points on random cycles. The Booth-encoded
-  product registers among them are proved equal to the RTL on the synthesized netlist by the
-  project's own `make prove-products` (39 registers, 771 bits, with the registers around them
-  as cut points), and on the layout's netlist in the functional mode by `make
-  prove-products-layout` (755 bits; 16 bits that the floorplan step removed as unused are
-  listed, not proved), but the registers after the products are not proved and the pairing of
-  the cut points rests on sign-off's comparison of the other registers (`runs/closure_rtl.rst`);
+- sign-off's RTL comparison rests 575 of 42,444 points on random cycles on release 1.0 and 390
+  on flow run 17: the Booth-encoded product registers, the parser's CRC (`u_parser.crc`) and,
+  on release 1.0, 9 other bits. The project's own `make prove-undecided` reads sign-off's list
+  of them and proves every one equal to the RTL on the layout's netlist in the functional mode
+  (575 of 575 and 390 of 390, with the registers around each as cut points), and `make
+  signoff` now runs it after sign-off. What stays open is that the cut points are paired with
+  the RTL's registers by name, and that pairing rests on sign-off's comparison of those
+  registers, so the netlist is covered by two tools' results together rather than by one
+  proof. `make signoff` has not yet been run with the new step (`runs/closure_rtl.rst`,
+  section Own proof of the undecided points). The product registers are also proved on the
+  synthesized netlist by `make prove-products` (39 registers, 771 bits) and on the layout's
+  netlist by `make prove-products-layout` (755 bits; 16 bits that the floorplan step removed as
+  unused are listed, not proved);
 - setup margin at SS is +3.5 ps and hold at FF +8.6 ps; flat timing at the chip can read hold
   inside a block a few picoseconds worse than the block alone, and clk_cfg may lag clk_core by
   at most 3.5 ps at the pins (`doc/integration.rst`, section Clocks);
@@ -180,7 +186,8 @@ installed and fails on any tool that is missing.
 | `make picture` | `runs/routed.png` from the final report's routing image |
 | `make checks` | the project's own checks of the built layout (`doc/checks.rst`) |
 | `make hold-doc`, `make hold-risks` | regenerate `doc/hold_repair.rst` and `runs/hold_risks.rst` from the final layout |
-| `make signoff` | builds the final layout and its views if needed, then runs the full sign-off and `make checks` side by side (`SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars) |
+| `make prove-undecided` | proves every register bit that the last sign-off run left on random cycles (its `build/signoff/nukus_uls/rtl/points.txt`) equal to the RTL on the final layout's netlist; `UNDECIDED_POINTS` and `UNDECIDED_NETLIST` point it at another run (`make prove-undecided-mutant` shows it failing on a changed gate in front of a CRC bit) |
+| `make signoff` | builds the final layout and its views if needed, then runs the full sign-off and `make checks` side by side and `make prove-undecided` after sign-off has ended (`SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars) |
 
 The specification is `doc/specification.rst`, with the ports and registers in
 `doc/interface.rst`, the floorplan, grid and clocks in `doc/floorplan.rst`, the timing
