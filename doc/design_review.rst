@@ -150,7 +150,7 @@ was built.
      - Synthesis Booth-encodes every multiplier, and sign-off's comparison with the RTL leaves the registers after the products on random cycles (575 of 42,444 points on flow run 13), so a wrong product bit could pass that comparison.
      - serious
      - An own proof pairs every register loaded from a product with its netlist flop and proves the next state equal, with the registers around it as cut points.
-     - ``make prove-products`` in CI (39 registers, 771 bits, on the synthesized netlist), failing on the mutant netlist of ``make prove-products-mutant``; ``make prove-products-layout`` in ``make checks`` on the layout's netlist with scan enable at 0 (755 bits on release 1.0's layout, 16 bits removed as unused listed), failing on its mutant. Open: registers after the products
+     - ``make prove-products`` in CI (39 registers, 771 bits, on the synthesized netlist), failing on the mutant netlist of ``make prove-products-mutant``; ``make prove-products-layout`` in ``make checks`` on the layout's netlist with scan enable at 0 (755 bits on release 1.0's layout, 16 bits removed as unused listed), failing on its mutant. ``make prove-undecided`` proves every point that sign-off's comparison leaves on random cycles, from its own list, on the layout's netlist (575 of 575 on release 1.0, 390 of 390 on flow run 17, the parser's CRC among them), failing on a CRC mutant, and ``make signoff`` runs it after sign-off. Open: the cut points are paired with the RTL's registers by name, which rests on sign-off's comparison of those registers
    * - P-11
      - The models' output tables follow the block's driving buffer with a lumped load, so a chip load behind a long block wire arrives later than the models say, by up to 48 ps with 40 fF on ``scan_out[13]`` at FF.
      - serious
