@@ -155,7 +155,7 @@ was built.
      - The models' output tables follow the block's driving buffer with a lumped load, so a chip load behind a long block wire arrives later than the models say, by up to 48 ps with 40 fF on ``scan_out[13]`` at FF.
      - serious
      - The integration notes say that setup and output transition from block outputs are checked flat with the netlist and SPEF, and that hold with the early model errs on the safe side.
-     - ``scripts/output_load_sweep.tcl`` on flow run 13 (six outputs of the func model at FF, six delay calculators) and on flow run 14 (all 117 outputs of the func models at SS, TT and FF), SPEF read at each load. Open: the shift models
+     - ``scripts/output_load_sweep.tcl`` on flow run 13 (six outputs of the func model at FF, six delay calculators), on flow run 14 (all 117 outputs of the func models at SS, TT and FF) and on flow run 17 (all 117 outputs of the func and the shift models at SS, TT and FF), SPEF read at each load; ``scripts/output_load_summary.py`` fails when an earliest arrival lies more than 0.5 ps below the early model
    * - P-12
      - The area recovery of the first ECO round puts some 11,000 cells into xp33 and xp5 sizes that the platform bars elsewhere. Weak one-load nets can go over the slew limit once detailed routing lengthens them, a weak side input can slow a critical path through its load, and the port figures of the delivered models move.
      - serious

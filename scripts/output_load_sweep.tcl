@@ -3,8 +3,8 @@
 set db $::env(ULS_DB)
 set spef $::env(ULS_SPEF)
 set views $::env(ULS_VIEWS)
+set mode [expr {[info exists ::env(ULS_MODE)] ? $::env(ULS_MODE) : "func"}]
 set corner [expr {[info exists ::env(ULS_CORNER)] ? $::env(ULS_CORNER) : "FF"}]
-set ports $::env(ULS_PORTS)
 set loads [expr {[info exists ::env(ULS_LOADS)] ? $::env(ULS_LOADS) : "0 2 5 10 20 40"}]
 set calculators [expr {[info exists ::env(ULS_CALCULATORS)] ? $::env(ULS_CALCULATORS) \
   : "dmp_ceff_elmore dmp_ceff_two_pole arnoldi lumped_cap prima ccs_ceff"}]
@@ -45,7 +45,7 @@ read_liberty $lib_dir/fakeram7_128x64.lib
 read_spef $spef
 
 # Model conditions: no drivers, input delays, resets' hold false path, output loads or derates
-set file [open $views/nukus_uls_func_$corner.sdc]
+set file [open $views/nukus_uls_${mode}_$corner.sdc]
 set text [read $file]
 close $file
 regsub -all -line {^set_driving_cell .*$} $text {} text
@@ -97,8 +97,19 @@ proc table_at {index values load} {
   return [expr {$y0 + ($y1 - $y0) / ($x1 - $x0) * ($load - $x0)}]
 }
 
-set late [read_tables $views/nukus_uls_func_$corner.lib]
-set early [read_tables $views/nukus_uls_func_${corner}_early.lib]
+set late [read_tables $views/nukus_uls_${mode}_$corner.lib]
+set early [read_tables $views/nukus_uls_${mode}_${corner}_early.lib]
+
+# Every output with a clock-to-output table unless ports are named
+if {[info exists ::env(ULS_PORTS)]} {
+  set ports $::env(ULS_PORTS)
+} else {
+  set ports [lsort -dictionary [dict keys $late]]
+}
+if {![llength $ports]} {
+  error "no clock-to-output table in the $mode model at $corner"
+}
+puts "mode $mode at $corner: [llength $ports] outputs"
 
 # Driver and wire of each port
 set block [ord::get_db_block]
