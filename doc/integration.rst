@@ -4,14 +4,14 @@ Integration notes
 Nukus-ULS reaches the chip as one hard block, ``nukus_uls``, with a die of 276.48 x 140.40 um.
 It takes trigger frames from the MAC on its west edge, is set up over AXI4-Lite from its north
 edge, and sends I/Q samples to the RF front end from its east edge. Scan enters and leaves on the
-south edge. Figures on this page come from flow run 13, the closing run, and its sign-off run
-unless a section says otherwise, and they change with every run. Run 13's final layout is its
-second ECO round (run12_eco2), built with the flow at commit 9db7948, and its views were
-committed at b55c13b. That layout is release 1.0 (tag ``v1.0``). The Liberty models committed at
-the head of the repository are those of flow run 17, a release candidate with area recovery in
-the ECO that is not yet signed off; its port figures differ from release 1.0's by up to a few
-percent (for example 1.7386 against 1.8435 fF on ``cfg_arvalid``), and this page has not been
-measured again on it.
+south edge. Figures on this page come from flow run 17, the release candidate with area recovery
+in the ECO, and its sign-off run unless a sentence names another run, and they change with every
+run. Run 17's final layout is its second ECO round (run12_eco2), built with the flow at commit
+7389cdb on the first ECO round of flow run 15, and its views were written with the generator and
+constraints at commit a4bbabc. Its Liberty models are the ones committed at the head of the
+repository, and that layout is not yet signed off. Release 1.0 (flow run 13, tag ``v1.0``) has
+its own models, whose port figures differ from run 17's by up to a few percent (for example
+1.8435 against 1.7386 fF on ``cfg_arvalid``).
 
 Pins
 ----
@@ -118,48 +118,49 @@ skew that the block's margins on those paths leave:
      - clk_cfg may lag by
      - clk_cfg may lead by
    * - SS
-     - 3.5
-     - 101.9
-     - 194.5
-     - 55.3
-     - 3.5
-     - 101.9
+     - 5.2
+     - 98.3
+     - 170.6
+     - 48.1
+     - 5.2
+     - 98.3
    * - TT
-     - 284.2
-     - 56.6
-     - 255.3
-     - 39.1
-     - 39.1
-     - 56.6
+     - 285.5
+     - 55.9
+     - 242.1
+     - 35.3
+     - 35.3
+     - 55.9
    * - FF
-     - 438.2
-     - 27.3
-     - 287.7
-     - 31.0
-     - 31.0
-     - 27.3
+     - 440.0
+     - 25.6
+     - 277.8
+     - 27.7
+     - 27.7
+     - 25.6
 
 A late clk_cfg uses up the setup of the cfg-to-core paths and the hold of the core-to-cfg paths,
-and an early one uses up the other two. Over all three corners, clk_cfg may therefore reach its
-pin at most 3.5 ps after clk_core (setup at SS, from the SIFS sample count register into the
-sequencer's release sum) and at most 27.3 ps before it (hold at FF, from the action mask into
-the interrupt status). The window is 30.8 ps wide but lopsided, so a chip tree aimed exactly in
-phase leaves only 3.5 ps for a late clk_cfg. These margins are what is left after the block's
-own uncertainties. They come from a scratch STA session, one per corner, on the final database
-of flow run 13 with its extraction and the functional SDC, which took the worst slack over every
-path between the two clocks, scan inputs included. The session is not one of the project's
-checks, and no check repeats it. The two pins sit side by side on the north edge (clk_core at
-x = 109.6 um and clk_cfg at 109.7 um in run 13), so that a balanced pair of chip trees can end
-there.
+and an early one uses up the other two. Over all three corners, clk_cfg may therefore reach its pin
+at most 5.2 ps after clk_core (setup at SS, from the SIFS sample count register into the
+sequencer's release sum) and at most 25.6 ps before it (hold at FF, from the AXI write data
+register into the twiddle table's write data). The window is 30.8 ps wide but lopsided, so a chip
+tree aimed exactly in phase leaves only 5.2 ps for a late clk_cfg. These margins are what is left
+after the block's own uncertainties. They come from a scratch STA session, one per corner, on the
+final database of flow run 17 with its extraction and the delivered functional SDC of that corner,
+which took the worst slack over every path between the two clocks, scan inputs included (the same
+session on release 1.0's database at SS gave its figures of 3.5, 101.9, 194.5 and 55.3 ps again).
+The session is not one of the project's checks, and no check repeats it. The two pins sit side by
+side on the north edge (clk_core at x = 109.6 um and clk_cfg at 109.7 um in run 17), so that a
+balanced pair of chip trees can end there.
 
 Clock insertion
 ---------------
 
 The chip balances its trees against the insertion from each clock pin to the block's registers.
 The block adds buffers at the roots of its three small trees so that all four match clk_core,
-because clk_scan drives every tree in the shift mode. In flow run 13 the latest clk_cfg register
-is clocked 18.3 ps before the latest clk_core register at SS. In the shift mode clk_scan drives
-all four trees and reads 71.6 ps of skew and at most 336.6 ps of insertion at SS, within the
+because clk_scan drives every tree in the shift mode. In flow run 17 the latest clk_cfg register
+is clocked 18.5 ps before the latest clk_core register at SS. In the shift mode clk_scan drives
+all four trees and reads 71.4 ps of skew and at most 334.8 ps of insertion at SS, within the
 80 ps and 350 ps targets.
 
 .. list-table:: Insertion from the clock pin, earliest to latest (mean), ps
@@ -170,32 +171,32 @@ all four trees and reads 71.6 ps of skew and at most 336.6 ps of insertion at SS
      - TT
      - FF
    * - clk_core
-     - 265.0 to 331.5 (262.4)
-     - 199.9 to 256.4 (201.6)
-     - 162.6 to 215.5 (167.7)
+     - 263.4 to 329.9 (260.6)
+     - 199.0 to 255.2 (200.2)
+     - 161.5 to 214.2 (166.6)
    * - clk_cfg
-     - 307.1 to 313.2 (291.0)
-     - 225.4 to 231.4 (214.7)
-     - 177.5 to 183.4 (170.0)
+     - 304.4 to 311.4 (288.6)
+     - 223.6 to 230.4 (213.1)
+     - 176.1 to 182.8 (168.8)
    * - clk_mac
-     - 286.6 to 292.9 (270.3)
-     - 211.2 to 216.9 (200.0)
-     - 167.0 to 172.4 (158.8)
+     - 287.2 to 292.5 (270.7)
+     - 211.5 to 216.9 (200.2)
+     - 167.2 to 172.5 (159.1)
    * - clk_tx
-     - 271.4 to 287.0 (263.1)
-     - 200.4 to 215.1 (196.4)
-     - 159.5 to 174.1 (158.3)
+     - 271.6 to 288.9 (264.2)
+     - 199.7 to 216.1 (196.7)
+     - 158.5 to 174.7 (158.2)
    * - clk_scan, shift mode
-     - 265.0 to 336.6 (263.7)
-     - 200.4 to 267.0 (201.9)
-     - 159.5 to 228.4 (167.2)
+     - 263.4 to 334.8 (262.0)
+     - 199.7 to 265.5 (200.6)
+     - 158.5 to 226.9 (166.2)
 
 Earliest and latest are late arrivals, with the 5% derate, at every register and SRAM clock
-pin, from ``scripts/tree_report.tcl`` on the final database of flow run 13 with its extraction.
+pin, from ``scripts/tree_report.tcl`` on the final database of flow run 17 with its extraction.
 The mean is sign-off's, midway between the early and late arrival and averaged over the clock's
 registers, which is why it can lie below the earliest late arrival. Every port budget counts
-from that mean. In the functional mode the port registers of each clock lie within 15.9 ps of
-it at every corner, and in the shift mode within 29.1 ps of clk_scan's mean (sign-off clock
+from that mean. In the functional mode the port registers of each clock lie within 14.7 ps of
+it at every corner, and in the shift mode within 29.2 ps of clk_scan's mean (sign-off clock
 check). The Liberty views carry the block's trees as minimum and maximum clock tree path arcs on
 each clock pin.
 
@@ -315,7 +316,7 @@ four pins at the same instant. The block's constraints treat scan_en and scan_mo
 in each mode and time no change of either, so the test controller should switch them only while
 the clocks are stopped.
 
-Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, 864 or 865 flops each in flow run 13,
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, 864 or 865 flops each in flow run 17,
 with a lockup latch at every change of clock tree. The scan flop (SDFHx1) has only an inverted
 output, so the data inverts at every flop of a chain.
 
@@ -334,20 +335,20 @@ analysis fed every strap as an ideal source along its whole length, so the chip 
 every strap of both nets, often enough along it that the drop on the strap stays within the
 chip's share.
 
-In flow run 13 the block used 0.84957% on VDD (5.95 mV), at an IFFT symbol bank, and 0.82329%
+In flow run 17 the block used 0.84943% on VDD (5.95 mV), at an IFFT symbol bank, and 0.82329%
 on VSS (5.76 mV), at the descriptor SRAM, at TT and at the power below. Both are within the
 block's share.
 
-Sign-off's power check read 61.00 mW at TT in the functional mode on flow run 13. The activity
+Sign-off's power check read 60.90 mW at TT in the functional mode on flow run 17. The activity
 comes from the testbench's ``workload`` run (Verification, section Runs), an EHT TB PPDU on
 RU996 at EHT-MCS 13 with four data symbols, simulated on the final netlist without cell delays,
 so glitch power is left out. The run lasts 136.2 us. It loads the twiddle table and the
 descriptor programs, takes one trigger and sends one response, which fills 105.6 us of the run.
-The figure is the average over that run. Even if all of the run's 8,306 nJ fell in the
-response, the response would average 78.7 mW, so that bounds the power while symbols are being
+The figure is the average over that run. Even if all of the run's 8,292 nJ fell in the
+response, the response would average 78.5 mW, so that bounds the power while symbols are being
 sent.
 
-.. list-table:: Power on the workload, TT, flow run 13
+.. list-table:: Power on the workload, TT, flow run 17
    :header-rows: 1
 
    * - Part
@@ -359,9 +360,9 @@ sent.
    * - clock network
      - 11.1
    * - other logic
-     - 1.8
+     - 1.7
    * - total, with 2.0 mW of leakage
-     - 61.00
+     - 60.90
 
 Sign-off adds the specification's estimates (1.5 mW for each 256x32 and 2.5 mW for the 128x64)
 to what the SRAMs' typical view gives, which makes 22.0 mW of the SRAMs' 32.7 mW.
@@ -386,11 +387,11 @@ example:
 
 Read alone, the model serves both checks, and hold on a path that starts at a block output is
 then optimistic by the spread between the latest and the earliest path to that output, up to
-79.2 ps at FF (``cfg_awready``). The Hand-off views page (section Early models) gives the spread
+78.7 ps at FF (``cfg_awready``). The Hand-off views page (section Early models) gives the spread
 of each interface and how exact the early tables are.
 
 As an example we timed a chip flop (DFFHQNx1_ASAP7_75t_R) that captures ``cfg_awready`` on
-clk_cfg, with the block's views of flow run 13 (run12_eco2) in the functional mode at FF, no
+clk_cfg, with the block's views of flow run 17 (run12_eco2) in the functional mode at FF, no
 wire between the two and no chip tree. The arrival at the flop's D pin and the flop's hold slack
 in OpenSTA were:
 
@@ -403,24 +404,24 @@ in OpenSTA were:
      - Hold slack
    * - model alone
      - ideal
-     - 152.58
-     - 144.04
+     - 151.25
+     - 142.67
    * - model as ``-max``, early model as ``-min``
      - ideal
-     - 73.37
-     - 64.83
+     - 72.52
+     - 63.93
    * - model alone
      - propagated
-     - 314.91
-     - 306.37
+     - 312.27
+     - 303.68
    * - model as ``-max``, early model as ``-min``
      - propagated
-     - 235.71
-     - 227.17
+     - 233.53
+     - 224.95
 
-The setup arrival (314.91 ps propagated) is the same in both readings. With ideal clocks
+The setup arrival (312.23 ps propagated) is the same in both readings. With ideal clocks
 OpenSTA takes the block's registers to be clocked at the ideal edge, so it subtracts the clock
-tree arc of the clock pin (the earliest insertion, 162.3 ps, for hold, and the latest, 172.4 ps,
+tree arc of the clock pin (the earliest insertion, 161.0 ps, for hold, and the latest, 171.8 ps,
 for setup) from the clock-to-output delay. With propagated clocks the chip's tree must deliver
 the pin early by the block's insertion (section Clock insertion), which this example leaves out,
 so its slacks are large.
@@ -438,13 +439,13 @@ block's own ``nukus_uls_func.sdc`` or ``nukus_uls_shift.sdc``.
 The models' output tables follow the block's driving buffer and its lumped load, and leave out
 the resistance of the block's wire in front of the chip's load. Timed flat with the SPEF, the
 block's outputs arrive later than the model as the chip's load grows, by up to 12 ps with 10 fF
-and 48 ps with 40 fF added on ``scan_out[13]`` at FF, and never earlier than the early model by
-more than 0.1 ps (all 117 outputs of the func models at SS, TT and FF were timed, the shift models
-not; Hand-off views page, section Early models). Hold from block outputs is therefore safe with the
-early model, but setup and output transition from block outputs are optimistic with the model by
-that much, and are checked flat on outputs with a long wire and a heavy chip load. In OpenSTA,
-read the SPEF again after any change of the load on a block output, since the reduced model of
-the first timing is kept otherwise.
+and 49 ps with 40 fF added on ``scan_out[13]`` at FF, and never earlier than the early model by
+more than 0.1 ps (all 117 outputs of the func and the shift models at SS, TT and FF were timed
+on flow run 17; Hand-off views page, section Early models). Hold from block outputs is therefore
+safe with the early model, but setup and output transition from block outputs are optimistic
+with the model by that much, and are checked flat on outputs with a long wire and a heavy chip
+load. In OpenSTA, read the SPEF again after any change of the load on a block output, since the
+reduced model of the first timing is kept otherwise.
 
 Typical-only SRAM model
 -----------------------
@@ -463,63 +464,68 @@ The clock insertion figures count the SRAM clock pins, but only as loads of the 
 Sign-off and open items
 -----------------------
 
-The block is signed off. Sign-off of flow run 13 ends in SIGNOFF PASS, with 29 checks passed and
-none failed. The antenna check judged nothing, because the kit has no antenna rules, and four
-checks (frozen, levels, faults and record) had nothing to judge on this flat block. The results that
-reach the chip are these:
+Sign-off of flow run 17 ended in SIGNOFF FAIL, with 27 checks passed and one failed: ``rebuilt``,
+because the committed Liberty files were then still release 1.0's. With run 17's models committed,
+a partial sign-off on the same build (``rebuilt``, ``placement``, ``slack`` and ``record``) passed
+all four. No full sign-off has passed on this layout yet. The antenna check judged nothing,
+because the kit has no antenna rules, three checks (frozen, levels and faults) had nothing to
+judge on this flat block, ``lock`` had no lock to compare with, and ``record`` wrote its figures
+without comparing them. The results that reach the chip are these:
 
-.. list-table:: Sign-off of flow run 13
+.. list-table:: Sign-off of flow run 17
    :header-rows: 1
    :widths: 22 78
 
    * - Check
      - Result
    * - Setup and hold
-     - Setup +3.5 ps at SS, +255.3 ps at TT and +287.7 ps at FF in the functional mode, and
-       +4,345.7 ps at SS in the shift mode. Hold +18.2, +17.9 and +8.6 ps at SS, TT and FF in
-       the functional mode, and +11.5, +12.5 and +8.6 ps in the shift mode.
+     - Setup +5.2 ps at SS, +242.1 ps at TT and +277.8 ps at FF in the functional mode, and
+       +4,328.3 ps at SS in the shift mode. Hold +9.4, +11.0 and +8.8 ps at SS, TT and FF in
+       the functional mode, and +7.3, +8.9 and +8.8 ps in the shift mode.
    * - Clocks
-     - Port registers within 15.9 ps of their clock's mean in the functional mode and 29.1 ps in
-       the shift mode. Clock slew at most 26.6 ps at TT.
+     - Port registers within 14.7 ps of their clock's mean in the functional mode and 29.2 ps in
+       the shift mode. Clock slew at most 25.7 ps at TT.
    * - Slew and load
-     - Worst slew 300.4 ps at FF (limit 320 ps), worst load 13.82 fF (limit 23.04 fF).
+     - Worst slew 288.4 ps at SS (limit 320 ps), worst load 14.26 fF (limit 23.04 fF).
    * - Static IR drop
-     - 0.85% on VDD and 0.82% on VSS (limit 2%), at 61.0 mW.
+     - 0.85% on VDD and 0.82% on VSS (limit 2%), at 60.9 mW.
    * - DRC
      - No violation in the windows checked.
    * - LVS
-     - No short, and no open among 107,109 nets. Every one of the 317 ports is labeled on its pin.
+     - No short, and no open among 107,161 nets. Every one of the 317 ports is labeled on its pin.
    * - Crossings
      - 2,884 crossings, every one listed with its synchronizer or reason.
    * - Netlist against the RTL
-     - All 101 compared outputs and 13,331 of 13,906 registers' next states proved equal, and no
+     - All 101 compared outputs and 13,516 of 13,906 registers' next states proved equal, and no
        difference in 64 random runs of 20,000 cycles.
    * - Hand-off views
-     - The LEF and all 12 Liberty files rebuilt equal to the committed views.
+     - The LEF and all 12 Liberty files rebuilt equal to the committed views in the partial
+       sign-off, after run 17's models were committed.
 
-The two items that run 9 left open for the chip are closed on run 13. Hold at FF inside the block
-is met, and clk_scan is within the skew target in the shift mode.
+The two items that run 9 left open for the chip, closed on run 13, stay closed on run 17. Hold at
+FF inside the block is met, and clk_scan is within the skew target in the shift mode.
 
 Some of these results are less than a full check:
 
 * The DRC deck ran on 84 of the die's 420 windows, so the other 336 were not checked. It also
-  leaves 59,768 markers unjudged, in 17 rules that the kit's stock blocks break too.
+  leaves 59,577 markers unjudged, in 18 rules that the kit's stock blocks break too.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and
   extracted no device, and it took the SRAMs as black boxes with their LEF pins.
-* The comparison of the final netlist with the RTL is not a full proof. 575 of its 42,444 compare
+* The comparison of the final netlist with the RTL is not a full proof. 390 of its 42,444 compare
   points (the registers after the Booth-encoded products and what they feed) rest on the random
   runs above, and gate-level simulation covers them on the testbench's runs. The final netlist
   is proved equal to the synthesized one at every compare point. Both comparisons hold scan_en
   low and leave out the 16 scan outputs, which the scan shift simulation covers.
-* The margins are small. Setup at SS is +3.5 ps, on a path from clk_cfg into clk_core
+* The margins are small. Setup at SS is +5.2 ps, on a path from clk_cfg into clk_core
   (``u_regs.cfg_sifs_samples[0]`` to ``u_sequencer.release_sum[31]``), which is why clk_cfg may
-  lag so little (section Clocks). Hold at FF is +8.6 ps, on the write data of an IFFT bank into
-  its SRAM (``u_ifft.gen_set[0].gen_bank[0].u_bank.wdata_q[14]``), so that figure is an
-  estimate. The views hold no internal path, so only a flat check at the chip sees these paths
-  again.
+  lag so little (section Clocks). Hold is +7.3 ps at SS in the shift mode, from
+  ``u_mac_if.rd_gray[0]`` into its synchronizer, and +8.8 ps at FF in both modes, from
+  ``u_mapper.d4_prod_q[9]`` into the scan input of ``u_ifft.u_twiddle_table.twd_rdata[22]``.
+  Neither path passes an SRAM. The views hold no internal path, so only a flat check at the chip
+  sees these paths again.
 
-The project's own checks of the layout pass except the floorplan check's utilization (53.16%
-against 52% within one point), which changes neither the die nor the pins. The first ECO round of
-run 13 was built with the flow at commit 03f658a and the second at 9db7948. The release run
-(flow run 14) then built the same layout in one go from a clean checkout of commit 30fc7b9,
-release 1.0, and its sign-off passed with the same figures.
+The project's own checks of the layout all pass on flow run 17, the floorplan check's
+utilization among them (52.14% against 52% within one point). Run 17's first ECO round is that of
+flow run 15, built with the flow at commit 7249de8, and its second round was built at 7389cdb,
+whose first-round code differs from 7249de8 only in the text of one log line. Run 17 started from
+a copy of flow run 15's build rather than from a clean checkout.

@@ -10,11 +10,14 @@ sign-off compares them with the ones that ``make views`` builds again (check ``r
 
 The LEF in ``views/`` is that of flow run 13, the closing run (second ECO round run12_eco2,
 views at commit b55c13b), and flow run 17 rebuilt it equal. The Liberty models in ``views/``
-are those of flow run 17 (the release candidate with area recovery, commit 7389cdb), whose
-sign-off passed every check but ``rebuilt`` before they were committed; that layout is not yet
-signed off. Release 1.0's models, from flow run 13 and signed off there (SIGNOFF PASS, 29
-checks), are at tag ``v1.0``, and the figures on this page are theirs. The models describe the
-port paths only, and the chip relies on the block's sign-off for the paths inside.
+are those of flow run 17 (the release candidate with area recovery, second ECO round
+run12_eco2, flow at commit 7389cdb, generator and constraints at a4bbabc), whose sign-off passed
+every check but ``rebuilt`` before they were committed; that layout is not yet signed off.
+Release 1.0's models, from flow run 13 and signed off there (SIGNOFF PASS, 29 checks), are at
+tag ``v1.0``. The figures on this page are flow run 17's, read from its views, the logs of its
+view sessions and its sign-off, or measured again on its final database, unless a sentence
+names another run. The models describe the port paths only, and the chip relies on the block's
+sign-off for the paths inside.
 
 Views
 -----
@@ -46,21 +49,23 @@ Views
 Every committed view starts with a line that names its generator (``flow/views.tcl`` through
 ``make views``), the flow run and the commit of the generator and constraints. A view that is
 rebuilt from the same database and the same commit is equal to the committed one, byte for byte.
-The closing run's views name run12 and commit a4bbabc, the last change to the generator and the
+Flow run 17's views name run12 and commit a4bbabc, the last change to the generator and the
 constraints.
 
 ``make views`` reads the layout from ``VIEW_SOURCE``, which is the result folder of the last ECO
 round unless given (``run12_eco2`` for ``FLOW_VARIANT=run12``). It never starts a flow step. For
-the closing run, for example:
+flow run 17, for example:
 
 .. code-block:: sh
 
    make -j4 views FLOW_VARIANT=run12
 
 Each session uses one thread (``VIEW_THREADS``) and about 1.6 GB, the peak of a model session
-of our own on the closing run's database. On the closing run, ``make -j4 views`` had written the
-last model after six minutes and the last early model after seven. Each early model follows its
-model and took one to two minutes.
+of our own on flow run 17's database (41 s, 1.56 GB, and a model equal byte for byte to the
+committed one). Flow run 17's ``make views`` ran its sessions one after another and had written
+the last model after nine and a half minutes and the last early model after 13. Each early model
+follows its model and took about 37 s. The closing run's ``make -j4 views`` had written the last
+model after six minutes and the last early model after seven.
 
 Abstract
 --------
@@ -109,8 +114,8 @@ Timing models
 Each model is written by ``write_timing_model`` in a session that holds one corner's libraries,
 the block's SPEF and the delivered SDC of that mode and corner without its ``set_driving_cell``.
 With several corners loaded, the fast model would take the slow clock-to-output. With the
-driver, its delay would enter every arc of the clock pins (up to 15 ps on clk_core at SS on the
-closing run) and hold at the chip would look better than it is. The writer also sets port loads
+driver, its delay would enter every arc of the clock pins (up to 14.8 ps on clk_core at SS on
+flow run 17) and hold at the chip would look better than it is. The writer also sets port loads
 and derates aside, so the models carry no OCV margin and no load of the chip's.
 
 Each functional model holds, for every clock pin, the earliest and latest insertion of that
@@ -119,7 +124,7 @@ Setup and hold at an input and the clock-to-output delay at an output count from
 so they include the insertion. The reset inputs also have combinational arcs to the ready and
 valid outputs that drop with them.
 
-.. list-table:: Insertion in the functional models of flow run 13, the closing run, second ECO round run12_eco2, views at commit b55c13b, rising edge (ps)
+.. list-table:: Insertion in the functional models of flow run 17, second ECO round run12_eco2, flow at commit 7389cdb, generator and constraints at a4bbabc, rising edge (ps)
    :header-rows: 1
 
    * - Corner
@@ -128,23 +133,23 @@ valid outputs that drop with them.
      - clk_mac
      - clk_tx
    * - SS
-     - 222.4 to 300.5
-     - 277.7 to 293.8
-     - 257.5 to 274.4
-     - 246.7 to 268.8
+     - 221.9 to 299.4
+     - 275.1 to 292.1
+     - 258.0 to 274.1
+     - 247.0 to 270.6
    * - TT
-     - 170.1 to 234.8
-     - 204.9 to 217.1
-     - 190.9 to 203.3
-     - 183.1 to 201.6
+     - 169.3 to 233.8
+     - 203.1 to 216.2
+     - 191.2 to 203.3
+     - 182.5 to 202.6
    * - FF
-     - 140.7 to 199.1
-     - 162.3 to 172.4
-     - 152.0 to 161.9
-     - 146.3 to 163.5
+     - 140.0 to 198.0
+     - 161.0 to 171.8
+     - 152.2 to 162.0
+     - 145.4 to 164.1
 
 The shift models have clk_scan on all four clock pins. Because it is one clock, the writer gives
-every pin the insertion over all four trees (140.7 to 199.1 ps at FF, which is clk_core's range)
+every pin the insertion over all four trees (140.0 to 198.0 ps at FF, which is clk_core's range)
 and the same arcs to every port. The model is true when the tester's clock reaches the four pins
 from one point with equal delay, as the integration notes require.
 
@@ -171,40 +176,43 @@ the port's load (the pin's ``capacitance``), so the early table gives the earlie
 that load. The session stops with an error when its latest arrival differs from the model's by
 more than 0.5 ps, because it would then not be timing what the writer timed.
 
-At the port's own load the early delay is exact. Every output of the closing run is driven by one
+At the port's own load the early delay is exact. Every output of flow run 17 is driven by one
 buffer with nothing else on its net (115 BUFx2 and two BUFx16f), so the earliest and the latest
 path differ only in that buffer's input slew, and their difference moves a little with the load.
 The session also times every output at the last load of its tables (92.16 fF, and 737.28 fF for the
 two BUFx16f) and halfway to it. The offset of each table follows the difference in a straight line
 from the port's own load to the last load, and the session stops when the difference lies more than
-0.5 ps off that line halfway. On the closing run the difference moved by at most 0.10 ps at FF,
-0.24 ps at TT and 0.65 ps at SS over the whole table (``mac_status_valid`` falling at SS), and
-halfway it lay at most 0.35 ps off the line, so an early table can be up to about 0.35 ps off
+0.5 ps off that line halfway. On flow run 17 the difference moved by at most 0.10 ps at FF,
+0.23 ps at TT and 0.67 ps at SS over the whole table (``mac_status_valid`` falling at SS), and
+halfway it lay at most 0.36 ps off the line, so an early table can be up to about 0.36 ps off
 between the port's own load and its last load. The first version of the session, whose offset was
 constant, stopped on run 11 at SS, where the difference moved by 0.53 ps (``cfg_rvalid`` from
-``rst_cfg_n``). A scratch session on the closing run at FF that loaded every output with 10 and 40
-fF more found the early table's offset within 0.16 ps of the timed difference (run record *Views of
-the closing run*).
+``rst_cfg_n``). The output load sweep on flow run 17 at FF, which loaded every output with 10 and
+40 fF more and timed it without reading the SPEF again, as the early session does, found the early
+table's offset within 0.17 ps of the timed difference (run record *Output load sweep on flow run
+17*).
 
 Away from the port's own load the tables follow the driving buffer's lumped load, because
 ``write_timing_model`` evaluates that buffer's delay table along its load axis. The chip's load
 sits behind the block's wire, and the resistance of that wire (2.5 kOhm on ``scan_out[13]``)
 adds a delay that no lumped table holds. Timed with its SPEF read after the load was set
 (``dmp_ceff_elmore``), the block gives later arrivals than both tables, by up to 12 ps with 10 fF
-and 48 ps with 40 fF on ``scan_out[13]`` at FF, and by about 2 ps on a port with a short wire
-(``tx_i[4]``). Over all 117 outputs of the func models at SS, TT and FF, the timed earliest arrival
-was never more than 0.1 ps below the early model, and the latest lay up to 41 (SS), 44 (TT) and 48
-ps (FF) above the model with 40 fF added. Hold at the chip on paths that start at block outputs
-therefore errs on the safe side with the early model. Setup and output transition on those paths
-are optimistic with the model by the same amount and must be checked by flat timing (run record
-*Views of the closing run*, section Early tables at other loads).
+and 49 ps with 40 fF on ``scan_out[13]`` at FF, and by about 2 ps on a port with a short wire
+(``tx_i[4]``). Over all 117 outputs of the func and the shift models at SS, TT and FF, the timed
+earliest arrival was never more than 0.1 ps below the early model, and the latest lay up to 41
+(SS), 44 (TT) and 49 ps (FF) above the model with 40 fF added, in both modes. Hold at the chip on
+paths that start at block outputs therefore errs on the safe side with the early model. Setup and
+output transition on those paths are optimistic with the model by the same amount and must be
+checked by flat timing (run record *Output load sweep on flow run 17*; the cause is worked out in
+the run record *Views of the closing run*, section Early tables at other loads).
 
 A flat session in OpenSTA must read the SPEF again after it changes the load on a block output.
 The pi model that OpenSTA reduced at the first timing is kept, and the new load is then either
-lost or timed without the wire. The early session's own timings at the last load and halfway,
-and the scratch session above, were made that way, so their drift figures are those of the bare
-load. The output transitions of the early model are those of the latest path, which we have not
-compared with the earliest path's.
+lost or timed without the wire. The early session's own timings at the last load and halfway, and
+the offset figure of the sweep above, were made that way, so their drift figures are those of the
+bare load. With the SPEF read again, the early table's offset lay within 0.24 ps (FF), 0.69 ps
+(TT) and 0.67 ps (SS) of the timed difference. The output transitions of the early model are
+those of the latest path, which we have not compared with the earliest path's.
 
 The input arcs need no early copy. For setup the writer takes, over the registers that an input
 reaches, the largest latest data arrival less the capture clock plus the setup time, and for hold
@@ -213,7 +221,7 @@ bounding values of their checks, and the Liberty check below compares them with 
 time setup on the latest and hold on the earliest paths. The clock tree arcs carry the earliest
 and the latest insertion already.
 
-.. list-table:: Earliest and latest arrival at the outputs, flow run 13, the closing run, second ECO round run12_eco2, views at commit b55c13b, functional mode at FF, at each port's own load (ps)
+.. list-table:: Earliest and latest arrival at the outputs, flow run 17, second ECO round run12_eco2, flow at commit 7389cdb, generator and constraints at a4bbabc, functional mode at FF, at each port's own load (ps)
    :header-rows: 1
 
    * - Paths
@@ -221,38 +229,38 @@ and the latest insertion already.
      - Latest
      - Largest spread at one port and transition
    * - clk_mac to ``mac_*``
-     - 206.2
-     - 284.1
-     - 58.1 (``mac_status_valid`` falling)
+     - 206.3
+     - 285.3
+     - 60.5 (``mac_status_valid`` falling)
    * - clk_cfg to ``cfg_*``
-     - 221.2
-     - 314.2
-     - 79.2 (``cfg_awready`` falling)
+     - 218.7
+     - 312.2
+     - 78.7 (``cfg_awready`` falling)
    * - clk_tx to ``tx_*``
-     - 211.7
-     - 273.1
-     - 33.8 (``tx_valid`` falling)
+     - 211.6
+     - 272.1
+     - 35.0 (``tx_valid`` falling)
    * - clk_core to ``scan_out*``
-     - 205.5
-     - 293.2
-     - 19.8 (``scan_out[6]`` falling)
+     - 205.2
+     - 289.1
+     - 20.2 (``scan_out[6]`` falling)
    * - ``rst_cfg_n`` to the ``cfg_*`` ready and valid outputs and ``cfg_irq``
-     - 46.3
-     - 118.4
-     - 20.7 (``cfg_bvalid`` falling)
+     - 46.2
+     - 117.1
+     - 20.6 (``cfg_bvalid`` falling)
    * - ``rst_mac_n`` to ``mac_tready``, ``mac_req_valid`` and ``mac_status_valid``
-     - 63.1
-     - 95.7
-     - 16.6 (``mac_status_valid`` falling)
+     - 65.9
+     - 96.4
+     - 16.5 (``mac_status_valid`` falling)
    * - ``rst_tx_n`` to ``tx_valid``
-     - 100.6
-     - 107.5
-     - 4.8 (``tx_valid`` falling)
+     - 100.1
+     - 106.9
+     - 4.7 (``tx_valid`` falling)
 
 The figures come from the log of the early session at FF (``early_func_FF.log`` beside the
-views). Over all ports the early models lie below the models by up to 156.9 ps at SS, 107.2 ps at
-TT and 79.2 ps at FF in the functional mode (``cfg_awready``), and by up to 80.2, 58.1 and
-45.4 ps in the shift mode (``cfg_wready``).
+views). Over all ports the early models lie below the models by up to 156.3 ps at SS, 106.9 ps at
+TT and 78.7 ps at FF in the functional mode (``cfg_awready``), and by up to 64.2, 45.5 and
+34.6 ps in the shift mode (``cfg_wready``).
 
 Constraints
 -----------
@@ -266,19 +274,19 @@ named. For clk_mac in the functional mode at SS, for example:
 
 .. code-block:: tcl
 
-   set clk_mac_reference [get_pins {u_mac_if.fifo_mem[1][63]$_DFFE_PP_/CLK}]
+   set clk_mac_reference [get_pins {u_mac_if.fifo_mem[7][66]$_DFFE_PP_/CLK}]
    set_input_delay -clock clk_mac -reference_pin $clk_mac_reference -max 1000 $mac_inputs
 
-The pick changes with the corner (at TT it is ``u_mac_if.fifo_mem[4][64]``), which is why there
+The pick changes with the corner (at TT it is ``u_mac_if.fifo_mem[6][47]``), which is why there
 is an SDC for each corner. Every other line, the reasons for the exceptions included, is the
 project's. The delivered SDCs also set every clock propagated, since the trees are built. The
-registers that the closing run's SDCs name are those that sign-off's timing of the same layout
+registers that flow run 17's SDCs name are those that sign-off's timing of the same layout
 picked, in both modes at all three corners.
 
 The kit's ICG cells need one correction in OpenSTA. With scan_en held at 1 in shift mode, the
 condition of the gate's falling clock arc (``(ENA) + (!ENA * SE)``) holds, and OpenSTA then
 disables the gate's unconditional arc from CLK to GCLK. Only the falling edge passes, and the 1,549
-registers and 13 SRAMs behind the five gates (closing run's netlist) lose their rising clock. The
+registers and 13 SRAMs behind the five gates (flow run 17's netlist) lose their rising clock. The
 view sessions therefore read the sequential libraries from a copy without that condition, as
 sign-off does, and every register is clocked. Anyone who times shift mode in OpenSTA with the kit's
 libraries needs the same copy.
@@ -312,10 +320,11 @@ The SDCs read without a warning in OpenSTA on the final netlist.
 Checks
 ------
 
-``scripts/check_views.py`` compares the views with the final database they come from. It runs
-16 OpenROAD and OpenSTA sessions with one thread each, three at a time unless ``--jobs`` says
-otherwise. On the closing run it took seven minutes at ``--jobs 3``. ``make checks`` runs it on
-``build/flow/views/VARIANT`` and ``VIEW_SOURCE``.
+``scripts/check_views.py`` compares the views with the final database they come from. It runs 16
+OpenROAD and OpenSTA sessions with one thread each, three at a time unless ``--jobs`` says
+otherwise. In flow run 17's ``make checks`` its sessions took about four minutes at ``--jobs 3``,
+and on run 17's views alone it took 12 minutes at ``--jobs 1`` (1.8 GB). ``make checks`` runs it
+on ``build/flow/views/VARIANT`` and ``VIEW_SOURCE``.
 
 .. list-table::
    :header-rows: 1
@@ -352,8 +361,9 @@ otherwise. On the closing run it took seven minutes at ``--jobs 3``. ``make chec
        arrival at the same 11 outputs and three reset arcs, and the early table at each port's
        own load must agree with it within 0.5 ps.
 
-Results on flow run 13, the closing run, second ECO round run12_eco2, views at commit b55c13b
-(``check_views.py --jobs 3`` on a copy of the views, against the final database of run12_eco2):
+Results on flow run 17, second ECO round run12_eco2, flow at commit 7389cdb, generator and
+constraints at a4bbabc (``check_views.py --jobs 1`` on run 17's views, against the final database
+of run12_eco2):
 
 .. list-table::
    :header-rows: 1
@@ -368,11 +378,13 @@ Results on flow run 13, the closing run, second ECO round run12_eco2, views at c
        equal to the 0.001 ps printed. The shift models have 485 equal arcs on each clock pin. The
        88 figures of each functional model agree with the session to within 0.001 ps. Each
        early model keeps every other entry of its model, and its 254 (func) or 936 (shift)
-       delay tables lie below the model's, by up to 156.9 ps (func, SS). The 28 earliest
+       delay tables lie below the model's, by up to 156.3 ps (func, SS). The 28 earliest
        arrivals of each functional early model agree with the session to within 0.001 ps.
    * - sign-off ``rebuilt``
      - PASS, 13 of 13 (LEF equal, no entry differs in the six models and the six early models),
-       against the views that ``make views`` built for run12 in the closing run's sign-off.
+       against the views that ``make views`` built for run12 in flow run 17, in the partial
+       sign-off that ran after they were committed. Run 17's full sign-off had failed
+       ``rebuilt`` (1 of 13), because the committed models were then release 1.0's.
 
 Each part was seen to fail on a bad input, on the views of runs before the closing run:
 
@@ -410,7 +422,8 @@ Not checked: the GDS and the netlist are copies of the flow's files, judged by s
 database. The abstract has not been through a chip's place and route, and the models have not
 been compared with flat timing at a chip. Only the ports listed in the script are compared in
 timing, and the shift models only for their clock pins. The shift early models are compared with
-their models only, and with a timing session only in their own generating session. The output
-transitions of the early models are not checked against the earliest paths. Away from each
-port's own load the delay tables of the func models have been compared with timing on every
-output at SS, TT and FF, and those of the shift models not at all (section Early models).
+their models only, and with timing only in their own generating session and in the output load
+sweep. The output transitions of the early models are not checked against the earliest paths.
+Away from each port's own load the delay tables of the func models have been compared with timing
+on every output at SS, TT and FF (flow runs 14 and 17), and those of the shift models on flow run
+17 only (section Early models).

@@ -63,10 +63,11 @@ figures:
 The Liberty files in `views/` (the LEF was equal), `runs/signoff.csv`, `doc/hold_repair.rst` and
 `runs/hold_risks.rst` now come from flow run 17 at commit 7389cdb. Run 17 is not a release run:
 it did not start from an empty build and did not pass sign-off. Release 1.0's views are at tag
-`v1.0`, and the integration notes, the views page and the output load sweep still give release
-1.0's figures. Signing the candidate off takes one `make signoff SIGNOFF_FLAGS=--release` from
-a clean checkout of the head, beside the specification's lock, with build/ empty (about four
-and a half hours); it has not been run.
+`v1.0`. The integration notes, the views page and the output load sweep, now over the shift
+models too, give flow run 17's figures (run record *Output load sweep on flow run 17*). Signing
+the candidate off takes one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the
+head, beside the specification's lock, with build/ empty (about four and a half hours); it has
+not been run.
 
 ## Targets and results
 
@@ -111,9 +112,9 @@ gate-level simulation), hold-repair area 3.97%, scan, the clock trees, and the h
 (`make views`: GDS, LEF, Liberty for both modes at SS, TT and FF with an early model of each for
 hold at the chip, SPEF, netlist and stand-alone SDCs; sign-off's `rebuilt` passed on release
 1.0's files, which are at tag `v1.0`; the files in `views/` at the head are flow run 17's). The
-views page (`doc/views.rst`) and the integration notes (`doc/integration.rst`) give release
-1.0's figures; the hold-repair table (`doc/hold_repair.rst`) and the record of the known hold
-risks (`runs/hold_risks.rst`) give flow run 17's.
+views page (`doc/views.rst`), the integration notes (`doc/integration.rst`), the hold-repair
+table (`doc/hold_repair.rst`) and the record of the known hold risks (`runs/hold_risks.rst`) give
+flow run 17's figures.
 
 Open:
 
@@ -147,14 +148,15 @@ Open:
   them;
 - away from each port's own load, the output delays of the Liberty models follow the driving
   buffer's lumped load and leave out the resistance of the block's wire in front of the chip's
-  load: timed on the extraction with the SPEF read after the load is set, the block's outputs
-  arrive later than the model, by up to 12 ps with 10 fF and 48 ps with 40 fF added
-  (`scan_out[13]` at FF; all 117 outputs of the func models at SS, TT and FF timed, the shift
-  models not), and never earlier than the early model by more than 0.1 ps. Hold from block
-  outputs with the early model therefore errs on the safe side, but setup and output transition
-  from block outputs are optimistic with the model by that much and need flat timing with the
-  block's netlist and SPEF; the early model's own drift figures were timed without that wire
-  (`runs/views_closing.rst`, section Early tables at other loads);
+  load: timed on flow run 17's extraction with the SPEF read after the load is set, the block's
+  outputs arrive later than the model, by up to 12 ps with 10 fF and 49 ps with 40 fF added
+  (`scan_out[13]` at FF; all 117 outputs of the func and the shift models at SS, TT and FF
+  timed, with the same figures in both modes), and never earlier than the early model by more
+  than 0.1 ps. Hold from block outputs with the early model therefore errs on the safe side, but
+  setup and output transition from block outputs are optimistic with the model by that much and
+  need flat timing with the block's netlist and SPEF; the early model's own drift figures were
+  timed without that wire (run record *Output load sweep on flow run 17*, and run record *Views
+  of the closing run*, section Early tables at other loads, for the cause);
 - the DRC deck is run on 84 of the die's 420 windows, and the kit has no LVS deck, so sign-off's
   `lvs` traces metal only;
 - the design is about twice the first cell estimate (`runs/synth_01_cell_count.rst`).
