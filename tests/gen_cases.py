@@ -13,7 +13,7 @@ import zlib
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
 from uls_model import ppdu as model  # noqa: E402
-from uls_model import parser, regs, sequencer  # noqa: E402
+from uls_model import parser, program, regs, sequencer  # noqa: E402
 
 REG = regs.REG
 SPARE_DESCRIPTOR = 100
@@ -411,6 +411,24 @@ def rejects():
         counts["trigger"] += 1
         counts["unsupported"] += 1
 
+    # An unsupported outcome and a reject verdict in one core cycle, which the status queue must
+    # take as two entries, the outcome first. With this bench's clock phases a wait of 353 to
+    # 355 ns puts the reject's last word on the cycle in which the parameter unit finishes. If
+    # the timing moves, the queue's two-entry push shows up again in coverage's uncovered list.
+    unsupported = model.trigger_packet(station, eof=at - 8, **dict(small, fec_ldpc=0))
+    broken = model.trigger_packet(station, eof=at - 8, bad_fcs=True, **small)
+    case.wait_count(at)
+    case.trigger(unsupported)
+    case.wait_ns(354)
+    case.trigger(broken)
+    for packet in (unsupported, broken):
+        for code in model.respond(station, packet).statuses:
+            case.status(code)
+    counts["trigger"] += 1
+    counts["unsupported"] += 1
+    counts["reject"] += 1
+    at += 800
+
     # A trigger while disabled. Enable changes only once the neighbouring trigger has crossed
     # into the core and has its verdict, because the verdict takes the enable of its own cycle.
     case.wait_ns(2000)
@@ -501,9 +519,31 @@ def wrap_and_late():
     answer, _ = exchange(case, station, late + 2000, eof=late + 600, late=True, **long_ppdu)
     assert answer.ppdu["n_sym"] > 255, answer.ppdu
 
-    answer, at = exchange(case, station, late + 4000, ap_tx_power=0, rssi=127, target_rssi=0, **small)
+    # A late response whose second set had already started its readout still reports no slack.
+    # Two one-sample sets keep the FIFO under its start level of four words until the third set
+    # is read, one 256-point transform later. An RX vector 1,000 samples old puts the release
+    # about 45 samples after the second set starts and about 40 before the third would.
+    short_sets = [program.encode(program.FIELD_LSTF, length=program.LENGTH_FIXED, fixed_length=1),
+                  program.encode(program.FIELD_LLTF, length=program.LENGTH_FIXED, fixed_length=1),
+                  program.encode(program.FIELD_LLTF, cp=program.CP_DOUBLE, length=program.LENGTH_FIXED,
+                                 fixed_length=program.EIGHT_US, last=True)]
+    eht_base = station.eht_base
+    station.eht_base = SPARE_DESCRIPTOR
+    for offset, word in enumerate(short_sets):
+        station.table[SPARE_DESCRIPTOR + offset] = word
+        case.write(regs.descriptor_low(SPARE_DESCRIPTOR + offset), word & 0xFFFFFFFF)
+        case.write(regs.descriptor_high(SPARE_DESCRIPTOR + offset), word >> 32)
+    case.write(REG["eht_base"], SPARE_DESCRIPTOR)
+    short_late = late + 4000
+    exchange(case, station, short_late, eof=short_late - 1000, late=True, **small)
+    case.wait_ns(20000)
+    case.read(REG["perf_slack"], regs.REG_RESET["perf_slack"])
+    station.eht_base = eht_base
+    case.write(REG["eht_base"], eht_base)
+
+    answer, at = exchange(case, station, late + 6000, ap_tx_power=0, rssi=127, target_rssi=0, **small)
     case.wait_idle()
-    case.read(REG["count_late"], 2)
+    case.read(REG["count_late"], 3)
     case.read(REG["tx_power"], answer.tx_power)
     case.end()
     return case
