@@ -282,10 +282,12 @@ module front_tb;
     status_valid = 1'b0;
   endtask
 
+  bit hold_ready = 1'b0;
+
   initial mac_req_ready = 1'b0;
   always @(posedge clk_mac) begin
     #0.1;
-    mac_req_ready = ($urandom_range(3) == 0);
+    mac_req_ready = ($urandom_range(3) == 0) && !hold_ready;
   end
 
   logic status_previous = 1'b0;
@@ -355,6 +357,24 @@ module front_tb;
     if (flushes != 1) fail($sformatf("%0d flushes after power-up", flushes));
     $display("front: %0d triggers, %0d accepted, %0d PSDU words, %0d requests, %0d statuses",
              verdicts, accepted, psdu_words, requests_seen, statuses_seen);
+
+    // a second request pulse while the first waits at the MAC is ignored
+    hold_ready = 1'b1;
+    request(23'd4321);
+    wait (mac_req_valid);
+    repeat (20) @(posedge clk_core);
+    if (!psdu_req_busy) fail("psdu_req_busy low while the request waits at the MAC");
+    #0.05;
+    psdu_req_valid = 1'b1;
+    psdu_req_bytes = 23'd1234;
+    @(posedge clk_core);
+    #0.05;
+    psdu_req_valid = 1'b0;
+    repeat (20) @(posedge clk_core);
+    hold_ready = 1'b0;
+    repeat (100) @(posedge clk_core);
+    if (psdu_req_busy) fail("psdu_req_busy still high after the transfer");
+    if (requests_seen != requests_made) fail($sformatf("%0d requests reached the MAC of %0d", requests_seen, requests_made));
 
     // MAC reset in mid-packet, 0.7 ns after an edge; the first packet is the accepted trigger 0
     verdict_map = {0, 13, 14};

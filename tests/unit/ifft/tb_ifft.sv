@@ -152,6 +152,15 @@ module tb_ifft;
     read_index_pipe[0] <= int'(rd_index);
   end
 
+  // rd_data changes only in the cycle that a read is due
+  logic [31:0] rd_data_held;
+
+  always @(negedge clk) begin
+    if (rst_n && !read_pipe[3] && rd_data !== rd_data_held)
+      fail($sformatf("rd_data changed to %08x with no read due", rd_data));
+    rd_data_held = rd_data;
+  end
+
   task automatic read_set(input int case_index);
     int size = int'(case_sizes[case_index]);
     int order [];

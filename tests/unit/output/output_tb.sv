@@ -324,6 +324,7 @@ module output_tb;
         if (late_count != 1 || done_count != 0 || received != 0) begin
           fail($sformatf("late %0d done %0d samples %0d", late_count, done_count, received));
         end
+        if (slack_count != 0) fail("perf_slack_valid with a late drop");
         abort_response();
         full_response("after late drop");
       end
@@ -338,6 +339,7 @@ module output_tb;
         if (late_count != 1 || received != 0 || queued_count > 1) begin
           fail($sformatf("late %0d samples %0d", late_count, received));
         end
+        if (slack_count != 0) fail("perf_slack_valid with a late drop");
         abort_response();
         full_response("after late drop");
       end
