@@ -35,7 +35,7 @@ was built.
      - A unit clock gate whose enable resets to 0 hides the synchronous reset, so the IFFT set pointer keeps a random value.
      - serious
      - Every gate is open while its domain's reset is asserted, and a reset lasts at least three cycles.
-     - bench run ``reset_core`` (core reset before release, then a trigger checked sample by sample). sign-off gatesim on the synthesized and final netlists of flow run 7, from three random starts and from all ones. Open: the gates' reset term survives the mutant draw (no test yet shows a gate opened by reset)
+     - bench run ``reset_core`` (core reset before release, then a trigger checked sample by sample). sign-off gatesim on the synthesized and final netlists of flow run 7, from three random starts and from all ones. The IFFT unit testbench checks that every set's gate is open while reset is asserted and fails on mutant 14 of the default draw (the reset term of set 1's gate). Open: sign-off still lists that mutant as a survivor, because no port shows it and its bench may not look inside the design (Verification, section Coverage and mutants)
    * - R-5
      - A port accepts one transfer after its reset asserts (cfg_awready, mac_tready), and table writes during a core reset are answered OKAY and lost.
      - serious

@@ -101,10 +101,10 @@ over its limit.
      - EHT TB PPDU on RU996 at EHT-MCS 13 with eight 1x LTFs, prints the figures and ``FIGURE slack_cycles`` (least readout slack), which must be positive. That figure is the FIFO reserve. The least transform slack of this run is measured by the own transform-slack check (Project checks, section Results), 2,116 core cycles against the 2,102 of the set hand-off model
      - R-1, S-2
    * - ``rejects``
-     - no AID match, bad FCS and an unsupported trigger (DCM) each give their status and no PSDU request or sample; triggers for another station whose last word holds 1 to 8 bytes; a wrong Frame Control, a non-Basic type, a short MPDU, an EHT trigger without its Special User Info field, a partial middle word and a 1,024-word packet; every unsupported reason, with our User Info field moved through the four offsets within a word; a trigger while disabled; then a trigger answered at maximum power with three fields ahead of ours, during which a second trigger gets the busy status and a reject does not disturb it. TX_POWER, the counters, their clear, IRQ_STATUS with its write-one-to-clear, IRQ_ENABLE and ``cfg_irq`` are checked at the end
+     - no AID match, bad FCS and an unsupported trigger (DCM) each give their status and no PSDU request or sample; triggers for another station whose last word holds 1 to 8 bytes; a wrong Frame Control, a non-Basic type, a short MPDU, an EHT trigger without its Special User Info field, a partial middle word and a 1,024-word packet; every unsupported reason, with our User Info field moved through the four offsets within a word; an unsupported trigger and a broken one whose verdict lands in the core cycle in which the parameters of the first are done, so the status queue takes both outcomes at once; a trigger while disabled; then a trigger answered at maximum power with three fields ahead of ours, during which a second trigger gets the busy status and a reject does not disturb it. TX_POWER, the counters, their clear, IRQ_STATUS with its write-one-to-clear, IRQ_ENABLE and ``cfg_irq`` are checked at the end
      -
    * - ``wrap_and_late``
-     - end-of-frame time 0xFFFF_FC18, so the release count wraps, answered on time; an RX vector 1,400 samples old is dropped as late with its PSDU drained and leaves PERF_SLACK at 0xFFFF; a second late trigger on RU26 with UL Length 3064 (282 data symbols) asks for its full 421-byte PSDU, which is drained, so the symbol count of a long PPDU is checked without sending it; a last trigger is answered on time. The first and last responses saturate TX_POWER at 126 and -128, and COUNT_LATE reads 2
+     - end-of-frame time 0xFFFF_FC18, so the release count wraps, answered on time; an RX vector 1,400 samples old is dropped as late with its PSDU drained and leaves PERF_SLACK at 0xFFFF; a second late trigger on RU26 with UL Length 3064 (282 data symbols) asks for its full 421-byte PSDU, which is drained, so the symbol count of a long PPDU is checked without sending it; a third late trigger, on a program of two one-sample sets ahead of an L-LTF, is dropped after its second set has started its readout and must also leave PERF_SLACK at 0xFFFF; a last trigger is answered on time. The first and last responses saturate TX_POWER at 126 and -128, and COUNT_LATE reads 3
      - R-3, R-6
    * - ``stall``
      - a 30 us pause of the MAC in mid-PSDU after release ends the PPDU as an underrun (samples up to the end must match), the PSDU is drained, and the next trigger, whose request the MAC takes only after 40 cycles and whose PSDU has an idle word after every three and meets the block's own backpressure, is answered sample for sample
@@ -161,25 +161,39 @@ out of line and branch coverage by ``[[coverage.exclude]]`` entries in
 The other generated tables (HE, legacy, polarity and phasor ROMs) are small enough to stay in.
 The bars are 90% of lines and of branches, 26 of 30 drawn mutants and 14 of 20 control mutants.
 
+The figures below come from three runs of the function checks. The first run is the bench's
+first one with coverage and mutants. The other two are
+``signoff run signoff/nukus_uls.toml --only bench,coverage,mutants -j 3`` on the default draw,
+at commit cbd4b24 (before the cases for mutants 19 and 109) and at commit 72fd691 (with them).
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 24 24 24
 
    * - Figure
      - First run
-     - Now
+     - cbd4b24
+     - 72fd691
    * - lines
      - 65% (tables included)
      - 99.1% (4,714 of 4,756)
+     - 99.2% (4,716 of 4,756)
    * - branches
      - 66% (tables included)
      - 97.3% (1,496 of 1,538)
+     - 97.3% (1,497 of 1,538)
    * - mutants, all
      - 21 of 30
      - 26 of 30
+     - 27 of 30
    * - mutants, control
      - 14 of 20
      - 16 of 20
+     - 17 of 20
+   * - simulation time of the twelve runs
+     -
+     - 13.6 s
+     - 13.6 s
 
 The lines still missed need stimulus that no run has:
 
@@ -200,45 +214,78 @@ The lines still missed need stimulus that no run has:
 - The output unit's link states after a core reset in the middle of a flush, a one-sample set,
   and the mapper's cycle counter saturation and unused state codes.
 - ``scan_mode`` high in ``uls_reset_sync``, which is outside functional mode.
-- A status queue push from a response outcome and a trigger verdict in the same core cycle.
 
-The surviving mutants of the default draw need behaviour that the ports cannot show or reach:
+Two survivors of the cbd4b24 run now have cases in the testbench. Mutant 19 (no room for a
+second status in one cycle) is caught by ``rejects``, which sends a broken trigger so that its
+verdict lands in the core cycle in which the parameters of an unsupported trigger are done. We
+found the wait that does this (353 to 355 ns with this testbench's clock phases) by simulation,
+so a change of timing can lose the coincidence without failing. The queue's two-entry push would
+then be back in ``coverage/uncovered.txt``. Mutant 109 (a slack report at the end of a late
+response) is caught by ``wrap_and_late``, whose third late response runs two one-sample sets
+first, so a slack has been measured when the release is found late. Its release lies about 45
+samples after the second set starts and 40 before the third would, as simulated.
+
+The six that survive the 72fd691 run change nothing at the ports for any legal stimulus. Three
+of them break behaviour that a unit specification states, and the unit testbenches check that
+behaviour with references into the unit. The top-level testbench cannot carry such checks,
+because sign-off's design check fails a bench that reaches inside the design. The other three
+cannot be caught by any test.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 88
+   :widths: 8 62 30
 
    * - Mutant
-     - Why no run catches it
+     - Why no run of the top-level testbench catches it
+     - Test that catches it
    * - 14
-     - The IFFT set clock gate without its reset term still gives the bank registers a gated
-       edge during a core reset whenever the set was in use, and an idle set already holds its
-       reset values.
-   * - 19
-     - The status queue's room for two entries matters only when a response outcome and a
-       trigger verdict land in the same core cycle, which the MAC stream cannot aim at.
+     - Without its reset term, the gate of set 1 is open in every cycle out of reset. The bank
+       registers hold their values without a request, so the extra edges only cost power. In a
+       core reset the request register still opens the gate for the edge that clears a set in
+       use, and an idle set already holds its reset values.
+     - IFFT unit testbench: every set's gate is open while ``rst_n`` is low and gives no edge
+       after two idle cycles (IFFT specification, section Clock gating)
    * - 21
-     - The release timer would also take the release count outside its idle state, but the
-       count changes only in the core's idle state, while ``release_request`` is low. A flush
-       returns the timer to idle before the next release can arrive.
+     - The timer takes the release count from ``release_hold``, which the output unit loads only
+       in READ_IDLE. Every way into READ_IDLE (end of a response, abort, lost link, core reset)
+       lowers ``release_request`` in the same core cycle in which it raises ``flush_request``,
+       and both cross in one ``uls_sync``. The timer is therefore back in TX_IDLE at the clk_tx
+       edge at which the request falls, and the extra loads take the value already held.
+       ``release_value`` equals the RTL's in every cycle.
+     - none can exist
    * - 28
-     - The inverted acknowledge lets ``psdu_req_busy`` fall as soon as a request starts, which
-       matters only if a second request comes before the MAC has taken the first. A trigger that
-       the MAC sends before the PSDU is taken (or drained) as that PSDU, so the next request
-       needs a trigger sent after the first request was taken. Its parsing and parameters take
-       hundreds of core cycles, and the acknowledge is back within a few.
+     - The inverted acknowledge lets ``psdu_req_busy`` fall one core cycle after a request. That
+       matters only for a second request raised before the MAC has taken the first. The
+       sequencer raises a request only for a new trigger, and the MAC sends nothing between a
+       request and its PSDU (Interface, section MAC stream). The next trigger's parse and
+       parameters take hundreds of core cycles, and the acknowledge is back within a few.
+     - front unit testbench: ``psdu_req_busy`` stays high while the MAC holds
+       ``mac_req_ready`` low, and a second request pulse is ignored (MAC interface
+       specification, section PSDU request)
    * - 91
-     - The polarity index is loaded in every SCALE step from a job that does not change.
+     - The polarity index is loaded in every SCALE step instead of step 0 only. The job register
+       that it is computed from changes only in IDLE, so every load stores the same value and the
+       register equals the RTL's in every cycle.
+     - none can exist
    * - 96
-     - The repetition never reaches the parity bits (above).
+     - The arm clears ``repeat_in_parity`` as the repetition starts. That matters only after a
+       repetition has wrapped into the parity bits, which needs a codeword that repeats more bits
+       than it carries data. The search of the parameter model above found no such trigger, and
+       the testbench can only send triggers.
+     - none for a legal trigger, as far as the search goes (six data symbols)
    * - 104
-     - The IFFT read register also loads in cycles without a read, but the output unit takes
-       ``rd_data`` exactly four cycles after ``rd_en``.
-   * - 109
-     - A late response ends before its second set is read, so its slack is still 0xFFFF and the
-       minimum in PERF_SLACK cannot change. ``wrap_and_late`` checks the register anyway.
+     - ``rd_data`` loads in every cycle and takes 0 without a read. The output unit takes
+       ``rd_data`` exactly four cycles after ``rd_en``, when it holds the read word either way.
+     - IFFT unit testbench: ``rd_data`` changes only in the cycle in which a read is due (IFFT
+       specification, section Readout port)
 
-A draw with ``--seed 2`` is listed in the open items.
+We applied each mutant by hand to a copy of the RTL and ran the tests named above on it. The
+unit tests for 14, 28 and 104, the output unit test's check that a late drop gives no
+``perf_slack_valid`` (for 109), and the new cases of ``rejects`` (for 19) and ``wrap_and_late``
+(for 109) each failed on their mutant, and the unit tests for 28, 104 and 109 and both runs had
+passed on it before the change. Every one passes on the RTL. For mutant 28 the copy inverts
+the D input of the synchronizer bit rather than its Q output, which is the same after two
+edges. The check for mutant 14 was already in the IFFT unit testbench.
 
 Open items
 ----------
@@ -250,3 +297,7 @@ Open items
 - The figures come from the performance registers, which keep maxima since the last clear. A
   figure still at its reset value fails the run.
 - ``cfg_irq`` is compared at chosen points in ``rejects``, not in every cycle.
+- A second draw (``--seed 2``, at commit 72fd691) catches 26 of 30 mutants and 13 of 20 control
+  mutants, one short of the control bar. Its survivors are 3, 6, 11 and 31 over all modules and
+  92, 94, 105, 106, 107, 108 and 109 in control logic, in that draw's numbering. They have not
+  been analysed, and sign-off judges only the default draw.

@@ -356,6 +356,7 @@ up to full scale, so that saturation is exercised) and their expected words from
 * sends ``ro_done`` with ``ro_valid`` low and ``fill_done`` with ``fill_ready`` low, and checks
   that both are ignored,
 * checks the transform length of every transform against the model (5,146 and 1,050 cycles),
+* checks that ``rd_data`` changes only in the cycle in which a read is due,
 * checks that no bank gets two requests in a cycle, that a set gets no clock edge after two
   idle cycles and that the gates are open in reset,
 * aborts a transform, and resets the unit during a transform, and then runs a set through.

@@ -117,11 +117,17 @@ Verification
 ``tests/unit/front/front_tb.sv`` runs this unit with the trigger parser at the real clock
 periods (see the Trigger parser specification for the packet cases). It checks every forwarded
 word, exactly one MAC transfer per request with its byte count, one single-cycle
-``mac_status_valid`` per status in order, a MAC reset 0.6 ns after an edge in mid-packet (no
-handshake during the reset, ready low 1 ps after the assertion, one ``mac_flush``, a status
-raised two core cycles after ``mac_flush`` delivered after the reset, a packet offered in the
-first cycle after the reset parsed correctly), and a 3 ns core reset between two
-clk_mac edges in mid-packet followed by triggers, a request and a status.
+``mac_status_valid`` per status in order, a second ``psdu_req_valid`` pulse while the MAC holds
+``mac_req_ready`` low (``psdu_req_busy`` must stay high and the pulse is ignored), a MAC reset
+0.6 ns after an edge in mid-packet (no handshake during the reset, ready low 1 ps after the
+assertion, one ``mac_flush``, a status raised two core cycles after ``mac_flush`` delivered
+after the reset, a packet offered in the first cycle after the reset parsed correctly), and a
+3 ns core reset between two clk_mac edges in mid-packet followed by triggers, a request and a
+status.
+
+The top-level testbench cannot make the second pulse. The sequencer raises a request only after
+a new trigger, and the MAC sends nothing between a request and its PSDU, so the acknowledge of
+one request is back long before the next one can be raised.
 
 Open items
 ----------

@@ -391,9 +391,11 @@ half steps of the output, so that saturation and rounding are both exercised.
    * - short_lead
      - release 16 samples ahead, straight after the end of the previous response
    * - late_arrival
-     - release count already passed, no sample sent, then a response on time
+     - release count already passed, no sample sent and no ``perf_slack_valid``, then a response
+       on time
    * - late_queue
-     - first set ready after the release count, no sample sent, then a response on time
+     - first set ready after the release count, no sample sent and no ``perf_slack_valid``, then
+       a response on time
    * - underrun
      - second set late, the 320 samples before the underrun checked, ``tx_valid`` low after it
    * - core_reset, core_reset_phase
