@@ -143,10 +143,10 @@ Results
      - PASS, no unknown control output in 8,134 samples
    * - ``readout_latency.py``
      - RTL
-     - PASS, 7 core cycles for every sample (127,552 in 8 runs)
+     - PASS, 7 core cycles for every sample (127,552 in 8 runs; 127,554 with the bench cases of commit bef3fc8)
    * - ``transform_slack.py``
      - RTL
-     - PASS, 2,116 core cycles in ``eight_ltfs`` against a floor of 2,102, and 2,586 in each of the other eleven runs (234 sets in 12 runs, about 50 s with the build)
+     - PASS, 2,116 core cycles in ``eight_ltfs`` against a floor of 2,102, and 2,586 in each of the other eleven runs (234 sets in 12 runs, about 50 s with the build). With the bench cases of commit bef3fc8 the least slack of ``wrap_and_late`` is -1,039 cycles. That run now sends a response whose second set is read before its transform has ended, and the sequencer drops it as late (status 0x01) before any of its samples is released, which the bench checks. The floor applies to ``eight_ltfs`` only, so the check passes
    * - ``slvt_share.py``
      - final database, flow run 13
      - PASS, 17,082 SLVT of 251,850 standard cells (6.8%), 16.0% without the 144,755 tap, fill and decap cells
