@@ -160,4 +160,4 @@ was built.
      - The area recovery of the first ECO round puts some 11,000 cells into xp33 and xp5 sizes that the platform bars elsewhere. Weak one-load nets can go over the slew limit once detailed routing lengthens them, a weak side input can slow a critical path through its load, and the port figures of the delivered models move.
      - serious
      - Port cones and the loads of near-critical cells are left out of the swaps; a second session takes back swaps under 100 ps of slack or with a net over the slew limit; the second round strengthens xp and x1p drivers whose loads read over 200 ps on the extraction; the models are committed again from the changed layout.
-     - Flow run 15 (52.13%, setup +6.49 ps, 0 router violations) showed two nets at 405.4 and 323.3 ps after routing and ``rebuilt`` failing on every Liberty file. Flow run 16 (a 150 ps take-back in the first round) ran out of memory in detailed routing. Flow run 17 (the second-round strengthening, 50 drivers): 52.14%, no pin over the slew limit (288.4 ps at worst), sign-off passed but for ``rebuilt`` on the old models, which were then committed. Open: a release run of the flow with area recovery
+     - Flow run 15 (52.13%, setup +6.49 ps, 0 router violations) showed two nets at 405.4 and 323.3 ps after routing and ``rebuilt`` failing on every Liberty file. Flow run 16 (a 150 ps take-back in the first round) ran out of memory in detailed routing. Flow run 17 (the second-round strengthening, 50 drivers): 52.14%, no pin over the slew limit (288.4 ps at worst), sign-off passed but for ``rebuilt`` on the old models, which were then committed. Flow run 18, a clean build of commit e6fcb3f, built the same layout byte for byte and gave SIGNOFF PASS with the release bars and every own check passing. Open: the 200 ps driver margin rests on one layout's nets

@@ -4,14 +4,15 @@ Integration notes
 Nukus-ULS reaches the chip as one hard block, ``nukus_uls``, with a die of 276.48 x 140.40 um.
 It takes trigger frames from the MAC on its west edge, is set up over AXI4-Lite from its north
 edge, and sends I/Q samples to the RF front end from its east edge. Scan enters and leaves on the
-south edge. Figures on this page come from flow run 17, the release candidate with area recovery
-in the ECO, and its sign-off run unless a sentence names another run, and they change with every
-run. Run 17's final layout is its second ECO round (run12_eco2), built with the flow at commit
-7389cdb on the first ECO round of flow run 15, and its views were written with the generator and
-constraints at commit a4bbabc. Its Liberty models are the ones committed at the head of the
-repository, and that layout is not yet signed off. Release 1.0 (flow run 13, tag ``v1.0``) has
-its own models, whose port figures differ from run 17's by up to a few percent (for example
-1.8435 against 1.7386 fF on ``cfg_arvalid``).
+south edge. This page describes the layout of flow runs 17 and 18 (commit e6fcb3f). Its
+figures come from flow run 17 and its sign-off run unless a sentence names another run, and they
+change with every run. Run 17's final layout is its second ECO round (run12_eco2), built with the
+flow at commit 7389cdb on the first ECO round of flow run 15, and its views were written with the
+generator and constraints at commit a4bbabc. Flow run 18, a clean build of commit e6fcb3f,
+built the same final database and views byte for byte and signed them off, so run 17's figures
+are run 18's. Release 1.0 (flow run 13, tag ``v1.0``) has its own models, whose port figures
+differ from these by up to a few percent (for example 1.8435 against
+1.7386 fF on ``cfg_arvalid``).
 
 Pins
 ----
@@ -464,15 +465,13 @@ The clock insertion figures count the SRAM clock pins, but only as loads of the 
 Sign-off and open items
 -----------------------
 
-Sign-off of flow run 17 ended in SIGNOFF FAIL, with 27 checks passed and one failed: ``rebuilt``,
-because the committed Liberty files were then still release 1.0's. With run 17's models committed,
-a partial sign-off on the same build (``rebuilt``, ``placement``, ``slack`` and ``record``) passed
-all four. No full sign-off has passed on this layout yet. The antenna check judged nothing,
-because the kit has no antenna rules, three checks (frozen, levels and faults) had nothing to
-judge on this flat block, ``lock`` had no lock to compare with, and ``record`` wrote its figures
-without comparing them. The results that reach the chip are these:
+Flow run 18, the clean build of commit e6fcb3f, gave SIGNOFF PASS with the release bars, with 30
+checks passed and none failed, and every own check of the layout passed. The antenna check
+judged nothing, because the kit has no antenna rules, and three checks (frozen, levels and
+faults) had nothing to judge on this flat block. Its figures equal those of flow run 17's
+sign-off, which ``record`` compared. The results that reach the chip are these:
 
-.. list-table:: Sign-off of flow run 17
+.. list-table:: Sign-off of flow run 18 (equal to flow run 17)
    :header-rows: 1
    :widths: 22 78
 
@@ -499,10 +498,10 @@ without comparing them. The results that reach the chip are these:
      - All 101 compared outputs and 13,516 of 13,906 registers' next states proved equal, and no
        difference in 64 random runs of 20,000 cycles.
    * - Hand-off views
-     - The LEF and all 12 Liberty files rebuilt equal to the committed views in the partial
-       sign-off, after run 17's models were committed.
+     - The LEF and all 12 Liberty files rebuilt equal to the committed views in flow run
+       18.
 
-The two items that run 9 left open for the chip, closed on run 13, stay closed on run 17. Hold at
+The two items that run 9 left open for the chip, closed on run 13, stay closed on runs 17 and 18. Hold at
 FF inside the block is met, and clk_scan is within the skew target in the shift mode.
 
 Some of these results are less than a full check:
@@ -511,9 +510,11 @@ Some of these results are less than a full check:
   leaves 59,577 markers unjudged, in 18 rules that the kit's stock blocks break too.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and
   extracted no device, and it took the SRAMs as black boxes with their LEF pins.
-* The comparison of the final netlist with the RTL is not a full proof. 390 of its 42,444 compare
-  points (the registers after the Booth-encoded products and what they feed) rest on the random
-  runs above, and gate-level simulation covers them on the testbench's runs. The final netlist
+* Sign-off's comparison of the final netlist with the RTL is not a full proof. 390 of its 42,444
+  compare points (the Booth-encoded product registers and the parser's CRC) rest on the random
+  runs above, and gate-level simulation covers them on the testbench's runs. The project's own
+  ``make prove-undecided`` proved all 390 equal to the RTL on flow run 17's netlist, which run 18
+  rebuilt byte for byte, in the functional mode, each with the registers around it as cut points paired by name. The final netlist
   is proved equal to the synthesized one at every compare point. Both comparisons hold scan_en
   low and leave out the 16 scan outputs, which the scan shift simulation covers.
 * The margins are small. Setup at SS is +5.2 ps, on a path from clk_cfg into clk_core
@@ -524,8 +525,5 @@ Some of these results are less than a full check:
   Neither path passes an SRAM. The views hold no internal path, so only a flat check at the chip
   sees these paths again.
 
-The project's own checks of the layout all pass on flow run 17, the floorplan check's
-utilization among them (52.14% against 52% within one point). Run 17's first ECO round is that of
-flow run 15, built with the flow at commit 7249de8, and its second round was built at 7389cdb,
-whose first-round code differs from 7249de8 only in the text of one log line. Run 17 started from
-a copy of flow run 15's build rather than from a clean checkout.
+The project's own checks of the layout all pass on flow run 18, the floorplan check's
+utilization among them (52.14% against 52% within one point).

@@ -212,8 +212,13 @@ Release
 Release 1.0 implements this specification with the RTL frozen above. It is commit 30fc7b9,
 tagged ``v1.0`` in the repository. Its layout is the closing run's (flow run 13), which the
 release run (flow run 14) built again from a clean clone of that commit and signed off with
-SIGNOFF PASS in both modes at SS, TT and FF. Its hand-off views are described in the hand-off
-views page. What it leaves open is listed in the README's section Closed and open.
+SIGNOFF PASS in both modes at SS, TT and FF, at 53.16% utilization, which fails the floorplan's
+52% within one point.
+
+Flow run 18 built commit e6fcb3f, with the same RTL and constraints and a flow that recovers
+area in the first ECO round, from a clean clone, and signed it off with SIGNOFF PASS in both
+modes at SS, TT and FF and every own check passing (52.14%). Its hand-off views are described in
+the hand-off views page. What is left open is listed in the README's section Closed and open.
 
 Units
 -----

@@ -8,15 +8,15 @@ corner come with it. ``make views`` writes all of them from the final database o
 ECO round. The abstract, the models and the early models are also committed in ``views/``, and
 sign-off compares them with the ones that ``make views`` builds again (check ``rebuilt``).
 
-The LEF in ``views/`` is that of flow run 13, the closing run (second ECO round run12_eco2,
-views at commit b55c13b), and flow run 17 rebuilt it equal. The Liberty models in ``views/``
-are those of flow run 17 (the release candidate with area recovery, second ECO round
-run12_eco2, flow at commit 7389cdb, generator and constraints at a4bbabc), whose sign-off passed
-every check but ``rebuilt`` before they were committed; that layout is not yet signed off.
-Release 1.0's models, from flow run 13 and signed off there (SIGNOFF PASS, 29 checks), are at
-tag ``v1.0``. The figures on this page are flow run 17's, read from its views, the logs of its
-view sessions and its sign-off, or measured again on its final database, unless a sentence
-names another run. The models describe the port paths only, and the chip relies on the block's
+The Liberty models were written from flow run 17 (second ECO round run12_eco2, flow at commit
+7389cdb, generator and constraints at a4bbabc), and the LEF is still the one that flow run 13
+wrote, because every later run rebuilt it equal. Flow run 18, a clean build of commit e6fcb3f,
+built the same final database and the same views byte for byte, and its sign-off passed
+``rebuilt`` on them (SIGNOFF PASS, 30 checks). Release 1.0's models are at tag ``v1.0``. The
+figures on this page are flow run 17's, read from its views, the logs of its view sessions and
+its sign-off, or measured again on its final database, unless a sentence names another run. They
+hold for run 18 because its views are the same files. The models describe the port paths only,
+and the chip relies on the block's
 sign-off for the paths inside.
 
 Views
@@ -382,8 +382,9 @@ of run12_eco2):
        arrivals of each functional early model agree with the session to within 0.001 ps.
    * - sign-off ``rebuilt``
      - PASS, 13 of 13 (LEF equal, no entry differs in the six models and the six early models),
-       against the views that ``make views`` built for run12 in flow run 17, in the partial
-       sign-off that ran after they were committed. Run 17's full sign-off had failed
+       in flow run 18, the clean build of commit e6fcb3f, against the views that ``make views``
+       built there from a clean clone. The same result came earlier from a partial sign-off on
+       flow run 17 after its models were committed. Run 17's full sign-off had failed
        ``rebuilt`` (1 of 13), because the committed models were then release 1.0's.
 
 Each part was seen to fail on a bad input, on the views of runs before the closing run:

@@ -261,7 +261,10 @@ Attempts
        PASS utilization            52.14% (52% planned, within 1 points), cells 14383 um2, macros 4926 um2, core 37036 um2, fill 16082 um2 left out
 
    Its sign-off failed only ``rebuilt``, on the models of release 1.0 that were still committed;
-   its models are now committed. A release run from a clean checkout has not been made.
+   its models are now committed. Flow run 18 (``runs/flow_18_release.rst``), a clean build of
+   commit e6fcb3f from an empty build folder beside the specification's lock, built the same final
+   database byte for byte and gave SIGNOFF PASS with the release bars, with the utilization check
+   above passing again.
 
    This attempt reaches the utilization without touching the outline or the hold margins. What
    limits it is the router: it lengthens weak one-load nets after the estimates, it re-lays every

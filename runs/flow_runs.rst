@@ -200,3 +200,13 @@ not run before routing. Cell area includes the SRAMs.
      - 19,158 (cells 14,232 and SRAMs 4,926, sign-off; 52.14% in the floorplan check)
      - 107,147
      - Flow run 17: area recovery with weak drivers strengthened in the second round
+   * - 18
+     - both rounds and the views from a clean clone of e6fcb3f in one build, full sign-off with the release bars; database, views and picture byte for byte those of run 17
+     - +5.2 (sign-off, functional mode at SS)
+     - 0
+     - +7.3 (sign-off, shift mode at SS; FF +8.8)
+     - 0 (global routing)
+     - 0 (router, 47 and 42 minutes, 39.8 and 36.3 GB); sign-off: none beyond a stock block's
+     - 19,158 (cells 14,232 and SRAMs 4,926, sign-off; 52.14% in the floorplan check)
+     - 107,147
+     - Flow run 18: clean build of commit e6fcb3f

@@ -6,74 +6,45 @@ trigger asks for (LDPC coding, BPSK to 4096-QAM, any resource unit of an 80 MHz 
 hands it to the RF as 12-bit I/Q samples at 80 Msps, with the first sample exactly one SIFS
 after the trigger ended on air. It is one flat ASAP7 block at 1.0 GHz with 14 SRAMs.
 
-![Routed layout of flow run 13](runs/routed.png)
+![Routed layout of flow run 18](runs/routed.png)
 
-The picture is the routed layout of flow run 13, the closing run, after its second ECO round.
+The picture is the routed layout of flow run 18, a clean build of commit e6fcb3f, after its
+second ECO round.
 
-## Release 1.0
+## Signed-off state
 
-Release 1.0 is commit 30fc7b9, tagged `v1.0`, and the block is signed off. The release run
-(flow run 14, `runs/flow_14_release.rst`) built it once from a clean clone of that commit with an
-empty build folder, by `make signoff SIGNOFF_FLAGS=--release` at 10 flow threads, synthesis, both
-ECO rounds and the views included. Sign-off with the release bars gave **SIGNOFF PASS** with 30
-checks passed and none failed: setup +3.5 ps at SS and hold +8.6 ps at worst (FF), met at SS,
-TT and FF in both modes, with the hold-repair cells at 3.97% of standard-cell area. Its `record`
-check found all recorded figures equal to those of flow run 13, from which the table below
-comes, and `rebuilt` found the committed LEF and Liberty files equal to the rebuilt ones. The
-project's own checks pass except one, the floorplan check's utilization (53.16% against 52%
-within one point), which is listed under Open below; because of it `make signoff` exits with a
-failure status although sign-off passes.
+The last release is 1.0 (commit 30fc7b9, tag `v1.0`, release run flow run 14), signed off at
+53.16% utilization, which fails the own floorplan check's 52% within one point.
 
-The picture and the table come from flow run 13, the closing run, whose second round the release
-run repeated figure for figure (`runs/flow_13_closing.rst`). Commits after 30fc7b9 add records,
-documents and own checks (the product proof on both netlists, the ECO split test, the output
-load sweep), and from commit 7249de8 on they change the flow: the first ECO round recovers area
-by downsizing cells with slack to spare, and the second round's net split caps its groups at 40
-loads. The RTL and the constraints are those of release 1.0. The signed-off block is still
-release 1.0; the head of the repository is a release candidate that has not had its release run
-(section Release candidate below).
+Flow run 18 (`runs/flow_18_release.rst`) built commit e6fcb3f once from a clean clone with an
+empty build folder, beside the specification's lock, by `make signoff SIGNOFF_FLAGS=--release`
+at 10 flow threads, synthesis, both ECO rounds and the views included. Sign-off with the release
+bars gave **SIGNOFF PASS** with 30 checks passed and none failed: setup +5.2 ps at SS and hold
++7.3 ps at worst (shift mode at SS), met at SS, TT and FF in both modes, with the hold-repair
+cells at 4.08% of standard-cell area. Its `record` check found the recorded figures equal to
+those of flow run 17, and `rebuilt` found the committed LEF and Liberty files equal to the
+rebuilt ones. Every own check of `make checks` passed, the floorplan check's utilization
+(52.14%) among them. The run built the same database, views and picture as flow run 17, byte
+for byte.
 
-## Release candidate
+The RTL and the constraints are those of release 1.0. The layout differs through the flow: the
+first ECO round recovers area by downsizing cells with slack to spare, and the second round
+strengthens weak drivers on the routed extraction and caps its net split at 40 loads
+(`runs/closure_utilization.rst`, attempt 5).
 
-Flow run 15 (commit 7249de8, `runs/flow_15_area.rst`) brought the utilization to 52.13% but left
-two downsized one-load nets over the slew limit after detailed routing. A first fix (flow run
-16, commit 7dc89f9, `runs/flow_16_area_slew.rst`) made the first detailed routing run out of the
-machine's memory. Commit 7389cdb keeps run 15's first round and strengthens 50 weak drivers on
-the second round's extraction. Flow run 17 (`runs/flow_17_area_drivers.rst`, picture
-`runs/flow_17_routed.png`) built that commit's second round and views from run 15's first round,
-and its sign-off with `--record` passed 27 checks and failed only `rebuilt`, because the
-committed Liberty files were still release 1.0's. With its models committed, a partial sign-off
-on the same build (`--only placement,slack,rebuilt,record`) passed all four checks. The run's
-figures:
-
-| Figure | Flow run 17 | Release 1.0 (flow run 13) |
-|---|---|---|
-| Utilization (floorplan check, 52% within one point) | **52.14%**, pass | 53.16%, fail |
-| Standard-cell area, cells in the layout | 14,231.8 um2, 107,147 | 14,610.1 um2, 107,095 |
-| Setup at SS, functional | +5.2 ps | +3.5 ps |
-| Hold, functional SS / TT / FF | +9.4 / +11.0 / +8.8 ps | +18.2 / +17.9 / +8.6 ps |
-| Hold, shift SS / TT / FF | +7.3 / +8.9 / +8.8 ps | +11.5 / +12.5 / +8.6 ps |
-| Hold-repair cells | 4.08% (5,761 cells, 580.9 um2) | 3.97% (5,753 cells, 580.1 um2) |
-| Worst slew | 288.4 ps at SS (limit 320 ps) | 300.4 ps at FF |
-| Clock insertion and skew at worst | 334.8 ps and 71.4 ps | 336.6 ps and 71.6 ps |
-| Static IR drop, power on the workload (TT) | 0.849%, 60.9 mW | 0.850%, 61.0 mW |
-| Router violations, second detailed routing | 0 (41 minutes, 36.3 GB) | 0 (66 minutes) |
-| Sign-off | 27 passed, `rebuilt` failed (models not yet committed), `record` written | SIGNOFF PASS |
-
-The Liberty files in `views/` (the LEF was equal), `runs/signoff.csv`, `doc/hold_repair.rst` and
-`runs/hold_risks.rst` now come from flow run 17 at commit 7389cdb. Run 17 is not a release run:
-it did not start from an empty build and did not pass sign-off. Release 1.0's views are at tag
-`v1.0`. The integration notes, the views page and the output load sweep, now over the shift
-models too, give flow run 17's figures (run record *Output load sweep on flow run 17*). Signing
-the candidate off takes one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the
-head, beside the specification's lock, with build/ empty (about four and a half hours); it has
-not been run.
+Commits after e6fcb3f add records, documents, scripts and tests, and change no flow input: the
+own proof of the points that sign-off's RTL comparison leaves undecided (`make
+prove-undecided`, which `make signoff` runs after sign-off), the output load sweep of both
+modes, and bench cases and unit checks for four of the surviving mutants. Run 18's build was
+lost with a restart of the machine before the undecided proof and the new bench cases were run
+on it. Release 1.1 is planned as commit b31e2a6, the first that carries all of them, once its
+own release run (flow run 19) has passed; that run has not ended at this commit.
 
 ## Targets and results
 
-Figures come from flow run 13's second round: sign-off `signoff run signoff/nukus_uls.toml -j 12
---record` and `make checks` at commit b55c13b, the commit of its views. Bench figures are the
-sign-off run's. The release run at commit 30fc7b9 gave the same figures.
+Figures come from flow run 18, the clean build of commit e6fcb3f: sign-off `signoff run
+signoff/nukus_uls.toml -j 12 --release` and `make checks` on the same build. Bench figures are
+the sign-off run's.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
@@ -83,22 +54,22 @@ sign-off run's. The release run at commit 30fc7b9 gave the same figures.
 | Symbol-bank read to output FIFO write | at most 7 core cycles | 7 | `scripts/readout_latency.py` |
 | Release on the programmed sample count | exact | exact in every response | bench, all runs |
 | Least transform slack, eight 1x LTFs | not negative | 2,116 core cycles (model 2,102) | `scripts/transform_slack.py` |
-| Cells | about 50,000 (estimate); planned size 100,000 | 101,351 after synthesis, 107,095 in the layout | sign-off `size` and `placement` |
-| SLVT share | at most 25% of cells | 6.8% of all cells, 16.0% without taps, fill and decap | `scripts/slvt_share.py` |
-| Setup at SS, both modes | met | met: functional +3.5 ps (`u_regs.cfg_sifs_samples[0]` to `u_sequencer.release_sum[31]`), shift +4,346 ps | sign-off `slack` |
-| Hold at SS, TT and FF, both modes | met | met: functional +18.2, +17.9 and +8.6 ps; shift +11.5, +12.5 and +8.6 ps | sign-off `slack` |
-| Hold-repair cells | at most 10% of standard-cell area | 3.97% (5,753 cells, 580.1 um2) | `scripts/hold_table.tcl` |
-| Clock insertion and skew, every clock | at most 350 ps and 80 ps | 336.6 ps and 71.6 ps at worst (clk_scan over the four trees, shift SS) | `scripts/tree_report.tcl` |
-| Outline | 2:1, west to east, 52% utilization | 276.48 x 140.40 um die (38,818 um2 against the 38,900 goal), **53.16%** | sign-off `placement` and `goals`, `scripts/check_floorplan.tcl` |
+| Cells | about 50,000 (estimate); planned size 100,000 | 101,351 after synthesis, 107,147 in the layout | sign-off `size` and `placement` |
+| SLVT share | at most 25% of cells | 6.6% of all cells, 16.0% without taps, fill and decap | `scripts/slvt_share.py` |
+| Setup at SS, both modes | met | met: functional +5.2 ps (`u_regs.cfg_sifs_samples[0]` to `u_sequencer.release_sum[31]`), shift +4,328.3 ps | sign-off `slack` |
+| Hold at SS, TT and FF, both modes | met | met: functional +9.4, +11.0 and +8.8 ps; shift +7.3, +8.9 and +8.8 ps | sign-off `slack` |
+| Hold-repair cells | at most 10% of standard-cell area | 4.08% (5,761 cells, 580.9 um2) | `scripts/hold_table.tcl` |
+| Clock insertion and skew, every clock | at most 350 ps and 80 ps | 334.8 ps and 71.4 ps at worst (clk_scan over the four trees, shift SS) | `scripts/tree_report.tcl` |
+| Outline | 2:1, west to east, 52% utilization | 276.48 x 140.40 um die (38,818 um2 against the 38,900 goal), 52.14% | sign-off `placement` and `goals`, `scripts/check_floorplan.tcl` |
 | Signals M1 to M7, grid on M8 and M9 | as stated | held | sign-off `routing` |
 | Scan chains | 16 on the south edge, lengths within 5% | 16 of 864 to 865 flops; a pattern shifts through every chain | `scripts/scan_chains.py`, `scripts/scan_shift.py` |
-| Slew and load at every corner | within the Liberty limits | met (300.4 ps at FF against 320 ps) | sign-off `electrical` |
-| Router violations | none | 0 (detailed routing 66 minutes; 61 in the release run) | flow, sign-off `routing` |
+| Slew and load at every corner | within the Liberty limits | met (288.4 ps at SS against 320 ps) | sign-off `electrical` |
+| Router violations | none | 0 (detailed routing 47 and 42 minutes) | flow, sign-off `routing` |
 | DRC | no class of error beyond a stock block's | none (84 of 420 windows sampled) | sign-off `drc` |
-| Static IR drop per rail | at most 2% | 0.85% at 61.0 mW (TT) | sign-off `ir` and `power` |
-| RTL comparison | proved or over random cycles | pass, 575 of 42,444 points on random cycles (the Booth products, the parser's CRC and 9 other bits), all 575 proved by the own `make prove-undecided` on release 1.0's layout; the 39 product registers also proved by the own `make prove-products` | sign-off `rtl`, `scripts/prove_products.py` |
+| Static IR drop per rail | at most 2% | 0.85% at 60.9 mW (TT) | sign-off `ir` and `power` |
+| RTL comparison | proved or over random cycles | pass, 390 of 42,444 points on random cycles (the Booth products and the parser's CRC), all 390 proved by the own `make prove-undecided` on flow run 17's netlist, which run 18 rebuilt byte for byte | sign-off `rtl`, `scripts/prove_products.py` |
 | Hand-off views | rebuilt equal to the committed ones | pass (13 of 13) | sign-off `rebuilt`, `scripts/check_views.py` |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed (30 in the release run, where `record` applies) | `signoff run signoff/nukus_uls.toml` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed | `signoff run signoff/nukus_uls.toml --release` |
 
 ## Closed and open
 
@@ -106,49 +77,43 @@ Closed: the specification and its review table (`doc/`), the bit-exact Python mo
 (`model/uls_model/`), the RTL of every unit at full size (`rtl/`, frozen), the top-level
 testbench (twelve runs, every sample checked against the model), the constraints by mode with
 every exception and its proof in `doc/constraints.rst`, the flow from synthesis to GDS with two
-ECO rounds, and on flow run 13's second round and again on the release run (flow run 14): SIGNOFF PASS in both modes at SS, TT and FF
-(setup, hold, slew and load, static drop, DRC, LVS, crossings, equivalence, RTL comparison,
-gate-level simulation), hold-repair area 3.97%, scan, the clock trees, and the hand-off views
-(`make views`: GDS, LEF, Liberty for both modes at SS, TT and FF with an early model of each for
-hold at the chip, SPEF, netlist and stand-alone SDCs; sign-off's `rebuilt` passed on release
-1.0's files, which are at tag `v1.0`; the files in `views/` at the head are flow run 17's). The
-views page (`doc/views.rst`), the integration notes (`doc/integration.rst`), the hold-repair
-table (`doc/hold_repair.rst`) and the record of the known hold risks (`runs/hold_risks.rst`) give
-flow run 17's figures.
+ECO rounds, and on flow run 18, the clean build of e6fcb3f: SIGNOFF PASS in both modes at
+SS, TT and FF (setup, hold, slew and load, static drop, DRC, LVS, crossings, equivalence, RTL
+comparison, gate-level simulation), utilization 52.14%, hold-repair area 4.08%, scan, the clock
+trees, and the hand-off views (`make views`: GDS, LEF, Liberty for both modes at SS, TT and FF
+with an early model of each for hold at the chip, SPEF, netlist and stand-alone SDCs; the files
+in `views/` are flow run 17's, which run 18 rebuilt equal, and sign-off's `rebuilt` passed on them). The views page
+(`doc/views.rst`), the integration notes (`doc/integration.rst`), the hold-repair table
+(`doc/hold_repair.rst`) and the record of the known hold risks (`runs/hold_risks.rst`) give flow
+run 17's figures, which run 18 repeated (`runs/flow_18_release.rst`).
 
 Open:
 
-- utilization: release 1.0 is at 53.16% against 52% within one point (the floorplan check
-  fails), with the die at the specification's area goal of 38,900 um2. Synthesis that keeps
-  every register (+1.3% area) and the Booth-encoded multipliers grew the cells after the outline
-  was fixed (`runs/flow_12_booth.rst`), and the five attempts at recovering area are recorded in
-  `runs/closure_utilization.rst`. The last one, area recovery in the ECO, is in the flow, and
-  flow run 17 passes the check at 52.14% with every other sign-off check passing but no release
-  run yet (section Release candidate). Its margin against slew after routing rests on one
-  layout's nets, and the detailed router's memory on this block (36 to 39 GB, and 49 GB when it
-  ran out in flow run 16) is close to the machine's 47 GB;
-- sign-off's RTL comparison rests 575 of 42,444 points on random cycles on release 1.0 and 390
-  on flow run 17: the Booth-encoded product registers, the parser's CRC (`u_parser.crc`) and,
-  on release 1.0, 9 other bits. The project's own `make prove-undecided` reads sign-off's list
-  of them and proves every one equal to the RTL on the layout's netlist in the functional mode
-  (575 of 575 and 390 of 390, with the registers around each as cut points), and `make
-  signoff` now runs it after sign-off. What stays open is that the cut points are paired with
+- margins are thin: setup at SS is +5.2 ps and hold +7.3 ps at worst (+8.8 ps at FF). Flat
+  timing at the chip can read hold inside a block a few picoseconds worse than the block alone,
+  and clk_cfg may lag clk_core by at most 5.2 ps at the pins (`doc/integration.rst`, section
+  Clocks);
+- the area recovery's margin against slew after routing (weak drivers strengthened where their
+  loads read over 200 ps) rests on one layout's nets, and the detailed router's memory on this
+  block (36 to 40 GB, and 49 GB when it ran out in flow run 16) is close to the machine's 47 GB;
+- sign-off's RTL comparison rests 390 of 42,444 points on random cycles on flow runs 17 and 18
+  (575 on release 1.0): the Booth-encoded product registers and the parser's CRC
+  (`u_parser.crc`). The project's own `make prove-undecided` reads sign-off's list of them and
+  proves every one equal to the RTL on the layout's netlist in the functional mode, with the
+  registers around each as cut points (390 of 390 on flow run 17's netlist, which run 18 rebuilt
+  byte for byte; `make signoff` runs it from commit 9623083 on, and no release run has run it
+  yet). The cut points are paired with
   the RTL's registers by name, and that pairing rests on sign-off's comparison of those
-  registers, so the netlist is covered by two tools' results together rather than by one
-  proof. `make signoff` has not yet been run with the new step (`runs/closure_rtl.rst`,
-  section Own proof of the undecided points). The product registers are also proved on the
-  synthesized netlist by `make prove-products` (39 registers, 771 bits) and on the layout's
-  netlist by `make prove-products-layout` (755 bits; 16 bits that the floorplan step removed as
-  unused are listed, not proved);
-- setup margin at SS is +3.5 ps and hold at FF +8.6 ps; flat timing at the chip can read hold
-  inside a block a few picoseconds worse than the block alone, and clk_cfg may lag clk_core by
-  at most 3.5 ps at the pins (`doc/integration.rst`, section Clocks);
+  registers, so the netlist is covered by two tools' results together rather than by one proof
+  (`runs/closure_rtl.rst`, section Own proof of the undecided points). The product registers
+  are also proved on the synthesized netlist by `make prove-products` (39 registers, 771 bits)
+  and on the layout's netlist by `make prove-products-layout` (755 bits; 16 bits that the
+  floorplan step removed as unused are listed, not proved);
 - the second round's split of nets with too many slow loads acted on one net of one layout, and
-  nets with fewer than 41 violating loads are left to the resizer's repair (with a warning).
-  Since commit 7249de8 its groups are capped at 40 loads, but on a synthetic net of 300 loads
-  spread over the die seven of the eight new buffers' inputs stay over the slew limit, because
-  the split does not check the driver's own net, so `make test-eco-split` fails
-  (`runs/eco_split_test.rst`);
+  nets with fewer than 41 violating loads are left to the resizer's repair (with a warning). Its
+  groups are capped at 40 loads, but on a synthetic net of 300 loads spread over the die seven
+  of the eight new buffers' inputs stay over the slew limit, because the split does not check
+  the driver's own net, so `make test-eco-split` fails (`runs/eco_split_test.rst`);
 - the flow's own shift-mode hold sessions do not time the registers behind the five clock gates
   (OpenSTA passes no rising edge through a gate whose test enable is held at 1); sign-off times
   them;
@@ -163,6 +128,12 @@ Open:
   need flat timing with the block's netlist and SPEF; the early model's own drift figures were
   timed without that wire (run record *Output load sweep on flow run 17*, and run record *Views
   of the closing run*, section Early tables at other loads, for the cause);
+- six mutants of sign-off's default draw survive the bench (27 of 30 and 17 of 20 caught).
+  Mutants 14, 28 and 104 are caught by unit testbenches, which sign-off's draw does not run,
+  because the bench may not reach inside the design; 21 and 91 are equivalent in every reachable
+  cycle, and 96's path is reached by no legal trigger found (`doc/verification.rst`, section
+  Coverage and mutants). A draw with `--seed 2` catches 13 of 20 control mutants, one under the
+  bar, and its survivors are not analysed;
 - the DRC deck is run on 84 of the die's 420 windows, and the kit has no LVS deck, so sign-off's
   `lvs` traces metal only;
 - the design is about twice the first cell estimate (`runs/synth_01_cell_count.rst`).
