@@ -16,8 +16,7 @@ built the same final database and the same views byte for byte, and its sign-off
 figures on this page are flow run 17's, read from its views, the logs of its view sessions and
 its sign-off, or measured again on its final database, unless a sentence names another run. They
 hold for run 18 because its views are the same files. The models describe the port paths only,
-and the chip relies on the block's
-sign-off for the paths inside.
+and the chip relies on the block's sign-off for the paths inside.
 
 Views
 -----
