@@ -215,9 +215,10 @@ release run (flow run 14) built again from a clean clone of that commit and sign
 SIGNOFF PASS in both modes at SS, TT and FF, at 53.16% utilization, which fails the floorplan's
 52% within one point.
 
-Flow run 18 built commit e6fcb3f, with the same RTL and constraints and a flow that recovers
-area in the first ECO round, from a clean clone, and signed it off with SIGNOFF PASS in both
-modes at SS, TT and FF and every own check passing (52.14%). Its hand-off views are described in
+Release 1.1 is commit b31e2a6, tagged ``v1.1``, with the same RTL and constraints and a flow
+that recovers area in the first ECO round. Its release run (flow run 19) built it from a clean
+clone and signed it off with SIGNOFF PASS in both modes at SS, TT and FF and every own check
+passing (52.14%). Its hand-off views are described in
 the hand-off views page. What is left open is listed in the README's section Closed and open.
 
 Units

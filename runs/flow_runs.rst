@@ -210,3 +210,13 @@ not run before routing. Cell area includes the SRAMs.
      - 19,158 (cells 14,232 and SRAMs 4,926, sign-off; 52.14% in the floorplan check)
      - 107,147
      - Flow run 18: clean build of commit e6fcb3f
+   * - 19
+     - release run: both rounds, the views and the undecided proof from a clean clone of b31e2a6; figures equal to runs 17 and 18
+     - +5.2 (sign-off, functional mode at SS)
+     - 0
+     - +7.3 (sign-off, shift mode at SS; FF +8.8)
+     - 0 (global routing)
+     - 0 (router, 55 and 48 minutes, 39.9 and 36.4 GB); sign-off: none beyond a stock block's
+     - 19,158 (cells 14,232 and SRAMs 4,926, sign-off; 52.14% in the floorplan check)
+     - 107,147
+     - Flow run 19: the release run of release 1.1

@@ -6,45 +6,38 @@ trigger asks for (LDPC coding, BPSK to 4096-QAM, any resource unit of an 80 MHz 
 hands it to the RF as 12-bit I/Q samples at 80 Msps, with the first sample exactly one SIFS
 after the trigger ended on air. It is one flat ASAP7 block at 1.0 GHz with 14 SRAMs.
 
-![Routed layout of flow run 18](runs/routed.png)
+![Routed layout of flow run 19, the release run of release 1.1](runs/routed.png)
 
-The picture is the routed layout of flow run 18, a clean build of commit e6fcb3f, after its
-second ECO round.
+The picture is the routed layout of flow run 19, the release run of release 1.1, after its
+second ECO round (the same as flow runs 17 and 18).
 
-## Signed-off state
+## Release 1.1
 
-The last release is 1.0 (commit 30fc7b9, tag `v1.0`, release run flow run 14), signed off at
-53.16% utilization, which fails the own floorplan check's 52% within one point.
+Release 1.1 is commit b31e2a6, tagged `v1.1`, and the block is signed off. The release run
+(flow run 19, `runs/flow_19_release.rst`) built it once from a clean clone with an empty build
+folder, beside the specification's lock, by `make signoff SIGNOFF_FLAGS=--release` at 10 flow
+threads, synthesis, both ECO rounds and the views included. Sign-off with the release bars gave
+**SIGNOFF PASS** with 30 checks passed and none failed: setup +5.2 ps at SS and hold +7.3 ps at
+worst (shift mode at SS), met at SS, TT and FF in both modes, with the hold-repair cells at 4.08%
+of standard-cell area. `record` found the figures equal to flow run 17's and `rebuilt` the
+committed views equal to the rebuilt ones. Every own check passed, the floorplan check's
+utilization (52.14%) among them, and `make prove-undecided` proved all 390 points that
+sign-off's RTL comparison left on random cycles. CI (`.ci/run`, empty HOME) passed on b31e2a6 in
+22.5 minutes at 4 threads beside the release run.
 
-Flow run 18 (`runs/flow_18_release.rst`) built commit e6fcb3f once from a clean clone with an
-empty build folder, beside the specification's lock, by `make signoff SIGNOFF_FLAGS=--release`
-at 10 flow threads, synthesis, both ECO rounds and the views included. Sign-off with the release
-bars gave **SIGNOFF PASS** with 30 checks passed and none failed: setup +5.2 ps at SS and hold
-+7.3 ps at worst (shift mode at SS), met at SS, TT and FF in both modes, with the hold-repair
-cells at 4.08% of standard-cell area. Its `record` check found the recorded figures equal to
-those of flow run 17, and `rebuilt` found the committed LEF and Liberty files equal to the
-rebuilt ones. Every own check of `make checks` passed, the floorplan check's utilization
-(52.14%) among them. The run built the same database, views and picture as flow run 17, byte
-for byte.
-
-The RTL and the constraints are those of release 1.0. The layout differs through the flow: the
-first ECO round recovers area by downsizing cells with slack to spare, and the second round
+The RTL and the constraints are those of release 1.0 (commit 30fc7b9, tag `v1.0`, signed off at
+53.16% utilization, which fails the own floorplan check). The layout differs through the flow:
+the first ECO round recovers area by downsizing cells with slack to spare, and the second round
 strengthens weak drivers on the routed extraction and caps its net split at 40 loads
-(`runs/closure_utilization.rst`, attempt 5).
-
-Commits after e6fcb3f add records, documents, scripts and tests, and change no flow input: the
-own proof of the points that sign-off's RTL comparison leaves undecided (`make
-prove-undecided`, which `make signoff` runs after sign-off), the output load sweep of both
-modes, and bench cases and unit checks for four of the surviving mutants. Run 18's build was
-lost with a restart of the machine before the undecided proof and the new bench cases were run
-on it. Release 1.1 is planned as commit b31e2a6, the first that carries all of them, once its
-own release run (flow run 19) has passed; that run has not ended at this commit.
+(`runs/closure_utilization.rst`, attempt 5). Flow run 18 (`runs/flow_18_release.rst`) built
+commit e6fcb3f, with the same flow inputs, to the same database byte for byte and also passed.
+Commits after b31e2a6 add records and documents only.
 
 ## Targets and results
 
-Figures come from flow run 18, the clean build of commit e6fcb3f: sign-off `signoff run
-signoff/nukus_uls.toml -j 12 --release` and `make checks` on the same build. Bench figures are
-the sign-off run's.
+Figures come from flow run 19, the release run of commit b31e2a6: sign-off `signoff run
+signoff/nukus_uls.toml -j 12 --release`, `make checks` and `make prove-undecided` on the same
+build. Bench figures are the sign-off run's.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
@@ -67,7 +60,7 @@ the sign-off run's.
 | Router violations | none | 0 (detailed routing 47 and 42 minutes) | flow, sign-off `routing` |
 | DRC | no class of error beyond a stock block's | none (84 of 420 windows sampled) | sign-off `drc` |
 | Static IR drop per rail | at most 2% | 0.85% at 60.9 mW (TT) | sign-off `ir` and `power` |
-| RTL comparison | proved or over random cycles | pass, 390 of 42,444 points on random cycles (the Booth products and the parser's CRC), all 390 proved by the own `make prove-undecided` on flow run 17's netlist, which run 18 rebuilt byte for byte | sign-off `rtl`, `scripts/prove_products.py` |
+| RTL comparison | proved or over random cycles | pass, 390 of 42,444 points on random cycles (the Booth products and the parser's CRC), all 390 proved by the own `make prove-undecided` | sign-off `rtl`, `scripts/prove_products.py` |
 | Hand-off views | rebuilt equal to the committed ones | pass (13 of 13) | sign-off `rebuilt`, `scripts/check_views.py` |
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed | `signoff run signoff/nukus_uls.toml --release` |
 
@@ -77,15 +70,15 @@ Closed: the specification and its review table (`doc/`), the bit-exact Python mo
 (`model/uls_model/`), the RTL of every unit at full size (`rtl/`, frozen), the top-level
 testbench (twelve runs, every sample checked against the model), the constraints by mode with
 every exception and its proof in `doc/constraints.rst`, the flow from synthesis to GDS with two
-ECO rounds, and on flow run 18, the clean build of e6fcb3f: SIGNOFF PASS in both modes at
+ECO rounds, and on flow run 19, the release run of release 1.1: SIGNOFF PASS in both modes at
 SS, TT and FF (setup, hold, slew and load, static drop, DRC, LVS, crossings, equivalence, RTL
 comparison, gate-level simulation), utilization 52.14%, hold-repair area 4.08%, scan, the clock
 trees, and the hand-off views (`make views`: GDS, LEF, Liberty for both modes at SS, TT and FF
 with an early model of each for hold at the chip, SPEF, netlist and stand-alone SDCs; the files
-in `views/` are flow run 17's, which run 18 rebuilt equal, and sign-off's `rebuilt` passed on them). The views page
+in `views/` are flow run 17's, which runs 18 and 19 rebuilt equal, and sign-off's `rebuilt` passed on them). The views page
 (`doc/views.rst`), the integration notes (`doc/integration.rst`), the hold-repair table
 (`doc/hold_repair.rst`) and the record of the known hold risks (`runs/hold_risks.rst`) give flow
-run 17's figures, which run 18 repeated (`runs/flow_18_release.rst`).
+run 17's figures, which runs 18 and 19 repeated (`runs/flow_19_release.rst`).
 
 Open:
 
@@ -96,13 +89,11 @@ Open:
 - the area recovery's margin against slew after routing (weak drivers strengthened where their
   loads read over 200 ps) rests on one layout's nets, and the detailed router's memory on this
   block (36 to 40 GB, and 49 GB when it ran out in flow run 16) is close to the machine's 47 GB;
-- sign-off's RTL comparison rests 390 of 42,444 points on random cycles on flow runs 17 and 18
+- sign-off's RTL comparison rests 390 of 42,444 points on random cycles on release 1.1
   (575 on release 1.0): the Booth-encoded product registers and the parser's CRC
   (`u_parser.crc`). The project's own `make prove-undecided` reads sign-off's list of them and
   proves every one equal to the RTL on the layout's netlist in the functional mode, with the
-  registers around each as cut points (390 of 390 on flow run 17's netlist, which run 18 rebuilt
-  byte for byte; `make signoff` runs it from commit 9623083 on, and no release run has run it
-  yet). The cut points are paired with
+  registers around each as cut points (390 of 390 in the release run). The cut points are paired with
   the RTL's registers by name, and that pairing rests on sign-off's comparison of those
   registers, so the netlist is covered by two tools' results together rather than by one proof
   (`runs/closure_rtl.rst`, section Own proof of the undecided points). The product registers
@@ -147,7 +138,7 @@ installed and fails on any tool that is missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan check, `signoff run --early` on the placed database, and the four-state, readout-latency, transform-slack and SLVT checks and the product proof (passed in a clean clone with an empty HOME and an otherwise empty environment at commit fa17907, 18.0 minutes at low priority; 21.1 minutes at commit 059883e beside a detailed route) |
+| `make ci` | the test command: unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan check, `signoff run --early` on the placed database, and the four-state, readout-latency, transform-slack and SLVT checks and the product proof (passed in a clean clone with an empty HOME at commit b31e2a6, 22.5 minutes at 4 threads and low priority beside the release run; 18.0 minutes at commit fa17907 at its default 10 threads) |
 | `make test` | the unit tests and the set hand-off check |
 | `make test-eco-split` | runs the ECO's split of slow nets on five synthetic placed nets; fails on one listed case (`runs/eco_split_test.rst`) |
 | `make prove-products` | proves every product register of the synthesized netlist equal to the RTL (`make prove-products-mutant` shows it failing on a changed gate) |
