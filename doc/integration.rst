@@ -4,7 +4,7 @@ Integration notes
 Nukus-ULS reaches the chip as one hard block, ``nukus_uls``, with a die of 276.48 x 140.40 um.
 It takes trigger frames from the MAC on its west edge, is set up over AXI4-Lite from its north
 edge, and sends I/Q samples to the RF front end from its east edge. Scan enters and leaves on the
-south edge. This page describes the layout of flow runs 17 and 18 (commit e6fcb3f). Its
+south edge. This page describes release 1.1 (commit b31e2a6, tag ``v1.1``), whose layout flow runs 17, 18 and 19 built byte for byte. Its
 figures come from flow run 17 and its sign-off run unless a sentence names another run, and they
 change with every run. Run 17's final layout is its second ECO round (run12_eco2), built with the
 flow at commit 7389cdb on the first ECO round of flow run 15, and its views were written with the
