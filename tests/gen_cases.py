@@ -338,6 +338,11 @@ def eight_ltfs():
     figures(case)
     case.figure("slack_cycles", REG["perf_slack"], limit=1, floor=True,
                 unrecorded=regs.REG_RESET["perf_slack"])
+
+    # every performance register clears on a write while it holds a recorded value
+    for name in ("perf_transform", "perf_fill", "perf_turnaround", "perf_slack"):
+        case.write(REG[name], 0)
+        case.read(REG[name], regs.REG_RESET[name])
     case.end()
     return case
 
