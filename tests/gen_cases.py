@@ -686,9 +686,13 @@ def reset_core():
     high = regs.descriptor_high(entry)
 
     # A 3 ns core reset between two clk_tx edges, while the response waits for its release,
-    # loses the response with no status.
+    # loses the response with no status. Its 1,944-bit codewords leave the LDPC encoder
+    # halfway through its table at the reset, and the trigger answered at the end shows that
+    # the reset cleared that position. The 120-byte PSDU is taken whole before the reset.
     at = 0x00040400
-    exchange(case, station, at, response="none", statuses=[], **small)
+    held = dict(eht=False, ru="996", mcs=1, gi_ltf=1, num_ltf=1,
+                ul_length=model.ul_length_for(eht=False, ru="996", mcs=1, gi_ltf=1, num_ltf=1, symbols=1))
+    exchange(case, station, at, response="none", statuses=[], **held)
     case.wait_ns(4000)
     case.reset(CORE, 2300, 3000, after_tx_edge=True)
     case.wait_ns(30000)
