@@ -22,6 +22,7 @@ module nukus_uls_tb;
   localparam logic [7:0] OP_SET_COUNT  = 8'h0f;
   localparam logic [7:0] OP_IRQ        = 8'h10;
   localparam logic [7:0] OP_REQ_DELAY  = 8'h11;
+  localparam logic [7:0] OP_SCAN_MODE  = 8'h12;
 
   localparam int SCRIPT_DEPTH = 8192;
   localparam int MAC_DEPTH    = 65536;
@@ -82,7 +83,7 @@ module nukus_uls_tb;
   logic        tx_valid;
   logic [31:0] tx_sample_count = '0;
 
-  // scan held off
+  // scan held off, scan_mode raised only by the case
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
   logic        scan_en = 1'b0;
@@ -886,6 +887,12 @@ module nukus_uls_tb;
         end
 
         OP_REQ_DELAY: ready_delay = int'(a);
+
+        OP_SCAN_MODE: begin
+          @(posedge clk_core);
+          #(DRIVE_DELAY);
+          scan_mode = a[0];
+        end
 
         OP_SET_COUNT: begin
           count_value = b;

@@ -39,6 +39,7 @@ OP_TIMEOUT = 0x0E
 OP_SET_COUNT = 0x0F
 OP_IRQ = 0x10
 OP_REQ_DELAY = 0x11
+OP_SCAN_MODE = 0x12
 
 RESP_OKAY = 0
 
@@ -146,6 +147,9 @@ class Case:
     # resets
     def reset(self, domain, offset_ps, width_ps, wait=True, after_tx_edge=False):
         self.op(OP_RESET, domain, offset_ps, width_ps, int(not wait), int(after_tx_edge))
+
+    def scan_mode(self, level):
+        self.op(OP_SCAN_MODE, int(level))
 
     def reset_on_write(self, domain, offset_ps, width_ps):
         self.op(OP_RESET_ON_AW, domain, offset_ps, width_ps)
@@ -724,6 +728,16 @@ def reset_core():
     # the next trigger is answered sample for sample
     exchange(case, station, at + 16000, **small)
     case.wait_idle()
+
+    # scan_mode bypasses the reset synchronizers, and a core reset still clears the counters.
+    # Scan mode ends only after the synchronizer has followed the released pin, because its
+    # output would otherwise reset the core once more and hide a reset that the bypass lost.
+    case.read(REG["count_response"], 1)
+    case.scan_mode(1)
+    case.reset(CORE, 600, 20000)
+    case.wait_ns(20)
+    case.scan_mode(0)
+    case.read(REG["count_response"], 0)
     case.end()
     return case
 
