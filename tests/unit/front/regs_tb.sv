@@ -308,6 +308,24 @@ module regs_tb;
     expect_read(12'h044, 0, "count_reject after clear");
     expect_read(12'h040, 5, "count_trigger kept");
 
+    // every counter carries past 255
+    fork
+      pulse(evt_trigger, 300);
+      pulse(evt_reject, 300);
+      pulse(evt_response, 300);
+      pulse(evt_late, 300);
+      pulse(evt_underrun, 300);
+      pulse(evt_abort, 300);
+      pulse(evt_unsupported, 300);
+    join
+    expect_read(12'h040, 305, "count_trigger past 255");
+    expect_read(12'h044, 300, "count_reject past 255");
+    expect_read(12'h048, 304, "count_response past 255");
+    expect_read(12'h04C, 301, "count_late past 255");
+    expect_read(12'h050, 302, "count_underrun past 255");
+    expect_read(12'h054, 306, "count_abort past 255");
+    expect_read(12'h058, 307, "count_unsupported past 255");
+
     // performance extremes
     perf(perf_transform_cycles, perf_transform_valid, 16'd5100);
     perf(perf_transform_cycles, perf_transform_valid, 16'd5150);
