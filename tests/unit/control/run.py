@@ -321,6 +321,59 @@ def scenario_window():
 
 SCENARIOS = [scenario_variants, scenario_outcomes, scenario_window]
 
+SIG_SOURCES = [
+    "rtl/uls_pkg.sv",
+    "rtl/uls_sig_encoder.sv",
+    "tests/unit/control/tb_sig_encoder.sv",
+]
+
+# the field shown in the cycles around each request, with a symbol unlike the requested one
+OTHER_FIELD = {
+    program.FIELD_LSIG: program.FIELD_HESIGA,
+    program.FIELD_RLSIG: program.FIELD_USIG,
+    program.FIELD_HESIGA: program.FIELD_USIG,
+    program.FIELD_USIG: program.FIELD_LSIG,
+}
+
+
+def sig_requests():
+    """Every SIG symbol of two triggers and two colours, with another field shown around it."""
+    lines = []
+    for given, color in ((HE_TRIGGER, 0x2A), (EHT_TRIGGER, 0x15)):
+        trig = {name: given.get(name, 0) for name, _ in TRIG_FIELDS}
+        for field in SIG_FIELDS:
+            for index in ((0,) if field in (program.FIELD_LSIG, program.FIELD_RLSIG) else (0, 1)):
+                other = OTHER_FIELD[field]
+                expected = sig.symbol(field, index, trig, color)
+                assert sig.symbol(other, index, trig, color) != expected
+                lines.append("%x %x %x %x %x %x" % (pack_trig(trig), color, field, index, other,
+                                                    expected))
+    return lines
+
+
+def run_sig_requests():
+    lines = sig_requests()
+    path = BUILD + "/sig_requests.txt"
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    command = ["verilator", "--binary", "--timing", "-j", "2", "--build-jobs", "2",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "tb_sig_encoder",
+               "--Mdir", BUILD + "/obj_sig", "-o", "tb_sig_encoder"] + SIG_SOURCES
+    subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
+    run = subprocess.run([BUILD + "/obj_sig/tb_sig_encoder", "+requests=" + path],
+                         capture_output=True, text=True)
+    with open(BUILD + "/sig_requests.log", "w") as handle:
+        handle.write(run.stdout)
+    passed = run.returncode == 0 and "BENCH PASS" in run.stdout.splitlines()
+    if passed:
+        print("PASS sig_requests (%d requests)" % len(lines))
+    else:
+        print("FAIL sig_requests")
+        for line in run.stdout.splitlines():
+            if line.startswith("ERROR") or "BENCH FAIL" in line:
+                print("  " + line)
+    return passed
+
 
 def build():
     os.makedirs(BUILD, exist_ok=True)
@@ -432,6 +485,8 @@ def main():
         else:
             print("PASS %s (%d responses, %d jobs, %d statuses)" % (
                 scenario.name, len(scenario.responses), jobs, len(scenario.statuses)))
+    if not run_sig_requests():
+        failed = True
     print("control unit test %s" % ("FAILED" if failed else "PASSED"))
     return 1 if failed else 0
 
