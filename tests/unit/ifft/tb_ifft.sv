@@ -97,7 +97,7 @@ module tb_ifft;
   endtask
 
   // fill one set, four points a cycle with the ports shuffled and random pauses
-  task automatic fill_set(input int case_index);
+  task automatic fill_set(input int case_index, input bit with_window = 1'b0);
     int size = int'(case_sizes[case_index]);
     int groups [];
     int ports [4];
@@ -125,9 +125,17 @@ module tb_ifft;
     fill_tag         <= '0;
     fill_tag.fft1024 <= (size == 1024);
     fill_tag.cp_len  <= 10'(case_index);
+    twd_req          <= with_window;
+    twd_we           <= 1'b0;
+    twd_addr         <= 8'(100 + case_index);
     step();
     fill_done <= 1'b0;
+    twd_req   <= 1'b0;
     step();
+    if (with_window) begin
+      while (!twd_ack) step();
+      if (twd_rdata !== twiddle_words[100 + case_index]) fail("twiddle read with the set hand-over");
+    end
   endtask
 
   // read one set in a random order and compare every word four cycles later
@@ -217,6 +225,23 @@ module tb_ifft;
     end
   end
 
+  // A bank's chip enable follows a request to that bank by one cycle and is low otherwise.
+  for (genvar s = 0; s < 3; s++) begin : gen_enable_check
+    for (genvar b = 0; b < 4; b++) begin : gen_bank_enable
+      logic requested = 1'b0;
+
+      always @(negedge clk) begin
+        if (rst_n && dut.gen_set[s].gen_bank[b].u_bank.ce_q !== requested)
+          fail($sformatf("set %0d bank %0d chip enable %b after a cycle with request %b", s, b,
+                         dut.gen_set[s].gen_bank[b].u_bank.ce_q, requested));
+        requested = rst_n && (|{dut.gen_set[s].gen_bank[b].u_bank.fill_hit,
+                                dut.gen_set[s].gen_bank[b].u_bank.engine_read,
+                                dut.gen_set[s].gen_bank[b].u_bank.engine_write,
+                                dut.gen_set[s].gen_bank[b].u_bank.readout_read});
+      end
+    end
+  end
+
   // An idle set gets no clock edges: the gate may stay open for two cycles after the last
   // request, and must be open while reset is asserted.
   int set_edges [3] = '{0, 0, 0};
@@ -233,6 +258,15 @@ module tb_ifft;
       set_edges[s]++;
       if (rst_n && idle_cycles > 2) fail($sformatf("set %0d clocked after %0d idle cycles", s, idle_cycles));
     end
+  end
+
+  // no transform starts from the cycle after a window request until its twd_ack
+  logic window_open = 1'b0;
+
+  always @(negedge clk) begin
+    if (rst_n && window_open && dut.engine_start) fail("transform started during a window access");
+    if (!rst_n || twd_ack) window_open = 1'b0;
+    else if (twd_req) window_open = 1'b1;
   end
 
   // window access against a running transform
@@ -340,6 +374,10 @@ module tb_ifft;
     if (!fill_ready || ro_valid || dut.engine_busy) fail("sets not free after reset");
     fill_set(5);
     read_set(5);
+
+    // a window read in the cycle in which a set is handed to the idle engine
+    fill_set(6, 1'b1);
+    read_set(6);
 
     $display("set clock edges %0d %0d %0d of %0d cycles", set_edges[0], set_edges[1], set_edges[2], cycle);
     $display("%0d transforms, %0d words checked", transforms_seen, words_checked);
