@@ -201,6 +201,12 @@ module output_tb;
     end
   end
 
+  // edges of the gated datapath clock
+  int datapath_edges = 0;
+  int edges;
+
+  always @(posedge dut.clk_datapath) datapath_edges++;
+
   // helpers
   task automatic core_cycles(input int count);
     repeat (count) @(posedge clk_core);
@@ -431,7 +437,15 @@ module output_tb;
         for (int set = 0; set < set_count; set++) ready_delay[set] = 0;
         start_response(100);
         tx_cycles(250);
+
+        // Abort in the cycle after a read, with samples in the pipeline. The flush drops
+        // them, so the datapath clock must stop.
+        do @(posedge clk_core); while (!rd_en);
         abort_response();
+        edges = datapath_edges;
+        core_cycles(60);
+        if (datapath_edges != edges) fail($sformatf("%0d datapath clock edges during the flush",
+                                                    datapath_edges - edges));
         tx_cycles(8);
         if (tx_valid) fail("tx_valid after ppdu_abort");
         if (done_count + late_count + underrun_count + aborted_count != 0) fail("report after ppdu_abort");
