@@ -275,7 +275,9 @@ Every set has one clock gate (``uls_clock_gate``, test enable on ``scan_en``). T
 of the set and their bank registers hang on the gated clock. The enable is high in a cycle when
 the set gets a fill write, an engine access or a read, in the two cycles after that, and while
 ``rst_n`` is low. The two extra cycles let the bank registers clear their chip enable and the
-read register take its data. A set that waits for the engine or for its readout thus gets no
+read register take its data. A bank register raises its macro's chip enable only in the cycle
+after a request to that bank, so a bank of an open set that has no access of its own is not
+read. A set that waits for the engine or for its readout thus gets no
 clock edges. The twiddle table has a gate of its own, open while the engine is busy, around a
 window access and in reset.
 
@@ -352,13 +354,16 @@ up to full scale, so that saturation is exercised) and their expected words from
 * fills sets in random group order with the four ports shuffled and with pauses, runs every
   transform, and reads every word back in random order, compared with the model,
 * lets all three sets fill while the readout stalls, so that fill waits for a free set,
-* makes a window access during a transform and checks that it waits for the engine,
+* makes a window access during a transform and checks that it waits for the engine, and a
+  window read in the cycle in which a set is handed to the idle engine, and checks that no
+  transform starts from the cycle after a request until its ``twd_ack``,
 * sends ``ro_done`` with ``ro_valid`` low and ``fill_done`` with ``fill_ready`` low, and checks
   that both are ignored,
 * checks the transform length of every transform against the model (5,146 and 1,050 cycles),
 * checks that ``rd_data`` changes only in the cycle in which a read is due,
-* checks that no bank gets two requests in a cycle, that a set gets no clock edge after two
-  idle cycles and that the gates are open in reset,
+* checks that no bank gets two requests in a cycle, that a bank's chip enable follows a request
+  to that bank by one cycle and is low otherwise, that a set gets no clock edge after two idle
+  cycles and that the gates are open in reset,
 * aborts a transform, and resets the unit during a transform, and then runs a set through.
 
 It ends with ``BENCH PASS``. The script also checks that ``FFT_ENGINES`` = 2 stops

@@ -190,7 +190,8 @@ exactly the specification's bound, so no further register can be added anywhere 
 
 The NCO and rotator registers run on a gated clock (``uls_clock_gate``, test enable on
 ``scan_en``) that is open while a response is active, while samples are in flight and while the
-core reset is asserted.
+core reset is asserted. A flush drops the samples in the read pipeline, so the gate closes in
+the cycle after ``ppdu_abort``.
 
 Sample FIFO
 -----------
@@ -408,7 +409,8 @@ half steps of the output, so that saturation and rounding are both exercised.
      - tx reset mid-response at three offsets, ``tx_valid`` falling at once, one ``tx_aborted``,
        then a release in the first cycle after the reset and a full response
    * - abort
-     - ``ppdu_abort`` mid-response, no report, then a full response
+     - ``ppdu_abort`` mid-response in the cycle after a read, no report, no edge of the
+       datapath clock in the 60 core cycles after it, then a full response
 
 Open items
 ----------

@@ -79,7 +79,8 @@ high word after it.
 ``tests/unit/front/regs_tb.sv`` runs them against a table model that acknowledges after one to
 six core cycles, with the master's valid signals in random order. It then checks event counts
 from pulses in back-to-back core cycles, the interrupt with its enable and write-one-to-clear,
-counter and extreme clears, a 3 ns core reset while a table write waits for its acknowledge
+counter and extreme clears, 300 more events on every counter (each must then read past 255),
+a 3 ns core reset while a table write waits for its acknowledge
 (exactly one SLVERR), table accesses during a core reset (SLVERR) and in the first cycle after it
 (OKAY), a cfg reset with a write in flight (ready outputs low 1 ps after the assertion, no
 response), and an access in the first cycle after the cfg reset.

@@ -237,7 +237,8 @@ window       table reads and writes that collide with program fetches, read-back
 
 Every run checks the status sequence, events, aborts, drains, releases, requests and the
 turnaround figure against a counter of the testbench. Jobs of a response that an outcome cuts
-short must be a strict prefix of the model's list.
+short must be a strict prefix of the model's list. The same script then runs the signal encoder
+alone (Signal encoder specification, section Model and checks).
 
 Open items
 ----------

@@ -118,6 +118,12 @@ of the 36 Mb/s, 100-octet example of IEEE Std 802.11-2020, Annex I (1001 0100 11
 of the RTL with the model for HE and EHT triggers with different lengths, spatial reuse values,
 bandwidths and BSS colours.
 
+The sequencer holds ``req_field`` steady around each request, so the same unit test also runs
+the encoder alone (``tests/unit/control/tb_sig_encoder.sv``). It requests every SIG symbol of an
+HE and an EHT trigger, each with another BSS colour, and shows a field with a different symbol
+in the cycles before and after the request. Every ``sig_bits`` word must equal the model's for
+the field and index of the request cycle, and ``busy`` must be low after the handshake.
+
 Open items
 ----------
 
