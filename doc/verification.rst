@@ -15,7 +15,8 @@ The clocks run at their real periods. clk_core (1.0 ns) and clk_cfg (2.0 ns) com
 process, so every clk_cfg rising edge falls on a clk_core rising edge. clk_mac (2.5 ns) and
 clk_tx (12.5 ns) run free at odd phases to the core. The testbench also plays the RF timing
 unit, so ``tx_sample_count`` advances by one on every clk_tx edge and can be preset by the case
-(to test the wrap). scan_en and scan_mode stay at 0.
+(to test the wrap). scan_en stays at 0, and scan_mode is raised only around the last core
+reset of ``reset_core``.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +62,7 @@ one run. Each folder holds three files, read with ``$readmemh``.
    * - File
      - Content
    * - ``script.hex``
-     - the steps of the run, 160 bits each: an 8-bit operation and five arguments (register access, wait for a time or a sample count, send a trigger, arm a PSDU, expect a response or status, pulse a reset, print a figure)
+     - the steps of the run, 160 bits each: an 8-bit operation and five arguments (register access, wait for a time or a sample count, send a trigger, arm a PSDU, expect a response or status, pulse a reset, set scan_mode, print a figure)
    * - ``mac.hex``
      - MAC stream words, ``{last, keep[7:0], data[63:0]}``
    * - ``samples.hex``
@@ -98,7 +99,7 @@ over its limit.
      - RU26, RU52 and RU106 at low MCS, HE and EHT, with the TX latency and SIFS registers changed between responses, so the first sample is checked at two release values; then three responses with the LDPC extra symbol segment and padding factors 4, 1 and 3 (HE-MCS 10 on RU26, which repeats coded bits, HE-MCS 8, and EHT-MCS 12 with PE disambiguity)
      - R-9, S-1
    * - ``eight_ltfs``
-     - EHT TB PPDU on RU996 at EHT-MCS 13 with eight 1x LTFs, prints the figures and ``FIGURE slack_cycles`` (least readout slack), which must be positive. That figure is the FIFO reserve. The least transform slack of this run is measured by the own transform-slack check (Project checks, section Results), 2,116 core cycles against the 2,102 of the set hand-off model
+     - EHT TB PPDU on RU996 at EHT-MCS 13 with eight 1x LTFs, prints the figures and ``FIGURE slack_cycles`` (least readout slack), which must be positive. That figure is the FIFO reserve. Each performance register is then written while it holds its figure and must read its reset value. The least transform slack of this run is measured by the own transform-slack check (Project checks, section Results), 2,116 core cycles against the 2,102 of the set hand-off model
      - R-1, S-2
    * - ``rejects``
      - no AID match, bad FCS and an unsupported trigger (DCM) each give their status and no PSDU request or sample; triggers for another station whose last word holds 1 to 8 bytes; a wrong Frame Control, a non-Basic type, a short MPDU, an EHT trigger without its Special User Info field, a partial middle word and a 1,024-word packet; every unsupported reason, with our User Info field moved through the four offsets within a word; an unsupported trigger and a broken one whose verdict lands in the core cycle in which the parameters of the first are done, so the status queue takes both outcomes at once; a trigger while disabled; then a trigger answered at maximum power with three fields ahead of ours, during which a second trigger gets the busy status and a reject does not disturb it. TX_POWER, the counters, their clear, IRQ_STATUS with its write-one-to-clear, IRQ_ENABLE and ``cfg_irq`` are checked at the end
@@ -113,7 +114,7 @@ over its limit.
      - descriptor low then high words read back, a lone low-word write, partial strobes, twiddle read-back, every configuration register written through single byte lanes and read back, writes to read-only and unmapped addresses (SLVERR), writes with the data ahead of the address and the reverse, the performance registers cleared, twiddle and descriptor accesses while a response is being transformed, which must still match sample for sample, and an HE program with a field code above 8, which ends its response with the program status (0x07)
      - R-10
    * - ``reset_core``
-     - a 3 ns core reset between two clk_tx edges while a response waits for its release loses it with no status and no sample; table accesses during a core reset answer SLVERR; a core reset on an accepted descriptor write gets exactly one response (an OKAY one is read back); a table access in the first cycle after a core reset; then a trigger answered sample for sample
+     - a 3 ns core reset between two clk_tx edges while a response waits for its release loses it with no status and no sample (its two 1,944-bit codewords leave the LDPC encoder halfway through its table); table accesses during a core reset answer SLVERR; a core reset on an accepted descriptor write gets exactly one response (an OKAY one is read back); a table access in the first cycle after a core reset; then a trigger answered sample for sample; last, a core reset with scan_mode high, which bypasses the reset synchronizers, must still clear COUNT_RESPONSE
      - R-4, R-5, S-4, S-5
    * - ``reset_cfg``
      - a clk_cfg reset 700 ps after an edge with a write in flight during a response; the register must read its reset value afterwards; a write in the first cycle after a second reset is answered OKAY and read back; then the registers are loaded again and a trigger is answered
@@ -202,10 +203,12 @@ The lines still missed need stimulus that no run has:
   factor and extra symbol segment up to six data symbols found no such trigger, so that path
   (and mutant 96 of the default draw) stays unreached. The codes of 648 bits at rate 2/3 and
   1,296 bits at rates 2/3 and 5/6 are not used by any run, and the 1,944-bit code at rate 1/2
-  only by the late response of ``wrap_and_late``, whose coded bits are never sent.
+  only by the late response of ``wrap_and_late`` and the lost response of ``reset_core``, whose
+  coded bits are never sent.
 - In the parameter unit, the longer codeword at the 648-bit and 1,296-bit thresholds, the
-  branch up to 2,592 bits, a codeword with no shortening, a start while the unit is busy,
-  HE-LTF counts of four and six, and an HE scrambler seed whose low seven bits are 0.
+  1,296-bit codewords of the branch up to 2,592 bits (``reset_core`` takes the branch with
+  1,944-bit codewords), a codeword with no shortening, a start while the unit is busy, HE-LTF
+  counts of four and six, and an HE scrambler seed whose low seven bits are 0.
 - A trigger packet of the RX vector word alone, a status raised while the previous one is
   still crossing into clk_mac, a MAC flush while the PPDU parameters are computed, and a core
   reset that falls inside a table access after the access has started.
@@ -213,7 +216,6 @@ The lines still missed need stimulus that no run has:
   programs never ask for, and a zero symbol count.
 - The output unit's link states after a core reset in the middle of a flush, a one-sample set,
   and the mapper's cycle counter saturation and unused state codes.
-- ``scan_mode`` high in ``uls_reset_sync``, which is outside functional mode.
 
 Two survivors of the cbd4b24 run now have cases in the testbench. Mutant 19 (no room for a
 second status in one cycle) is caught by ``rejects``, which sends a broken trigger so that its
@@ -287,6 +289,145 @@ passed on it before the change. Every one passes on the RTL. For mutant 28 the c
 the D input of the synchronizer bit rather than its Q output, which is the same after two
 edges. The check for mutant 14 was already in the IFFT unit testbench.
 
+A second draw
+~~~~~~~~~~~~~
+
+Sign-off judges the default draw, and ``--seed 2`` draws another 50 mutants from the same RTL,
+which shows how much the bars rest on one draw. We ran
+``signoff run signoff/nukus_uls.toml --only lock,design,bench,coverage,mutants -j 4`` with
+``--seed 2`` at commit 5415f8d, before the changes below, and at commit d7059cd, with them, and
+the default draw again at d7059cd. The bench figures were the same in all three runs
+(transform 5,146, fill 1,350, turnaround 1,535 and slack 200 cycles).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - seed 2, 5415f8d
+     - seed 2, d7059cd
+     - default, d7059cd
+   * - lines
+     - 99.2% (4,716 of 4,756)
+     - 99.2% (4,719 of 4,756)
+     - 99.2% (4,719 of 4,756)
+   * - branches
+     - 97.3% (1,497 of 1,538)
+     - 97.5% (1,500 of 1,538)
+     - 97.5% (1,500 of 1,538)
+   * - mutants, all
+     - 26 of 30
+     - 28 of 30
+     - 27 of 30
+   * - mutants, control
+     - 13 of 20
+     - 14 of 20
+     - 17 of 20
+   * - simulation time of the twelve runs
+     - 19.2 s
+     - 17.0 s
+     - 15.3 s
+
+The seed-2 numbers below are that draw's own, and some equal numbers of the default draw for
+other mutants. Where the change that sign-off prints names a case item or an ``if`` that shares
+its line with others, the table gives the cell that the mutated netlist
+(``mutants/mutated.v`` of the run) actually changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Mutant
+     - Why no run of the top-level testbench caught it
+     - Test that catches it
+   * - 3
+     - The output unit's pipeline valid bits are never cleared, so after a flush the bits of the
+       dropped samples shift out over up to eight cycles. A FIFO write also needs ``link_run``,
+       and after every flush or core reset the link stays down for at least 64 core cycles, so
+       the bits are gone before any write can use them. Only the datapath clock gate stays open
+       for those cycles.
+     - output unit testbench, run ``abort``: no edge of the datapath clock in the 60 core cycles
+       after ``ppdu_abort`` (Output unit specification, section Latency)
+   * - 6
+     - With scan_mode high the core reset synchronizer passes a constant 1 instead of the pin, so a
+       core reset in scan mode does nothing. In functional mode nothing changes, and no run
+       raised scan_mode.
+     - ``reset_core``: a core reset with scan_mode high must clear COUNT_RESPONSE
+       (Specification, section Modes, and Interface, section Resets)
+   * - 11
+     - The write decode's compare for PERF_TRANSFORM (one of the four words of the item that the
+       note names) is changed, so a write there is answered OKAY but clears nothing.
+       ``axi_tables`` wrote the performance registers only before any response, when each
+       already held its reset value.
+     - ``eight_ltfs``: each performance register is written while it holds its figure and must
+       read its reset value (Interface, section Registers)
+   * - 31
+     - The compare that keeps the longest transform reads bit 1 of ``transform_max`` as 1. Every
+       1,024-point transform takes exactly 5,146 cycles (IFFT specification, section Engine
+       pipeline), which is 0x141A with bit 1 already set, and 256-point transforms report
+       nothing. ``transform_max`` therefore holds only 0 or 5,146, and from 0 the compare
+       against 2 still takes 5,146.
+     - none can exist
+   * - 92
+     - A core reset or ``ppdu_start`` no longer clears the LDPC encoder's table position and
+       its held block, and only ``ppdu_abort`` does. A response sent in full leaves both at
+       zero, and every other outcome ends with ``ppdu_abort``, so only a core reset in
+       mid-codeword shows it. The core reset of ``reset_core`` fell after the small response's
+       one codeword had been encoded.
+     - ``reset_core``: the lost response now has two 1,944-bit codewords, so the encoder waits
+       halfway through its table at the reset, and the trigger answered afterwards fails from
+       its first data sample on (Interface, section Resets)
+   * - 94
+     - ``psdu_req_bytes`` takes ``ppdu.psdu_bytes`` in every cycle, not only when the parameters
+       are done. ``uls_ppdu_params`` changes ``ppdu`` only in the cycle before ``done``, and a new
+       run starts only from IDLE, after the pending request has been dropped. The MAC interface
+       takes ``psdu_req_bytes`` only with ``psdu_req_valid``, which comes between ``done`` and
+       the next start, when both hold the same value.
+     - none can exist
+   * - 105
+     - The chip enable of bank 2 of set 2 is high in every cycle in which its set is clocked.
+       The extra reads load the bank's read register, but the engine and the readout each take
+       that register only in the cycle after their own read, so no output changes.
+     - IFFT unit testbench: a bank's chip enable follows a request to that bank by one cycle and
+       is low otherwise (IFFT specification, section Clock gating)
+   * - 106
+     - ``window_hold`` leaves out the three cycles in which a window access is under way, so a
+       transform can start up to three cycles early. Every twiddle read-back and every sample
+       stayed right in all twelve runs, because the window's read data is taken before the
+       engine's first twiddle read and the readout waits for the release.
+     - IFFT unit testbench: no transform starts between a window request and its ``twd_ack``
+       (IFFT specification, section Twiddle window and the engine). The older check that a
+       window access during a transform waits for the engine already failed on it.
+   * - 107
+     - The signal encoder assembles the field shown in the cycle before a request instead of the
+       one in the request cycle. The sequencer sets the field several cycles ahead of each
+       request, and the trigger is latched for the response, so the two agree unless BSS_COLOR
+       is written in exactly that core cycle, which no run does.
+     - control unit test, signal encoder testbench: every SIG symbol with another field shown
+       around its request (Signal encoder specification, sections Operation and Model and
+       checks)
+   * - 108
+     - Bit 7 of COUNT_RESPONSE can never be set, which shows only after 128 responses between
+       clears. No run has more than six responses, and we did not add one of 128 to the
+       twelve runs and their 40 s.
+     - register unit testbench: 300 more events on every counter, each then read past 255
+       (Interface, section Registers)
+   * - 109
+     - The timer's TX_SEND branch for ``tx_valid_q`` (the note names the ``if`` inside it) is
+       taken in every state, so ``tx_valid_q`` follows ``read_en``. In TX_WAIT ``read_en``
+       equals ``started``, in TX_END it is 0, and TX_IDLE is reached only through the branch
+       that clears ``tx_valid_q``, so the register equals the RTL's in every cycle.
+     - none can exist
+
+We applied 3, 6, 11, 92, 105, 106, 107 and 108 by hand to a copy of the RTL and ran the new
+tests on it. Each new test failed on its mutant and passes on the RTL. For 6 and 105 the copy
+changes only the instance that the draw names (``u_reset_core``, and bank 2 of set 2 through a
+parameter), and for 11 it leaves PERF_TRANSFORM out of the write action. Before the change,
+the bench runs passed on 6, 11 and 92, and the unit tests on 3, 105 and 108, while the IFFT
+unit test already failed on 106. The rerun at d7059cd confirms that the bench now catches 6,
+11 and 92 of the draw itself. The eight that remain are caught only by unit testbenches, which
+sign-off's draw does not run, or cannot be caught at all.
+
 Open items
 ----------
 
@@ -297,7 +438,11 @@ Open items
 - The figures come from the performance registers, which keep maxima since the last clear. A
   figure still at its reset value fails the run.
 - ``cfg_irq`` is compared at chosen points in ``rejects``, not in every cycle.
-- A second draw (``--seed 2``, at commit 72fd691) catches 26 of 30 mutants and 13 of 20 control
-  mutants, one short of the control bar. Its survivors are 3, 6, 11 and 31 over all modules and
-  92, 94, 105, 106, 107, 108 and 109 in control logic, in that draw's numbering. They have not
-  been analysed, and sign-off judges only the default draw.
+- The ``--seed 2`` draw catches 28 of 30 mutants and 14 of 20 control mutants at commit d7059cd,
+  exactly at the control bar, so one more survivor in control logic would take it under. Of its
+  eight survivors, 31, 94 and 109 are equivalent in every reachable cycle, and 3, 105, 106, 107
+  and 108 are caught only by unit testbenches, which sign-off's draw does not run. The default
+  draw, which sign-off judges, is unchanged at 27 of 30 and 17 of 20 with the same six
+  survivors.
+- The last step of ``reset_core`` raises scan_mode with the functional clocks running and
+  scan_en at 0. It has run on the RTL only, not yet in sign-off's gate-level simulation.
