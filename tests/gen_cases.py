@@ -39,6 +39,7 @@ OP_TIMEOUT = 0x0E
 OP_SET_COUNT = 0x0F
 OP_IRQ = 0x10
 OP_REQ_DELAY = 0x11
+OP_SCAN_MODE = 0x12
 
 RESP_OKAY = 0
 
@@ -146,6 +147,9 @@ class Case:
     # resets
     def reset(self, domain, offset_ps, width_ps, wait=True, after_tx_edge=False):
         self.op(OP_RESET, domain, offset_ps, width_ps, int(not wait), int(after_tx_edge))
+
+    def scan_mode(self, level):
+        self.op(OP_SCAN_MODE, int(level))
 
     def reset_on_write(self, domain, offset_ps, width_ps):
         self.op(OP_RESET_ON_AW, domain, offset_ps, width_ps)
@@ -338,6 +342,11 @@ def eight_ltfs():
     figures(case)
     case.figure("slack_cycles", REG["perf_slack"], limit=1, floor=True,
                 unrecorded=regs.REG_RESET["perf_slack"])
+
+    # every performance register clears on a write while it holds a recorded value
+    for name in ("perf_transform", "perf_fill", "perf_turnaround", "perf_slack"):
+        case.write(REG[name], 0)
+        case.read(REG[name], regs.REG_RESET[name])
     case.end()
     return case
 
@@ -681,9 +690,13 @@ def reset_core():
     high = regs.descriptor_high(entry)
 
     # A 3 ns core reset between two clk_tx edges, while the response waits for its release,
-    # loses the response with no status.
+    # loses the response with no status. Its 1,944-bit codewords leave the LDPC encoder
+    # halfway through its table at the reset, and the trigger answered at the end shows that
+    # the reset cleared that position. The 120-byte PSDU is taken whole before the reset.
     at = 0x00040400
-    exchange(case, station, at, response="none", statuses=[], **small)
+    held = dict(eht=False, ru="996", mcs=1, gi_ltf=1, num_ltf=1,
+                ul_length=model.ul_length_for(eht=False, ru="996", mcs=1, gi_ltf=1, num_ltf=1, symbols=1))
+    exchange(case, station, at, response="none", statuses=[], **held)
     case.wait_ns(4000)
     case.reset(CORE, 2300, 3000, after_tx_edge=True)
     case.wait_ns(30000)
@@ -715,6 +728,16 @@ def reset_core():
     # the next trigger is answered sample for sample
     exchange(case, station, at + 16000, **small)
     case.wait_idle()
+
+    # scan_mode bypasses the reset synchronizers, and a core reset still clears the counters.
+    # Scan mode ends only after the synchronizer has followed the released pin, because its
+    # output would otherwise reset the core once more and hide a reset that the bypass lost.
+    case.read(REG["count_response"], 1)
+    case.scan_mode(1)
+    case.reset(CORE, 600, 20000)
+    case.wait_ns(20)
+    case.scan_mode(0)
+    case.read(REG["count_response"], 0)
     case.end()
     return case
 
