@@ -466,7 +466,8 @@ module nukus_uls_tb;
 
   // With lead >= 0 the data goes first and the address follows lead cycles after its transfer.
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data,
-                           input logic [3:0] strobe, input int lead, output logic [1:0] response);
+                           input logic [3:0] strobe, input int lead, output logic [1:0] response,
+                           output bit answered);
     bit address_done;
     bit data_done;
     bit address_now;
@@ -478,7 +479,8 @@ module nukus_uls_tb;
     data_done = 1'b0;
     cycles = 0;
     since_data = 0;
-    response = 2'bxx;
+    response = RESP_OKAY;
+    answered = 1'b0;
     @(posedge clk_cfg);
     #(DRIVE_DELAY);
     cfg_awvalid = lead < 0;
@@ -492,10 +494,13 @@ module nukus_uls_tb;
       address_now = cfg_awvalid && cfg_awready;
       data_now = cfg_wvalid && cfg_wready;
       response_now = cfg_bvalid && cfg_bready;
-      if (response_now) response = cfg_bresp;
+      if (response_now) begin
+        response = cfg_bresp;
+        answered = 1'b1;
+      end
       #(DRIVE_DELAY);
       if (!rst_cfg_n) begin
-        response = 2'bxx;
+        answered = 1'b0;
         axi_idle();
         return;
       end
@@ -526,13 +531,14 @@ module nukus_uls_tb;
   endtask
 
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data,
-                          output logic [1:0] response);
+                          output logic [1:0] response, output bit answered);
     bit address_now;
     bit data_now;
     int cycles;
     cycles = 0;
-    response = 2'bxx;
-    data = 'x;
+    response = RESP_OKAY;
+    answered = 1'b0;
+    data = '0;
     @(posedge clk_cfg);
     #(DRIVE_DELAY);
     cfg_arvalid = 1'b1;
@@ -545,10 +551,11 @@ module nukus_uls_tb;
       if (data_now) begin
         data = cfg_rdata;
         response = cfg_rresp;
+        answered = 1'b1;
       end
       #(DRIVE_DELAY);
       if (!rst_cfg_n) begin
-        response = 2'bxx;
+        answered = 1'b0;
         axi_idle();
         return;
       end
@@ -709,6 +716,7 @@ module nukus_uls_tb;
     logic [31:0]  d;
     logic [31:0]  e;
     logic [1:0]   response;
+    bit           answered;
     logic [31:0]  data;
     logic [31:0]  expected;
     int           step;
@@ -722,6 +730,8 @@ module nukus_uls_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
     $display("test %s", test_name);
+    // unwritten steps read as all ones, because the simulator may have no X
+    foreach (script_mem[i]) script_mem[i] = '1;
     $readmemh($sformatf("%s/%s/script.hex", case_folder, test_name), script_mem);
     $readmemh($sformatf("%s/%s/mac.hex", case_folder, test_name), mac_mem);
     $readmemh($sformatf("%s/%s/samples.hex", case_folder, test_name), sample_mem);
@@ -740,7 +750,7 @@ module nukus_uls_tb;
     step = 0;
     forever begin
       line = script_mem[step];
-      if ($isunknown(line)) begin
+      if ($isunknown(line) || &line) begin
         fail($sformatf("script step %0d is missing", step));
         break;
       end
@@ -755,9 +765,9 @@ module nukus_uls_tb;
         OP_END: break;
 
         OP_WRITE: begin
-          axi_write(a[11:0], b, c[3:0], d[7] ? int'(d[31:24]) : -1, response);
-          if (d[15:8] != 0) tag_response[d[15:8]] = response;
-          if ($isunknown(response)) begin
+          axi_write(a[11:0], b, c[3:0], d[7] ? int'(d[31:24]) : -1, response, answered);
+          if (d[15:8] != 0) tag_response[d[15:8]] = answered ? response : RESP_SLVERR;
+          if (!answered) begin
             if (!d[5]) fail($sformatf("write to 0x%03h abandoned", a[11:0]));
           end else if (d[4]) begin
             if (response != RESP_OKAY && response != RESP_SLVERR)
@@ -768,13 +778,13 @@ module nukus_uls_tb;
         end
 
         OP_READ: begin
-          axi_read(a[11:0], data, response);
+          axi_read(a[11:0], data, response, answered);
           expected = b;
           if (d[15:8] != 0 && tag_response[d[15:8]] != RESP_OKAY) begin
             expected = e;
             if (d[6]) c = '0;
           end
-          if ($isunknown(response)) begin
+          if (!answered) begin
             if (!d[5]) fail($sformatf("read of 0x%03h abandoned", a[11:0]));
           end else if (d[4] && response != RESP_OKAY) begin
             // a read that may meet a reset need not return data
@@ -787,9 +797,9 @@ module nukus_uls_tb;
         end
 
         OP_FIGURE: begin
-          axi_read(a[11:0], data, response);
+          axi_read(a[11:0], data, response, answered);
           data = data & c;
-          if (response != RESP_OKAY) fail($sformatf("figure read of 0x%03h answered %0d", a[11:0], response));
+          if (!answered || response != RESP_OKAY) fail($sformatf("figure read of 0x%03h answered %0d", a[11:0], response));
           $display("FIGURE %s %0d", figure_name(int'(d[3:0])), data);
           if (e != 0 && !d[4] && data > e)
             fail($sformatf("%s %0d over its limit %0d", figure_name(int'(d[3:0])), data, e));
