@@ -49,6 +49,19 @@ A run passes when its last line is ``BENCH PASS``. Every failed check prints a l
 ``BENCH FAIL``, the simulation time and what differed, for a sample its index, the expected and
 the received I and Q. After 20 such lines the run stops.
 
+Verilator, which sign-off uses for the bench and for its gate-level runs, has two states, so the
+testbench never uses X as a marker. An AXI access that a clk_cfg reset cuts off is flagged by
+its own bit, and the script memory is filled with ones before the case is read, so a step past
+the end of the file fails as missing. Up to commit 81fc44a the access tasks returned an X
+response for a cut-off access. Verilator turns that X into a pattern drawn from its seed, and the
+bench took it for the slave's answer. Over seeds 1 to 12, ``reset_cfg`` failed on five of them
+(``write to 0x008 answered 1`` or ``3``), and a copy of the case that does not allow that write
+to be cut off passed on four of six. Sign-off's runs use seed 1, on which both passed. A script
+without its end step passed too, because unwritten steps read as 0, the end step's code. With
+the flag, all twelve runs pass on seeds 1 to 10, the copy of ``reset_cfg`` fails on seeds 1 to 6
+with ``write to 0x008 abandoned``, and the script without its end step fails with ``script step
+321 is missing``.
+
 Case files
 ----------
 
@@ -297,7 +310,10 @@ which shows how much the bars rest on one draw. We ran
 ``signoff run signoff/nukus_uls.toml --only lock,design,bench,coverage,mutants -j 4`` with
 ``--seed 2`` at commit 5415f8d, before the changes below, and at commit d7059cd, with them, and
 the default draw again at d7059cd. The bench figures were the same in all three runs
-(transform 5,146, fill 1,350, turnaround 1,535 and slack 200 cycles).
+(transform 5,146, fill 1,350, turnaround 1,535 and slack 200 cycles). Both draws were run again
+at commit ed9996a, after the bench change for two-state simulation (section Testbench), with
+``-j 3`` and their own ``--out``, and gave the figures of d7059cd with the same survivors and the
+same bench figures.
 
 .. list-table::
    :header-rows: 1
