@@ -82,9 +82,12 @@ proc route_for_estimates {} {
 # On run 12's routed layout a BUFx24 from placement drove 150 loads across the datapath, and the
 # extraction put 32 of them over the 320 ps limit at FF (333 ps). repair_design passes over that
 # net, whose driver pin is within the limit, so each such net gets one BUFx12f for each group of
-# at most 40 loads, placed at the group's centre. The split does not check the driver's new net:
-# on a net that spans the die the buffers' own inputs can stay over the limit (the unit test's
-# scattered case of 300 loads leaves 6 of 8 over).
+# at most 40 loads, placed at the group's centre. On a net that spans the die the group buffers'
+# own inputs can still read over the limit (7 of 8 at up to 648 ps on the unit test's net of 300
+# loads over 240 um), so the driver's net and the group nets are checked after the split. Each
+# group buffer whose input is still over gets a BUFx12f trunk buffer halfway between the old
+# driver and it, which halves the wire in front of it and took that net's worst pin to 230 ps.
+# Where the first level is within the limit nothing more is done.
 proc slew_violators {} {
   with_output_to_variable report {
     report_check_types -max_slew -violators
@@ -92,6 +95,28 @@ proc slew_violators {} {
   set pins {}
   foreach line [split $report "\n"] {
     if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Pins over the slew limit on the given nets, estimated from placement
+# On the routed database a new net has no parasitics and the driver's net keeps a stale part of
+# the extraction (86 ps where the estimate reads 648 ps), so only these nets are estimated and the
+# rest keep the extraction. The estimate of one net does not reach the timer by itself, so the
+# delays are invalidated by hand. The nets keep the estimate until the next extraction, so the
+# repairs after the split time them with their wires (on the unit test's 144-load net the group
+# buffers' inputs read up to 249 ps instead of 45 ps).
+proc estimated_violators {nets} {
+  foreach net $nets {
+    est::estimate_parasitic_net $net
+  }
+  sta::delays_invalid
+  set names [lmap net $nets {get_full_name $net}]
+  set pins {}
+  foreach pin [slew_violators] {
+    if {[get_full_name [get_nets -of_objects [get_pins $pin]]] in $names} {
       lappend pins $pin
     }
   }
@@ -168,18 +193,52 @@ proc split_slow_nets {} {
 
     set dbu [$block getDbUnitsPerMicron]
     set index 0
+    set buffers {}
     foreach group_loads $members centre $centres {
       if {$group_loads eq {}} {
         continue
       }
       set pins [lmap load $group_loads {lindex $load 0}]
       lassign $centre cx cy
-      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $name -load_pins [get_pins $pins] \
-        -location [list [expr {$cx / $dbu}] [expr {$cy / $dbu}]] \
-        -buffer_name eco_slew_${index}_[regsub -all {\W} $name _]
+      lappend buffers [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $name \
+        -load_pins [get_pins $pins] -location [list [expr {$cx / $dbu}] [expr {$cy / $dbu}]] \
+        -buffer_name eco_slew_${index}_[regsub -all {\W} $name _]]
       incr index
     }
     utl::info FLW 956 "$name: [llength $loads] loads split over $index buffers"
+
+    # Driver's net and group nets
+    set outputs [get_pins -of_objects $buffers -filter "direction==output"]
+    set split_nets [concat [get_nets $name] [get_nets -of_objects $outputs]]
+    set over [estimated_violators $split_nets]
+    set far {}
+    foreach buffer $buffers {
+      set input [get_pins -of_objects $buffer -filter "direction==input"]
+      if {[get_full_name $input] in $over} {
+        lappend far $input
+      }
+    }
+
+    # Trunk buffers
+    if {$far ne {}} {
+      set source [lindex [sta::net_driver_pins [get_nets $name]] 0]
+      lassign [sta::pin_location $source] source_x source_y
+      set trunk 0
+      foreach input $far {
+        lassign [sta::pin_location $input] x y
+        set middle [list [expr {($source_x + $x) / 2 * 1e6}] [expr {($source_y + $y) / 2 * 1e6}]]
+        set cell [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $input \
+          -location $middle -buffer_name eco_trunk_${trunk}_[regsub -all {\W} $name _]]
+        set output [get_pins -of_objects $cell -filter "direction==output"]
+        lappend split_nets [get_nets -of_objects $output]
+        incr trunk
+      }
+      utl::info FLW 972 "$name: $trunk group buffers over the slew limit, each driven through a trunk buffer"
+      set over [estimated_violators $split_nets]
+    }
+    if {$over ne {}} {
+      utl::warn FLW 973 "$name: [llength $over] pins still over the slew limit after the split"
+    }
   }
 }
 
