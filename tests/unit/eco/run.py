@@ -15,13 +15,14 @@ ROOT = Path(__file__).resolve().parents[3]
 CASE_SCRIPT = Path(__file__).resolve().parent / "split_case.tcl"
 CASES = ["even_144", "even_41", "even_40", "scatter_300", "uneven_108"]
 
+# Trunk buffers expected of each case, one for every group buffer whose input reads over the
+# limit after the first level. A case that is not listed must get none.
+TRUNKS = {"scatter_300": 7}
+
 # Cases that break the run record's claims with the present eco.tcl, with the failures that are
 # expected of each. They still fail the test. Any other failure of a listed case counts as
 # unexpected, and a listed case that passes fails the test too, so that the list is kept true.
-LISTED_MISSES = {
-    "scatter_300": ("the buffers' inputs on the driver's net read over the limit (7 of 8)",
-                    [r"\d+ other pins over the slew limit after the split"]),
-}
+LISTED_MISSES = {}
 
 
 def listed(result):
@@ -41,6 +42,7 @@ def run_case(case, args):
                FLOW_HOME=args.flow_home, ULS_SPLIT_CASE=case,
                ULS_SPLIT_ECO=str(args.eco), ULS_SPLIT_GROUP=str(args.group_size),
                ULS_SPLIT_NEAR=str(args.near), ULS_SPLIT_WORK=str(args.work),
+               ULS_SPLIT_TRUNKS=str(TRUNKS.get(case, 0)),
                ULS_SPLIT_RC=str(ROOT / "flow/set_rc.tcl"))
     log = args.work / f"{case}.log"
     command = ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", str(CASE_SCRIPT)]
@@ -77,6 +79,15 @@ def run_case(case, args):
         message = f"[INFO FLW-0956] wide_net: {count} loads split over {groups} buffers"
     if message not in text:
         result["failures"].append(f"no line '{message}' in the log")
+    trunks = TRUNKS.get(case, 0)
+    note = (f"[INFO FLW-0972] wide_net: {trunks} group buffers over the slew limit, "
+            "each driven through a trunk buffer")
+    if trunks and note not in text:
+        result["failures"].append(f"no line '{note}' in the log")
+    if not trunks and "FLW-0972" in text:
+        result["failures"].append("a line FLW-0972 in the log where no trunk buffer is expected")
+    if "FLW-0973" in text:
+        result["failures"].append("the proc warns of pins over the slew limit (FLW-0973)")
     return result
 
 
@@ -102,9 +113,10 @@ def main():
 
     # Table
     columns = [("case", "case"), ("loads", "loads"), ("buffers", "buffers"),
-               ("largest", "largest group"), ("over_before", "over before"),
-               ("worst_before", "worst before ps"), ("over_after", "over after"),
-               ("others_after", "others over"), ("worst_after", "worst after ps"),
+               ("trunks", "trunks"), ("largest", "largest group"),
+               ("over_before", "over before"), ("worst_before", "worst before ps"),
+               ("over_after", "over after"), ("others_after", "others over"),
+               ("worst_after", "worst after ps"), ("worst_buffer", "worst buffer input ps"),
                ("farthest", "buffer offset um")]
     rows = [[heading for key, heading in columns] + ["result"]]
     for result in results:

@@ -2,6 +2,7 @@
 
 set case $::env(ULS_SPLIT_CASE)
 set group_limit $::env(ULS_SPLIT_GROUP)
+set trunks_expected $::env(ULS_SPLIT_TRUNKS)
 set work $::env(ULS_SPLIT_WORK)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set ::env(PLATFORM_DIR) $platform
@@ -172,6 +173,10 @@ set violators_after [slew_violators]
 set over_after [loads_over]
 set others_after [expr {[llength $violators_after] - $over_after}]
 set worst_after [worst_load_slew]
+set worst_buffer 0.0
+foreach pin [get_pins -quiet {eco_slew_*/A eco_trunk_*/A}] {
+  set worst_buffer [expr {max($worst_buffer, [get_property $pin slew_max])}]
+}
 
 # Checks against the split's own rule and the run record's claims
 set failures {}
@@ -184,12 +189,18 @@ proc micron {value} {
 if {$over_before == 0} {
   fail "no load over the slew limit before the split, the case tests nothing"
 }
-set buffers [lsort -dictionary [lmap inst [$block getInsts] {
-  if {![string match eco_slew_* [$inst getName]]} {
-    continue
+proc new_cells {pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found [list [$inst getName] $inst]
+    }
   }
-  set inst
-}]]
+  return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}
+set buffers [new_cells eco_slew_*]
+set trunks [new_cells eco_trunk_*]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set expected [expr {($count + $group_limit - 1) / $group_limit}]
 set old_net [$block findNet $net_name]
 set old_loads [lmap iterm [$old_net getITerms] {
@@ -200,6 +211,9 @@ set old_loads [lmap iterm [$old_net getITerms] {
 }]
 set largest 0
 set farthest 0.0
+if {[llength $trunks] != $trunks_expected} {
+  fail "[llength $trunks] trunk buffers inserted, $trunks_expected expected"
+}
 if {$expected < 2} {
   if {[llength $buffers] > 0} {
     fail "[llength $buffers] buffers inserted where the net should be left alone"
@@ -212,8 +226,9 @@ if {$expected < 2} {
     fail "[llength $buffers] buffers inserted, $expected expected"
   }
   set buffer_names [lmap inst $buffers {$inst getName}]
+  set trunk_names [lmap inst $trunks {$inst getName}]
   set kept [lmap name $old_loads {
-    if {$name in $buffer_names} {
+    if {$name in $buffer_names || $name in $trunk_names} {
       continue
     }
     set name
@@ -221,19 +236,62 @@ if {$expected < 2} {
   if {[llength $kept] > 0} {
     fail "the old driver still drives [llength $kept] loads ([join [lrange $kept 0 2] {, }])"
   }
+
+  # Trunk buffers
+  # Each one takes its input from the old driver, drives exactly one group buffer and sits
+  # halfway between the old driver's output and that buffer's input.
+  lassign [[[$block findInst driver] findITerm Y] getAvgXY] found source_x source_y
+  set behind_trunks {}
+  foreach inst $trunks {
+    set name [$inst getName]
+    if {[$inst getMaster] ne $buffer_master} {
+      fail "$name is a [[$inst getMaster] getName]"
+    }
+    if {$name ni $old_loads} {
+      fail "the old driver does not drive $name"
+    }
+    set driven [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set iterm
+    }]
+    if {[llength $driven] != 1 || [[[lindex $driven 0] getInst] getName] ni $buffer_names} {
+      fail "$name drives [llength $driven] pins instead of one group buffer"
+      continue
+    }
+    set target [lindex $driven 0]
+    lappend behind_trunks [[$target getInst] getName]
+    lassign [$target getAvgXY] found x y
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] eq "NONE"} {
+      fail "$name is not placed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] ||
+        [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+      fail "$name lies outside the core"
+    }
+    set distance [micron [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - ($source_x + $x) / 2.0) +
+                                abs(([$box yMin] + [$box yMax]) / 2.0 - ($source_y + $y) / 2.0)}]]
+    if {$distance > $::env(ULS_SPLIT_NEAR)} {
+      fail [format "%s is %.2f um from halfway to its group buffer" $name $distance]
+    }
+    puts [format "SPLIT_TRUNK %s %s drives %s, %.2f um from halfway" $case $name \
+      [[$target getInst] getName] $distance]
+  }
   set missed [lmap name $buffer_names {
-    if {$name in $old_loads} {
+    if {($name in $old_loads) != ($name in $behind_trunks)} {
       continue
     }
     set name
   }]
   if {[llength $missed] > 0} {
-    fail "the old driver does not drive [join $missed {, }]"
+    fail "not driven by exactly one of the old driver and a trunk buffer: [join $missed {, }]"
   }
 
   # Loads by buffer
   foreach inst $buffers {
-    if {[$inst getMaster] ne [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]} {
+    if {[$inst getMaster] ne $buffer_master} {
       fail "[$inst getName] is a [[$inst getMaster] getName]"
     }
     set output [$inst findITerm Y]
@@ -310,10 +368,11 @@ if {$expected < 2} {
 }
 
 # Result
-puts [format "SPLIT_CASE %s %s loads %d buffers %d expected %d largest %d over_before %d\
-  worst_before %.1f over_after %d others_after %d worst_after %.1f farthest %.2f" $case \
-  [expr {[llength $failures] ? "FAIL" : "PASS"}] $count [llength $buffers] $expected $largest \
-  $over_before $worst_before $over_after $others_after $worst_after $farthest]
+puts [format "SPLIT_CASE %s %s loads %d buffers %d expected %d trunks %d largest %d\
+  over_before %d worst_before %.1f over_after %d others_after %d worst_after %.1f\
+  worst_buffer %.1f farthest %.2f" $case [expr {[llength $failures] ? "FAIL" : "PASS"}] $count \
+  [llength $buffers] $expected [llength $trunks] $largest $over_before $worst_before $over_after \
+  $others_after $worst_after $worst_buffer $farthest]
 foreach text $failures {
   puts "SPLIT_FAIL $case $text"
 }
