@@ -4,13 +4,15 @@ ECO net split: unit test on synthetic nets
 The second ECO round splits every net whose loads read over the slew limit in the routed
 layout's extraction. ``split_slow_nets`` in ``flow/eco.tcl`` takes the load pins that
 ``slew_violators`` finds, groups the net's input loads by k-means into ceil(N/40) groups and
-drives each group from a BUFx12f_ASAP7_75t_L placed at the group's centre. A net with 40 loads
-or fewer is left to repair_design (FLW-0955). On the layout it has acted on one net so far
-(``net20559``, 144 loads over four buffers), and the record of flow run 13 (section First round)
-says each group holds at most 40 loads and that no slew violation is left on placement
-estimates. This unit test holds the proc to both claims on synthetic nets. Its first run found
-both broken; since commit 7249de8 the groups are capped and only the second claim fails, on one
-case (section Groups capped at 40).
+drives each group from a BUFx12f_ASAP7_75t_L placed at the group's centre. It then checks the
+driver's net and the group nets, and a group buffer whose input still reads over the limit is
+driven through a trunk buffer placed halfway between the old driver and it. A net with 40 loads
+or fewer is left to repair_design (FLW-0955). On the layout the split has acted on one net so far
+(``net20559``, 144 loads over four buffers, no trunk buffer), and the record of flow run 13
+(section First round) says each group holds at most 40 loads and that no slew violation is left
+on placement estimates. This unit test holds the proc to both claims on synthetic nets. Its first
+run found both broken. Commit 7249de8 capped the groups (section Groups capped at 40), and
+since commit b9cdacc, which added the trunk buffers, every case passes (section Trunk buffers).
 
 How the test works
 ------------------
@@ -46,8 +48,10 @@ After ``split_slow_nets`` the session estimates parasitics again and checks:
      - Passes when
    * - buffers
      - exactly ceil(N/40) cells named ``eco_slew_*``, each a BUFx12f_ASAP7_75t_L; none for 40 loads or fewer, with FLW-0955 in the log and the old driver still on all N loads
+   * - trunk buffers
+     - exactly as many cells named ``eco_trunk_*`` as the runner expects of the case (7 on ``scatter_300``, none elsewhere), each a BUFx12f_ASAP7_75t_L on the old driver's net that drives exactly one group buffer, placed inside the core with its centre within 2 um (Manhattan) of the point halfway between the old driver's output pin and that buffer's input pin
    * - drivers
-     - every load's net has one driver and it is a new buffer, and the old driver drives the new buffers and nothing else
+     - every load's net has one driver and it is a group buffer, the old driver drives group buffers and trunk buffers and nothing else, and every group buffer is driven by exactly one of the old driver and a trunk buffer
    * - group size
      - no buffer drives more than 40 loads
    * - place
@@ -57,7 +61,9 @@ After ``split_slow_nets`` the session estimates parasitics again and checks:
 
 Each session prints a ``SPLIT_CASE`` line with its figures and one ``SPLIT_FAIL`` line per
 failure. The runner also looks for the proc's FLW-0955 or FLW-0956 line in the log, because a
-string redirect in the session would clash with the one inside ``slew_violators``. It prints a
+string redirect in the session would clash with the one inside ``slew_violators``. In the same
+way it wants the trunk note FLW-0972 with the expected count where trunk buffers are expected,
+no FLW-0972 elsewhere, and never the warning FLW-0973 (pins still over the limit). It prints a
 table and one line starting ``ECO_SPLIT PASS`` or ``ECO_SPLIT FAIL``. The exit status is 0 on a
 pass, 1 when the only failures are the listed misses below, each failing only in the way it is
 listed, and 2 for any other failure, a crash, a session without a result line, or a listed
@@ -281,10 +287,145 @@ test-eco-split`` fails; for that reason the target is not part of ``make test`` 
 A second level of buffers on the driver's net would change the count of buffers that the test
 expects and was not written.
 
+Trunk buffers
+-------------
+
+On ``scatter_300`` the loads lie up to 252 um (Manhattan) from the driver. After the first level
+the BUFx24 drives eight BUFx12f inputs spread over the whole field, and the wire in front of the
+far ones sets their slew: 648.3 ps at ``eco_slew_7_wide_net8`` (252 um away) against 269.2 ps at
+the nearest buffer (41 um away). The proc checked neither that net nor the group nets, and
+nothing after it in the functional step repairs slew.
+
+Commit b9cdacc adds a check and a second level to ``split_slow_nets``. After the group buffers
+are placed, the driver's net and the group nets are estimated from placement one net at a time
+(``est::estimate_parasitic_net``), and their pins over the limit are read from the slew report.
+A single net is estimated, rather than the whole block, because the routed ECO times every other
+net with the extraction. In a scratch session that read a SPEF written from the estimates of the
+unsplit net, as the second round reads its extraction, the group buffers' inputs read only
+86.2 ps at worst after the split. The new nets had no parasitics there, and the driver's net
+kept a stale part of the extraction. Each group buffer whose input is over the limit is then
+driven through a BUFx12f trunk buffer (``eco_trunk_*``) placed halfway between the old driver's
+output pin and that input, and the nets are checked again. Halving a span cuts the wire's own
+delay to about a quarter, because both its resistance and its capacitance scale with length. A
+pin still over the limit after that gives the warning FLW-0973. Where no pin is over after the
+first level, nothing more is done.
+
+We also tried ``rsz::repair_net_cmd``, the resizer's repair of a single net that repair_design
+uses, on the driver's net. On placement estimates it added two BUFx8 repeaters near the west end
+and left 250.2 ps at worst. In the scratch session with the extraction it put them at the same
+places but chose BUFx2, since their new nets had no parasitics, and left two buffer inputs at
+347.6 and 326.4 ps. Switching the estimator to placement for that repair cannot be undone within
+the session (EST-0019 on ``none``), so the split places its own trunk buffers. Their cell and
+place do not depend on the parasitics held by the session, and the session with the extraction
+gave the same edits as the unit test.
+
+``make test-eco-split`` at commit debe768, in 11 to 12 s::
+
+    case         loads  buffers  trunks  largest group  over before  worst before ps  over after  others over  worst after ps  worst buffer input ps  buffer offset um  result
+    even_144     144    4        0       36             135          2385.5           0           0            121.6           249.0                  0.62              PASS
+    even_41      41     2        0       21             12           363.7            0           0            71.3            61.7                   0.62              PASS
+    even_40      40     0        0       0              9            332.7            9           0            332.7           0.0                    0.00              PASS
+    scatter_300  300    8        7       40             300          3734.0           0           0            190.0           229.5                  0.62              PASS
+    uneven_108   108    3        0       40             8            346.7            0           0            219.8           72.4                   0.62              PASS
+    ECO_SPLIT PASS: 5 of 5 cases pass, 12 s
+
+and in the log of ``scatter_300``::
+
+    [INFO FLW-0956] wide_net: 300 loads split over 8 buffers
+    [INFO FLW-0972] wide_net: 7 group buffers over the slew limit, each driven through a trunk buffer
+    SPLIT_TRUNK scatter_300 eco_trunk_6_wide_net15 drives eco_slew_7_wide_net8, 0.62 um from halfway
+
+.. list-table:: Slew after the split, before (commit 5415f8d) and after (commit b9cdacc) the trunk buffers, worst over both corners
+   :header-rows: 1
+
+   * - Case
+     - Trunk buffers
+     - Worst buffer input, before (ps)
+     - Worst buffer input, after (ps)
+     - Other pins over, before
+     - Other pins over, after
+     - Worst load, before (ps)
+     - Worst load, after (ps)
+     - Result, before
+     - Result, after
+   * - ``even_144``
+     - 0
+     - 249.0
+     - 249.0
+     - 0
+     - 0
+     - 121.6
+     - 121.6
+     - PASS
+     - PASS
+   * - ``even_41``
+     - 0
+     - 61.7
+     - 61.7
+     - 0
+     - 0
+     - 71.3
+     - 71.3
+     - PASS
+     - PASS
+   * - ``even_40``
+     - 0
+     - none
+     - none
+     - 0
+     - 0
+     - 332.7 (9 loads over, left to repair_design)
+     - 332.7 (9 loads over, left to repair_design)
+     - PASS
+     - PASS
+   * - ``scatter_300``
+     - 7
+     - 648.3
+     - 229.5
+     - 7
+     - 0
+     - 191.9
+     - 190.0
+     - FAIL, listed
+     - PASS
+   * - ``uneven_108``
+     - 0
+     - 72.4
+     - 72.4
+     - 0
+     - 0
+     - 219.8
+     - 219.8
+     - PASS
+     - PASS
+
+On ``scatter_300`` the old driver now drives ``eco_slew_0`` (148.4 ps) and the seven trunk
+buffers, whose inputs read 137.1 to 229.5 ps. The worst of them is the one halfway to
+``eco_slew_7``, 126 um from the driver. The group buffers behind the trunk buffers read 27.4 to
+130.1 ps. The groups and the group buffers' places are the same as before. The other four cases
+get no trunk buffer, and the dump of every instance (name, master, place, orientation and
+status, in the order of creation) and of every net with its pins after ``split_slow_nets`` was
+byte for byte the same with the proc before and after the change. The same held in scratch
+sessions that read an extraction instead of placement estimates (``even_144``, ``even_41``,
+``uneven_108``). The new code edits the design only when a group buffer's input is over the
+limit.
+
+The check does change what the timer holds after the proc. Where the split nets had no
+parasitics or a stale part of the extraction, they now keep the placement estimate, so the
+repairs that follow the split in the functional step time them with their wires. In the scratch
+session with the extraction on ``even_144``, the group buffers' inputs read up to 249.0 ps
+instead of 44.7 ps, and the latest arrival at a load's D pin moved from 73.0 to 203.1 ps. On
+``net20559`` repair_timing may therefore act differently than in flow run 19.
+
+The test now runs in about 12 s with two sessions at a time, and needs OpenROAD and the ASAP7
+platform only, so ``make test`` runs it after the other unit tests and ``make ci`` gets it
+through ``make test``.
+
 Bad inputs
 ----------
 
-The test was run twice on inputs that must fail it:
+The test was run on these inputs, which must fail it (the first two at commit 7249de8, the rest
+at commit debe768):
 
 .. list-table::
    :header-rows: 1
@@ -296,6 +437,12 @@ The test was run twice on inputs that must fail it:
      - FAIL, exit 2, "2 buffers inserted, 3 expected" and "eco_slew_1_wide_net2 drives 21 loads, more than 20"
    * - ``--eco`` on a scratch copy of ``flow/eco.tcl`` outside the repository whose ``insert_buffer`` leaves out the first load of each group, on ``even_41`` and ``even_144``
      - FAIL, exit 2, "the old driver still drives 2 loads (load_9, load_40)" on ``even_41``, and on ``even_144`` four loads left on the old driver, one load over the limit (327.7 ps) and one other pin over, which the runner does not accept as the listed miss
+   * - ``--eco`` on a scratch copy whose trunk step never runs (its condition set to 0), all cases
+     - FAIL, exit 2, on ``scatter_300`` only: "0 trunk buffers inserted, 7 expected", "7 other pins over the slew limit after the split" (worst buffer input 648.3 ps), no FLW-0972 line, and the FLW-0973 warning in the log
+   * - ``--eco`` on a scratch copy that places each trunk buffer at its group buffer instead of halfway, all cases
+     - FAIL, exit 2, on ``scatter_300`` only: each trunk buffer 38.62 to 126.69 um from halfway, "7 other pins over the slew limit after the split" (648.9 ps at worst), and the FLW-0973 warning
+   * - ``scatter_300`` listed as a miss again while it passes (the runner's list patched in a Python session)
+     - FAIL, exit 2, "listed miss now passes in scatter_300 (take it off the list)"
 
 A missing platform folder (``--flow-home /nonexistent``) ends the session on ORD-0001 and
 fails the case with no result line.
@@ -305,7 +452,15 @@ What was not tested
 
 - Routed parasitics. The flow calls the split after reading the layout's SPEF, and this test
   uses placement estimates only, so it cannot show a load that reads over the limit only in the
-  extraction, which was the reason for the split.
+  extraction, which was the reason for the split. The scratch sessions that read a SPEF wrote
+  it from placement estimates.
+- The layout of the second round. The round was not run again with the trunk step, so it is not
+  shown that flow run 19's layout is rebuilt unchanged. The split's own edits on ``net20559``
+  stay the same when its group buffers' inputs are within the limit, but the later repairs now
+  see the split nets with estimated wires (section Trunk buffers).
+- A net whose far loads lie more than about twice a trunk buffer's reach from the driver. One
+  level of trunk buffers halves each span once, and the proc only warns (FLW-0973) if a pin is
+  still over.
 - Other cells. The driver is always a BUFx24 and the loads are always flop D pins. Loads on
   other cells, several nets split in one call, a net driven from a port or by a multi-output
   cell, and the other threshold flavors were not run.
