@@ -15,13 +15,12 @@ test:
 	python3 tests/unit/ifft/run_ifft.py
 	python3 tests/unit/output/run.py
 	python3 model/uls_model/schedule.py
+	FLOW_HOME=$(FLOW_HOME) python3 tests/unit/eco/run.py
 
 cases:
 	python3 tests/gen_cases.py
 
 # ECO net split on synthetic placed nets
-# The split breaks the run record's group and slew claims in three listed cases, so this
-# target fails and stays out of test and ci until split_slow_nets is fixed.
 .PHONY: test-eco-split
 
 test-eco-split:

@@ -76,9 +76,9 @@ Checks
      - as on the layout, with the register bits read from the ``undecided registers`` lines of sign-off's ``points.txt``; the ``only in the final netlist: scan_lockup_N`` lines are accepted when the netlist has a latch of that name, and counted
      - a copy of flow run 17's netlist with the gate in front of ``u_parser.crc[18]`` swapped from AND3 to MAJ (``make prove-undecided-mutant``); points files with an unknown line, with no lines, cut off in a name, with a bit that the RTL does not have, with a lockup latch that the netlist does not have, and with a bit that the layout removed; no points file; no netlist
    * - ``tests/unit/eco/run.py``
-     - the ECO's net split gives at most 40 loads to each buffer and leaves no pin over the slew limit, as the record of flow run 13 claims (section First round)
+     - the ECO's net split gives at most 40 loads to each buffer and leaves no pin over the slew limit, as the record of flow run 13 claims (section First round), with trunk buffers only where the first level leaves a group buffer's input over the limit
      - one openroad session per synthetic placed net (144, 41, 40 and 300 loads, and an uneven net of 108), running the procs of ``flow/eco.tcl`` on placement estimates
-     - the checker set to accept groups of at most 20, and a scratch copy of ``flow/eco.tcl`` that leaves the first load of each group on the old driver
+     - the checker set to accept groups of at most 20, and scratch copies of ``flow/eco.tcl`` that leave the first load of each group on the old driver, skip the trunk step, or place the trunk buffers at their group buffers
 
 Commands
 --------
@@ -114,10 +114,9 @@ file and on every register bit that is not proved, so a time-out or an undecided
 too.
 
 ``make test-eco-split`` runs the ECO split test, with its sessions' logs in
-``build/eco_split/``. It is not part of ``make checks``, ``make test`` or ``make ci``, because it
-fails on the one listed case (the 300-load net, whose new buffers' inputs stay over the slew
-limit) until the split checks the driver's own net. ``--eco FILE`` tests the procs of
-another copy of the ECO script, and ``--group-size`` sets the largest group the checker accepts.
+``build/eco_split/``. It needs no built layout, so it is part of ``make test`` and through it of
+``make ci``, and not of ``make checks``. ``--eco FILE`` tests the procs of another copy of the
+ECO script, and ``--group-size`` sets the largest group the checker accepts.
 
 ``hold_table.tcl`` takes the same variables. Without ``ULS_CHECK_SPEF`` both estimate the wires
 from placement.
@@ -181,8 +180,8 @@ Results
      - points file and final netlist of release 1.0 (flow run 14)
      - PASS, all 575 undecided bits proved (37 registers, the products, ``u_parser.crc`` and 9 other bits), 34 lockup latches accepted, 104 s with three jobs
    * - ``tests/unit/eco/run.py``
-     - five synthetic nets, commit 7249de8
-     - FAIL on one listed case: seven of the eight buffer inputs on the driver's net of the scattered 300 loads over the limit (up to 648.3 ps); groups at most 40 in every case; 15 to 18 s
+     - five synthetic nets, commit debe768
+     - PASS, 5 of 5: groups at most 40 in every case, seven trunk buffers on the scattered 300 loads (worst buffer input 229.5 ps, before them 648.3 ps) and none elsewhere, no pin over the limit after a split, in 11 to 12 s
 
 Flow run 13 is the closing run, on its second ECO round (``run12_eco2``, ``make checks`` at
 commit b55c13b). The RTL checks ran on the frozen RTL (readout latency 7). On flow run 17, the

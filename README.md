@@ -100,11 +100,15 @@ Open:
   are also proved on the synthesized netlist by `make prove-products` (39 registers, 771 bits)
   and on the layout's netlist by `make prove-products-layout` (755 bits; 16 bits that the
   floorplan step removed as unused are listed, not proved);
-- the second round's split of nets with too many slow loads acted on one net of one layout, and
-  nets with fewer than 41 violating loads are left to the resizer's repair (with a warning). Its
-  groups are capped at 40 loads, but on a synthetic net of 300 loads spread over the die seven
-  of the eight new buffers' inputs stay over the slew limit, because the split does not check
-  the driver's own net, so `make test-eco-split` fails (`runs/eco_split_test.rst`);
+- the second round's split of nets with slow loads has acted on one net of one layout
+  (`net20559`, four group buffers and no trunk buffer), and nets of 40 loads or fewer are left
+  to the resizer's repair (with a warning). The split now checks the driver's net and the group
+  nets on placement estimates and drives each group buffer whose input is still over the slew
+  limit through a trunk buffer halfway from the driver, and `make test-eco-split` passes on all
+  five synthetic nets. One level of trunk buffers halves each span once, so a net that reaches
+  farther only gets a warning (FLW-0973). The check leaves the split nets with estimated wires
+  for the repairs after it, and the second round has not been run again to show that flow run
+  19's layout is rebuilt unchanged (`runs/eco_split_test.rst`);
 - the flow's own shift-mode hold sessions do not time the registers behind the five clock gates
   (OpenSTA passes no rising edge through a gate whose test enable is held at 1); sign-off times
   them;
@@ -139,8 +143,8 @@ installed and fails on any tool that is missing.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan check, `signoff run --early` on the placed database, and the four-state, readout-latency, transform-slack and SLVT checks and the product proof (passed in a clean clone with an empty HOME at commit b31e2a6, 22.5 minutes at 4 threads and low priority beside the release run; 18.0 minutes at commit fa17907 at its default 10 threads) |
-| `make test` | the unit tests and the set hand-off check |
-| `make test-eco-split` | runs the ECO's split of slow nets on five synthetic placed nets; fails on one listed case (`runs/eco_split_test.rst`) |
+| `make test` | the unit tests, the ECO split test and the set hand-off check |
+| `make test-eco-split` | runs the ECO's split of slow nets on five synthetic placed nets, about 12 s, and is part of `make test` (`runs/eco_split_test.rst`) |
 | `make prove-products` | proves every product register of the synthesized netlist equal to the RTL (`make prove-products-mutant` shows it failing on a changed gate) |
 | `make prove-products-layout` | the same proof on the final layout's netlist with scan enable at 0, part of `make checks` (`make prove-products-layout-mutant` shows it failing on a changed gate) |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the model |
