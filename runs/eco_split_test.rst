@@ -311,13 +311,13 @@ pin still over the limit after that gives the warning FLW-0973. Where no pin is 
 first level, nothing more is done.
 
 We also tried ``rsz::repair_net_cmd``, the resizer's repair of a single net that repair_design
-uses, on the driver's net. On placement estimates it added two BUFx8 repeaters near the west end
-and left 250.2 ps at worst. In the scratch session with the extraction it put them at the same
-places but chose BUFx2, since their new nets had no parasitics, and left two buffer inputs at
-347.6 and 326.4 ps. Switching the estimator to placement for that repair cannot be undone within
-the session (EST-0019 on ``none``), so the split places its own trunk buffers. Their cell and
-place do not depend on the parasitics held by the session, and the session with the extraction
-gave the same edits as the unit test.
+uses, on the driver's net with repair_design's margins of 10%. On placement estimates it added
+two BUFx8 repeaters in the western third of the field and left 242.1 ps at worst. In the scratch
+session with the extraction it put them at the same places but chose BUFx2, since their new nets
+had no parasitics, and left two buffer inputs at 347.6 and 326.4 ps. Switching the estimator to
+placement for that repair cannot be undone within the session (EST-0019 on ``none``), so the
+split places its own trunk buffers. Their cell and place do not depend on the parasitics held by
+the session, and the session with the extraction gave the same edits as the unit test.
 
 ``make test-eco-split`` at commit debe768, in 11 to 12 s::
 
