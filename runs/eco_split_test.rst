@@ -421,6 +421,29 @@ The test now runs in about 12 s with two sessions at a time, and needs OpenROAD 
 platform only, so ``make test`` runs it after the other unit tests and ``make ci`` gets it
 through ``make test``.
 
+On the layout
+-------------
+
+Flow run 20 builds commit 5415f8d, whose ECO script has the split without the trunk step, from a
+clean clone (``runs/flow_runs.rst``). Once its first round had written ``run12_eco``, we ran the
+second round's functional step (``ULS_ECO_STEP=func``, ``ULS_ECO_FROM=5_route``, the round-1
+extraction as ``ULS_ECO_SPEF``, 10 threads) twice more in scratch work folders on hard links of
+the same ``5_route.odb``, ``5_route.sdc`` and ``6_final.spef``. One session sourced
+``flow/eco.tcl`` of commit 5415f8d and the other that of commit b9cdacc, with the trunk step.
+Both logs carry the same split and warnings as the run's own session::
+
+    [WARNING FLW-0955] _081152_: 1 loads over the slew limit, left to repair_design
+    [INFO FLW-0956] net20559: 144 loads split over 4 buffers
+    [WARNING FLW-0955] _081678_: 1 loads over the slew limit, left to repair_design
+    [WARNING FLW-0955] _077270_: 1 loads over the slew limit, left to repair_design
+
+No FLW-0972 or FLW-0973 line appears, and the three ``eco_func.odb`` files, the run's and the
+two scratch ones, have the same MD5 sum (9b2e3b73...). The repairs after the split therefore
+made the same edits on ``net20559``'s paths although the split nets now carry estimated wires.
+The shift and route steps start from that database and their code did not change, so the
+layout of the second round is the same with the trunk step. Each session took about 3.5
+minutes.
+
 Bad inputs
 ----------
 
@@ -454,10 +477,9 @@ What was not tested
   uses placement estimates only, so it cannot show a load that reads over the limit only in the
   extraction, which was the reason for the split. The scratch sessions that read a SPEF wrote
   it from placement estimates.
-- The layout of the second round. The round was not run again with the trunk step, so it is not
-  shown that flow run 19's layout is rebuilt unchanged. The split's own edits on ``net20559``
-  stay the same when its group buffers' inputs are within the limit, but the later repairs now
-  see the split nets with estimated wires (section Trunk buffers).
+- The rest of the second round with the trunk step. Only its functional step was run with the
+  new script on the real layout (section On the layout). That step's database was the same, so
+  the rest follows from it, but a layout whose split needs trunk buffers has not been routed.
 - A net whose far loads lie more than about twice a trunk buffer's reach from the driver. One
   level of trunk buffers halves each span once, and the proc only warns (FLW-0973) if a pin is
   still over.

@@ -106,9 +106,10 @@ Open:
   nets on placement estimates and drives each group buffer whose input is still over the slew
   limit through a trunk buffer halfway from the driver, and `make test-eco-split` passes on all
   five synthetic nets. One level of trunk buffers halves each span once, so a net that reaches
-  farther only gets a warning (FLW-0973). The check leaves the split nets with estimated wires
-  for the repairs after it, and the second round has not been run again to show that flow run
-  19's layout is rebuilt unchanged (`runs/eco_split_test.rst`);
+  farther only gets a warning (FLW-0973). On flow run 20's first-round layout the second
+  round's functional step wrote the same database, byte for byte, with the split before and
+  after this change, so the release layout does not change. No layout whose split needs trunk
+  buffers has been routed (`runs/eco_split_test.rst`);
 - the flow's own shift-mode hold sessions do not time the registers behind the five clock gates
   (OpenSTA passes no rising edge through a gate whose test enable is held at 1); sign-off times
   them;
