@@ -40,7 +40,7 @@ was built.
      - A port accepts one transfer after its reset asserts (cfg_awready, mac_tready), and table writes during a core reset are answered OKAY and lost.
      - serious
      - Every ready and valid output is gated by its domain's reset from the assertion on, and the table windows hold off during a core reset.
-     - bench runs ``reset_core``, ``reset_cfg``, ``reset_mac`` and ``reset_tx`` (each reset alone at a sub-cycle offset with a transfer pending, every write answered OKAY read back)
+     - bench runs ``reset_core``, ``reset_cfg``, ``reset_mac`` and ``reset_tx`` (each reset alone at a sub-cycle offset with a transfer pending, every write answered OKAY read back). Up to commit 81fc44a the bench marked an access cut off by the reset with an X response, which Verilator turns into a random value, so a cut-off write went unflagged on some seeds; since commit ed9996a a flag of its own marks it, and a copy of ``reset_cfg`` that forbids the cut-off fails on every seed tried (Verification, section Testbench)
    * - R-6
      - A payload stall after release empties the output FIFO and splits the PPDU on air, and an undrained PSDU blocks the next trigger.
      - serious
