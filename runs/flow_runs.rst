@@ -220,3 +220,13 @@ not run before routing. Cell area includes the SRAMs.
      - 19,158 (cells 14,232 and SRAMs 4,926, sign-off; 52.14% in the floorplan check)
      - 107,147
      - Flow run 19: the release run of release 1.1
+   * - 20
+     - both rounds, the views and the undecided proof from a clean clone of 5415f8d, full sign-off with the release bars; figures, hold page and picture equal to run 19; the tip's gate-level simulation and sign-off on its build
+     - +5.2 (sign-off, functional mode at SS)
+     - 0
+     - +7.3 (sign-off, shift mode at SS; FF +8.8)
+     - 0 (global routing)
+     - 0 (router, 58 and 49 minutes, 39.9 and 36.1 GB); sign-off: none beyond a stock block's
+     - 19,158 (cells 14,232 and SRAMs 4,926, sign-off; 52.14% in the floorplan check)
+     - 107,147
+     - Flow run 20: clean build of 5415f8d and sign-off of the tip on it

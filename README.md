@@ -31,13 +31,25 @@ the first ECO round recovers area by downsizing cells with slack to spare, and t
 strengthens weak drivers on the routed extraction and caps its net split at 40 loads
 (`runs/closure_utilization.rst`, attempt 5). Flow run 18 (`runs/flow_18_release.rst`) built
 commit e6fcb3f, with the same flow inputs, to the same database byte for byte and also passed.
-Commits after b31e2a6 add records and documents only.
+
+Commits after b31e2a6 leave the RTL, the constraints and the layout as they are. They add
+tests for the survivors of a second mutant draw (`--seed 2`), fix the testbench's handling of an
+AXI access that a clk_cfg reset cuts off (Verilator has no X, so a cut-off access read as a
+random answer and `reset_cfg` failed on some simulator seeds), and give the second ECO round's
+net split a trunk buffer where the driver's own net stays over the slew limit. The split acts
+the same on the release layout (`runs/eco_split_test.rst`, section On the layout). Flow run 20
+(`runs/flow_20_clean_build.rst`) built commit 5415f8d from a clean clone and
+gave SIGNOFF PASS with the release bars, every own check passing and every figure, the
+hold-repair page and the picture equal to run 19's. On that build, the full sign-off of commit
+03bac1c, the tip with the new tests, also gave SIGNOFF PASS with the release bars (30 checks,
+gate-level simulation with the new bench steps included). Release 1.1 stays b31e2a6.
 
 ## Targets and results
 
 Figures come from flow run 19, the release run of commit b31e2a6: sign-off `signoff run
 signoff/nukus_uls.toml -j 12 --release`, `make checks` and `make prove-undecided` on the same
-build. Bench figures are the sign-off run's.
+build. Bench figures are the sign-off run's. Flow run 20 and the sign-off of commit 03bac1c on
+its build gave every figure again.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
@@ -75,10 +87,10 @@ SS, TT and FF (setup, hold, slew and load, static drop, DRC, LVS, crossings, equ
 comparison, gate-level simulation), utilization 52.14%, hold-repair area 4.08%, scan, the clock
 trees, and the hand-off views (`make views`: GDS, LEF, Liberty for both modes at SS, TT and FF
 with an early model of each for hold at the chip, SPEF, netlist and stand-alone SDCs; the files
-in `views/` are flow run 17's, which runs 18 and 19 rebuilt equal, and sign-off's `rebuilt` passed on them). The views page
+in `views/` are flow run 17's, which runs 18 to 20 rebuilt equal, and sign-off's `rebuilt` passed on them). The views page
 (`doc/views.rst`), the integration notes (`doc/integration.rst`), the hold-repair table
 (`doc/hold_repair.rst`) and the record of the known hold risks (`runs/hold_risks.rst`) give flow
-run 17's figures, which runs 18 and 19 repeated (`runs/flow_19_release.rst`).
+run 17's figures, which runs 18 to 20 repeated (`runs/flow_19_release.rst`, `runs/flow_20_clean_build.rst`).
 
 Open:
 
