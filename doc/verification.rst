@@ -461,4 +461,5 @@ Open items
   draw, which sign-off judges, is unchanged at 27 of 30 and 17 of 20 with the same six
   survivors.
 - The last step of ``reset_core`` raises scan_mode with the functional clocks running and
-  scan_en at 0. It has run on the RTL only, not yet in sign-off's gate-level simulation.
+  scan_en at 0. Sign-off's gate-level simulation ran it on the synthesized and final netlists
+  of flow run 20 at commit 03bac1c and passed (24 of 24).
