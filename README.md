@@ -157,7 +157,7 @@ installed and fails on any tool that is missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan check, `signoff run --early` on the placed database, and the four-state, readout-latency, transform-slack and SLVT checks and the product proof (passed in a clean clone with an empty HOME at commit b31e2a6, 22.5 minutes at 4 threads and low priority beside the release run; 18.0 minutes at commit fa17907 at its default 10 threads) |
+| `make ci` | the test command: unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan check, `signoff run --early` on the placed database, and the four-state, readout-latency, transform-slack and SLVT checks and the product proof (passed in a clean clone with an empty HOME at commit ac71aae in 22.0 minutes at its default 10 threads, the ECO split test included; at commit b31e2a6, 22.5 minutes at 4 threads and low priority beside the release run) |
 | `make test` | the unit tests, the ECO split test and the set hand-off check |
 | `make test-eco-split` | runs the ECO's split of slow nets on five synthetic placed nets, about 12 s, and is part of `make test` (`runs/eco_split_test.rst`) |
 | `make prove-products` | proves every product register of the synthesized netlist equal to the RTL (`make prove-products-mutant` shows it failing on a changed gate) |
