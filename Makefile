@@ -32,8 +32,8 @@ VIEWS_INPUTS     = flow/views.tcl constraints/nukus_uls_func.sdc constraints/nuk
 
 $(STAMPS)/%.digest: FORCE
 	@mkdir -p $(STAMPS)
-	@md5sum $($(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+	@md5sum $($(shell echo $* | tr a-z A-Z)_INPUTS) > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "$* inputs changed"; fi
 
 # Synthesis
 synth: $(RESULTS)/1_synth.odb

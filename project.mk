@@ -33,15 +33,32 @@ signoff-bench:
 signoff-early: ci-flow
 	signoff run signoff/nukus_uls.toml --early $(PLACED_GP) --out build/signoff/ci_early -j $(SIGNOFF_JOBS)
 
-# The function checks and the flow run side by side.
+# The function track (unit tests, the function checks of sign-off and the simulation-based own
+# checks) runs beside the layout track (synthesis; then the flow through global placement with
+# its early sign-off, and the SLVT count and the product proof of the synthesized netlist). The
+# layout track synthesizes before anything else reads the netlist, so that no two make processes
+# build the same stage.
+PROVE_JOBS ?= $(NUM_CORES)
+
+.PHONY: ci-function ci-layout ci-synth-checks
+
 ci:
+	$(MAKE) -j2 ci-function ci-layout
+
+ci-function:
 	$(MAKE) test
-	$(MAKE) -j2 signoff-bench signoff-early
+	$(MAKE) signoff-bench
 	python3 scripts/fourstate.py
 	python3 scripts/readout_latency.py
 	python3 scripts/transform_slack.py
+
+ci-layout:
+	$(MAKE) synth
+	$(MAKE) -j2 signoff-early ci-synth-checks
+
+ci-synth-checks:
 	python3 scripts/slvt_share.py $(RESULTS)/1_2_yosys.v
-	$(MAKE) prove-products
+	$(MAKE) prove-products PROVE_JOBS=4
 
 # Own checks of the built layout
 checks:
@@ -110,7 +127,7 @@ MUTANT_REGISTER = $(shell echo '$(MUTANT_FLOP)' | sed -E 's/(\[[0-9]+\])?\$$_[A-
 prove-products: $(RESULTS)/1_synth.odb
 	libraries=$$($(ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p'); \
 	python3 scripts/prove_products.py --netlist $(RESULTS)/1_2_yosys.v --liberty $$libraries \
-	  --rtl $(PRODUCT_RTL) --work build/prove_products --jobs $(NUM_CORES)
+	  --rtl $(PRODUCT_RTL) --work build/prove_products --jobs $(PROVE_JOBS)
 
 prove-products-mutant: $(RESULTS)/1_synth.odb
 	libraries=$$($(ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p'); \
