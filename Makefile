@@ -10,7 +10,10 @@ NUM_CORES    ?= 10
 include flow/synth.mk
 include project.mk
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's stage targets name no order among themselves, so the flow's make runs one job at a
+# time even where this make runs several (a CI run at -j2 started io placement before the global
+# placement that it reads).
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(ULS_DONT_USE)"
 
@@ -90,7 +93,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/nukus_uls/$(ECO_VARIANT)
 LOGS        := $(FLOW_WORK)/logs/asap7/nukus_uls/$(FLOW_VARIANT)
-ORFS_ECO     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_ECO     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(ULS_DONT_USE)"
 
@@ -126,7 +129,7 @@ ECO_ROUNDS   ?= 2
 ECO2_VARIANT := $(FLOW_VARIANT)_eco2
 ECO2_RESULTS := $(FLOW_WORK)/results/asap7/nukus_uls/$(ECO2_VARIANT)
 ECO_LOGS     := $(FLOW_WORK)/logs/asap7/nukus_uls/$(ECO_VARIANT)
-ORFS_ECO2    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_ECO2    = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO2_VARIANT) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(ULS_DONT_USE)"
 
