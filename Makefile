@@ -187,8 +187,11 @@ $(VIEWS)/nukus_uls.lef $(VIEWS)/nukus_uls.spef &: $(VIEW_SOURCE)/6_final.odb $(S
 $(VIEW_SDCS): $(VIEWS)/nukus_uls_%.sdc: $(VIEWS)/nukus_uls.spef
 	ULS_VIEW="sdc $(subst _, ,$*)" $(VIEW_SESSION) -log $(VIEWS)/sdc_$*.log < /dev/null
 
+# The model session writes the model with lumped output tables, and the wire session times the
+# output tables again with the block's wire and writes the delivered model.
 $(VIEW_MODELS): $(VIEWS)/nukus_uls_%.lib: $(VIEWS)/nukus_uls_%.sdc
 	ULS_VIEW="model $(subst _, ,$*)" $(VIEW_SESSION) -log $(VIEWS)/model_$*.log < /dev/null
+	ULS_VIEW="wire $(subst _, ,$*)" $(VIEW_SESSION) -log $(VIEWS)/wire_$*.log < /dev/null
 
 $(VIEW_EARLY): $(VIEWS)/nukus_uls_%_early.lib: $(VIEWS)/nukus_uls_%.lib
 	ULS_VIEW="early $(subst _, ,$*)" $(VIEW_SESSION) -log $(VIEWS)/early_$*.log < /dev/null

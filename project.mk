@@ -86,9 +86,12 @@ checks:
 # same files and run side by side. The proof of the points that sign-off left undecided needs
 # its points file, so it runs after sign-off has ended. The sign-off log is printed last, also
 # when something failed. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# The views' sessions have one thread each and run VIEW_JOBS at a time.
 SIGNOFF_FLAGS ?=
+VIEW_JOBS     ?= 6
 
-signoff: final views
+signoff: final
+	$(MAKE) -j$(VIEW_JOBS) views
 	@mkdir -p $(FLOW_WORK)
 	status=0; \
 	signoff run signoff/nukus_uls.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(FLOW_WORK)/signoff.log 2>&1 & pid=$$!; \

@@ -144,6 +144,246 @@ if {$view eq "sdc"} {
   exit 0
 }
 
+# Output tables with the block's wire
+# write_timing_model times each output at the port's own load (the capacitance of the wire
+# between the driving buffer and the pin) and fills the rest of each table from the buffer's
+# lumped load, which leaves out the wire's resistance: on flow run 17 the timed arrivals lay up
+# to 12 ps above the tables with 10 fF added at a port and 49 ps with 40 fF (run record Output
+# load sweep on flow run 17). Every entry of an output's delay and transition tables at a load
+# at or above the port's own is timed here instead, with the rest of the load on the port and
+# the parasitics read again, since OpenSTA keeps the reduced model of a net from its first
+# timing and would otherwise time the added load without the wire. A delay entry takes the
+# latest arrival at the pin after the launching edge, a transition entry the pin's slowest slew
+# of that direction. Entries below the port's own load, which no load at the top can reach,
+# stay as written. The timing has the model's conditions, and each input with an arc to an
+# output launches from a virtual clock of its own. The model session writes the model with
+# lumped tables, and this session, which reads the constraints afresh, writes the delivered
+# model.
+if {$view eq "wire"} {
+  set file [open $views/nukus_uls_${mode}_${corner}_lumped.lib]
+  set model [read $file]
+  close $file
+
+  set outputs {}
+  set tables_of {}
+  set pin ""
+  set group ""
+  set direction ""
+  set related ""
+  set type ""
+  set index {}
+  set number 0
+  foreach line [split $model \n] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set own ""
+      set direction ""
+      set related ""
+      set type ""
+    }
+    regexp {^\s*direction : (\w+);} $line -> direction
+    regexp {^\s*capacitance : ([-0-9.eE+]+);} $line -> own
+    if {[regexp {^\s*(\w+)\((\w*)\)\s*\{} $line -> group] && $group eq "timing"} {
+      set related ""
+      set type ""
+    }
+    regexp {^\s*related_pin : "([^"]+)";} $line -> related
+    regexp {^\s*timing_type : (\w+);} $line -> type
+    if {[regexp {^\s*index_1\("([^"]+)"\);} $line -> index]} {
+      set index [split [string map {" " ""} $index] ,]
+    }
+    if {$direction eq "output" && $type in {rising_edge falling_edge combinational}
+        && $group in {cell_rise cell_fall rise_transition fall_transition}
+        && [regexp {^\s*values\("([^"]+)"\);} $line -> values]} {
+      set values [split [string map {" " ""} $values] ,]
+      if {$own eq "" || [llength $values] != [llength $index] || [llength $values] < 2} {
+        utl::error FLW 980 "table $group of $pin from $related has no load index or no own load\
+          in the model of $mode at $corner"
+      }
+      if {[dict exists $outputs $pin index] && [dict get $outputs $pin index] ne $index} {
+        utl::error FLW 980 "the tables of $pin have different load indices in the model of $mode at $corner"
+      }
+      dict set outputs $pin index $index
+      dict set outputs $pin own $own
+      dict lappend tables_of $pin [list $number $related $type $group $values]
+    }
+    incr number
+  }
+  if {![dict size $outputs]} {
+    utl::error FLW 980 "no output table in the model of $mode at $corner"
+  }
+
+  # The model's conditions, as the early session sets them: the delivered SDC without drivers,
+  # input delays and the resets' hold false path, and no derates.
+  set file [open $views/nukus_uls_${mode}_$corner.sdc]
+  set text [read $file]
+  close $file
+  regsub -all -line {^set_driving_cell .*$} $text {} text
+  regsub -all -line {^set_input_delay .*$} $text {} text
+  regsub -all -line {^set_false_path -hold -from \$reset_ports$} $text {} text
+  set file [open $views/nukus_uls_${mode}_${corner}_wire.sdc w]
+  puts -nonewline $file $text
+  close $file
+  read_sdc $views/nukus_uls_${mode}_${corner}_wire.sdc
+  file delete $views/nukus_uls_${mode}_${corner}_wire.sdc
+  unset_timing_derate
+  set_load 0 [all_outputs]
+  set clock_of {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict lappend clock_of [get_full_name $source] [get_name $clock]
+    }
+  }
+  dict for {pin tables} $tables_of {
+    foreach table $tables {
+      lassign $table number related type
+      if {$type eq "combinational" && ![dict exists $clock_of $related]} {
+        create_clock -name ${related}_arrival -period 1000
+        set_input_delay 0 -clock ${related}_arrival [get_ports $related]
+        dict set clock_of $related ${related}_arrival
+      }
+    }
+  }
+
+  # Latest arrival by launching clock, edge and transition, and the slowest slew, at each pin
+  proc wire_timing {pins} {
+    set timing {}
+    foreach name $pins {
+      sta::redirect_string_begin
+      report_arrival -digits 4 $name
+      set report [sta::redirect_string_end]
+      foreach line [split $report \n] {
+        if {[regexp {^\s*\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock edge \
+               rise_min rise_max fall_min fall_max]} {
+          dict set timing $name arrival $clock $edge rise $rise_max
+          dict set timing $name arrival $clock $edge fall $fall_max
+        } elseif {[string trim $line] ne "" && ![regexp {^\s*r \S+:\S+ f \S+:\S+$} $line]} {
+          utl::error FLW 981 "unread line in the arrival report of $name: $line"
+        }
+      }
+      foreach transition {rise fall} {
+        dict set timing $name slew $transition [get_property [get_ports $name] slew_max_$transition]
+      }
+    }
+    return $timing
+  }
+
+  # One round at the ports' own loads, to see that the session times what the writer timed, and
+  # one round per entry of the load index
+  set length [llength [dict get [lindex [dict values $outputs] 0] index]]
+  set rounds {}
+  for {set entry -1} {$entry < $length} {incr entry} {
+    set timed {}
+    dict for {pin data} $outputs {
+      set own [dict get $data own]
+      set added [expr {$entry < 0 ? 0.0 : [lindex [dict get $data index] $entry] - $own}]
+      if {$added >= 0.0} {
+        set_load $added [get_ports $pin]
+        lappend timed $pin
+      } else {
+        set_load 0 [get_ports $pin]
+      }
+    }
+    if {![llength $timed]} {
+      continue
+    }
+    read_spef $views/nukus_uls.spef
+    dict set rounds $entry [wire_timing $timed]
+  }
+  set_load 0 [all_outputs]
+  read_spef $views/nukus_uls.spef
+
+  proc wire_value {rounds entry pin clock_of related type group} {
+    if {$group in {rise_transition fall_transition}} {
+      return [dict get $rounds $entry $pin slew [string range $group 0 end-11]]
+    }
+    set clocks [expr {[dict exists $clock_of $related] ? [dict get $clock_of $related] : ""}]
+    if {[llength $clocks] != 1} {
+      utl::error FLW 982 "$related has [llength $clocks] clocks in the model session"
+    }
+    set clock [lindex $clocks 0]
+    set edge [expr {$type eq "falling_edge" ? "v" : "^"}]
+    set transition [string range $group 5 end]
+    if {![dict exists $rounds $entry $pin arrival $clock $edge $transition]} {
+      utl::error FLW 982 "no $transition arrival at $pin from $clock $edge in the model session"
+    }
+    set arrival [dict get $rounds $entry $pin arrival $clock $edge $transition]
+    if {![string is double -strict $arrival]} {
+      utl::error FLW 982 "no $transition arrival at $pin from $clock $edge in the model session"
+    }
+    set start [sta::time_sta_ui [[get_clocks $clock] time [expr {$edge eq "^" ? "rise" : "fall"}]]]
+    return [expr {$arrival - $start}]
+  }
+
+  set lines [split $model \n]
+  set raised 0.0
+  set raised_at ""
+  set slewed 0.0
+  set slewed_at ""
+  set entries 0
+  dict for {pin data} $outputs {
+    set index [dict get $data index]
+    set own [dict get $data own]
+    foreach table [dict get $tables_of $pin] {
+      lassign $table number related type group values
+
+      # At the port's own load the session must give the writer's figure.
+      set i 0
+      while {$i < [llength $index] - 2 && $own > [lindex $index $i+1]} {
+        incr i
+      }
+      lassign [lrange $index $i $i+1] x0 x1
+      lassign [lrange $values $i $i+1] y0 y1
+      set written [expr {$y0 + ($y1 - $y0) / ($x1 - $x0) * ($own - $x0)}]
+      set session [wire_value $rounds -1 $pin $clock_of $related $type $group]
+      if {$group in {cell_rise cell_fall} && abs($session - $written) > 0.5} {
+        utl::error FLW 983 "$group of $pin from $related is [format %.2f $written] ps in the model and\
+          [format %.2f $session] ps in the session at the port's own load, $mode at $corner"
+      }
+
+      set timed {}
+      set entry 0
+      foreach value $values load $index {
+        if {$load >= $own} {
+          set new [wire_value $rounds $entry $pin $clock_of $related $type $group]
+          if {$group in {cell_rise cell_fall}} {
+            if {$new - $value > $raised} {
+              set raised [expr {$new - $value}]
+              set raised_at "$pin $group from $related at $load fF"
+            }
+          } elseif {$new - $value > $slewed} {
+            set slewed [expr {$new - $value}]
+            set slewed_at "$pin $group at $load fF"
+          }
+          set value $new
+          incr entries
+        }
+        if {[llength $timed] && $value < [lindex $timed end] - 0.01} {
+          utl::error FLW 984 "$group of $pin from $related falls with load ([lindex $timed end] to\
+            $value at $load fF) in the model of $mode at $corner"
+        }
+        lappend timed [format %.5f $value]
+        incr entry
+      }
+      set line [lindex $lines $number]
+      if {![regsub {values\("[^"]+"\)} $line "values(\"[join $timed ,]\")" line]} {
+        utl::error FLW 980 "no values on line [expr {$number + 1}] of the model of $mode at $corner"
+      }
+      lset lines $number $line
+    }
+  }
+  puts [format "wire tables of %s at %s: %d outputs, %d entries timed, delay raised by up to %.2f ps (%s),\
+    transition by up to %.2f ps (%s)" $mode $corner [dict size $outputs] $entries $raised $raised_at \
+    $slewed $slewed_at]
+  set model [join $lines \n]
+
+  set file [open $views/nukus_uls_${mode}_$corner.lib w]
+  puts -nonewline $file "/* $header, mode $mode at corner $corner. Output delay and transition tables\
+    timed with the block's wire at every load at or above the port's own. */\n$model"
+  close $file
+  file delete $views/nukus_uls_${mode}_${corner}_lumped.lib
+  exit 0
+}
+
 # Early timing model of one mode at one corner
 # write_timing_model gives each clock-to-output and input-to-output arc the latest arrival at
 # the port, which a hold check at the top would take as the earliest. We time the earliest and
@@ -388,12 +628,8 @@ puts -nonewline $file $text
 close $file
 read_sdc $views/nukus_uls_${mode}_${corner}_model.sdc
 write_timing_model -library_name nukus_uls_${mode}_$corner -cell_name nukus_uls \
-  $views/nukus_uls_${mode}_${corner}_model.lib
+  $views/nukus_uls_${mode}_${corner}_lumped.lib
+if {![file exists $views/nukus_uls_${mode}_${corner}_lumped.lib]} {
+  utl::error FLW 985 "no timing model written for $mode at $corner"
+}
 
-set file [open $views/nukus_uls_${mode}_${corner}_model.lib]
-set model [read $file]
-close $file
-set file [open $views/nukus_uls_${mode}_$corner.lib w]
-puts -nonewline $file "/* $header, mode $mode at corner $corner */\n$model"
-close $file
-file delete $views/nukus_uls_${mode}_${corner}_model.lib
