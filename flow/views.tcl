@@ -149,16 +149,17 @@ if {$view eq "sdc"} {
 # between the driving buffer and the pin) and fills the rest of each table from the buffer's
 # lumped load, which leaves out the wire's resistance: on flow run 17 the timed arrivals lay up
 # to 12 ps above the tables with 10 fF added at a port and 49 ps with 40 fF (run record Output
-# load sweep on flow run 17). Every entry of an output's delay and transition tables at a load
-# at or above the port's own is timed here instead, with the rest of the load on the port and
-# the parasitics read again, since OpenSTA keeps the reduced model of a net from its first
-# timing and would otherwise time the added load without the wire. A delay entry takes the
-# latest arrival at the pin after the launching edge, a transition entry the pin's slowest slew
-# of that direction. Entries below the port's own load, which no load at the top can reach,
-# stay as written. The timing has the model's conditions, and each input with an arc to an
-# output launches from a virtual clock of its own. The model session writes the model with
-# lumped tables, and this session, which reads the constraints afresh, writes the delivered
-# model.
+# load sweep on flow run 17). This session times every entry of an output's delay and
+# transition tables again, with the rest of the load on the port and the parasitics read again
+# at each load, since OpenSTA keeps the reduced model of a net from its first timing and would
+# otherwise time the added load without the wire. A delay entry takes the latest arrival at the
+# pin after the launching edge, a transition entry the pin's slowest slew of that direction.
+# Each table starts at the port's own load, timed as well, and keeps the writer's loads above
+# it. Loads below the port's own, which no load at the top can reach, are left out, since an
+# entry there would bend the table between that load and the next. The timing has the model's
+# conditions, and each input with an arc to an output launches from a virtual clock of its own.
+# The model session writes the model with lumped tables, and this session, which reads the
+# constraints afresh, writes the delivered model.
 if {$view eq "wire"} {
   set file [open $views/nukus_uls_${mode}_${corner}_lumped.lib]
   set model [read $file]
@@ -276,7 +277,7 @@ if {$view eq "wire"} {
     dict for {pin data} $outputs {
       set own [dict get $data own]
       set added [expr {$entry < 0 ? 0.0 : [lindex [dict get $data index] $entry] - $own}]
-      if {$added >= 0.0} {
+      if {$entry < 0 || $added > 0.0} {
         set_load $added [get_ports $pin]
         lappend timed $pin
       } else {
@@ -340,10 +341,12 @@ if {$view eq "wire"} {
           [format %.2f $session] ps in the session at the port's own load, $mode at $corner"
       }
 
-      set timed {}
+      # The table starts at the port's own load and keeps the writer's loads above it.
+      set new_index [list [format %.5f $own]]
+      set new_values [list [format %.5f $session]]
       set entry 0
       foreach value $values load $index {
-        if {$load >= $own} {
+        if {$load > $own} {
           set new [wire_value $rounds $entry $pin $clock_of $related $type $group]
           if {$group in {cell_rise cell_fall}} {
             if {$new - $value > $raised} {
@@ -354,20 +357,24 @@ if {$view eq "wire"} {
             set slewed [expr {$new - $value}]
             set slewed_at "$pin $group at $load fF"
           }
-          set value $new
+          if {$new < [lindex $new_values end] - 0.01} {
+            utl::error FLW 984 "$group of $pin from $related falls with load ([lindex $new_values end] to\
+              $new at $load fF) in the model of $mode at $corner"
+          }
+          lappend new_index $load
+          lappend new_values [format %.5f $new]
           incr entries
         }
-        if {[llength $timed] && $value < [lindex $timed end] - 0.01} {
-          utl::error FLW 984 "$group of $pin from $related falls with load ([lindex $timed end] to\
-            $value at $load fF) in the model of $mode at $corner"
-        }
-        lappend timed [format %.5f $value]
         incr entry
       }
       set line [lindex $lines $number]
-      if {![regsub {values\("[^"]+"\)} $line "values(\"[join $timed ,]\")" line]} {
-        utl::error FLW 980 "no values on line [expr {$number + 1}] of the model of $mode at $corner"
+      set index_line [lindex $lines $number-1]
+      if {![regsub {values\("[^"]+"\)} $line "values(\"[join $new_values ,]\")" line]
+          || ![regsub {index_1\("[^"]+"\)} $index_line "index_1(\"[join $new_index {,  }]\")" index_line]} {
+        utl::error FLW 980 "no index or values on lines $number and [expr {$number + 1}] of the model of\
+          $mode at $corner"
       }
+      lset lines $number-1 $index_line
       lset lines $number $line
     }
   }
@@ -378,7 +385,7 @@ if {$view eq "wire"} {
 
   set file [open $views/nukus_uls_${mode}_$corner.lib w]
   puts -nonewline $file "/* $header, mode $mode at corner $corner. Output delay and transition tables\
-    timed with the block's wire at every load at or above the port's own. */\n$model"
+    timed with the block's wire from each port's own load up. */\n$model"
   close $file
   file delete $views/nukus_uls_${mode}_${corner}_lumped.lib
   exit 0

@@ -4,8 +4,10 @@ import argparse
 import re
 import sys
 
-# An earliest arrival below the early model means that hold at the chip reads better than it is.
+# An earliest arrival below the early model means that hold at the chip reads better than it is,
+# and a latest arrival above the late model that setup and the output budget do.
 BELOW_LIMIT_PS = 0.5
+ABOVE_LIMIT_PS = 0.5
 
 pattern = re.compile(r"^arrival (\S+) (\S+) (\S+) (\S+) (rise|fall) ([0-9.]+): earliest ([-0-9.]+) "
                      r"latest ([-0-9.]+), early model ([-0-9.]+) late model ([-0-9.]+)$")
@@ -41,6 +43,7 @@ for path in args.logs:
         early_high = max(at_load, key=lambda row: row[4] - row[6])
         offset = max(at_load, key=lambda row: abs((row[6] - row[7]) - (row[4] - row[5])))
         below = sorted({row[0] for row in at_load if row[4] - row[6] < -BELOW_LIMIT_PS})
+        above = sorted({row[0] for row in at_load if row[5] - row[7] > ABOVE_LIMIT_PS})
         print(f"{path}: {load:g} fF added, {len(timed)} outputs: "
               f"latest less late model {late_low[5] - late_low[7]:+.1f} to {late_high[5] - late_high[7]:+.1f} ps "
               f"({late_high[0]} {late_high[2]}), "
@@ -49,8 +52,10 @@ for path in args.logs:
               f"early less late table off the timed spread by at most "
               f"{abs((offset[6] - offset[7]) - (offset[4] - offset[5])):.2f} ps ({offset[0]} {offset[2]}), "
               f"{len(below)} of {len(timed)} outputs with the earliest arrival more than {BELOW_LIMIT_PS} ps below "
-              f"the early model{': ' + ' '.join(below[:6]) if below else ''}")
-        if below:
+              f"the early model{': ' + ' '.join(below[:6]) if below else ''}, "
+              f"{len(above)} of {len(timed)} with the latest arrival more than {ABOVE_LIMIT_PS} ps above "
+              f"the late model{': ' + ' '.join(above[:6]) if above else ''}")
+        if below or above:
             status = 1
     print(f"{path}: {len(ports)} outputs timed")
 
