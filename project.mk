@@ -78,7 +78,30 @@ checks:
 	ULS_CHECK_ODB=$(FINAL_RESULTS)/6_final.odb ULS_CHECK_SPEF=$(FINAL_RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
 	ULS_RUN_NAME=$(FINAL_VARIANT) openroad -no_init -no_splash -exit scripts/hold_table.tcl || status=1; \
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_views.py --views $(VIEWS) --odb $(VIEW_SOURCE)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-output-loads || status=1; \
 	$(MAKE) --no-print-directory prove-products-layout || status=1; \
+	exit $$status
+
+# Output tables of the models away from each port's own load
+# Every output of each model is timed with 0, 10 and 40 fF added on the port and the SPEF read
+# again at each load, one session per mode and corner, all six side by side, and the summary
+# fails where an earliest arrival lies more than 0.5 ps below the early model or a latest one
+# more than 0.5 ps above the model.
+.PHONY: check-output-loads
+OUTPUT_LOADS_WORK = build/output_loads
+
+check-output-loads:
+	rm -rf $(OUTPUT_LOADS_WORK); mkdir -p $(OUTPUT_LOADS_WORK)
+	status=0; pids=""; \
+	for mode in func shift; do for corner in SS TT FF; do \
+	  ULS_DB=$(VIEW_SOURCE)/6_final.odb ULS_SPEF=$(VIEWS)/nukus_uls.spef ULS_VIEWS=$(VIEWS) \
+	  ULS_MODE=$$mode ULS_CORNER=$$corner ULS_LOADS="0 10 40" ULS_CALCULATORS=dmp_ceff_elmore \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TMPDIR=/tmp \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/output_load_sweep.tcl \
+	    > $(OUTPUT_LOADS_WORK)/$${mode}_$$corner.log 2>&1 < /dev/null & pids="$$pids $$!"; \
+	done; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	python3 scripts/output_load_summary.py --loads 0 10 40 $(OUTPUT_LOADS_WORK)/*.log || status=1; \
 	exit $$status
 
 # From a clean checkout this builds the block to its final GDS, ECO included, and its views,

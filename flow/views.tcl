@@ -154,12 +154,12 @@ if {$view eq "sdc"} {
 # at each load, since OpenSTA keeps the reduced model of a net from its first timing and would
 # otherwise time the added load without the wire. A delay entry takes the latest arrival at the
 # pin after the launching edge, a transition entry the pin's slowest slew of that direction.
-# Each table starts at the port's own load, timed as well, and keeps the writer's loads above
-# it. Loads below the port's own, which no load at the top can reach, are left out, since an
-# entry there would bend the table between that load and the next. The timing has the model's
-# conditions, and each input with an arc to an output launches from a virtual clock of its own.
-# The model session writes the model with lumped tables, and this session, which reads the
-# constraints afresh, writes the delivered model.
+# Each table starts at the port's own load, below which no load at the top can reach, and
+# steps up from it as the writer's index steps from its first load, so that it keeps the
+# writer's number of entries and reaches as far beyond the port's own load. The timing has the
+# model's conditions, and each input with an arc to an output launches from a virtual clock of
+# its own. The model session writes the model with lumped tables, and this session, which reads
+# the constraints afresh, writes the delivered model.
 if {$view eq "wire"} {
   set file [open $views/nukus_uls_${mode}_${corner}_lumped.lib]
   set model [read $file]
@@ -268,30 +268,35 @@ if {$view eq "wire"} {
     return $timing
   }
 
-  # One round at the ports' own loads, to see that the session times what the writer timed, and
-  # one round per entry of the load index
+  # One round per entry of the load index. The k-th entry of a port's new index is its own load
+  # plus the k-th step of the writer's index from its first load, so the first round times every
+  # port at its own load, which must give the writer's figures.
   set length [llength [dict get [lindex [dict values $outputs] 0] index]]
   set rounds {}
-  for {set entry -1} {$entry < $length} {incr entry} {
-    set timed {}
+  for {set entry 0} {$entry < $length} {incr entry} {
     dict for {pin data} $outputs {
-      set own [dict get $data own]
-      set added [expr {$entry < 0 ? 0.0 : [lindex [dict get $data index] $entry] - $own}]
-      if {$entry < 0 || $added > 0.0} {
-        set_load $added [get_ports $pin]
-        lappend timed $pin
-      } else {
-        set_load 0 [get_ports $pin]
+      set index [dict get $data index]
+      if {[llength $index] != $length} {
+        utl::error FLW 980 "$pin has [llength $index] loads in its tables and another output $length\
+          in the model of $mode at $corner"
       }
-    }
-    if {![llength $timed]} {
-      continue
+      set_load [expr {[lindex $index $entry] - [lindex $index 0]}] [get_ports $pin]
     }
     read_spef $views/nukus_uls.spef
-    dict set rounds $entry [wire_timing $timed]
+    dict set rounds $entry [wire_timing [dict keys $outputs]]
   }
   set_load 0 [all_outputs]
   read_spef $views/nukus_uls.spef
+
+  proc table_value {index values load} {
+    set segment 0
+    while {$segment < [llength $index] - 2 && $load > [lindex $index $segment+1]} {
+      incr segment
+    }
+    lassign [lrange $index $segment $segment+1] x0 x1
+    lassign [lrange $values $segment $segment+1] y0 y1
+    return [expr {$y0 + ($y1 - $y0) / ($x1 - $x0) * ($load - $x0)}]
+  }
 
   proc wire_value {rounds entry pin clock_of related type group} {
     if {$group in {rise_transition fall_transition}} {
@@ -328,43 +333,37 @@ if {$view eq "wire"} {
       lassign $table number related type group values
 
       # At the port's own load the session must give the writer's figure.
-      set i 0
-      while {$i < [llength $index] - 2 && $own > [lindex $index $i+1]} {
-        incr i
-      }
-      lassign [lrange $index $i $i+1] x0 x1
-      lassign [lrange $values $i $i+1] y0 y1
-      set written [expr {$y0 + ($y1 - $y0) / ($x1 - $x0) * ($own - $x0)}]
-      set session [wire_value $rounds -1 $pin $clock_of $related $type $group]
+      set session [wire_value $rounds 0 $pin $clock_of $related $type $group]
+      set written [table_value $index $values $own]
       if {$group in {cell_rise cell_fall} && abs($session - $written) > 0.5} {
         utl::error FLW 983 "$group of $pin from $related is [format %.2f $written] ps in the model and\
           [format %.2f $session] ps in the session at the port's own load, $mode at $corner"
       }
 
-      # The table starts at the port's own load and keeps the writer's loads above it.
-      set new_index [list [format %.5f $own]]
-      set new_values [list [format %.5f $session]]
+      # The new table: the port's own load plus each step of the writer's index
+      set new_index {}
+      set new_values {}
       set entry 0
-      foreach value $values load $index {
-        if {$load > $own} {
-          set new [wire_value $rounds $entry $pin $clock_of $related $type $group]
-          if {$group in {cell_rise cell_fall}} {
-            if {$new - $value > $raised} {
-              set raised [expr {$new - $value}]
-              set raised_at "$pin $group from $related at $load fF"
-            }
-          } elseif {$new - $value > $slewed} {
-            set slewed [expr {$new - $value}]
-            set slewed_at "$pin $group at $load fF"
+      foreach load $index {
+        set total [expr {$own + $load - [lindex $index 0]}]
+        set new [wire_value $rounds $entry $pin $clock_of $related $type $group]
+        set change [expr {$new - [table_value $index $values $total]}]
+        if {$group in {cell_rise cell_fall}} {
+          if {$change > $raised} {
+            set raised $change
+            set raised_at "$pin $group from $related at [format %.2f $total] fF"
           }
-          if {$new < [lindex $new_values end] - 0.01} {
-            utl::error FLW 984 "$group of $pin from $related falls with load ([lindex $new_values end] to\
-              $new at $load fF) in the model of $mode at $corner"
-          }
-          lappend new_index $load
-          lappend new_values [format %.5f $new]
-          incr entries
+        } elseif {$change > $slewed} {
+          set slewed $change
+          set slewed_at "$pin $group at [format %.2f $total] fF"
         }
+        if {[llength $new_values] && $new < [lindex $new_values end] - 0.01} {
+          utl::error FLW 984 "$group of $pin from $related falls with load ([lindex $new_values end] to\
+            $new at $total fF) in the model of $mode at $corner"
+        }
+        lappend new_index [format %.5f $total]
+        lappend new_values [format %.5f $new]
+        incr entries
         incr entry
       }
       set line [lindex $lines $number]
@@ -385,7 +384,7 @@ if {$view eq "wire"} {
 
   set file [open $views/nukus_uls_${mode}_$corner.lib w]
   puts -nonewline $file "/* $header, mode $mode at corner $corner. Output delay and transition tables\
-    timed with the block's wire from each port's own load up. */\n$model"
+    timed with the block's wire, from each port's own load up. */\n$model"
   close $file
   file delete $views/nukus_uls_${mode}_${corner}_lumped.lib
   exit 0

@@ -14,6 +14,8 @@ pattern = re.compile(r"^arrival (\S+) (\S+) (\S+) (\S+) (rise|fall) ([0-9.]+): e
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("logs", nargs="+")
+parser.add_argument("--loads", nargs="+", type=float, default=[],
+                    help="added loads in fF that every log must have timed")
 args = parser.parse_args()
 
 status = 0
@@ -31,6 +33,10 @@ for path in args.logs:
         status = 1
         continue
     ports = {row[0] for row in rows}
+    missing = sorted(set(args.loads) - {row[3] for row in rows})
+    if missing:
+        print(f"OUTPUT_LOADS FAIL: {path}: nothing timed at {' '.join(f'{load:g}' for load in missing)} fF")
+        status = 1
     for load in sorted({row[3] for row in rows}):
         at_load = [row for row in rows if row[3] == load]
         timed = {row[0] for row in at_load}

@@ -157,7 +157,7 @@ installed and fails on any tool that is missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan check, `signoff run --early` on the placed database, and the four-state, readout-latency, transform-slack and SLVT checks and the product proof (passed in a clean clone with an empty HOME at commit ac71aae in 22.0 minutes at its default 10 threads, the ECO split test included; at commit b31e2a6, 22.5 minutes at 4 threads and low priority beside the release run) |
+| `make ci` | the test command, in two tracks side by side: the unit tests, `signoff run --only lock,design,bench,coverage,mutants` and the four-state, readout-latency and transform-slack checks; and synthesis, then the flow through global placement with its floorplan check and `signoff run --early` on the placed database beside the SLVT count and the product proof (passed in a clean clone with an empty HOME at commit 0cd1f90 in 18.8 minutes at its default 10 threads, beside a one-thread view session of our own; before the tracks, 22.0 minutes at commit ac71aae) |
 | `make test` | the unit tests, the ECO split test and the set hand-off check |
 | `make test-eco-split` | runs the ECO's split of slow nets on five synthetic placed nets, about 12 s, and is part of `make test` (`runs/eco_split_test.rst`) |
 | `make prove-products` | proves every product register of the synthesized netlist equal to the RTL (`make prove-products-mutant` shows it failing on a changed gate) |
