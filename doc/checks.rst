@@ -59,6 +59,10 @@ Checks
      - the delivered SDCs stand alone and give the project SDCs' constraints; the shift models have clk_scan on all four clock pins; the functional models' insertion and port timing agree with a session on the final database; each early model has its model's pins and arcs, no delay above the model's, and the session's earliest arrival at the outputs within 0.5 ps
      - OpenSTA sessions per mode and corner on the final netlist and the views of ``make views``
      - an SDC with one reference register moved and one with its ``source`` line back, a functional model written with the port drivers, a shift model with clk_scan on clk_core only, an earlier abstract with supply shapes outside its pins, and early models that were missing, cut short, raised above the model at one value, the late model renamed, or short of a reset arc (the views page lists them)
+   * - ``output_load_summary.py`` (``make check-output-loads``)
+     - away from each port's own load, every output of the six models and early models lies within 0.5 ps of the block's timed arrival: no latest arrival more than 0.5 ps above the model and no earliest more than 0.5 ps below the early model, with 0, 10 and 40 fF added on every output
+     - ``scripts/output_load_sweep.tcl``, one OpenROAD session per mode and corner, all six side by side, on the final database with the views' SPEF read again after each load is set (``dmp_ceff_elmore``); the summary fails on a load or an output that a log did not time
+     - the models of release 1.1, whose output tables follow the driving buffer's lumped load (func at FF: 115 of 117 outputs more than 0.5 ps above the model with 10 fF added, 117 of 117 with 40 fF)
    * - ``scan_shift.py``
      - every chain shifts without losing or corrupting a bit
      - Icarus on the scan paths of the stitched layout, cut out with their clock trees, clock gates and scan-enable buffers, shifting a random pattern for the longest chain plus 128 cycles

@@ -153,28 +153,42 @@ if {$view eq "sdc"} {
 # transition tables again, with the rest of the load on the port and the parasitics read again
 # at each load, since OpenSTA keeps the reduced model of a net from its first timing and would
 # otherwise time the added load without the wire. A delay entry takes the latest arrival at the
-# pin after the launching edge, a transition entry the pin's slowest slew of that direction.
+# pin after the launching edge, a transition entry the pin's slowest slew of that direction,
+# and the earliest arrival at each entry goes to the early session in a file of its own.
+#
 # Each table starts at the port's own load, below which no load at the top can reach, and
-# steps up from it as the writer's index steps from its first load, so that it keeps the
-# writer's number of entries and reaches as far beyond the port's own load. The timing has the
-# model's conditions, and each input with an arc to an output launches from a virtual clock of
-# its own. The model session writes the model with lumped tables, and this session, which reads
-# the constraints afresh, writes the delivered model.
+# steps up from it as the writer's index steps from its first load, with two more loads in
+# each of the writer's steps. Between the writer's loads the timed arrivals left a straight
+# line by up to 2.0 ps (40 fF added at SS on cfg_bresp[0]), and by 1.0 ps with the steps cut in
+# three; most of that is a step of 2.4 ps in the delay calculation between 42 and 43 fF added,
+# which no table follows between its loads. The tables name a template of their own with that
+# many loads. The timing has the model's conditions, and each input with an arc to
+# an output launches from a virtual clock of its own. The model session writes the model with
+# lumped tables, and this session, which reads the constraints afresh, writes the delivered
+# model.
+set wire_divisions 3
+
 if {$view eq "wire"} {
   set file [open $views/nukus_uls_${mode}_${corner}_lumped.lib]
   set model [read $file]
   close $file
 
+  # Output tables of the writer, and its templates
   set outputs {}
   set tables_of {}
+  set templates {}
   set pin ""
   set group ""
   set direction ""
   set related ""
   set type ""
   set index {}
+  set template ""
   set number 0
   foreach line [split $model \n] {
+    if {[regexp {^\s*lu_table_template\((\w+)\)} $line -> template]} {
+      set group lu_table_template
+    }
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
       set own ""
       set direction ""
@@ -183,7 +197,7 @@ if {$view eq "wire"} {
     }
     regexp {^\s*direction : (\w+);} $line -> direction
     regexp {^\s*capacitance : ([-0-9.eE+]+);} $line -> own
-    if {[regexp {^\s*(\w+)\((\w*)\)\s*\{} $line -> group] && $group eq "timing"} {
+    if {[regexp {^\s*(\w+)\((\w*)\)\s*\{} $line -> group argument] && $group eq "timing"} {
       set related ""
       set type ""
     }
@@ -191,26 +205,43 @@ if {$view eq "wire"} {
     regexp {^\s*timing_type : (\w+);} $line -> type
     if {[regexp {^\s*index_1\("([^"]+)"\);} $line -> index]} {
       set index [split [string map {" " ""} $index] ,]
+      if {$group eq "lu_table_template"} {
+        dict set templates $template $index
+      }
     }
     if {$direction eq "output" && $type in {rising_edge falling_edge combinational}
         && $group in {cell_rise cell_fall rise_transition fall_transition}
         && [regexp {^\s*values\("([^"]+)"\);} $line -> values]} {
       set values [split [string map {" " ""} $values] ,]
-      if {$own eq "" || [llength $values] != [llength $index] || [llength $values] < 2} {
-        utl::error FLW 980 "table $group of $pin from $related has no load index or no own load\
-          in the model of $mode at $corner"
+      if {$own eq "" || [llength $values] != [llength $index] || [llength $values] < 2
+          || ![dict exists $templates $argument] || [dict get $templates $argument] ne $index} {
+        utl::error FLW 980 "table $group of $pin from $related has no load index of its template or no\
+          own load in the model of $mode at $corner"
       }
       if {[dict exists $outputs $pin index] && [dict get $outputs $pin index] ne $index} {
         utl::error FLW 980 "the tables of $pin have different load indices in the model of $mode at $corner"
       }
       dict set outputs $pin index $index
       dict set outputs $pin own $own
+      dict set outputs $pin template $argument
       dict lappend tables_of $pin [list $number $related $type $group $values]
     }
     incr number
   }
   if {![dict size $outputs]} {
     utl::error FLW 980 "no output table in the model of $mode at $corner"
+  }
+
+  # Steps of the new tables from the port's own load: the writer's steps in thirds
+  proc wire_steps {index divisions} {
+    set steps {}
+    foreach x0 [lrange $index 0 end-1] x1 [lrange $index 1 end] {
+      for {set part 0} {$part < $divisions} {incr part} {
+        lappend steps [expr {$x0 - [lindex $index 0] + ($x1 - $x0) * $part / double($divisions)}]
+      }
+    }
+    lappend steps [expr {[lindex $index end] - [lindex $index 0]}]
+    return $steps
   }
 
   # The model's conditions, as the early session sets them: the delivered SDC without drivers,
@@ -245,7 +276,8 @@ if {$view eq "wire"} {
     }
   }
 
-  # Latest arrival by launching clock, edge and transition, and the slowest slew, at each pin
+  # Earliest and latest arrival by launching clock, edge and transition, and the slowest slew,
+  # at each pin
   proc wire_timing {pins} {
     set timing {}
     foreach name $pins {
@@ -255,8 +287,8 @@ if {$view eq "wire"} {
       foreach line [split $report \n] {
         if {[regexp {^\s*\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock edge \
                rise_min rise_max fall_min fall_max]} {
-          dict set timing $name arrival $clock $edge rise $rise_max
-          dict set timing $name arrival $clock $edge fall $fall_max
+          dict set timing $name arrival $clock $edge rise [list $rise_min $rise_max]
+          dict set timing $name arrival $clock $edge fall [list $fall_min $fall_max]
         } elseif {[string trim $line] ne "" && ![regexp {^\s*r \S+:\S+ f \S+:\S+$} $line]} {
           utl::error FLW 981 "unread line in the arrival report of $name: $line"
         }
@@ -268,19 +300,19 @@ if {$view eq "wire"} {
     return $timing
   }
 
-  # One round per entry of the load index. The k-th entry of a port's new index is its own load
-  # plus the k-th step of the writer's index from its first load, so the first round times every
-  # port at its own load, which must give the writer's figures.
+  # One round per load of the new index. The first round times every port at its own load,
+  # which must give the writer's figures.
   set length [llength [dict get [lindex [dict values $outputs] 0] index]]
+  set count [expr {($length - 1) * $wire_divisions + 1}]
   set rounds {}
-  for {set entry 0} {$entry < $length} {incr entry} {
+  for {set entry 0} {$entry < $count} {incr entry} {
     dict for {pin data} $outputs {
       set index [dict get $data index]
       if {[llength $index] != $length} {
         utl::error FLW 980 "$pin has [llength $index] loads in its tables and another output $length\
           in the model of $mode at $corner"
       }
-      set_load [expr {[lindex $index $entry] - [lindex $index 0]}] [get_ports $pin]
+      set_load [lindex [wire_steps $index $wire_divisions] $entry] [get_ports $pin]
     }
     read_spef $views/nukus_uls.spef
     dict set rounds $entry [wire_timing [dict keys $outputs]]
@@ -298,9 +330,12 @@ if {$view eq "wire"} {
     return [expr {$y0 + ($y1 - $y0) / ($x1 - $x0) * ($load - $x0)}]
   }
 
+  # Earliest and latest arrival of a delay table's arc, or the slew of a transition table, after
+  # the launching edge
   proc wire_value {rounds entry pin clock_of related type group} {
     if {$group in {rise_transition fall_transition}} {
-      return [dict get $rounds $entry $pin slew [string range $group 0 end-11]]
+      set slew [dict get $rounds $entry $pin slew [string range $group 0 end-11]]
+      return [list $slew $slew]
     }
     set clocks [expr {[dict exists $clock_of $related] ? [dict get $clock_of $related] : ""}]
     if {[llength $clocks] != 1} {
@@ -312,12 +347,15 @@ if {$view eq "wire"} {
     if {![dict exists $rounds $entry $pin arrival $clock $edge $transition]} {
       utl::error FLW 982 "no $transition arrival at $pin from $clock $edge in the model session"
     }
-    set arrival [dict get $rounds $entry $pin arrival $clock $edge $transition]
-    if {![string is double -strict $arrival]} {
-      utl::error FLW 982 "no $transition arrival at $pin from $clock $edge in the model session"
-    }
     set start [sta::time_sta_ui [[get_clocks $clock] time [expr {$edge eq "^" ? "rise" : "fall"}]]]
-    return [expr {$arrival - $start}]
+    set times {}
+    foreach arrival [dict get $rounds $entry $pin arrival $clock $edge $transition] {
+      if {![string is double -strict $arrival]} {
+        utl::error FLW 982 "no $transition arrival at $pin from $clock $edge in the model session"
+      }
+      lappend times [expr {$arrival - $start}]
+    }
+    return $times
   }
 
   set lines [split $model \n]
@@ -326,28 +364,30 @@ if {$view eq "wire"} {
   set slewed 0.0
   set slewed_at ""
   set entries 0
+  set earliest_tables {}
   dict for {pin data} $outputs {
     set index [dict get $data index]
     set own [dict get $data own]
+    set steps [wire_steps $index $wire_divisions]
     foreach table [dict get $tables_of $pin] {
       lassign $table number related type group values
 
       # At the port's own load the session must give the writer's figure.
-      set session [wire_value $rounds 0 $pin $clock_of $related $type $group]
+      set session [lindex [wire_value $rounds 0 $pin $clock_of $related $type $group] 1]
       set written [table_value $index $values $own]
       if {$group in {cell_rise cell_fall} && abs($session - $written) > 0.5} {
         utl::error FLW 983 "$group of $pin from $related is [format %.2f $written] ps in the model and\
           [format %.2f $session] ps in the session at the port's own load, $mode at $corner"
       }
 
-      # The new table: the port's own load plus each step of the writer's index
       set new_index {}
       set new_values {}
+      set earliest_values {}
       set entry 0
-      foreach load $index {
-        set total [expr {$own + $load - [lindex $index 0]}]
-        set new [wire_value $rounds $entry $pin $clock_of $related $type $group]
-        set change [expr {$new - [table_value $index $values $total]}]
+      foreach step $steps {
+        set total [expr {$own + $step}]
+        lassign [wire_value $rounds $entry $pin $clock_of $related $type $group] earliest latest
+        set change [expr {$latest - [table_value $index $values $total]}]
         if {$group in {cell_rise cell_fall}} {
           if {$change > $raised} {
             set raised $change
@@ -357,34 +397,69 @@ if {$view eq "wire"} {
           set slewed $change
           set slewed_at "$pin $group at [format %.2f $total] fF"
         }
-        if {[llength $new_values] && $new < [lindex $new_values end] - 0.01} {
+        if {[llength $new_values] && $latest < [lindex $new_values end] - 0.01} {
           utl::error FLW 984 "$group of $pin from $related falls with load ([lindex $new_values end] to\
-            $new at $total fF) in the model of $mode at $corner"
+            $latest at $total fF) in the model of $mode at $corner"
         }
         lappend new_index [format %.5f $total]
-        lappend new_values [format %.5f $new]
+        lappend new_values [format %.5f $latest]
+        lappend earliest_values [format %.5f $earliest]
         incr entries
         incr entry
       }
-      set line [lindex $lines $number]
-      set index_line [lindex $lines $number-1]
-      if {![regsub {values\("[^"]+"\)} $line "values(\"[join $new_values ,]\")" line]
-          || ![regsub {index_1\("[^"]+"\)} $index_line "index_1(\"[join $new_index {,  }]\")" index_line]} {
-        utl::error FLW 980 "no index or values on lines $number and [expr {$number + 1}] of the model of\
-          $mode at $corner"
+      if {$group in {cell_rise cell_fall}} {
+        dict set earliest_tables [list $pin $related $type [string range $group 5 end]] $earliest_values
       }
+      set template_line [lindex $lines $number-2]
+      set index_line [lindex $lines $number-1]
+      set line [lindex $lines $number]
+      if {![regsub {values\("[^"]+"\)} $line "values(\"[join $new_values ,]\")" line]
+          || ![regsub {index_1\("[^"]+"\)} $index_line "index_1(\"[join $new_index {,  }]\")" index_line]
+          || ![regsub "${group}\\((\\w+)\\)" $template_line "${group}(wire_\\1)" template_line]} {
+        utl::error FLW 980 "no template, index or values on lines [expr {$number - 1}] to\
+          [expr {$number + 1}] of the model of $mode at $corner"
+      }
+      lset lines $number-2 $template_line
       lset lines $number-1 $index_line
       lset lines $number $line
     }
   }
-  puts [format "wire tables of %s at %s: %d outputs, %d entries timed, delay raised by up to %.2f ps (%s),\
-    transition by up to %.2f ps (%s)" $mode $corner [dict size $outputs] $entries $raised $raised_at \
-    $slewed $slewed_at]
-  set model [join $lines \n]
+
+  # A template for each template of the writer that the new tables use, after the writer's
+  set used [lsort -unique [lmap data [dict values $outputs] {dict get $data template}]]
+  set text {}
+  set added 0
+  foreach line $lines {
+    lappend text $line
+    if {[regexp {^(\s*)\}$} $line -> indent] && [info exists open_template]} {
+      if {$open_template in $used} {
+        set steps [wire_steps [dict get $templates $open_template] $wire_divisions]
+        set first [lindex [dict get $templates $open_template] 0]
+        lappend text "${indent}lu_table_template(wire_$open_template) \{"
+        lappend text "${indent}  variable_1 : total_output_net_capacitance;"
+        lappend text "${indent}  index_1(\"[join [lmap step $steps {format %.5f [expr {$first + $step}]}] {,  }]\");"
+        lappend text "${indent}\}"
+        incr added
+      }
+      unset open_template
+    }
+    if {[regexp {^\s*lu_table_template\((\w+)\)} $line -> name]} {
+      set open_template $name
+    }
+  }
+  if {$added != [llength $used]} {
+    utl::error FLW 980 "$added of [llength $used] table templates added to the model of $mode at $corner"
+  }
+  puts [format "wire tables of %s at %s: %d outputs, %d entries timed at %d loads each, delay raised by up\
+    to %.2f ps (%s), transition by up to %.2f ps (%s)" $mode $corner [dict size $outputs] $entries $count \
+    $raised $raised_at $slewed $slewed_at]
 
   set file [open $views/nukus_uls_${mode}_$corner.lib w]
   puts -nonewline $file "/* $header, mode $mode at corner $corner. Output delay and transition tables\
-    timed with the block's wire, from each port's own load up. */\n$model"
+    timed with the block's wire, from each port's own load up. */\n[join $text \n]"
+  close $file
+  set file [open $views/nukus_uls_${mode}_${corner}_earliest.tcl w]
+  puts $file $earliest_tables
   close $file
   file delete $views/nukus_uls_${mode}_${corner}_lumped.lib
   exit 0
@@ -392,35 +467,27 @@ if {$view eq "wire"} {
 
 # Early timing model of one mode at one corner
 # write_timing_model gives each clock-to-output and input-to-output arc the latest arrival at
-# the port, which a hold check at the top would take as the earliest. We time the earliest and
-# the latest arrival under the model's conditions and move every delay table of the model by
-# their difference. Each output is driven by one buffer, so the two tables differ only by that
-# buffer's input slew.
+# the port, which a hold check at the top would take as the earliest. The wire session above
+# timed the earliest arrival at every load of each delay table, and the early model is the
+# model with those arrivals in its clock-to-output and reset arc delay tables. This session
+# times the outputs again at their own loads and stops when its latest or earliest arrival
+# differs from the model's or the wire session's by more than 0.5 ps, since it would then not
+# be timing what they timed.
 if {$view eq "early"} {
-  proc table_value {index values load} {
-    if {[llength $index] < 2} {
-      return [lindex $values 0]
-    }
-    set segment 0
-    while {$segment < [llength $index] - 2 && $load > [lindex $index $segment+1]} {
-      incr segment
-    }
-    lassign [lrange $index $segment $segment+1] x0 x1
-    lassign [lrange $values $segment $segment+1] y0 y1
-    return [expr {$y0 + ($y1 - $y0) / ($x1 - $x0) * ($load - $x0)}]
-  }
-
   set file [open $views/nukus_uls_${mode}_$corner.lib]
   set model [read $file]
+  close $file
+  set file [open $views/nukus_uls_${mode}_${corner}_earliest.tcl]
+  set earliest_tables [string trim [read $file]]
   close $file
 
   # Delay tables of the model at each output's own load
   set tables {}
-  set loads {}
-  set reach {}
   set inputs {}
   set pin ""
   set group ""
+  set related ""
+  set type ""
   foreach line [split $model \n] {
     regexp {^\s*pin\("([^"]+)"\)} $line -> pin
     regexp {^\s*capacitance : ([-0-9.eE+]+);} $line -> load
@@ -436,17 +503,23 @@ if {$view eq "early"} {
     if {$group in {cell_rise cell_fall} && $type in {rising_edge falling_edge combinational}
         && [regexp {^\s*values\("([^"]+)"\);} $line -> values]} {
       set values [split [string map {" " ""} $values] ,]
-      dict set tables [list $pin $related $type [string range $group 5 end]] \
-        [table_value [expr {[llength $values] > 1 ? $index : ""}] $values $load]
-      dict set loads $pin $load
-      dict set reach $pin [expr {[llength $values] > 1 ? [lindex $index end] : $load}]
+      set key [list $pin $related $type [string range $group 5 end]]
+      if {![dict exists $earliest_tables $key]} {
+        utl::error FLW 968 "no earliest arrivals for $key from the wire session of $mode at $corner"
+      }
+      if {abs([lindex $index 0] - $load) > 1e-4} {
+        utl::error FLW 970 "the table $key starts at [lindex $index 0] fF, not at the port's own load\
+          $load fF, in the model of $mode at $corner"
+      }
+      dict set tables $key [list [lindex $values 0] [lindex [dict get $earliest_tables $key] 0]]
       if {$type eq "combinational"} {
         lappend inputs $related
       }
     }
   }
-  if {![dict size $tables]} {
-    utl::error FLW 965 "no clock-to-output table in the model of $mode at $corner"
+  if {![dict size $tables] || [dict size $tables] != [dict size $earliest_tables]} {
+    utl::error FLW 965 "[dict size $tables] delay tables in the model and [dict size $earliest_tables]\
+      from the wire session of $mode at $corner"
   }
 
   # The model's conditions: the delivered SDC without drivers, input delays, output loads and
@@ -474,53 +547,33 @@ if {$view eq "early"} {
   }
 
   # Earliest and latest arrival at every output, by launching clock edge
-  proc output_arrivals {} {
-    set arrivals {}
-    foreach port [all_outputs] {
-      set name [get_full_name $port]
-      sta::redirect_string_begin
-      report_arrival -digits 4 $name
-      set report [sta::redirect_string_end]
-      foreach line [split $report \n] {
-        if {[regexp {^\s*\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock edge \
-               rise_min rise_max fall_min fall_max]} {
-          dict set arrivals $name $clock $edge rise [list $rise_min $rise_max]
-          dict set arrivals $name $clock $edge fall [list $fall_min $fall_max]
-        } elseif {[string trim $line] ne "" && ![regexp {^\s*r \S+:\S+ f \S+:\S+$} $line]} {
-          utl::error FLW 966 "unread line in the arrival report of $name: $line"
-        }
+  set arrivals {}
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    sta::redirect_string_begin
+    report_arrival -digits 4 $name
+    set report [sta::redirect_string_end]
+    foreach line [split $report \n] {
+      if {[regexp {^\s*\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock edge \
+             rise_min rise_max fall_min fall_max]} {
+        dict set arrivals $name $clock $edge rise [list $rise_min $rise_max]
+        dict set arrivals $name $clock $edge fall [list $fall_min $fall_max]
+      } elseif {[string trim $line] ne "" && ![regexp {^\s*r \S+:\S+ f \S+:\S+$} $line]} {
+        utl::error FLW 966 "unread line in the arrival report of $name: $line"
       }
     }
-    return $arrivals
   }
-  set arrivals [output_arrivals]
 
-  # The same at the last load of each output's tables, to see how far the difference of the
-  # earliest and latest arrival moves with load
-  dict for {pin load} $loads {
-    set_load [expr {max(0.0, [dict get $reach $pin] - $load)}] [get_ports $pin]
-  }
-  set loaded [output_arrivals]
-
-  # And halfway, to see whether that move is a straight line in the load
-  dict for {pin load} $loads {
-    set_load [expr {max(0.0, ([dict get $reach $pin] - $load) / 2.0)}] [get_ports $pin]
-  }
-  set halfway [output_arrivals]
-  set_load 0 [all_outputs]
-
-  # Offset of each table: the earliest arrival less the model's value at the output's load
   set clock_of {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
       dict lappend clock_of [get_full_name $source] [get_name $clock]
     }
   }
-  set offsets {}
   set largest 0.0
-  set largest_drift 0.0
   dict for {key value} $tables {
     lassign $key pin related type transition
+    lassign $value model_latest wire_earliest
     if {$type eq "combinational"} {
       set clocks [list ${related}_arrival]
       set edge "^"
@@ -542,50 +595,31 @@ if {$view eq "early"} {
     }
     set earliest [expr {$earliest - $start}]
     set latest [expr {$latest - $start}]
-    if {abs($latest - $value) > 0.5} {
+    if {abs($latest - $model_latest) > 0.5} {
       utl::error FLW 969 "latest $transition arrival at $pin from $related is [format %.2f $latest] ps in\
-        the session and [format %.2f $value] ps in the model of $mode at $corner"
+        the session and [format %.2f $model_latest] ps in the model of $mode at $corner"
     }
-
-    # The difference of the earliest and latest arrival moves with the load only through the
-    # input slew of the one buffer that drives each output, by up to 0.53 ps over a table at SS
-    # on run 11. The offset follows it in a straight line from the port's own load to the
-    # table's last load, which holds while the move is straight halfway too.
-    lassign [dict get $loaded $pin $clock $edge $transition] earliest_loaded latest_loaded
-    lassign [dict get $halfway $pin $clock $edge $transition] earliest_halfway latest_halfway
-    set move [expr {($earliest_loaded - $latest_loaded) - ($earliest - $latest)}]
-    set bend [expr {abs(($earliest_halfway - $latest_halfway) - ($earliest - $latest) - $move / 2.0)}]
-    if {$bend > 0.5} {
-      utl::error FLW 970 "the earliest $transition arrival at $pin from $related moves [format %.2f $bend] ps\
-        off a straight line against the latest between no load and [dict get $reach $pin] fF in the model\
-        of $mode at $corner"
+    if {abs($earliest - $wire_earliest) > 0.5} {
+      utl::error FLW 969 "earliest $transition arrival at $pin from $related is [format %.2f $earliest] ps in\
+        the session and [format %.2f $wire_earliest] ps in the wire session of $mode at $corner"
     }
-    set drift [expr {abs($move)}]
-    set largest_drift [expr {max($largest_drift, $drift)}]
-    set reach_load [expr {[dict get $reach $pin] - [dict get $loads $pin]}]
-    set slope [expr {$reach_load > 0 ? $move / $reach_load : 0.0}]
-
-    # A port with a single path keeps the late table rather than take on its interpolation error.
-    set offset [expr {$earliest - $value}]
-    dict set offsets $key [list $offset $slope [dict get $loads $pin]]
-    set largest [expr {min($largest, $offset)}]
-    puts [format "early %s from %s %s %s: earliest %.2f, latest %.2f, model %.2f, drift %.2f ps, bend %.2f ps" \
-      $pin $related $type $transition $earliest $latest $value $drift $bend]
+    set largest [expr {max($largest, $latest - $earliest)}]
+    puts [format "early %s from %s %s %s: earliest %.2f, latest %.2f, model %.2f, wire session %.2f ps" \
+      $pin $related $type $transition $earliest $latest $model_latest $wire_earliest]
   }
-  puts [format "early model of %s at %s: %d delay tables, lowered by up to %.2f ps, drift up to %.2f ps" \
-    $mode $corner [dict size $offsets] [expr {-$largest}] $largest_drift]
+  puts [format "early model of %s at %s: %d delay tables, up to %.2f ps below the model at the own load" \
+    $mode $corner [dict size $tables] $largest]
 
-  # The early model: the late model's text with its delay tables moved
+  # The early model: the late model's text with the earliest arrivals in its delay tables
   set text "/* $header, mode $mode at corner $corner. Early model for read_liberty -min, derived\
-    from nukus_uls_${mode}_$corner.lib: each clock-to-output and input-to-output delay table is\
-    moved by the earliest less the latest arrival at its port, both timed under the model's\
-    conditions at the port's own load, and by the change of that difference up to the table's\
-    last load, in a straight line. */\n"
+    from nukus_uls_${mode}_$corner.lib: each clock-to-output and input-to-output delay table holds\
+    the earliest arrival at its port, timed with the block's wire at every load of the table. */\n"
   set lines [split $model \n]
   if {[string match {/\* Generated by *} [lindex $lines 0]]} {
     set lines [lrange $lines 1 end]
   }
   set edited {}
+  set moved 0
   foreach line $lines {
     regexp {^\s*pin\("([^"]+)"\)} $line -> pin
     if {[regexp {^\s*(\w+)\((\w*)\)\s*\{} $line -> group] && $group eq "timing"} {
@@ -594,26 +628,30 @@ if {$view eq "early"} {
     }
     regexp {^\s*related_pin : "([^"]+)";} $line -> related
     regexp {^\s*timing_type : (\w+);} $line -> type
-    if {[regexp {^\s*index_1\("([^"]+)"\);} $line -> index]} {
-      set index [split [string map {" " ""} $index] ,]
-    }
     set key [list $pin $related $type [string range $group 5 end]]
-    if {$group in {cell_rise cell_fall} && [dict exists $offsets $key]
+    if {$group in {cell_rise cell_fall} && [dict exists $earliest_tables $key]
         && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> before values after]} {
-      lassign [dict get $offsets $key] offset slope own_load
       set values [split [string map {" " ""} $values] ,]
-      if {[llength $values] > 1 && [llength $index] != [llength $values]} {
-        utl::error FLW 971 "table of $pin from $related has [llength $values] values for [llength $index] loads"
+      set early [dict get $earliest_tables $key]
+      if {[llength $early] != [llength $values]} {
+        utl::error FLW 971 "table of $pin from $related has [llength $values] values and\
+          [llength $early] earliest arrivals"
       }
-      set moved {}
-      foreach entry $values table_load [expr {[llength $values] > 1 ? $index : [list $own_load]}] {
-        set shift [expr {min(0.0, $offset + $slope * ($table_load - $own_load))}]
-        lappend moved [format %.5f [expr {$entry + $shift}]]
+      foreach late_value $values early_value $early {
+        if {$early_value > $late_value + 1e-4} {
+          utl::error FLW 971 "earliest arrival $early_value ps above the model's $late_value ps in\
+            the table $key of $mode at $corner"
+        }
       }
-      set line $before[join $moved ,]$after
+      set line $before[join $early ,]$after
+      incr moved
     }
     regsub {^library \((\w+)\)} $line "library (\\1_early)" line
     lappend edited $line
+  }
+  if {$moved != [dict size $earliest_tables]} {
+    utl::error FLW 971 "$moved of [dict size $earliest_tables] delay tables given the earliest arrivals\
+      in the early model of $mode at $corner"
   }
   append text [join $edited \n]
   set file [open $views/nukus_uls_${mode}_${corner}_early.lib w]
