@@ -101,7 +101,7 @@ check-output-loads:
 	    > $(OUTPUT_LOADS_WORK)/$${mode}_$$corner.log 2>&1 < /dev/null & pids="$$pids $$!"; \
 	done; done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	python3 scripts/output_load_summary.py --loads 0 10 40 $(OUTPUT_LOADS_WORK)/*.log || status=1; \
+	python3 scripts/output_load_summary.py $(OUTPUT_LOADS_WORK)/*.log --loads 0 10 40 || status=1; \
 	exit $$status
 
 # From a clean checkout this builds the block to its final GDS, ECO included, and its views,
