@@ -140,7 +140,7 @@ was built.
      - The delivered Liberty models carry only the latest clock-to-output of each arc, so hold at the chip on a path from a block output is optimistic by up to 105.6 ps at FF (``cfg_rvalid``), and the shift models give all four clock pins one insertion.
      - serious
      - Each mode and corner has an early model, read as the ``-min`` library, whose clock-to-output tables carry the earliest path. The integration notes give the reading, and the shift models' single insertion is stated in the hand-off views document.
-     - ``scripts/check_views.py`` (models against a session on the final database, flow run 13) and the early session of ``make views``, which stops when an early table leaves the timed difference
+     - ``scripts/check_views.py`` (models against a session on the final database, flow run 13) and the early session of ``make views``, which stops when an early table leaves the timed difference (until commit d868d57) or, since ac95e40, when its arrivals at the own load leave the model's or the wire session's, whose earliest arrivals at every table load the early tables now hold; ``make check-output-loads`` away from the own load (see P-11)
    * - P-9
      - clk_cfg may arrive at most 8.8 ps later than clk_core at SS before a clk_cfg to clk_core path misses setup (flow run 7, the SIFS register into the release sum).
      - serious
@@ -154,8 +154,8 @@ was built.
    * - P-11
      - The models' output tables follow the block's driving buffer with a lumped load, so a chip load behind a long block wire arrives later than the models say, by up to 48 ps with 40 fF on ``scan_out[13]`` at FF.
      - serious
-     - The integration notes say that setup and output transition from block outputs are checked flat with the netlist and SPEF, and that hold with the early model errs on the safe side.
-     - ``scripts/output_load_sweep.tcl`` on flow run 13 (six outputs of the func model at FF, six delay calculators), on flow run 14 (all 117 outputs of the func models at SS, TT and FF) and on flow run 17 (all 117 outputs of the func and the shift models at SS, TT and FF), SPEF read at each load; ``scripts/output_load_summary.py`` fails when an earliest arrival lies more than 0.5 ps below the early model
+     - Release 1.1's integration notes had setup and output transition from block outputs checked flat. Since then a wire session of ``make views`` times every output's delay and transition tables at 19 loads from the port's own load up, with the SPEF read again at each load, and the early models take the earliest arrivals so timed.
+     - ``scripts/output_load_sweep.tcl`` on flow run 13 (six outputs of the func model at FF, six delay calculators), on flow run 14 (all 117 outputs of the func models at SS, TT and FF) and on flow run 17 (all 117 outputs of the func and the shift models at SS, TT and FF), SPEF read at each load. ``make check-output-loads`` in ``make checks`` fails when an earliest arrival lies more than 0.5 ps below the early model or a latest more than 0.5 ps above the model; it fails on release 1.1's models (115 of 117 outputs above with 10 fF at FF). On the wire-timed models of flow run 20's database all outputs are within 0.2 ps with 10 fF added. Open: with 40 fF the check still fails, the early models lying up to 1.0 ps above the earliest arrival of two outputs (three at SS), at a step of the delay calculation between two table loads (``runs/views_wire_tables.rst``)
    * - P-12
      - The area recovery of the first ECO round puts some 11,000 cells into xp33 and xp5 sizes that the platform bars elsewhere. Weak one-load nets can go over the slew limit once detailed routing lengthens them, a weak side input can slow a critical path through its load, and the port figures of the delivered models move.
      - serious

@@ -10,7 +10,11 @@ change with every run. Run 17's final layout is its second ECO round (run12_eco2
 flow at commit 7389cdb on the first ECO round of flow run 15, and its views were written with the
 generator and constraints at commit a4bbabc. Flow run 18, a clean build of commit e6fcb3f,
 built the same final database and views byte for byte and signed them off, so run 17's figures
-are run 18's. Release 1.0 (flow run 13, tag ``v1.0``) has its own models, whose port figures
+are run 18's. Since release 1.1 the committed Liberty models have output tables timed with the block's wire,
+written from the final database of flow run 20 (a clean build with the same sign-off figures)
+with the generator at commit ac95e40. Their clock-to-output delays at each port's own load and
+their input and clock arcs are those of release 1.1's models; the output transitions now give
+the slew at the pin, and section Timing views says how the output tables differ. Release 1.0 (flow run 13, tag ``v1.0``) has its own models, whose port figures
 differ from these by up to a few percent (for example 1.8435 against
 1.7386 fF on ``cfg_arvalid``).
 
@@ -437,16 +441,20 @@ For a flat check at the chip level, ``nukus_uls.v`` is read with ``nukus_uls_SS.
 ``_TT``, ``_FF``, which are the same extraction because the kit has one set of rules) and the
 block's own ``nukus_uls_func.sdc`` or ``nukus_uls_shift.sdc``.
 
-The models' output tables follow the block's driving buffer and its lumped load, and leave out
-the resistance of the block's wire in front of the chip's load. Timed flat with the SPEF, the
-block's outputs arrive later than the model as the chip's load grows, by up to 12 ps with 10 fF
-and 49 ps with 40 fF added on ``scan_out[13]`` at FF, and never earlier than the early model by
-more than 0.1 ps (all 117 outputs of the func and the shift models at SS, TT and FF were timed
-on flow run 17; Hand-off views page, section Early models). Hold from block outputs is therefore
-safe with the early model, but setup and output transition from block outputs are optimistic
-with the model by that much, and are checked flat on outputs with a long wire and a heavy chip
-load. In OpenSTA, read the SPEF again after any change of the load on a block output, since the
-reduced model of the first timing is kept otherwise.
+The models' output tables are timed with the block's wire between the driving buffer and the
+pin, from each port's own load (its ``capacitance``) up: the delay tables hold the latest arrival
+and the transition tables the slew at the pin, and the early models' delay tables the earliest
+arrival, each timed with the SPEF read again at that load (Hand-off views page, section Output
+tables). Timed flat with the SPEF, all 117 outputs of the func and the shift models at SS, TT
+and FF arrived within 0.2 ps of both models with 10 fF added. With 40 fF the latest arrivals lay
+from 1.0 ps below to 0.5 ps above the model, but the earliest arrivals of ``cfg_bresp[0]`` and
+``mac_req_valid`` (and ``scan_out[12]`` at SS) lay up to 1.0 ps below the early model, so hold
+from those outputs at such a load reads up to 1.0 ps better with the model than flat; the cause
+is a step in the delay calculation between two of the table's loads (run record *Output tables
+with the block's wire*). Release 1.1's models, at tag ``v1.1``, have lumped output tables that
+read setup from block outputs up to 48.9 ps optimistic with 40 fF; with those, check setup and
+output transition flat. In OpenSTA, read the SPEF again after any change of the load on a block
+output, since the reduced model of the first timing is kept otherwise.
 
 Typical-only SRAM model
 -----------------------

@@ -8,15 +8,19 @@ corner come with it. ``make views`` writes all of them from the final database o
 ECO round. The abstract, the models and the early models are also committed in ``views/``, and
 sign-off compares them with the ones that ``make views`` builds again (check ``rebuilt``).
 
-The Liberty models were written from flow run 17 (second ECO round run12_eco2, flow at commit
-7389cdb, generator and constraints at a4bbabc), and the LEF is still the one that flow run 13
-wrote, because every later run rebuilt it equal. Flow run 18, a clean build of commit e6fcb3f,
-built the same final database and the same views byte for byte, and its sign-off passed
-``rebuilt`` on them (SIGNOFF PASS, 30 checks). Release 1.0's models are at tag ``v1.0``. The
-figures on this page are flow run 17's, read from its views, the logs of its view sessions and
-its sign-off, or measured again on its final database, unless a sentence names another run. They
-hold for run 18 because its views are the same files. The models describe the port paths only,
-and the chip relies on the block's sign-off for the paths inside.
+The committed views were written from the final database of flow run 20 (second ECO round
+run12_eco2), a clean build of commit 5415f8d whose sign-off figures and worst paths equal those
+of flow runs 17 to 19 and whose views of the earlier generator were equal to run 17's, with the
+generator at commit ac95e40. That generator times the models' output tables with the
+block's wire (section Output tables); the abstract's body and the SDCs are those that every run
+since flow run 17 built, and only their header lines name the new commit. Release 1.1's views
+(flow run 17's, generator at a4bbabc, with lumped output tables) are at tag ``v1.1``, and
+release 1.0's at ``v1.0``. The figures on this page are flow run 17's, read from its views, the
+logs of its view sessions and its sign-off, or measured again on its final database, unless a
+sentence names another run or the present views; figures of the models away from each port's
+own load and of the early models are those of the present views (run record *Output tables
+with the block's wire*). The models describe the port paths only, and the chip relies on the
+block's sign-off for the paths inside.
 
 Views
 -----
@@ -39,8 +43,9 @@ Views
    * - ``nukus_uls_func_SS.sdc`` and the other five
      - constraints of each mode (func, shift) at each corner (SS, TT, FF)
    * - ``nukus_uls_func_SS.lib`` and the other five
-     - timing model of each mode at each corner, with the latest clock-to-output delays, read
-       as the ``-max`` library (committed)
+     - timing model of each mode at each corner, with the latest clock-to-output delays and
+       the output transitions at the pins, both timed with the block's wire, read as the
+       ``-max`` library (committed)
    * - ``nukus_uls_func_SS_early.lib`` and the other five
      - early timing model of each mode at each corner, with the earliest clock-to-output
        delays, read as the ``-min`` library (committed)
@@ -60,11 +65,11 @@ flow run 17, for example:
    make -j4 views FLOW_VARIANT=run12
 
 Each session uses one thread (``VIEW_THREADS``) and about 1.6 GB, the peak of a model session
-of our own on flow run 17's database (41 s, 1.56 GB, and a model equal byte for byte to the
-committed one). Flow run 17's ``make views`` ran its sessions one after another and had written
-the last model after nine and a half minutes and the last early model after 13. Each early model
-follows its model and took about 37 s. The closing run's ``make -j4 views`` had written the last
-model after six minutes and the last early model after seven.
+of our own on flow run 17's database (41 s, 1.56 GB). Each model is written in two sessions, the
+writer's and the wire session that times its output tables again (about 14 minutes), and each
+early model follows in a session of about 45 s. ``make signoff`` builds the views six sessions at
+a time (``VIEW_JOBS``); ``make -j6 views`` on flow run 20's database took 15 min 45 s, 13 min of
+it in the wire sessions.
 
 Abstract
 --------
@@ -152,6 +157,43 @@ every pin the insertion over all four trees (140.0 to 198.0 ps at FF, which is c
 and the same arcs to every port. The model is true when the tester's clock reaches the four pins
 from one point with equal delay, as the integration notes require.
 
+Output tables
+~~~~~~~~~~~~~
+
+``write_timing_model`` times each output at the port's own load, the capacitance of the wire
+between the driving buffer and the pin (the pin's ``capacitance``, 23.01 fF on ``scan_out[13]``),
+and fills the rest of each delay and transition table from the buffer's own tables at a lumped
+load. That leaves out the wire's resistance (2.5 kOhm on ``scan_out[13]``), so on release 1.1's
+models a chip load of 10 fF behind the pin arrived up to 12.3 ps later than the model and one
+of 40 fF up to 48.9 ps later (``scan_out[13]`` at FF), and the transition tables gave the
+buffer's output slew, not the slower slew at the pin (63.8 against 129.6 ps on
+``scan_out[13]`` at its own load at FF).
+
+A second session of ``make views`` (the wire session) therefore times every entry of each
+output's tables again on the final database with its SPEF. Under the model's conditions (no
+drivers, input delays or derates, and a virtual clock on each reset that has an arc to an
+output), it sets the rest of the entry's load on every output port, reads the SPEF again and
+takes the latest arrival after the launching edge for the delay tables, the pin's slowest slew
+for the transition tables, and the earliest arrival for the early model. The SPEF is read again
+at each load because OpenSTA keeps the reduced model of a net from its first timing, with the
+load of that time in it, and would otherwise time a new load without the wire.
+
+Each table starts at the port's own load, below which no load at the chip can reach: the chip's
+timing adds the pin's ``capacitance`` to the load it sees on the net, so the table is read at the
+own load plus the chip's load. OpenSTA does so: with a chip netlist around the model and no
+load on the net, it read ``scan_out[15]`` and ``scan_out[14]`` at their first entries, and
+reported the pin's 15.746 fF in the net's total. From there the table steps up as the writer's index steps from
+its first load, with two more loads in each of the writer's steps, 19 loads in all (own load
+plus 0 to 90.72 fF for 115 outputs, and plus 0 to 725.76 fF for the two driven by BUFx16f), under
+a template of its own (``wire_template_1`` and ``wire_template_2``). The first round, at the
+own loads, must give the writer's figures within 0.5 ps (FLW-0983), and a delay that falls as
+the load grows stops the session (FLW-0984). On flow run 20's database the wire session raised
+the delay tables by up to 862 ps and the transition tables by up to 2,818 ps at the last load
+of ``scan_out[14]`` (BUFx16f, 734.5 fF at FF), far beyond any load that a chip puts on a block
+output. On ``scan_out[13]`` at FF the rising clock-to-output delay with 10 fF added is now
+308.16 ps, where release 1.1's table read 296.35 ps, and with 40 fF 377.07 ps against 330.83 ps
+(run record *Output tables with the block's wire*).
+
 Early models
 ~~~~~~~~~~~~
 
@@ -164,54 +206,43 @@ model as the ``-max`` library and the early model as the ``-min`` library of the
 (Integration notes, section Timing views).
 
 The early model is the model with its library renamed (``nukus_uls_func_FF_early``) and the
-delay tables of its clock-to-output and reset arcs lowered. Cell, pins, clock tree arcs, setup
-and hold arcs and output transitions are the model's. Each early model is written in a session
-of its own under the model's conditions (one corner's libraries, the block's SPEF, the delivered
-SDC without drivers, input delays, output loads and derates). The session times the earliest and
-the latest arrival at every output for each launching clock edge and output transition. Each
-reset that has an arc gets a virtual clock of its own, so that its paths are timed apart from
-the registers'. Every table is then moved by the earliest arrival less the model's own value at
-the port's load (the pin's ``capacitance``), so the early table gives the earliest arrival at
-that load. The session stops with an error when its latest arrival differs from the model's by
-more than 0.5 ps, because it would then not be timing what the writer timed.
+delay tables of its clock-to-output and reset arcs replaced by the earliest arrivals that the
+wire session timed at each of the table's loads. Cell, pins, clock tree arcs, setup and hold
+arcs and output transitions are the model's. Each early model is written in a session of its
+own under the model's conditions (one corner's libraries, the block's SPEF, the delivered SDC
+without drivers, input delays, output loads and derates), which times the earliest and the
+latest arrival at every output at its own load for each launching clock edge and output
+transition. Each reset that has an arc gets a virtual clock of its own, so that its paths are
+timed apart from the registers'. The session stops when its latest arrival differs from the
+model's by more than 0.5 ps or its earliest from the wire session's (FLW-0969), when a delay
+table does not start at the port's own load (FLW-0970), and when an earliest arrival lies above
+the model's entry (FLW-0971).
 
-At the port's own load the early delay is exact. Every output of flow run 17 is driven by one
-buffer with nothing else on its net (115 BUFx2 and two BUFx16f), so the earliest and the latest
-path differ only in that buffer's input slew, and their difference moves a little with the load.
-The session also times every output at the last load of its tables (92.16 fF, and 737.28 fF for the
-two BUFx16f) and halfway to it. The offset of each table follows the difference in a straight line
-from the port's own load to the last load, and the session stops when the difference lies more than
-0.5 ps off that line halfway. On flow run 17 the difference moved by at most 0.10 ps at FF,
-0.23 ps at TT and 0.67 ps at SS over the whole table (``mac_status_valid`` falling at SS), and
-halfway it lay at most 0.36 ps off the line, so an early table can be up to about 0.36 ps off
-between the port's own load and its last load. The first version of the session, whose offset was
-constant, stopped on run 11 at SS, where the difference moved by 0.53 ps (``cfg_rvalid`` from
-``rst_cfg_n``). The output load sweep on flow run 17 at FF, which loaded every output with 10 and
-40 fF more and timed it without reading the SPEF again, as the early session does, found the early
-table's offset within 0.17 ps of the timed difference (run record *Output load sweep on flow run
-17*).
+Every output is driven by one buffer with nothing else on its net (115 BUFx2 and two BUFx16f),
+so the earliest and the latest path differ only in that buffer's input slew. Before the wire
+session, the early session moved each late table by the difference of the two arrivals at the
+port's own load, changed along a straight line to the table's last load; release 1.1's early
+models were made that way, and their figures are in the run record *Output load sweep on flow
+run 17*.
 
-Away from the port's own load the tables follow the driving buffer's lumped load, because
-``write_timing_model`` evaluates that buffer's delay table along its load axis. The chip's load
-sits behind the block's wire, and the resistance of that wire (2.5 kOhm on ``scan_out[13]``)
-adds a delay that no lumped table holds. Timed with its SPEF read after the load was set
-(``dmp_ceff_elmore``), the block gives later arrivals than both tables, by up to 12 ps with 10 fF
-and 49 ps with 40 fF on ``scan_out[13]`` at FF, and by about 2 ps on a port with a short wire
-(``tx_i[4]``). Over all 117 outputs of the func and the shift models at SS, TT and FF, the timed
-earliest arrival was never more than 0.1 ps below the early model, and the latest lay up to 41
-(SS), 44 (TT) and 49 ps (FF) above the model with 40 fF added, in both modes. Hold at the chip on
-paths that start at block outputs therefore errs on the safe side with the early model. Setup and
-output transition on those paths are optimistic with the model by the same amount and must be
-checked by flat timing (run record *Output load sweep on flow run 17*; the cause is worked out in
-the run record *Views of the closing run*, section Early tables at other loads).
+Away from the port's own load the tables are read between their loads by straight lines, while
+the timed arrivals bend and, in places, step with the load. On cfg_bresp[0] at SS, for example,
+the latest arrival rises by 1.98 ps per fF up to 42 fF added, by 4.43 ps from 42 to 43 fF and by
+2.04 ps per fF above, a step of about 2.4 ps in the delay calculation (``dmp_ceff_elmore``) that
+no table follows between two of its loads. Timed with the SPEF read after the load was set, on
+all 117 outputs of the func and the shift models at SS, TT and FF with 10 and 40 fF added
+(``make check-output-loads``, flow run 20's database and the present views), the latest
+arrivals lay within 0.2 ps of the model with 10 fF added and from 1.0 ps below to 0.5 ps above
+it with 40 fF. The earliest arrivals lay within 0.2 ps of the early model with 10 fF, but with
+40 fF up to 1.0 ps below it on ``cfg_bresp[0]`` and ``mac_req_valid`` at SS, TT and FF and on
+``scan_out[12]`` at SS. Hold at the chip from those outputs at such a load reads up to 1.0 ps
+better with the early model than the block's own timing, and the check fails there (listed as
+open in the README). Release 1.1's lumped tables lay up to 12.3 ps (10 fF) and 48.9 ps (40 fF)
+below the latest arrivals at FF.
 
 A flat session in OpenSTA must read the SPEF again after it changes the load on a block output.
 The pi model that OpenSTA reduced at the first timing is kept, and the new load is then either
-lost or timed without the wire. The early session's own timings at the last load and halfway, and
-the offset figure of the sweep above, were made that way, so their drift figures are those of the
-bare load. With the SPEF read again, the early table's offset lay within 0.24 ps (FF), 0.69 ps
-(TT) and 0.67 ps (SS) of the timed difference. The output transitions of the early model are
-those of the latest path, which we have not compared with the earliest path's.
+lost or timed without the wire.
 
 The input arcs need no early copy. For setup the writer takes, over the registers that an input
 reaches, the largest latest data arrival less the capture clock plus the setup time, and for hold
@@ -359,10 +390,18 @@ on ``build/flow/views/VARIANT`` and ``VIEW_SOURCE``.
        model's. For the functional early models the session above also takes the earliest
        arrival at the same 11 outputs and three reset arcs, and the early table at each port's
        own load must agree with it within 0.5 ps.
+   * - Liberty away from the own load
+     - ``make check-output-loads`` (part of ``make checks``) times all 117 outputs of each mode
+       and corner with 0, 10 and 40 fF added, the SPEF read again at each load, and fails where
+       a latest arrival lies more than 0.5 ps above the model or an earliest more than 0.5 ps
+       below the early model (section Early models for the present figures).
 
 Results on flow run 17, second ECO round run12_eco2, flow at commit 7389cdb, generator and
 constraints at a4bbabc (``check_views.py --jobs 1`` on run 17's views, against the final database
-of run12_eco2):
+of run12_eco2). On the present views (flow run 20's database, generator ac95e40),
+``check_views.py --jobs 6`` passed with the same counts, every figure within 0.001 ps, and the
+early models lowered by up to 156.3 ps (func, SS); sign-off's ``rebuilt`` passed 13 of 13 on
+them at commit 3f05116:
 
 .. list-table::
    :header-rows: 1
@@ -416,14 +455,23 @@ Each part was seen to fail on a bad input, on the views of runs before the closi
   first form, a constant offset, stopped on run 11's real views at SS (0.53 ps on
   ``cfg_rvalid``). In its present form, a straight line checked halfway, it was seen to stop
   only with its limit lowered from 0.5 to 0.005 ps in a scratch copy, on run 11's func model
-  at SS (``cfg_awready`` from ``rst_cfg_n``, 0.03 ps off the line).
+  at SS (``cfg_awready`` from ``rst_cfg_n``, 0.03 ps off the line). That straight line has
+  since been replaced by the wire session's earliest arrivals, and FLW-0970 now stops an early
+  session whose model's tables do not start at the own load (seen on release 1.1's func model
+  at SS); FLW-0969 also stops on an earliest arrival off the wire session's (seen on a copy with
+  ``cfg_awready``'s reset arc raised by 2 ps), and the first form of the wire session stopped the
+  early session on ``scan_out[15]`` (run record *Output tables with the block's wire*).
+- Liberty away from the own load: release 1.1's models, whose tables follow the lumped load
+  (func at FF: 115 of 117 outputs more than 0.5 ps above the model with 10 fF added, 117 of 117
+  with 40 fF).
 
 Not checked: the GDS and the netlist are copies of the flow's files, judged by sign-off on the
 database. The abstract has not been through a chip's place and route, and the models have not
 been compared with flat timing at a chip. Only the ports listed in the script are compared in
 timing, and the shift models only for their clock pins. The shift early models are compared with
 their models only, and with timing only in their own generating session and in the output load
-sweep. The output transitions of the early models are not checked against the earliest paths.
-Away from each port's own load the delay tables of the func models have been compared with timing
-on every output at SS, TT and FF (flow runs 14 and 17), and those of the shift models on flow run
-17 only (section Early models).
+sweep. The output transitions of the early models are the latest paths' and are not checked
+against the earliest paths, and the transition tables are not compared with timing away from the
+own load. The wire session's own checks (FLW-0983, FLW-0984) have not been seen to fail. Away
+from each port's own load the delay tables of both modes are compared with timing on every
+output at 10 and 40 fF added only, with one delay calculator.

@@ -44,6 +44,18 @@ hold-repair page and the picture equal to run 19's. On that build, the full sign
 03bac1c, the tip with the new tests, also gave SIGNOFF PASS with the release bars (30 checks,
 gate-level simulation with the new bench steps included). Release 1.1 stays b31e2a6.
 
+Since then the hand-off models' output tables are timed with the block's wire: a wire session of
+`make views` times every output at 19 loads from its own load up, with the SPEF read again at
+each load, and the early models take the earliest arrivals so timed. Release 1.1's lumped tables
+read setup from block outputs up to 48.9 ps optimistic with 40 fF on a pin; the new models are
+within 0.2 ps of the block's timing with 10 fF and within 1.0 ps with 40 fF (run record
+`runs/views_wire_tables.rst`). The committed views now come from flow run 20's database with
+that generator (commit ac95e40), and `make checks` compares every output of the models with
+timing at 10 and 40 fF added (`make check-output-loads`). The full
+sign-off of commit 3f05116, which commits these views, on flow run 20's build gave SIGNOFF PASS
+with the release bars (30 checks, `rebuilt` 13 of 13 on the new views), and `make checks` there
+passed every own check but the new output load check, which fails (see Open).
+
 ## Targets and results
 
 Figures come from flow run 19, the release run of commit b31e2a6: sign-off `signoff run
@@ -87,7 +99,8 @@ SS, TT and FF (setup, hold, slew and load, static drop, DRC, LVS, crossings, equ
 comparison, gate-level simulation), utilization 52.14%, hold-repair area 4.08%, scan, the clock
 trees, and the hand-off views (`make views`: GDS, LEF, Liberty for both modes at SS, TT and FF
 with an early model of each for hold at the chip, SPEF, netlist and stand-alone SDCs; the files
-in `views/` are flow run 17's, which runs 18 to 20 rebuilt equal, and sign-off's `rebuilt` passed on them). The views page
+in `views/` were flow run 17's in release 1.1, which runs 18 to 20 rebuilt equal; they are now
+flow run 20's with the wire-timed output tables, and sign-off's `rebuilt` passed on both). The views page
 (`doc/views.rst`), the integration notes (`doc/integration.rst`), the hold-repair table
 (`doc/hold_repair.rst`) and the record of the known hold risks (`runs/hold_risks.rst`) give flow
 run 17's figures, which runs 18 to 20 repeated (`runs/flow_19_release.rst`, `runs/flow_20_clean_build.rst`).
@@ -125,17 +138,17 @@ Open:
 - the flow's own shift-mode hold sessions do not time the registers behind the five clock gates
   (OpenSTA passes no rising edge through a gate whose test enable is held at 1); sign-off times
   them;
-- away from each port's own load, the output delays of the Liberty models follow the driving
-  buffer's lumped load and leave out the resistance of the block's wire in front of the chip's
-  load: timed on flow run 17's extraction with the SPEF read after the load is set, the block's
-  outputs arrive later than the model, by up to 12 ps with 10 fF and 49 ps with 40 fF added
-  (`scan_out[13]` at FF; all 117 outputs of the func and the shift models at SS, TT and FF
-  timed, with the same figures in both modes), and never earlier than the early model by more
-  than 0.1 ps. Hold from block outputs with the early model therefore errs on the safe side, but
-  setup and output transition from block outputs are optimistic with the model by that much and
-  need flat timing with the block's netlist and SPEF; the early model's own drift figures were
-  timed without that wire (run record *Output load sweep on flow run 17*, and run record *Views
-  of the closing run*, section Early tables at other loads, for the cause);
+- the own output load check (`make check-output-loads`) fails: with 40 fF added on a pin, the
+  early models lie up to 1.0 ps above the block's earliest arrival on `cfg_bresp[0]` and
+  `mac_req_valid` (at SS, TT and FF) and `scan_out[12]` (at SS), against its limit of 0.5 ps,
+  so hold at the chip from those outputs at such a load reads up to 1.0 ps better with the
+  early model than with flat timing. The cause is a step of about 2.4 ps in the delay
+  calculation (`dmp_ceff_elmore`) between two of the tables' loads, which no table follows;
+  the latest arrivals lie from 1.0 ps below to 0.5 ps above the models, and with 10 fF
+  everything is within 0.2 ps. Only that calculator, and only 0, 10 and 40 fF, were timed, and
+  the transition tables were not compared away from the own load (`runs/views_wire_tables.rst`).
+  Release 1.1's models (tag `v1.1`) have lumped output tables, up to 48.9 ps optimistic for
+  setup from block outputs with 40 fF;
 - six mutants of sign-off's default draw survive the bench (27 of 30 and 17 of 20 caught).
   Mutants 14, 28 and 104 are caught by unit testbenches, which sign-off's draw does not run,
   because the bench may not reach inside the design; 21 and 91 are equivalent in every reachable
@@ -164,7 +177,8 @@ installed and fails on any tool that is missing.
 | `make prove-products-layout` | the same proof on the final layout's netlist with scan enable at 0, part of `make checks` (`make prove-products-layout-mutant` shows it failing on a changed gate) |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make eco`, `make final` | the flow, stage by stage, into `build/flow/` in the variant `FLOW_VARIANT` (default `run12`); the ECO and everything after it go into `VARIANT_eco`, and the second round on the routed layout (`ECO_ROUNDS=2`, the default; 1 stops after the first) goes into `VARIANT_eco2` |
-| `make views` | the hand-off views of the final layout into `build/flow/views/VARIANT/` |
+| `make views` | the hand-off views of the final layout into `build/flow/views/VARIANT/` (about 16 minutes at `-j6`, most of it in the six wire sessions) |
+| `make check-output-loads` | times every output of the six models with 0, 10 and 40 fF added and compares the arrivals with the models and early models, part of `make checks` (about 3 minutes) |
 | `make update-views` | copies the built LEF and Liberty files into `views/`, to be committed with the layout's records, since sign-off compares the committed ones with the rebuilt ones |
 | `make picture` | `runs/routed.png` from the final report's routing image |
 | `make checks` | the project's own checks of the built layout (`doc/checks.rst`) |
