@@ -117,6 +117,13 @@ it. The check fails on any line of the points file that it does not understand, 
 file and on every register bit that is not proved, so a time-out or an undecided answer fails
 too.
 
+``make check-output-loads`` runs ``scripts/output_load_sweep.tcl`` for each mode and corner,
+six OpenROAD sessions with one thread each side by side, on ``VIEW_SOURCE`` and the views of
+``make views``, with their logs in ``build/output_loads/``, and then
+``scripts/output_load_summary.py`` on the six logs with ``--loads 0 10 40``. It fails when a
+session fails, when a log lacks a load or an output, and on the limits above. It is part of
+``make checks``.
+
 ``make test-eco-split`` runs the ECO split test, with its sessions' logs in
 ``build/eco_split/``. It needs no built layout, so it is part of ``make test`` and through it of
 ``make ci``, and not of ``make checks``. ``--eco FILE`` tests the procs of another copy of the
