@@ -170,7 +170,7 @@ installed and fails on any tool that is missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in two tracks side by side: the unit tests, `signoff run --only lock,design,bench,coverage,mutants` and the four-state, readout-latency and transform-slack checks; and synthesis, then the flow through global placement with its floorplan check and `signoff run --early` on the placed database beside the SLVT count and the product proof (passed in a clean clone with an empty HOME at commit 0cd1f90 in 18.8 minutes at its default 10 threads, beside a one-thread view session of our own; before the tracks, 22.0 minutes at commit ac71aae) |
+| `make ci` | the test command, in two tracks side by side: the unit tests, `signoff run --only lock,design,bench,coverage,mutants` and the four-state, readout-latency and transform-slack checks; and synthesis, then the flow through global placement with its floorplan check and `signoff run --early` on the placed database beside the SLVT count and the product proof (passed in a clean clone with an empty HOME at commit bbcc83f in 16.8 minutes at its default 10 threads with nothing else running, and at 0cd1f90 in 18.8 minutes beside a one-thread view session; before the tracks, 22.0 minutes at commit ac71aae) |
 | `make test` | the unit tests, the ECO split test and the set hand-off check |
 | `make test-eco-split` | runs the ECO's split of slow nets on five synthetic placed nets, about 12 s, and is part of `make test` (`runs/eco_split_test.rst`) |
 | `make prove-products` | proves every product register of the synthesized netlist equal to the RTL (`make prove-products-mutant` shows it failing on a changed gate) |
