@@ -228,8 +228,9 @@ run 17*.
 Away from the port's own load the tables are read between their loads by straight lines, while
 the timed arrivals bend and, in places, step with the load. On cfg_bresp[0] at SS, for example,
 the latest arrival rises by 1.98 ps per fF up to 42 fF added, by 4.43 ps from 42 to 43 fF and by
-2.04 ps per fF above, a step of about 2.4 ps in the delay calculation (``dmp_ceff_elmore``) that
-no table follows between two of its loads. Timed with the SPEF read after the load was set, on
+2.04 ps per fF above, a step of about 2.4 ps in the delay calculation (``dmp_ceff_elmore``),
+which up to 42 fF drives an effective load below the total behind the wire and from 43 fF the
+whole load. No table follows such a step between two of its loads. Timed with the SPEF read after the load was set, on
 all 117 outputs of the func and the shift models at SS, TT and FF with 10 and 40 fF added
 (``make check-output-loads``, flow run 20's database and the present views), the latest
 arrivals lay within 0.2 ps of the model with 10 fF added and from 1.0 ps below to 0.5 ps above

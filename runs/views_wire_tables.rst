@@ -72,10 +72,22 @@ latest falling arrival rises by 1.98 ps per fF up to 42 fF, by 4.43 ps from 42 t
     40: 489.65 506.72,  41: 491.62 508.70,  42: 493.60 510.68,
     43: 498.03 515.10,  44: 500.07 517.14,  45: 502.11 519.18
 
-(added load: earliest and latest arrival, ps). The delay calculation (``dmp_ceff_elmore``) steps
-by about 2.4 ps there, and a table whose loads lie on either side of the step (own load plus
-37.27 and 44.95 fF with thirds, 21.91 and 44.95 fF with the writer's steps) reads a straight
-line across it. Cutting the steps in three halved the error at 40 fF; it did not remove it.
+(added load: earliest and latest arrival, ps). ``report_dcalc`` on the driving buffer at 42 and
+43 fF added, in a session of our own under the same conditions, gives the cause::
+
+    42 fF  A ^ -> Y ^  Pi model C2=0.043 Rpi=0.138 C1=42.269, Ceff=40.935   Delay = 127.099
+           A v -> Y v  Pi model C2=0.043 Rpi=0.138 C1=42.269, Ceff=40.321   Delay = 104.433
+    43 fF  A ^ -> Y ^  Pi model C2=0.043 Rpi=0.138 C1=43.269, Ceff=43.269   Delay = 133.037
+           A v -> Y v  Pi model C2=0.043 Rpi=0.138 C1=43.269, Ceff=43.269   Delay = 110.135
+
+Up to 42 fF the calculator (``dmp_ceff_elmore``) shields part of the far capacitance behind the
+wire's 138 Ohm and drives an effective load about 1.4 to 2.0 fF below the total; from 43 fF it
+takes the whole capacitance as the effective load. The arrival steps there by about 2.4 ps, and
+a table whose loads lie on either side of the step (own load plus 37.27 and 44.95 fF with
+thirds, 21.91 and 44.95 fF with the writer's steps) reads a straight line across it. Cutting the
+steps in three halved the error at 40 fF; it did not remove it, and no table with a load on
+each side of such a step can follow it. The other outputs that miss, ``mac_req_valid`` and
+``scan_out[12]``, were not traced.
 
 What was run
 ------------

@@ -143,7 +143,9 @@ Open:
   `mac_req_valid` (at SS, TT and FF) and `scan_out[12]` (at SS), against its limit of 0.5 ps,
   so hold at the chip from those outputs at such a load reads up to 1.0 ps better with the
   early model than with flat timing. The cause is a step of about 2.4 ps in the delay
-  calculation (`dmp_ceff_elmore`) between two of the tables' loads, which no table follows;
+  calculation (`dmp_ceff_elmore`), which drives an effective load below the total up to 42 fF
+  added on `cfg_bresp[0]` at SS and the whole load from 43 fF; no table follows such a step
+  between two of its loads;
   the latest arrivals lie from 1.0 ps below to 0.5 ps above the models, and with 10 fF
   everything is within 0.2 ps. Only that calculator, and only 0, 10 and 40 fF, were timed, and
   the transition tables were not compared away from the own load (`runs/views_wire_tables.rst`).
