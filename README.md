@@ -103,7 +103,9 @@ in `views/` were flow run 17's in release 1.1, which runs 18 to 20 rebuilt equal
 flow run 20's with the wire-timed output tables, and sign-off's `rebuilt` passed on both). The views page
 (`doc/views.rst`), the integration notes (`doc/integration.rst`), the hold-repair table
 (`doc/hold_repair.rst`) and the record of the known hold risks (`runs/hold_risks.rst`) give flow
-run 17's figures, which runs 18 to 20 repeated (`runs/flow_19_release.rst`, `runs/flow_20_clean_build.rst`).
+run 17's figures, which runs 18 to 20 repeated (`runs/flow_19_release.rst`, `runs/flow_20_clean_build.rst`);
+the models' output tables and early models are described as built on flow run 20's database with
+the wire session. Release 1.1's own checks all passed; the output load check came after it.
 
 Open:
 
@@ -145,8 +147,8 @@ Open:
   early model than with flat timing. The cause is a step of about 2.4 ps in the delay
   calculation (`dmp_ceff_elmore`), which drives an effective load below the total up to 42 fF
   added on `cfg_bresp[0]` at SS and the whole load from 43 fF; no table follows such a step
-  between two of its loads;
-  the latest arrivals lie from 1.0 ps below to 0.5 ps above the models, and with 10 fF
+  between two of its loads. The latest arrivals lie from 1.0 ps below to 0.5 ps above the
+  models, and with 10 fF
   everything is within 0.2 ps. Only that calculator, and only 0, 10 and 40 fF, were timed, and
   the transition tables were not compared away from the own load (`runs/views_wire_tables.rst`).
   Release 1.1's models (tag `v1.1`) have lumped output tables, up to 48.9 ps optimistic for
