@@ -156,17 +156,32 @@ if {$view eq "sdc"} {
 # pin after the launching edge, a transition entry the pin's slowest slew of that direction,
 # and the earliest arrival at each entry goes to the early session in a file of its own.
 #
-# Each table starts at the port's own load, below which no load at the top can reach, and
-# steps up from it as the writer's index steps from its first load, with two more loads in
-# each of the writer's steps. Between the writer's loads the timed arrivals left a straight
-# line by up to 2.0 ps (40 fF added at SS on cfg_bresp[0]), and by 1.0 ps with the steps cut in
-# three; most of that is a step of 2.4 ps in the delay calculation between 42 and 43 fF added,
-# which no table follows between its loads. The tables name a template of their own with that
-# many loads. The timing has the model's conditions, and each input with an arc to
-# an output launches from a virtual clock of its own. The model session writes the model with
-# lumped tables, and this session, which reads the constraints afresh, writes the delivered
-# model.
+# Each table starts at the port's own load, below which no load at the top can reach. The first
+# rounds step up from it as the writer's index steps from its first load, with each step cut in
+# three. The delay calculation (dmp_ceff_elmore) is not smooth in the load: on cfg_bresp[0] at SS
+# the arrival steps up by 2.4 ps between 42 and 43 fF added, where the calculator stops shielding
+# part of the wire's capacitance, and on scan_out[15] by 0.4 to 0.6 ps near 11 fF, at different
+# loads for each direction and for the earliest and the latest arrival. A table with a load on
+# each side of such a step reads a straight line across it (1.0 ps off at 40 fF added with the
+# thirds alone). So each segment between two loads is timed again at its middle, and one whose
+# middle lies off the straight line by more than the tolerance (0.2 ps for a delay, 1.0 ps for a
+# transition) is halved, down to 0.2 fF (down to 0.025 fF it ran past 150 rounds). Every table
+# of a port takes every load so timed, so a single step of more than twice the tolerance lies
+# between two loads at most 0.4 fF apart, and a smaller one within its segment. Two steps in one
+# segment can cancel at its middle and stay unseen: on scan_out[15] at SS the earliest falling
+# arrival lies 0.5 ps low from 39.88 to 40.04 fF added, where the calculator's effective load
+# drops from 17.4 to 16.8 fF and comes back, inside a segment whose middle passed. A round times
+# each port at one load with the output nets' parasitics read again (about 9 s). The number of
+# loads differs by port, and each number has a template of its own. The timing has the model's conditions, and
+# each input with an arc to an output launches from a virtual clock of its own. The model session
+# writes the model with lumped tables, and this session, which reads the constraints afresh,
+# writes the delivered model.
 set wire_divisions 3
+set wire_tolerance 0.2
+set wire_slew_tolerance 1.0
+set wire_width 0.2
+set wire_round_limit 250
+set wire_fall_limit 5.0
 
 if {$view eq "wire"} {
   set file [open $views/nukus_uls_${mode}_${corner}_lumped.lib]
@@ -300,26 +315,6 @@ if {$view eq "wire"} {
     return $timing
   }
 
-  # One round per load of the new index. The first round times every port at its own load,
-  # which must give the writer's figures.
-  set length [llength [dict get [lindex [dict values $outputs] 0] index]]
-  set count [expr {($length - 1) * $wire_divisions + 1}]
-  set rounds {}
-  for {set entry 0} {$entry < $count} {incr entry} {
-    dict for {pin data} $outputs {
-      set index [dict get $data index]
-      if {[llength $index] != $length} {
-        utl::error FLW 980 "$pin has [llength $index] loads in its tables and another output $length\
-          in the model of $mode at $corner"
-      }
-      set_load [lindex [wire_steps $index $wire_divisions] $entry] [get_ports $pin]
-    }
-    read_spef $views/nukus_uls.spef
-    dict set rounds $entry [wire_timing [dict keys $outputs]]
-  }
-  set_load 0 [all_outputs]
-  read_spef $views/nukus_uls.spef
-
   proc table_value {index values load} {
     set segment 0
     while {$segment < [llength $index] - 2 && $load > [lindex $index $segment+1]} {
@@ -332,9 +327,9 @@ if {$view eq "wire"} {
 
   # Earliest and latest arrival of a delay table's arc, or the slew of a transition table, after
   # the launching edge
-  proc wire_value {rounds entry pin clock_of related type group} {
+  proc wire_value {timing pin clock_of related type group} {
     if {$group in {rise_transition fall_transition}} {
-      set slew [dict get $rounds $entry $pin slew [string range $group 0 end-11]]
+      set slew [dict get $timing slew [string range $group 0 end-11]]
       return [list $slew $slew]
     }
     set clocks [expr {[dict exists $clock_of $related] ? [dict get $clock_of $related] : ""}]
@@ -344,12 +339,12 @@ if {$view eq "wire"} {
     set clock [lindex $clocks 0]
     set edge [expr {$type eq "falling_edge" ? "v" : "^"}]
     set transition [string range $group 5 end]
-    if {![dict exists $rounds $entry $pin arrival $clock $edge $transition]} {
+    if {![dict exists $timing arrival $clock $edge $transition]} {
       utl::error FLW 982 "no $transition arrival at $pin from $clock $edge in the model session"
     }
     set start [sta::time_sta_ui [[get_clocks $clock] time [expr {$edge eq "^" ? "rise" : "fall"}]]]
     set times {}
-    foreach arrival [dict get $rounds $entry $pin arrival $clock $edge $transition] {
+    foreach arrival [dict get $timing arrival $clock $edge $transition] {
       if {![string is double -strict $arrival]} {
         utl::error FLW 982 "no $transition arrival at $pin from $clock $edge in the model session"
       }
@@ -358,6 +353,222 @@ if {$view eq "wire"} {
     return $times
   }
 
+  # The output nets' parasitics in a file of their own, read again at every round. A round that
+  # read the whole SPEF took about 31 s (func at SS) and one that read this file about 9 s, with
+  # the same arrivals to 0.1 fs (cfg_bresp[0] at 40 to 44 fF added, both directions).
+  proc output_parasitics {spef nets path} {
+    set wanted {}
+    foreach net $nets {
+      dict set wanted $net 1
+    }
+    set in [open $spef]
+    set header ""
+    set names {}
+    set body ""
+    set found 0
+    set state header
+    set keep 0
+    while {[gets $in line] >= 0} {
+      if {$state eq "header"} {
+        if {[string match {\*NAME_MAP*} $line]} {
+          set state names
+        } else {
+          append header $line\n
+        }
+        continue
+      }
+      if {$state eq "names"} {
+        if {[regexp {^\*(\d+) (\S+)$} $line -> id name]} {
+          dict set names $id $name
+          continue
+        }
+        if {![string match {\*D_NET *} $line]} {
+          continue
+        }
+        set state nets
+      }
+      if {[regexp {^\*D_NET (\S+) } $line -> net]} {
+        if {[regexp {^\*(\d+)$} $net -> id]} {
+          set net [dict get $names $id]
+        }
+        set keep [dict exists $wanted [string map {\\ ""} $net]]
+        incr found $keep
+      }
+      if {$keep} {
+        append body $line\n
+      }
+    }
+    close $in
+    if {$found != [dict size $wanted]} {
+      utl::error FLW 986 "$found of [dict size $wanted] output nets found in $spef"
+    }
+    set out [open $path w]
+    puts -nonewline $out $header
+    puts $out "*NAME_MAP"
+    foreach token [lsort -unique [regexp -all -inline {\*\d+(?=[:\s])} $body]] {
+      set id [string range $token 1 end]
+      if {![dict exists $names $id]} {
+        utl::error FLW 986 "$token has no name in $spef"
+      }
+      puts $out "$token [dict get $names $id]"
+    }
+    puts $out ""
+    puts -nonewline $out $body
+    close $out
+  }
+  set nets {}
+  foreach port [all_outputs] {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      utl::error FLW 986 "no net on the output [get_full_name $port]"
+    }
+    lappend nets [[$bterm getNet] getName]
+  }
+  set parasitics $views/nukus_uls_${mode}_${corner}_outputs.spef
+  output_parasitics $views/nukus_uls.spef $nets $parasitics
+
+  # One round times each port in the list at its load, with every other output unloaded.
+  proc wire_round {probes parasitics} {
+    set_load 0 [all_outputs]
+    dict for {pin step} $probes {
+      set_load $step [get_ports $pin]
+    }
+    read_spef -increment $parasitics
+    return [wire_timing [dict keys $probes]]
+  }
+
+  # Largest distance of a table's timed values at a segment's middle load from the straight
+  # line between its ends, over every table of the pin (both arrivals of a delay table)
+  proc wire_deviation {samples tables pin clock_of a m b} {
+    set largest 0.0
+    set where ""
+    set raw 0.0
+    foreach table $tables {
+      lassign $table number related type group
+      set ends {}
+      foreach step [list $a $m $b] {
+        lappend ends [wire_value [dict get $samples $pin $step] $pin $clock_of $related $type $group]
+      }
+      set tolerance [expr {$group in {cell_rise cell_fall} ? $::wire_tolerance : $::wire_slew_tolerance}]
+      foreach kind {0 1} name {earliest latest} {
+        lassign [lmap end $ends {lindex $end $kind}] ya ym yb
+        set deviation [expr {abs($ym - ($ya + $yb) / 2.0) / $tolerance}]
+        if {$deviation > $largest} {
+          set largest $deviation
+          set raw [expr {$deviation * $tolerance}]
+          set where "$group from $related[expr {$group in {cell_rise cell_fall} ? " ($name)" : ""}]"
+        }
+      }
+    }
+    return [list $largest $where $raw]
+  }
+
+  # First the writer's steps in thirds, all ports in each round; the first round times every
+  # port at its own load, which must give the writer's figures.
+  set length [llength [dict get [lindex [dict values $outputs] 0] index]]
+  set count [expr {($length - 1) * $wire_divisions + 1}]
+  set samples {}
+  set pending {}
+  dict for {pin data} $outputs {
+    set index [dict get $data index]
+    if {[llength $index] != $length} {
+      utl::error FLW 980 "$pin has [llength $index] loads in its tables and another output $length\
+        in the model of $mode at $corner"
+    }
+    set steps [lmap step [wire_steps $index $wire_divisions] {format %.5f $step}]
+    dict set outputs $pin steps $steps
+    dict set pending $pin [lmap a [lrange $steps 0 end-1] b [lrange $steps 1 end] {list $a $b}]
+  }
+  # ULS_WIRE_SAMPLES names a file that keeps the timed loads of a session, so that a change to
+  # the table writing below can be tried without timing again. make views does not set it.
+  set kept_samples [expr {[info exists ::env(ULS_WIRE_SAMPLES)] ? $::env(ULS_WIRE_SAMPLES) : ""}]
+  if {$kept_samples ne "" && [file exists $kept_samples]} {
+    set file [open $kept_samples]
+    lassign [read $file] samples extra steps_held step_largest step_at
+    close $file
+    puts "wire tables of $mode at $corner: timed loads read from $kept_samples"
+  } else {
+    for {set entry 0} {$entry < $count} {incr entry} {
+      set probes {}
+      dict for {pin data} $outputs {
+        dict set probes $pin [lindex [dict get $data steps] $entry]
+      }
+      set timing [wire_round $probes $parasitics]
+      dict for {pin step} $probes {
+        dict set samples $pin $step [dict get $timing $pin]
+      }
+    }
+
+    # Then each segment's middle load, a port at a time in each round, until every table's timed
+    # values at the middle lie within the tolerance of the line between the segment's ends. A
+    # segment that does not is halved, down to the smallest width; one that still misses there
+    # holds a step of the delay calculator, which no table follows between two loads.
+    set extra 0
+    set refined_by {}
+    set steps_held 0
+    set step_largest 0.0
+    set step_at ""
+    while {1} {
+      set probes {}
+      dict for {pin segments} $pending {
+        if {[llength $segments]} {
+          lassign [lindex $segments 0] a b
+          dict set probes $pin [format %.5f [expr {($a + $b) / 2.0}]]
+        }
+      }
+      if {![dict size $probes]} {
+        break
+      }
+      incr extra
+      if {$extra > $wire_round_limit} {
+        foreach pin [lrange [lsort -decreasing -command {apply {{x y} {
+            expr {[dict size [dict get $::samples $x]] - [dict size [dict get $::samples $y]]}}}} \
+            [dict keys $samples]] 0 4] {
+          puts "$pin: [dict size [dict get $samples $pin]] loads timed, [llength [dict get $pending $pin]]\
+            segments left, first [lrange [dict get $pending $pin] 0 5]"
+        }
+        utl::error FLW 987 "the tables of $mode at $corner still miss the tolerance after $wire_round_limit\
+          rounds of middle loads"
+      }
+      set timing [wire_round $probes $parasitics]
+      if {$extra % 20 == 0} {
+        puts "wire tables of $mode at $corner: round $extra of middle loads timed [dict size $probes] ports"
+      }
+      dict for {pin m} $probes {
+        lassign [lindex [dict get $pending $pin] 0] a b
+        dict set pending $pin [lrange [dict get $pending $pin] 1 end]
+        if {[dict exists $samples $pin $m]} {
+          continue
+        }
+        dict set samples $pin $m [dict get $timing $pin]
+        lassign [wire_deviation $samples [dict get $tables_of $pin] $pin $clock_of $a $m $b] deviation where raw
+        if {$deviation <= 1.0} {
+          continue
+        }
+        dict incr refined_by [lindex $where 0]
+        if {$b - $a > 2 * $wire_width} {
+          dict lappend pending $pin [list $a $m] [list $m $b]
+        } else {
+          incr steps_held
+          if {$raw > $step_largest} {
+            set step_largest $raw
+            set own [dict get $outputs $pin own]
+            set step_at "$pin $where at [format %.2f [expr {$own + $a}]] to [format %.2f [expr {$own + $b}]] fF"
+          }
+        }
+      }
+    }
+    puts "wire tables of $mode at $corner: segments halved by table kind: $refined_by"
+    if {$kept_samples ne ""} {
+      set file [open $kept_samples w]
+      puts $file [list $samples $extra $steps_held $step_largest $step_at]
+      close $file
+    }
+  }
+  set_load 0 [all_outputs]
+  read_spef $views/nukus_uls.spef
+  file delete $parasitics
+
   set lines [split $model \n]
   set raised 0.0
   set raised_at ""
@@ -365,15 +576,22 @@ if {$view eq "wire"} {
   set slewed_at ""
   set entries 0
   set earliest_tables {}
+  set wire_templates {}
+  set lifted 0.0
+  set lifted_at ""
+  set slew_fall 0.0
+  set slew_fall_at ""
   dict for {pin data} $outputs {
     set index [dict get $data index]
     set own [dict get $data own]
-    set steps [wire_steps $index $wire_divisions]
+    set steps [lsort -real [dict keys [dict get $samples $pin]]]
+    set length [llength $steps]
     foreach table [dict get $tables_of $pin] {
       lassign $table number related type group values
 
       # At the port's own load the session must give the writer's figure.
-      set session [lindex [wire_value $rounds 0 $pin $clock_of $related $type $group] 1]
+      set session [lindex [wire_value [dict get $samples $pin [lindex $steps 0]] $pin $clock_of $related\
+        $type $group] 1]
       set written [table_value $index $values $own]
       if {$group in {cell_rise cell_fall} && abs($session - $written) > 0.5} {
         utl::error FLW 983 "$group of $pin from $related is [format %.2f $written] ps in the model and\
@@ -383,10 +601,9 @@ if {$view eq "wire"} {
       set new_index {}
       set new_values {}
       set earliest_values {}
-      set entry 0
       foreach step $steps {
         set total [expr {$own + $step}]
-        lassign [wire_value $rounds $entry $pin $clock_of $related $type $group] earliest latest
+        lassign [wire_value [dict get $samples $pin $step] $pin $clock_of $related $type $group] earliest latest
         set change [expr {$latest - [table_value $index $values $total]}]
         if {$group in {cell_rise cell_fall}} {
           if {$change > $raised} {
@@ -397,49 +614,94 @@ if {$view eq "wire"} {
           set slewed $change
           set slewed_at "$pin $group at [format %.2f $total] fF"
         }
-        if {[llength $new_values] && $latest < [lindex $new_values end] - 0.01} {
-          utl::error FLW 984 "$group of $pin from $related falls with load ([lindex $new_values end] to\
-            $latest at $total fF) in the model of $mode at $corner"
-        }
         lappend new_index [format %.5f $total]
-        lappend new_values [format %.5f $latest]
-        lappend earliest_values [format %.5f $earliest]
+        lappend new_values $latest
+        lappend earliest_values $earliest
         incr entries
-        incr entry
       }
+
+      # The calculation also falls with load in places (by up to 1.3 ps on a delay of tx_i[0] and
+      # 2.4 ps on a transition of mac_status[6], func at SS on flow run 20's database). A late
+      # delay table takes the largest latest arrival at its load or below, and an early one the
+      # smallest earliest arrival at its load or above, so that neither reads a fall that a larger
+      # or smaller load undoes, each on the side that costs margin. A delay that falls by more
+      # than 5.0 ps stops the session as a sign that the timing went wrong. The transition tables
+      # keep the timed slews, falls included.
       if {$group in {cell_rise cell_fall}} {
-        dict set earliest_tables [list $pin $related $type [string range $group 5 end]] $earliest_values
+        set kept [lindex $new_values 0]
+        set envelope {}
+        foreach value $new_values total $new_index {
+          if {$value < $kept - $wire_fall_limit} {
+            utl::error FLW 984 "$group of $pin from $related falls with load by\
+              [format %.2f [expr {$kept - $value}]] ps at $total fF in the model of $mode at $corner"
+          }
+          set kept [expr {max($kept, $value)}]
+          if {$kept - $value > $lifted} {
+            set lifted [expr {$kept - $value}]
+            set lifted_at "$pin $group from $related at $total fF"
+          }
+          lappend envelope [format %.5f $kept]
+        }
+        set new_values $envelope
+        set kept [lindex $earliest_values end]
+        set envelope {}
+        foreach value [lreverse $earliest_values] total [lreverse $new_index] {
+          if {$value > $kept + $wire_fall_limit} {
+            utl::error FLW 984 "earliest $group of $pin from $related falls with load by\
+              [format %.2f [expr {$value - $kept}]] ps above $total fF in the model of $mode at $corner"
+          }
+          set kept [expr {min($kept, $value)}]
+          if {$value - $kept > $lifted} {
+            set lifted [expr {$value - $kept}]
+            set lifted_at "$pin $group from $related (earliest) at $total fF"
+          }
+          lappend envelope [format %.5f $kept]
+        }
+        dict set earliest_tables [list $pin $related $type [string range $group 5 end]] [lreverse $envelope]
+      } else {
+        set kept [lindex $new_values 0]
+        foreach value $new_values total $new_index {
+          if {$kept - $value > $slew_fall} {
+            set slew_fall [expr {$kept - $value}]
+            set slew_fall_at "$pin $group at $total fF"
+          }
+          set kept [expr {max($kept, $value)}]
+        }
+        set new_values [lmap value $new_values {format %.5f $value}]
       }
       set template_line [lindex $lines $number-2]
       set index_line [lindex $lines $number-1]
       set line [lindex $lines $number]
       if {![regsub {values\("[^"]+"\)} $line "values(\"[join $new_values ,]\")" line]
           || ![regsub {index_1\("[^"]+"\)} $index_line "index_1(\"[join $new_index {,  }]\")" index_line]
-          || ![regsub "${group}\\((\\w+)\\)" $template_line "${group}(wire_\\1)" template_line]} {
+          || ![regsub "${group}\\((\\w+)\\)" $template_line "${group}(wire_\\1_$length)" template_line]} {
         utl::error FLW 980 "no template, index or values on lines [expr {$number - 1}] to\
           [expr {$number + 1}] of the model of $mode at $corner"
       }
       lset lines $number-2 $template_line
       lset lines $number-1 $index_line
       lset lines $number $line
+      if {![dict exists $wire_templates [dict get $data template] $length]} {
+        dict set wire_templates [dict get $data template] $length $new_index
+      }
     }
   }
 
-  # A template for each template of the writer that the new tables use, after the writer's
-  set used [lsort -unique [lmap data [dict values $outputs] {dict get $data template}]]
+  # A template for each template of the writer and each number of loads that the new tables
+  # use, after the writer's, with the loads of the first table that names it
   set text {}
   set added 0
   foreach line $lines {
     lappend text $line
     if {[regexp {^(\s*)\}$} $line -> indent] && [info exists open_template]} {
-      if {$open_template in $used} {
-        set steps [wire_steps [dict get $templates $open_template] $wire_divisions]
-        set first [lindex [dict get $templates $open_template] 0]
-        lappend text "${indent}lu_table_template(wire_$open_template) \{"
-        lappend text "${indent}  variable_1 : total_output_net_capacitance;"
-        lappend text "${indent}  index_1(\"[join [lmap step $steps {format %.5f [expr {$first + $step}]}] {,  }]\");"
-        lappend text "${indent}\}"
-        incr added
+      if {[dict exists $wire_templates $open_template]} {
+        dict for {length index} [dict get $wire_templates $open_template] {
+          lappend text "${indent}lu_table_template(wire_${open_template}_$length) \{"
+          lappend text "${indent}  variable_1 : total_output_net_capacitance;"
+          lappend text "${indent}  index_1(\"[join $index {,  }]\");"
+          lappend text "${indent}\}"
+          incr added
+        }
       }
       unset open_template
     }
@@ -447,12 +709,21 @@ if {$view eq "wire"} {
       set open_template $name
     }
   }
-  if {$added != [llength $used]} {
-    utl::error FLW 980 "$added of [llength $used] table templates added to the model of $mode at $corner"
+  set used 0
+  dict for {name lengths} $wire_templates {
+    incr used [dict size $lengths]
   }
-  puts [format "wire tables of %s at %s: %d outputs, %d entries timed at %d loads each, delay raised by up\
-    to %.2f ps (%s), transition by up to %.2f ps (%s)" $mode $corner [dict size $outputs] $entries $count \
-    $raised $raised_at $slewed $slewed_at]
+  if {$added != $used} {
+    utl::error FLW 980 "$added of $used table templates added to the model of $mode at $corner"
+  }
+  set sizes [lsort -integer [lmap pin [dict keys $samples] {dict size [dict get $samples $pin]}]]
+  puts [format "wire tables of %s at %s: %d outputs, %d entries, %d to %d loads a port (%d in the first\
+    rounds and %d rounds of middle loads), delay tables within %.2f ps and transition tables within %.2f ps\
+    of the timed values at every middle load but in %d segments of %.2f fF or less that hold a step, their\
+    middle up to %.2f ps off the line (%s), falls of delay with load evened by up to %.2f ps (%s), transitions falling with load by up to %.2f ps (%s), delay raised by up to %.2f ps (%s), transition by up to %.2f ps (%s)" $mode $corner \
+    [dict size $outputs] $entries [lindex $sizes 0] [lindex $sizes end] $count $extra $wire_tolerance \
+    $wire_slew_tolerance $steps_held [expr {2 * $wire_width}] \
+    $step_largest $step_at $lifted $lifted_at $slew_fall $slew_fall_at $raised $raised_at $slewed $slewed_at]
 
   set file [open $views/nukus_uls_${mode}_$corner.lib w]
   puts -nonewline $file "/* $header, mode $mode at corner $corner. Output delay and transition tables\
