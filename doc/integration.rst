@@ -12,7 +12,7 @@ generator and constraints at commit a4bbabc. Flow run 18, a clean build of commi
 built the same final database and views byte for byte and signed them off, so run 17's figures
 are run 18's. Since release 1.1 the committed Liberty models have output tables timed with the block's wire,
 written from the final database of flow run 20 (a clean build with the same sign-off figures)
-with the generator at commit ac95e40. Their clock-to-output delays at each port's own load and
+with the generator at commit 80040c2. Their clock-to-output delays at each port's own load and
 their input and clock arcs are those of release 1.1's models; the output transitions now give
 the slew at the pin, and section Timing views says how the output tables differ. Release 1.0 (flow run 13, tag ``v1.0``) has its own models, whose port figures
 differ from these by up to a few percent (for example 1.8435 against
@@ -447,11 +447,11 @@ and the transition tables the slew at the pin, and the early models' delay table
 arrival, each timed with the SPEF read again at that load (Hand-off views page, section Output
 tables). Timed flat with the SPEF, all 117 outputs of the func and the shift models at SS, TT
 and FF arrived within 0.2 ps of both models with 10 fF added. With 40 fF the latest arrivals lay
-from 1.0 ps below to 0.5 ps above the model, but the earliest arrivals of ``cfg_bresp[0]`` and
-``mac_req_valid`` (and ``scan_out[12]`` at SS) lay up to 1.0 ps below the early model, so hold
-from those outputs at such a load reads up to 1.0 ps better with the model than flat; the cause
-is a step in the delay calculation between two of the table's loads (run record *Output tables
-with the block's wire*). Release 1.1's models, at tag ``v1.1``, have lumped output tables that
+from 0.2 ps below to 0.3 ps above the model and the earliest within 0.2 ps of the early model,
+but for ``scan_out[15]`` at SS, whose earliest falling arrival lay 0.58 ps below the early
+model, so hold from that output at such a load reads 0.58 ps better with the model than flat;
+the cause is a narrow window of the delay calculation between two of the table's loads (run
+record *Output tables across the delay calculator's steps*). Release 1.1's models, at tag ``v1.1``, have lumped output tables that
 read setup from block outputs up to 48.9 ps optimistic with 40 fF; with those, check setup and
 output transition flat. In OpenSTA, read the SPEF again after any change of the load on a block
 output, since the reduced model of the first timing is kept otherwise.

@@ -11,8 +11,9 @@ sign-off compares them with the ones that ``make views`` builds again (check ``r
 The committed views were written from the final database of flow run 20 (second ECO round
 run12_eco2), a clean build of commit 5415f8d whose sign-off figures and worst paths equal those
 of flow runs 17 to 19 and whose views of the earlier generator were equal to run 17's, with the
-generator at commit ac95e40. That generator times the models' output tables with the
-block's wire (section Output tables); the abstract's body and the SDCs are those that every run
+generator at commit 80040c2. That generator times the models' output tables with the
+block's wire, with more loads where the timed arrivals leave a straight line (section Output
+tables); the abstract's body and the SDCs are those that every run
 since flow run 17 built, and only their header lines name the new commit. Release 1.1's views
 (flow run 17's, generator at a4bbabc, with lumped output tables) are at tag ``v1.1``, and
 release 1.0's at ``v1.0``. The figures on this page are flow run 17's, read from its views, the
@@ -66,10 +67,12 @@ flow run 17, for example:
 
 Each session uses one thread (``VIEW_THREADS``) and about 1.6 GB, the peak of a model session
 of our own on flow run 17's database (41 s, 1.56 GB). Each model is written in two sessions, the
-writer's and the wire session that times its output tables again (about 14 minutes), and each
-early model follows in a session of about 45 s. ``make signoff`` builds the views six sessions at
-a time (``VIEW_JOBS``); ``make -j6 views`` on flow run 20's database took 15 min 45 s, 13 min of
-it in the wire sessions.
+writer's and the wire session that times its output tables again (about 28 minutes at SS, where
+it runs 152 rounds of middle loads, and less at TT and FF), and each early model follows in a
+session of about 45 s. ``make signoff`` builds the views six sessions at a time (``VIEW_JOBS``).
+``make -j6 views`` on flow run 20's database took 15 min 45 s with 19 loads a table (generator
+ac95e40); with the middle loads of 80040c2 the wire sessions took 28 to 35 minutes at SS, three
+side by side beside a flow run.
 
 Abstract
 --------
@@ -182,17 +185,32 @@ Each table starts at the port's own load, below which no load at the chip can re
 timing adds the pin's ``capacitance`` to the load it sees on the net, so the table is read at the
 own load plus the chip's load. OpenSTA does so: with a chip netlist around the model and no
 load on the net, it read ``scan_out[15]`` and ``scan_out[14]`` at their first entries, and
-reported the pin's 15.746 fF in the net's total. From there the table steps up as the writer's index steps from
-its first load, with two more loads in each of the writer's steps, 19 loads in all (own load
-plus 0 to 90.72 fF for 115 outputs, and plus 0 to 725.76 fF for the two driven by BUFx16f), under
-a template of its own (``wire_template_1`` and ``wire_template_2``). The first round, at the
-own loads, must give the writer's figures within 0.5 ps (FLW-0983), and a delay that falls as
-the load grows stops the session (FLW-0984). On flow run 20's database the wire session raised
-the delay tables by up to 862 ps and the transition tables by up to 2,818 ps at the last load
-of ``scan_out[14]`` (BUFx16f, 734.5 fF at FF), far beyond any load that a chip puts on a block
-output. On ``scan_out[13]`` at FF the rising clock-to-output delay with 10 fF added is now
-308.16 ps, where release 1.1's table read 296.35 ps, and with 40 fF 377.07 ps against 330.83 ps
-(run record *Output tables with the block's wire*).
+reported the pin's 15.746 fF in the net's total. From there the first loads step up as the
+writer's index steps from its first load, with two more loads in each of the writer's steps, 19
+loads in all (own load plus 0 to 90.72 fF for 115 outputs, and plus 0 to 725.76 fF for the two
+driven by BUFx16f). The delay calculation (``dmp_ceff_elmore``) is not smooth in the load: the
+arrivals step by up to a few picoseconds where the calculator changes the effective load that
+it drives behind the wire (2.4 ps between 42 and 43 fF added on ``cfg_bresp[0]`` at SS), so the
+session then times the middle load of every segment between two loads, and halves each segment
+whose middle lies more than 0.2 ps (delay tables) or 1.0 ps (transition tables) off the straight
+line between its ends, down to 0.2 fF. Every table of a port takes every load so timed: 37 to
+171 loads a port at SS, 37 to 93 at TT and 37 to 67 at FF on flow run 20's database, under a
+template for each number of loads (``wire_template_1_37`` and so on). A single step of more than
+0.4 ps in a delay then lies between two loads at most 0.4 fF apart; two steps inside one segment
+can cancel at its middle and stay between the loads (run record *Output tables across the delay
+calculator's steps*). Where the calculation falls as the load grows (by up to 1.33 ps on a delay
+at SS), a delay table takes the largest latest arrival at its load or below, and an early table
+the smallest earliest arrival at its load or above, each on the side that costs margin; the
+transition tables keep the timed slews. Each round reads the output nets' parasitics again from
+a file cut from the SPEF. The first round, at the own loads, must give the writer's figures
+within 0.5 ps (FLW-0983), a delay that falls by more than 5.0 ps stops the session (FLW-0984),
+and so do an output net missing from the SPEF (FLW-0986) and more than 250 rounds of middle
+loads (FLW-0987). On flow run 20's database the wire session raised the delay tables by up to
+862 ps and the transition tables by up to 2,818 ps at the last load of ``scan_out[14]``
+(BUFx16f, 734.5 fF at FF), far beyond any load that a chip puts on a block output. On
+``scan_out[13]`` at FF the rising clock-to-output delay with 10 fF added is now 308.16 ps, where
+release 1.1's table read 296.35 ps, and with 40 fF 377.07 ps against 330.83 ps (run record
+*Output tables with the block's wire*).
 
 Early models
 ~~~~~~~~~~~~
@@ -226,20 +244,20 @@ models were made that way, and their figures are in the run record *Output load 
 run 17*.
 
 Away from the port's own load the tables are read between their loads by straight lines, while
-the timed arrivals bend and, in places, step with the load. On cfg_bresp[0] at SS, for example,
-the latest arrival rises by 1.98 ps per fF up to 42 fF added, by 4.43 ps from 42 to 43 fF and by
-2.04 ps per fF above, a step of about 2.4 ps in the delay calculation (``dmp_ceff_elmore``),
-which up to 42 fF drives an effective load below the total behind the wire and from 43 fF the
-whole load. No table follows such a step between two of its loads. Timed with the SPEF read after the load was set, on
-all 117 outputs of the func and the shift models at SS, TT and FF with 10 and 40 fF added
-(``make check-output-loads``, flow run 20's database and the present views), the latest
-arrivals lay within 0.2 ps of the model with 10 fF added and from 1.0 ps below to 0.5 ps above
-it with 40 fF. The earliest arrivals lay within 0.2 ps of the early model with 10 fF, but with
-40 fF up to 1.0 ps below it on ``cfg_bresp[0]`` and ``mac_req_valid`` at SS, TT and FF and on
-``scan_out[12]`` at SS. Hold at the chip from those outputs at such a load reads up to 1.0 ps
-better with the early model than the block's own timing, and the check fails there (listed as
-open in the README). Release 1.1's lumped tables lay up to 12.3 ps (10 fF) and 48.9 ps (40 fF)
-below the latest arrivals at FF.
+the timed arrivals bend and step with the load (section Output tables). Timed with the SPEF read
+after the load was set, on all 117 outputs of the func and the shift models at SS, TT and FF
+with 10 and 40 fF added (the output load sweep on flow run 20's database and the present views),
+the latest arrivals lay within 0.1 ps of the model with 10 fF added and from 0.2 ps below to 0.3
+ps above it with 40 fF. The earliest arrivals lay within 0.2 ps of the early model with 10 fF
+and with 40 fF at TT and FF; at SS with 40 fF ``scan_out[15]``'s earliest falling arrival lay
+0.58 ps below the early model (466.21 against 466.79 ps), inside a window of 0.2 fF where the
+calculator's effective load drops and comes back, between two table loads. Hold at the chip from
+that output at such a load reads 0.58 ps better with the early model than the block's own
+timing, and the check fails there (listed as open in the README). With the 19 loads of
+generator ac95e40 the early models lay up to 1.0 ps above the earliest arrivals of three outputs
+with 40 fF. Release 1.1's lumped tables lay up to 12.3 ps (10 fF) and 48.9 ps (40 fF) below the
+latest arrivals at FF (run records *Output tables with the block's wire* and *Output tables
+across the delay calculator's steps*).
 
 A flat session in OpenSTA must read the SPEF again after it changes the load on a block output.
 The pi model that OpenSTA reduced at the first timing is kept, and the new load is then either
@@ -399,10 +417,11 @@ on ``build/flow/views/VARIANT`` and ``VIEW_SOURCE``.
 
 Results on flow run 17, second ECO round run12_eco2, flow at commit 7389cdb, generator and
 constraints at a4bbabc (``check_views.py --jobs 1`` on run 17's views, against the final database
-of run12_eco2). On the present views (flow run 20's database, generator ac95e40),
+of run12_eco2). On the views of generator ac95e40 (flow run 20's database),
 ``check_views.py --jobs 6`` passed with the same counts, every figure within 0.001 ps, and the
 early models lowered by up to 156.3 ps (func, SS); sign-off's ``rebuilt`` passed 13 of 13 on
-them at commit 3f05116:
+them at commit 3f05116. On the present views (generator 80040c2) it passed again in 2 min 58 s
+with the same counts and every figure within 0.001 ps:
 
 .. list-table::
    :header-rows: 1

@@ -45,16 +45,19 @@ hold-repair page and the picture equal to run 19's. On that build, the full sign
 gate-level simulation with the new bench steps included). Release 1.1 stays b31e2a6.
 
 Since then the hand-off models' output tables are timed with the block's wire: a wire session of
-`make views` times every output at 19 loads from its own load up, with the SPEF read again at
-each load, and the early models take the earliest arrivals so timed. Release 1.1's lumped tables
-read setup from block outputs up to 48.9 ps optimistic with 40 fF on a pin; the new models are
-within 0.2 ps of the block's timing with 10 fF and within 1.0 ps with 40 fF (run record
-`runs/views_wire_tables.rst`). The committed views now come from flow run 20's database with
-that generator (commit ac95e40), and `make checks` compares every output of the models with
-timing at 10 and 40 fF added (`make check-output-loads`). The full
-sign-off of commit 3f05116, which commits these views, on flow run 20's build gave SIGNOFF PASS
-with the release bars (30 checks, `rebuilt` 13 of 13 on the new views), and `make checks` there
-passed every own check but the new output load check, which fails (see Open).
+`make views` times every output from its own load up, at 19 loads and then at the middle of
+every segment whose timed arrivals leave a straight line, down to 0.2 fF, with the output nets'
+parasitics read again at each load, and the early models take the earliest arrivals so timed.
+Release 1.1's lumped tables read setup from block outputs up to 48.9 ps optimistic with 40 fF on
+a pin; the present models are within 0.2 ps of the block's timing with 10 fF added and within
+0.3 ps with 40 fF, but for one output at SS whose early model lies 0.58 ps late (run records
+`runs/views_wire_tables.rst` and `runs/views_table_steps.rst`). The committed views come from
+flow run 20's database with the generator at commit 80040c2, and `make checks` compares every
+output of the models with timing at 10 and 40 fF added (`make check-output-loads`), which fails
+on that output (see Open). With the generator's first version (19 loads, commit ac95e40), the
+full sign-off of commit 3f05116 on flow run 20's build gave SIGNOFF PASS with the release bars
+(30 checks, `rebuilt` 13 of 13), and `make checks` passed every own check but the output load
+check, then failing by 1.0 ps on three outputs.
 
 ## Targets and results
 
@@ -140,19 +143,21 @@ Open:
 - the flow's own shift-mode hold sessions do not time the registers behind the five clock gates
   (OpenSTA passes no rising edge through a gate whose test enable is held at 1); sign-off times
   them;
-- the own output load check (`make check-output-loads`) fails: with 40 fF added on a pin, the
-  early models lie up to 1.0 ps above the block's earliest arrival on `cfg_bresp[0]` and
-  `mac_req_valid` (at SS, TT and FF) and `scan_out[12]` (at SS), against its limit of 0.5 ps,
-  so hold at the chip from those outputs at such a load reads up to 1.0 ps better with the
-  early model than with flat timing. The cause is a step of about 2.4 ps in the delay
-  calculation (`dmp_ceff_elmore`), which drives an effective load below the total up to 42 fF
-  added on `cfg_bresp[0]` at SS and the whole load from 43 fF; no table follows such a step
-  between two of its loads. The latest arrivals lie from 1.0 ps below to 0.5 ps above the
-  models, and with 10 fF
-  everything is within 0.2 ps. Only that calculator, and only 0, 10 and 40 fF, were timed, and
-  the transition tables were not compared away from the own load (`runs/views_wire_tables.rst`).
-  Release 1.1's models (tag `v1.1`) have lumped output tables, up to 48.9 ps optimistic for
-  setup from block outputs with 40 fF;
+- the own output load check (`make check-output-loads`) fails on one output: with 40 fF added,
+  the earliest falling arrival of `scan_out[15]` at SS lies 0.58 ps below the early model
+  (466.21 against 466.79 ps), against the check's limit of 0.5 ps, so hold at the chip from that
+  output at such a load reads 0.58 ps better with the early model than with flat timing. The
+  delay calculation (`dmp_ceff_elmore`) is not smooth in the load: its arrivals step by up to
+  about 7 ps where the effective load that it drives behind the wire changes, and at 39.88 to
+  40.04 fF added on `scan_out[15]` that load drops by 0.6 fF and comes back. The wire session
+  halves every table segment whose middle load leaves the straight line by more than 0.2 ps
+  (delay) or 1.0 ps (transition), down to 0.2 fF, which took the check from 1.0 ps on three
+  outputs to this one miss; the window lies in a segment that was never timed at its middle,
+  because its parent's middle lay on the line. Everything else is within 0.3 ps at 40 fF and
+  0.2 ps at 10 fF. Only that calculator and only 0, 10 and 40 fF were timed, and the transition
+  tables were not compared away from the own load (`runs/views_table_steps.rst`). Release 1.1's
+  models (tag `v1.1`) have lumped output tables, up to 48.9 ps optimistic for setup from block
+  outputs with 40 fF;
 - six mutants of sign-off's default draw survive the bench (27 of 30 and 17 of 20 caught).
   Mutants 14, 28 and 104 are caught by unit testbenches, which sign-off's draw does not run,
   because the bench may not reach inside the design; 21 and 91 are equivalent in every reachable
@@ -181,7 +186,7 @@ installed and fails on any tool that is missing.
 | `make prove-products-layout` | the same proof on the final layout's netlist with scan enable at 0, part of `make checks` (`make prove-products-layout-mutant` shows it failing on a changed gate) |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make eco`, `make final` | the flow, stage by stage, into `build/flow/` in the variant `FLOW_VARIANT` (default `run12`); the ECO and everything after it go into `VARIANT_eco`, and the second round on the routed layout (`ECO_ROUNDS=2`, the default; 1 stops after the first) goes into `VARIANT_eco2` |
-| `make views` | the hand-off views of the final layout into `build/flow/views/VARIANT/` (about 16 minutes at `-j6`, most of it in the six wire sessions) |
+| `make views` | the hand-off views of the final layout into `build/flow/views/VARIANT/` (about 35 to 40 minutes at `-j6`, most of it in the six wire sessions; the SS sessions time 152 rounds of middle loads) |
 | `make check-output-loads` | times every output of the six models with 0, 10 and 40 fF added and compares the arrivals with the models and early models, part of `make checks` (about 3 minutes) |
 | `make update-views` | copies the built LEF and Liberty files into `views/`, to be committed with the layout's records, since sign-off compares the committed ones with the rebuilt ones |
 | `make picture` | `runs/routed.png` from the final report's routing image |
