@@ -230,3 +230,13 @@ not run before routing. Cell area includes the SRAMs.
      - 19,158 (cells 14,232 and SRAMs 4,926, sign-off; 52.14% in the floorplan check)
      - 107,147
      - Flow run 20: clean build of 5415f8d and sign-off of the tip on it
+   * - 21
+     - both rounds, the views and the undecided proof from a clean clone of d47929b, full sign-off with the release bars (SIGNOFF PASS; the own output load check failed on the views of ac95e40); database equal to run 20's by MD5; the tip's views and sign-off on its build
+     - +5.2 (sign-off, functional mode at SS)
+     - 0
+     - +7.3 (sign-off, shift mode at SS; FF +8.8)
+     - 0 (global routing)
+     - 0 (router, 55 and 56 minutes, 39.9 and 36.4 GB); sign-off: none beyond a stock block's
+     - 19,158 (cells 14,232 and SRAMs 4,926, sign-off; 52.14% in the floorplan check)
+     - 107,147
+     - Flow run 21: clean build of d47929b and sign-off of the tip on it

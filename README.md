@@ -59,12 +59,24 @@ full sign-off of commit 3f05116 on flow run 20's build gave SIGNOFF PASS with th
 (30 checks, `rebuilt` 13 of 13), and `make checks` passed every own check but the output load
 check, then failing by 1.0 ps on three outputs.
 
+Flow run 21 (`runs/flow_21_clean_build.rst`) built commit d47929b from a clean clone with an
+empty build folder by `make signoff SIGNOFF_FLAGS=--release`: SIGNOFF PASS with 30 checks, a
+final database equal to flow run 20's by MD5 sum, and every own check passing but the output
+load check on that commit's views. On that build, commit 9f5f1aa (the present generator and
+views; the flow inputs are d47929b's) ran `make signoff SIGNOFF_FLAGS=--release` again: make
+rebuilt only the views, `rebuilt` passed 13 of 13, sign-off gave SIGNOFF PASS with 30 checks and
+every figure of run 21, and every own check passed but the output load check, which fails on
+`scan_out[15]` alone (see Open). No clean clone of the present views' commit has been built;
+release 1.1 stays b31e2a6. CI (`.ci/run`, empty HOME) passed on 9f5f1aa in 21.8 minutes beside
+that run's views.
+
 ## Targets and results
 
 Figures come from flow run 19, the release run of commit b31e2a6: sign-off `signoff run
 signoff/nukus_uls.toml -j 12 --release`, `make checks` and `make prove-undecided` on the same
 build. Bench figures are the sign-off run's. Flow run 20 and the sign-off of commit 03bac1c on
-its build gave every figure again.
+its build, and flow run 21 and the sign-off of commit 9f5f1aa on its build, gave every figure
+again.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
@@ -106,7 +118,7 @@ in `views/` were flow run 17's in release 1.1, which runs 18 to 20 rebuilt equal
 flow run 20's with the wire-timed output tables, and sign-off's `rebuilt` passed on both). The views page
 (`doc/views.rst`), the integration notes (`doc/integration.rst`), the hold-repair table
 (`doc/hold_repair.rst`) and the record of the known hold risks (`runs/hold_risks.rst`) give flow
-run 17's figures, which runs 18 to 20 repeated (`runs/flow_19_release.rst`, `runs/flow_20_clean_build.rst`);
+run 17's figures, which runs 18 to 21 repeated (`runs/flow_19_release.rst`, `runs/flow_20_clean_build.rst`, `runs/flow_21_clean_build.rst`);
 the models' output tables and early models are described as built on flow run 20's database with
 the wire session. Release 1.1's own checks all passed; the output load check came after it.
 
@@ -179,7 +191,7 @@ installed and fails on any tool that is missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in two tracks side by side: the unit tests, `signoff run --only lock,design,bench,coverage,mutants` and the four-state, readout-latency and transform-slack checks; and synthesis, then the flow through global placement with its floorplan check and `signoff run --early` on the placed database beside the SLVT count and the product proof (passed in a clean clone with an empty HOME at commit bbcc83f in 16.8 minutes at its default 10 threads with nothing else running, and at 0cd1f90 in 18.8 minutes beside a one-thread view session; before the tracks, 22.0 minutes at commit ac71aae) |
+| `make ci` | the test command, in two tracks side by side: the unit tests, `signoff run --only lock,design,bench,coverage,mutants` and the four-state, readout-latency and transform-slack checks; and synthesis, then the flow through global placement with its floorplan check and `signoff run --early` on the placed database beside the SLVT count and the product proof (passed in a clean clone with an empty HOME at commit bbcc83f in 16.8 minutes at its default 10 threads with nothing else running, at 0cd1f90 in 18.8 minutes beside a one-thread view session, and at 9f5f1aa in 21.8 minutes beside six view sessions; before the tracks, 22.0 minutes at commit ac71aae) |
 | `make test` | the unit tests, the ECO split test and the set hand-off check |
 | `make test-eco-split` | runs the ECO's split of slow nets on five synthetic placed nets, about 12 s, and is part of `make test` (`runs/eco_split_test.rst`) |
 | `make prove-products` | proves every product register of the synthesized netlist equal to the RTL (`make prove-products-mutant` shows it failing on a changed gate) |
