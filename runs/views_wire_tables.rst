@@ -8,7 +8,9 @@ arrived later than the model, by up to 12.3 ps with 10 fF added and 48.9 ps with
 tables gave the buffer's output slew rather than the slew at the pin. This record covers the
 change of ``flow/views.tcl`` that times the output tables with the wire, the own check that now
 compares every output of the models with timing away from the own load, and the views built
-with them on flow run 20's final database.
+with them on flow run 20's final database. The generator has since timed more loads where the
+arrivals leave a straight line, and the present views and their figures are in the run record
+*Output tables across the delay calculator's steps*.
 
 What changed
 ------------
