@@ -31,7 +31,7 @@ CTS_INPUTS       = flow/cts.mk flow/cts_prepare.tcl flow/post_cts.tcl flow/cts_s
                    flow/set_rc.tcl constraints/nukus_uls_shift.sdc
 ROUTE_INPUTS     = scripts/check_overflow.sh flow/grt_layers.tcl
 ECO_INPUTS       = flow/eco.tcl constraints/nukus_uls_func.sdc constraints/nukus_uls_shift.sdc
-VIEWS_INPUTS     = flow/views.tcl constraints/nukus_uls_func.sdc constraints/nukus_uls_shift.sdc
+VIEWS_INPUTS     = flow/views.tcl flow/views_stage.tcl constraints/nukus_uls_func.sdc constraints/nukus_uls_shift.sdc
 
 $(STAMPS)/%.digest: FORCE
 	@mkdir -p $(STAMPS)

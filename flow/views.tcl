@@ -156,31 +156,36 @@ if {$view eq "sdc"} {
 # pin after the launching edge, a transition entry the pin's slowest slew of that direction,
 # and the earliest arrival at each entry goes to the early session in a file of its own.
 #
-# Each table starts at the port's own load, below which no load at the top can reach. The first
-# rounds step up from it as the writer's index steps from its first load, with each step cut in
-# three. The delay calculation (dmp_ceff_elmore) is not smooth in the load: on cfg_bresp[0] at SS
-# the arrival steps up by 2.4 ps between 42 and 43 fF added, where the calculator stops shielding
-# part of the wire's capacitance, and on scan_out[15] by 0.4 to 0.6 ps near 11 fF, at different
-# loads for each direction and for the earliest and the latest arrival. A table with a load on
-# each side of such a step reads a straight line across it (1.0 ps off at 40 fF added with the
-# thirds alone). So each segment between two loads is timed again at its middle, and one whose
-# middle lies off the straight line by more than the tolerance (0.2 ps for a delay, 1.0 ps for a
-# transition) is halved, down to 0.2 fF (down to 0.025 fF it ran past 150 rounds). Every table
-# of a port takes every load so timed, so a single step of more than twice the tolerance lies
-# between two loads at most 0.4 fF apart, and a smaller one within its segment. Two steps in one
-# segment can cancel at its middle and stay unseen: on scan_out[15] at SS the earliest falling
-# arrival lies 0.5 ps low from 39.88 to 40.04 fF added, where the calculator's effective load
-# drops from 17.4 to 16.8 fF and comes back, inside a segment whose middle passed. A round times
-# each port at one load with the output nets' parasitics read again (about 9 s). The number of
-# loads differs by port, and each number has a template of its own. The timing has the model's conditions, and
-# each input with an arc to an output launches from a virtual clock of its own. The model session
-# writes the model with lumped tables, and this session, which reads the constraints afresh,
-# writes the delivered model.
+# Each table starts at the port's own load, below which no load at the top can reach. The delay
+# calculation (dmp_ceff_elmore) is not smooth in the load: on cfg_bresp[0] at SS the arrival
+# steps up by 2.4 ps between 42 and 43 fF added, where the calculator stops shielding part of
+# the wire's capacitance, on scan_out[15] by 0.4 to 0.6 ps near 11 fF, at different loads for
+# each direction and for the earliest and the latest arrival, and on the same output at SS the
+# earliest falling arrival lies 0.5 ps low from 39.88 to 40.04 fF added only, where the
+# calculator's effective load drops from 17.4 to 16.8 fF and comes back. A table with a load on
+# each side of such a step or window reads a straight line across it. Timing loads on the whole
+# block finds them too slowly (a round of all ports takes about 9 s, and halving segments at
+# their middle, down to 0.2 fF, missed the window above). So the session times the writer's
+# steps in thirds on the whole block (the first round at each port's own load must give the
+# writer's figures), and every port again at 9,073 loads evenly spaced from its own load to the
+# end of its tables (0.01 fF apart where they span 90.72 fF) in a session of the output stages
+# alone: the buffer that drives each port, the port's net with its parasitics, and the buffer's
+# input with its arrivals and its earliest and latest slews from the block (flow/views_stage.tcl).
+# That session must give the block's arrivals within 0.002 ps and its slews within 0.01 ps (they
+# differ in the last digits of single precision) at every load that the block timed (FLW-0988). A table then takes the block's steps and, where a delay lies more than
+# 0.2 ps (a transition 1.0 ps) off the line between two of its loads at a timed load, the load
+# where it lies farthest off, until every table lies within that of every timed load. A window
+# narrower than the spacing can still lie between two timed loads. The number of loads differs
+# by port, and each number has a template of its own. The timing has the model's conditions,
+# and each input with an arc to an output launches from a virtual clock of its own. The model
+# session writes the model with lumped tables, and this session, which reads the constraints
+# afresh, writes the delivered model.
 set wire_divisions 3
 set wire_tolerance 0.2
 set wire_slew_tolerance 1.0
-set wire_width 0.2
-set wire_round_limit 250
+set wire_grid_loads 9073
+set wire_stage_agreement 0.002
+set wire_stage_slew_agreement 0.01
 set wire_fall_limit 5.0
 
 if {$view eq "wire"} {
@@ -437,132 +442,386 @@ if {$view eq "wire"} {
     return [wire_timing [dict keys $probes]]
   }
 
-  # Largest distance of a table's timed values at a segment's middle load from the straight
-  # line between its ends, over every table of the pin (both arrivals of a delay table)
-  proc wire_deviation {samples tables pin clock_of a m b} {
-    set largest 0.0
-    set where ""
-    set raw 0.0
-    foreach table $tables {
-      lassign $table number related type group
-      set ends {}
-      foreach step [list $a $m $b] {
-        lappend ends [wire_value [dict get $samples $pin $step] $pin $clock_of $related $type $group]
-      }
-      set tolerance [expr {$group in {cell_rise cell_fall} ? $::wire_tolerance : $::wire_slew_tolerance}]
-      foreach kind {0 1} name {earliest latest} {
-        lassign [lmap end $ends {lindex $end $kind}] ya ym yb
-        set deviation [expr {abs($ym - ($ya + $yb) / 2.0) / $tolerance}]
-        if {$deviation > $largest} {
-          set largest $deviation
-          set raw [expr {$deviation * $tolerance}]
-          set where "$group from $related[expr {$group in {cell_rise cell_fall} ? " ($name)" : ""}]"
-        }
-      }
-    }
-    return [list $largest $where $raw]
-  }
-
-  # First the writer's steps in thirds, all ports in each round; the first round times every
-  # port at its own load, which must give the writer's figures.
+  # First the writer's steps in thirds, all ports in each round, on the whole block; the first
+  # round times every port at its own load, which must give the writer's figures.
   set length [llength [dict get [lindex [dict values $outputs] 0] index]]
   set count [expr {($length - 1) * $wire_divisions + 1}]
-  set samples {}
-  set pending {}
+  set base {}
   dict for {pin data} $outputs {
     set index [dict get $data index]
     if {[llength $index] != $length} {
       utl::error FLW 980 "$pin has [llength $index] loads in its tables and another output $length\
         in the model of $mode at $corner"
     }
-    set steps [lmap step [wire_steps $index $wire_divisions] {format %.5f $step}]
-    dict set outputs $pin steps $steps
-    dict set pending $pin [lmap a [lrange $steps 0 end-1] b [lrange $steps 1 end] {list $a $b}]
+    dict set outputs $pin steps [lmap step [wire_steps $index $wire_divisions] {format %.5f $step}]
   }
-  # ULS_WIRE_SAMPLES names a file that keeps the timed loads of a session, so that a change to
-  # the table writing below can be tried without timing again. make views does not set it.
-  set kept_samples [expr {[info exists ::env(ULS_WIRE_SAMPLES)] ? $::env(ULS_WIRE_SAMPLES) : ""}]
-  if {$kept_samples ne "" && [file exists $kept_samples]} {
-    set file [open $kept_samples]
-    lassign [read $file] samples extra steps_held step_largest step_at
-    close $file
-    puts "wire tables of $mode at $corner: timed loads read from $kept_samples"
-  } else {
-    for {set entry 0} {$entry < $count} {incr entry} {
-      set probes {}
-      dict for {pin data} $outputs {
-        dict set probes $pin [lindex [dict get $data steps] $entry]
+  for {set entry 0} {$entry < $count} {incr entry} {
+    set probes {}
+    dict for {pin data} $outputs {
+      dict set probes $pin [lindex [dict get $data steps] $entry]
+    }
+    set timing [wire_round $probes $parasitics]
+    dict for {pin step} $probes {
+      dict set base $pin $step [dict get $timing $pin]
+    }
+  }
+
+  # The output stages: each output net with its single driver, a buffer, and every pin on it.
+  # The buffer's input keeps its arrivals and its earliest and latest slews from the block.
+  set instances {}
+  set stage_inputs {}
+  set drivers {}
+  set buses {}
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set net [$bterm getNet]
+    if {[llength [$net getBTerms]] != 1} {
+      utl::error FLW 988 "the net of $name has [llength [$net getBTerms]] ports"
+    }
+    if {[regexp {^(.+)\[(\d+)\]$} $name -> bus bit]} {
+      dict lappend buses $bus $bit
+    } else {
+      dict set buses $name {}
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL"} {
+        continue
       }
-      set timing [wire_round $probes $parasitics]
-      dict for {pin step} $probes {
-        dict set samples $pin $step [dict get $timing $pin]
+      set instance [[$iterm getInst] getName]
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        if {$driver ne "" || ![regexp {^(BUFx|HB)} $master]} {
+          utl::error FLW 988 "$name is driven by $master $instance[expr {$driver ne "" ? " and $driver" : ""}],\
+            which the output stage session does not model"
+        }
+        set driver $instance
+        set inputs {}
+        foreach input [[$iterm getInst] getITerms] {
+          if {[$input getSigType] eq "SIGNAL" && [$input getIoType] eq "INPUT"} {
+            lappend inputs [[$input getMTerm] getName]
+          }
+        }
+        if {[llength $inputs] != 1} {
+          utl::error FLW 988 "the driver $instance of $name has [llength $inputs] inputs"
+        }
+        set input "$instance/[lindex $inputs 0]"
+        set stage_input stage_input_[dict size $stage_inputs]
+        dict set stage_inputs $stage_input $input
+        dict set drivers $name $input
+        set connections [list [lindex $inputs 0] $stage_input [[$iterm getMTerm] getName] $name]
+      } else {
+        set connections [list [[$iterm getMTerm] getName] $name]
+      }
+      if {[dict exists $instances $instance]} {
+        utl::error FLW 988 "$instance has pins on two output nets"
+      }
+      dict set instances $instance [list $master $connections]
+    }
+    if {$driver eq ""} {
+      utl::error FLW 988 "$name has no driver"
+    }
+  }
+  set stage_dir $views/stage_${mode}_$corner
+  file delete -force $stage_dir
+  file mkdir $stage_dir
+  set file [open $stage_dir/stages.v w]
+  puts $file "// Output stages of nukus_uls, mode $mode at corner $corner, written by flow/views.tcl"
+  puts $file "module nukus_uls ([join [concat [dict keys $buses] [dict keys $stage_inputs]] {, }]);"
+  dict for {bus bits} $buses {
+    if {[llength $bits]} {
+      puts $file "  output \[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] $bus;"
+    } else {
+      puts $file "  output $bus;"
+    }
+  }
+  foreach stage_input [dict keys $stage_inputs] {
+    puts $file "  input $stage_input;"
+  }
+  dict for {instance data} $instances {
+    lassign $data master connections
+    set pins [lmap {pin signal} $connections {format ".%s(%s)" $pin $signal}]
+    puts $file "  $master \\$instance  ([join $pins {, }]);"
+  }
+  puts $file "endmodule"
+  close $file
+  set file [open $stage_dir/stages.sdc w]
+  puts $file "create_clock -name stage_input -period 1000"
+  puts $file "set_input_delay 0 -clock stage_input \[all_inputs\]"
+  set driver_timing {}
+  dict for {stage_input input} $stage_inputs {
+    sta::redirect_string_begin
+    report_arrival -digits 6 $input
+    set report [sta::redirect_string_end]
+    foreach line [split $report \n] {
+      if {[regexp {^\s*\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock edge \
+             rise_min rise_max fall_min fall_max]} {
+        dict set driver_timing $input $clock $edge rise [list $rise_min $rise_max]
+        dict set driver_timing $input $clock $edge fall [list $fall_min $fall_max]
+      } elseif {[string trim $line] ne "" && ![regexp {^\s*r \S+:\S+ f \S+:\S+$} $line]} {
+        utl::error FLW 981 "unread line in the arrival report of $input: $line"
       }
     }
+    foreach transition {rise fall} {
+      foreach kind {min max} {
+        set slew [get_property [get_pins $input] slew_${kind}_$transition]
+        if {![string is double -strict $slew]} {
+          utl::error FLW 988 "no $kind $transition slew at $input"
+        }
+        puts $file "set_input_transition -$transition -$kind $slew \[get_ports $stage_input\]"
+      }
+    }
+  }
+  close $file
+  # The stage netlist names each output net after its port, so the cut file's name of a net that
+  # the block names otherwise becomes its port's.
+  set file [open $parasitics]
+  set text [read $file]
+  close $file
+  set renames {}
+  set net ""
+  foreach line [split $text \n] {
+    regexp {^\*D_NET (\S+) } $line -> net
+    if {[regexp {^\*P (\S+) } $line -> port] && $port ne $net} {
+      dict set renames $net $port
+    }
+  }
+  set lines {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\*\d+) \S+$} $line -> id] && [dict exists $renames $id]} {
+      if {![regexp -line "^\\[dict get $renames $id] (\\S+)\$" $text -> name]} {
+        utl::error FLW 988 "the port [dict get $renames $id] has no name in the output nets' parasitics"
+      }
+      set line "$id $name"
+    }
+    lappend lines $line
+  }
+  set file [open $stage_dir/outputs.spef w]
+  puts -nonewline $file [join $lines \n]
+  close $file
 
-    # Then each segment's middle load, a port at a time in each round, until every table's timed
-    # values at the middle lie within the tolerance of the line between the segment's ends. A
-    # segment that does not is halved, down to the smallest width; one that still misses there
-    # holds a step of the delay calculator, which no table follows between two loads.
-    set extra 0
-    set refined_by {}
-    set steps_held 0
-    set step_largest 0.0
-    set step_at ""
-    while {1} {
-      set probes {}
-      dict for {pin segments} $pending {
-        if {[llength $segments]} {
-          lassign [lindex $segments 0] a b
-          dict set probes $pin [format %.5f [expr {($a + $b) / 2.0}]]
+  # Every port's loads for the stage session: its steps on the whole block, and loads evenly
+  # spaced from its own load to the end of its tables, wire_grid_loads in all
+  set grids {}
+  dict for {pin data} $outputs {
+    set steps [dict get $data steps]
+    set span [lindex $steps end]
+    set loads $steps
+    for {set k 0} {$k < $wire_grid_loads} {incr k} {
+      lappend loads [format %.5f [expr {$span * $k / double($wire_grid_loads - 1)}]]
+    }
+    dict set grids $pin [lsort -real -unique $loads]
+  }
+  set file [open $stage_dir/loads.tcl w]
+  puts $file $grids
+  close $file
+  set started [clock seconds]
+  set ::env(ULS_STAGE_DIR) $stage_dir
+  set ::env(ULS_STAGE_CORNER) $corner
+  if {[catch {exec [info nameofexecutable] -no_init -no_splash -exit -threads 1 \
+                [file join [file dirname [info script]] views_stage.tcl] -log $stage_dir/stage.log \
+                < /dev/null > /dev/null 2> $stage_dir/stage.err} message]
+      || ![file exists $stage_dir/stage_timing.tcl]} {
+    utl::error FLW 989 "the output stage session of $mode at $corner failed ($message); see $stage_dir/stage.log"
+  }
+  set file [open $stage_dir/stage_timing.tcl]
+  set stage_timing [read $file]
+  close $file
+  set stage_seconds [expr {[clock seconds] - $started}]
+
+  # The block's arrival at a port is its buffer input's arrival plus the stage delay of the same
+  # direction (the buffer does not invert), earliest with earliest, latest with latest, and its
+  # slew the stage's. The stage session must give the block's arrivals and slews at every load
+  # that the block timed; otherwise it did not time what the block times.
+  proc stage_compose {driver_timing input values} {
+    lassign $values rise_min rise_max fall_min fall_max slew_rise slew_fall
+    set timing {}
+    dict for {clock edges} [dict get $driver_timing $input] {
+      dict for {edge transitions} $edges {
+        dict for {transition arrival} $transitions {
+          lassign $arrival earliest latest
+          if {![string is double -strict $earliest] || ![string is double -strict $latest]} {
+            continue
+          }
+          set delays [expr {$transition eq "rise" ? [list $rise_min $rise_max] : [list $fall_min $fall_max]}]
+          dict set timing arrival $clock $edge $transition \
+            [list [expr {$earliest + [lindex $delays 0]}] [expr {$latest + [lindex $delays 1]}]]
         }
       }
-      if {![dict size $probes]} {
-        break
-      }
-      incr extra
-      if {$extra > $wire_round_limit} {
-        foreach pin [lrange [lsort -decreasing -command {apply {{x y} {
-            expr {[dict size [dict get $::samples $x]] - [dict size [dict get $::samples $y]]}}}} \
-            [dict keys $samples]] 0 4] {
-          puts "$pin: [dict size [dict get $samples $pin]] loads timed, [llength [dict get $pending $pin]]\
-            segments left, first [lrange [dict get $pending $pin] 0 5]"
-        }
-        utl::error FLW 987 "the tables of $mode at $corner still miss the tolerance after $wire_round_limit\
-          rounds of middle loads"
-      }
-      set timing [wire_round $probes $parasitics]
-      if {$extra % 20 == 0} {
-        puts "wire tables of $mode at $corner: round $extra of middle loads timed [dict size $probes] ports"
-      }
-      dict for {pin m} $probes {
-        lassign [lindex [dict get $pending $pin] 0] a b
-        dict set pending $pin [lrange [dict get $pending $pin] 1 end]
-        if {[dict exists $samples $pin $m]} {
-          continue
-        }
-        dict set samples $pin $m [dict get $timing $pin]
-        lassign [wire_deviation $samples [dict get $tables_of $pin] $pin $clock_of $a $m $b] deviation where raw
-        if {$deviation <= 1.0} {
-          continue
-        }
-        dict incr refined_by [lindex $where 0]
-        if {$b - $a > 2 * $wire_width} {
-          dict lappend pending $pin [list $a $m] [list $m $b]
-        } else {
-          incr steps_held
-          if {$raw > $step_largest} {
-            set step_largest $raw
-            set own [dict get $outputs $pin own]
-            set step_at "$pin $where at [format %.2f [expr {$own + $a}]] to [format %.2f [expr {$own + $b}]] fF"
+    }
+    dict set timing slew rise $slew_rise
+    dict set timing slew fall $slew_fall
+    return $timing
+  }
+  set agreement 0.0
+  set agreement_at ""
+  set slew_agreement 0.0
+  set slew_agreement_at ""
+  set compared 0
+  dict for {pin steps} $base {
+    set loads [dict get $grids $pin]
+    if {![dict exists $stage_timing $pin] || [llength [dict get $stage_timing $pin]] != [llength $loads]} {
+      utl::error FLW 989 "the output stage session timed $pin at fewer loads than asked"
+    }
+    set input [dict get $drivers $pin]
+    dict for {step timing} $steps {
+      set composed [stage_compose $driver_timing $input [lindex [dict get $stage_timing $pin] \
+        [lsearch -exact $loads $step]]]
+      foreach table [dict get $tables_of $pin] {
+        lassign $table number related type group
+        foreach block_value [wire_value $timing $pin $clock_of $related $type $group] \
+                stage_value [wire_value $composed $pin $clock_of $related $type $group] name {earliest latest} {
+          set difference [expr {abs($stage_value - $block_value)}]
+          incr compared
+          if {$group in {cell_rise cell_fall} && $difference > $agreement} {
+            set agreement $difference
+            set agreement_at "$pin $group from $related ($name) at $step fF added"
+          }
+          if {$group ni {cell_rise cell_fall} && $difference > $slew_agreement} {
+            set slew_agreement $difference
+            set slew_agreement_at "$pin $group at $step fF added"
+          }
+          set limit [expr {$group in {cell_rise cell_fall} ? $wire_stage_agreement : $wire_stage_slew_agreement}]
+          if {$difference > $limit} {
+            utl::error FLW 988 "the output stage session gives $group of $pin from $related ($name)\
+              [format %.4f $stage_value] ps and the block [format %.4f $block_value] ps at $step fF\
+              added, $mode at $corner"
           }
         }
       }
     }
-    puts "wire tables of $mode at $corner: segments halved by table kind: $refined_by"
-    if {$kept_samples ne ""} {
-      set file [open $kept_samples w]
-      puts $file [list $samples $extra $steps_held $step_largest $step_at]
-      close $file
+  }
+
+  # A late delay table takes the largest latest arrival at its load or below, and an early
+  # table the smallest earliest arrival at its load or above, over every timed load, so that
+  # neither reads a fall with load that a larger or smaller load undoes, each on the side that
+  # costs margin. The calculation falls with load in places (by up to 1.3 ps on a delay of
+  # tx_i[0] and 2.4 ps on a transition of mac_status[6], func at SS on flow run 20's database,
+  # between the loads that the block timed). A delay that falls by more than wire_fall_limit
+  # stops the session as a sign that the timing went wrong. Transitions keep the timed slews,
+  # falls included. The stage delays differ from each table by a constant, so each port has six
+  # curves: the earliest and the latest delay and the slew, rising and falling.
+  proc fit_segment {x curves tolerances i j} {
+    set worst 1.0
+    set at -1
+    set xi [lindex $x $i]
+    set width [expr {[lindex $x $j] - $xi}]
+    foreach curve $curves tolerance $tolerances {
+      set yi [lindex $curve $i]
+      set slope [expr {([lindex $curve $j] - $yi) / $width}]
+      for {set m [expr {$i + 1}]} {$m < $j} {incr m} {
+        set deviation [expr {abs([lindex $curve $m] - $yi - $slope * ([lindex $x $m] - $xi)) / $tolerance}]
+        if {$deviation > $worst} {
+          set worst $deviation
+          set at $m
+        }
+      }
+    }
+    return $at
+  }
+  set samples {}
+  set lifted 0.0
+  set lifted_at ""
+  set slew_fall 0.0
+  set slew_fall_at ""
+  set narrow 0
+  set narrow_largest 0.0
+  set narrow_at ""
+  set timed_loads 0
+  dict for {pin loads} $grids {
+    set values [dict get $stage_timing $pin]
+    incr timed_loads [llength $loads]
+    set curves {}
+    foreach column {0 1 2 3 4 5} name {earliest_rise latest_rise earliest_fall latest_fall slew_rise slew_fall} {
+      set curve [lmap value $values {lindex $value $column}]
+      if {$name in {latest_rise latest_fall}} {
+        set kept [lindex $curve 0]
+        set envelope {}
+        foreach value $curve load $loads {
+          if {$value < $kept - $wire_fall_limit} {
+            utl::error FLW 984 "the $name delay of $pin falls with load by\
+              [format %.2f [expr {$kept - $value}]] ps at $load fF added in the model of $mode at $corner"
+          }
+          set kept [expr {max($kept, $value)}]
+          if {$kept - $value > $lifted} {
+            set lifted [expr {$kept - $value}]
+            set lifted_at "$pin $name at $load fF added"
+          }
+          lappend envelope $kept
+        }
+        set curve $envelope
+      } elseif {$name in {earliest_rise earliest_fall}} {
+        set kept [lindex $curve end]
+        set envelope {}
+        foreach value [lreverse $curve] load [lreverse $loads] {
+          if {$value > $kept + $wire_fall_limit} {
+            utl::error FLW 984 "the $name delay of $pin falls with load by\
+              [format %.2f [expr {$value - $kept}]] ps above $load fF added in the model of $mode at $corner"
+          }
+          set kept [expr {min($kept, $value)}]
+          if {$value - $kept > $lifted} {
+            set lifted [expr {$value - $kept}]
+            set lifted_at "$pin $name at $load fF added"
+          }
+          lappend envelope $kept
+        }
+        set curve [lreverse $envelope]
+      } else {
+        set kept [lindex $curve 0]
+        foreach value $curve load $loads {
+          if {$kept - $value > $slew_fall} {
+            set slew_fall [expr {$kept - $value}]
+            set slew_fall_at "$pin $name at $load fF added"
+          }
+          set kept [expr {max($kept, $value)}]
+        }
+      }
+      lappend curves $curve
+    }
+
+    # The table's loads: the block's steps, then, in each segment where a curve leaves the line
+    # between the segment's ends by more than its tolerance at some timed load, the load where it
+    # leaves it most, until every curve lies within its tolerance at every timed load.
+    set tolerances [list $wire_tolerance $wire_tolerance $wire_tolerance $wire_tolerance \
+      $wire_slew_tolerance $wire_slew_tolerance]
+    set chosen [lmap step [dict get $outputs $pin steps] {lsearch -exact $loads $step}]
+    set pending [lmap i [lrange $chosen 0 end-1] j [lrange $chosen 1 end] {list $i $j}]
+    while {[llength $pending]} {
+      lassign [lindex $pending end] i j
+      set pending [lrange $pending 0 end-1]
+      if {$j - $i < 2} {
+        continue
+      }
+      set m [fit_segment $loads $curves $tolerances $i $j]
+      if {$m >= 0} {
+        lappend chosen $m
+        lappend pending [list $i $m] [list $m $j]
+      }
+    }
+    set chosen [lsort -integer -unique $chosen]
+
+    # Neighbouring loads with a jump of more than twice the tolerance between them hold a step of
+    # the calculation, which no table follows between the two loads.
+    foreach i [lrange $chosen 0 end-1] j [lrange $chosen 1 end] {
+      if {$j - $i != 1} {
+        continue
+      }
+      foreach curve [lrange $curves 0 3] name {earliest_rise latest_rise earliest_fall latest_fall} {
+        set jump [expr {abs([lindex $curve $j] - [lindex $curve $i])}]
+        if {$jump > 2 * $wire_tolerance} {
+          incr narrow
+          if {$jump > $narrow_largest} {
+            set narrow_largest $jump
+            set narrow_at "$pin $name at [lindex $loads $i] to [lindex $loads $j] fF added"
+          }
+        }
+      }
+    }
+    set input [dict get $drivers $pin]
+    foreach i $chosen {
+      dict set samples $pin [lindex $loads $i] [stage_compose $driver_timing $input \
+        [lmap curve $curves {lindex $curve $i}]]
     }
   }
   set_load 0 [all_outputs]
@@ -577,10 +836,6 @@ if {$view eq "wire"} {
   set entries 0
   set earliest_tables {}
   set wire_templates {}
-  set lifted 0.0
-  set lifted_at ""
-  set slew_fall 0.0
-  set slew_fall_at ""
   dict for {pin data} $outputs {
     set index [dict get $data index]
     set own [dict get $data own]
@@ -590,7 +845,7 @@ if {$view eq "wire"} {
       lassign $table number related type group values
 
       # At the port's own load the session must give the writer's figure.
-      set session [lindex [wire_value [dict get $samples $pin [lindex $steps 0]] $pin $clock_of $related\
+      set session [lindex [wire_value [dict get $base $pin [lindex $steps 0]] $pin $clock_of $related\
         $type $group] 1]
       set written [table_value $index $values $own]
       if {$group in {cell_rise cell_fall} && abs($session - $written) > 0.5} {
@@ -620,54 +875,11 @@ if {$view eq "wire"} {
         incr entries
       }
 
-      # The calculation also falls with load in places (by up to 1.3 ps on a delay of tx_i[0] and
-      # 2.4 ps on a transition of mac_status[6], func at SS on flow run 20's database). A late
-      # delay table takes the largest latest arrival at its load or below, and an early one the
-      # smallest earliest arrival at its load or above, so that neither reads a fall that a larger
-      # or smaller load undoes, each on the side that costs margin. A delay that falls by more
-      # than 5.0 ps stops the session as a sign that the timing went wrong. The transition tables
-      # keep the timed slews, falls included.
+      # The delay values already hold the envelopes above.
+      set new_values [lmap value $new_values {format %.5f $value}]
       if {$group in {cell_rise cell_fall}} {
-        set kept [lindex $new_values 0]
-        set envelope {}
-        foreach value $new_values total $new_index {
-          if {$value < $kept - $wire_fall_limit} {
-            utl::error FLW 984 "$group of $pin from $related falls with load by\
-              [format %.2f [expr {$kept - $value}]] ps at $total fF in the model of $mode at $corner"
-          }
-          set kept [expr {max($kept, $value)}]
-          if {$kept - $value > $lifted} {
-            set lifted [expr {$kept - $value}]
-            set lifted_at "$pin $group from $related at $total fF"
-          }
-          lappend envelope [format %.5f $kept]
-        }
-        set new_values $envelope
-        set kept [lindex $earliest_values end]
-        set envelope {}
-        foreach value [lreverse $earliest_values] total [lreverse $new_index] {
-          if {$value > $kept + $wire_fall_limit} {
-            utl::error FLW 984 "earliest $group of $pin from $related falls with load by\
-              [format %.2f [expr {$value - $kept}]] ps above $total fF in the model of $mode at $corner"
-          }
-          set kept [expr {min($kept, $value)}]
-          if {$value - $kept > $lifted} {
-            set lifted [expr {$value - $kept}]
-            set lifted_at "$pin $group from $related (earliest) at $total fF"
-          }
-          lappend envelope [format %.5f $kept]
-        }
-        dict set earliest_tables [list $pin $related $type [string range $group 5 end]] [lreverse $envelope]
-      } else {
-        set kept [lindex $new_values 0]
-        foreach value $new_values total $new_index {
-          if {$kept - $value > $slew_fall} {
-            set slew_fall [expr {$kept - $value}]
-            set slew_fall_at "$pin $group at $total fF"
-          }
-          set kept [expr {max($kept, $value)}]
-        }
-        set new_values [lmap value $new_values {format %.5f $value}]
+        dict set earliest_tables [list $pin $related $type [string range $group 5 end]] \
+          [lmap value $earliest_values {format %.5f $value}]
       }
       set template_line [lindex $lines $number-2]
       set index_line [lindex $lines $number-1]
@@ -717,13 +929,19 @@ if {$view eq "wire"} {
     utl::error FLW 980 "$added of $used table templates added to the model of $mode at $corner"
   }
   set sizes [lsort -integer [lmap pin [dict keys $samples] {dict size [dict get $samples $pin]}]]
-  puts [format "wire tables of %s at %s: %d outputs, %d entries, %d to %d loads a port (%d in the first\
-    rounds and %d rounds of middle loads), delay tables within %.2f ps and transition tables within %.2f ps\
-    of the timed values at every middle load but in %d segments of %.2f fF or less that hold a step, their\
-    middle up to %.2f ps off the line (%s), falls of delay with load evened by up to %.2f ps (%s), transitions falling with load by up to %.2f ps (%s), delay raised by up to %.2f ps (%s), transition by up to %.2f ps (%s)" $mode $corner \
-    [dict size $outputs] $entries [lindex $sizes 0] [lindex $sizes end] $count $extra $wire_tolerance \
-    $wire_slew_tolerance $steps_held [expr {2 * $wire_width}] \
-    $step_largest $step_at $lifted $lifted_at $slew_fall $slew_fall_at $raised $raised_at $slewed $slewed_at]
+  puts [format "wire tables of %s at %s: %d outputs, %d entries, %d to %d loads a port, from %d loads\
+    timed on the block (%d a port) and %d in the output stage session (%d s), which gave the block's\
+    arrivals within %.4f ps (%s) and slews within %.4f ps (%s) in %d comparisons; delay tables within %.2f ps and transition tables\
+    within %.2f ps of every timed load, %d steps of more than %.2f ps between neighbouring loads\
+    (largest %.2f ps, %s), falls of delay with load evened by up to %.2f ps (%s), transitions\
+    falling with load by up to %.2f ps (%s), delay raised by up to %.2f ps (%s), transition by up to\
+    %.2f ps (%s)" $mode $corner \
+    [dict size $outputs] $entries [lindex $sizes 0] [lindex $sizes end] [expr {$count * [dict size $outputs]}] \
+    $count $timed_loads $stage_seconds $agreement $agreement_at $slew_agreement $slew_agreement_at \
+    $compared $wire_tolerance \
+    $wire_slew_tolerance $narrow [expr {2 * $wire_tolerance}] $narrow_largest $narrow_at $lifted $lifted_at \
+    $slew_fall $slew_fall_at $raised $raised_at $slewed $slewed_at]
+  file delete -force $stage_dir
 
   set file [open $views/nukus_uls_${mode}_$corner.lib w]
   puts -nonewline $file "/* $header, mode $mode at corner $corner. Output delay and transition tables\
