@@ -579,21 +579,30 @@ if {$view eq "wire"} {
   set file [open $parasitics]
   set text [read $file]
   close $file
+  set names {}
   set renames {}
   set net ""
   foreach line [split $text \n] {
+    if {[regexp {^(\*\d+) (\S+)$} $line -> id name]} {
+      dict set names $id $name
+    }
     regexp {^\*D_NET (\S+) } $line -> net
-    if {[regexp {^\*P (\S+) } $line -> port] && $port ne $net} {
-      dict set renames $net $port
+    if {[regexp {^\*P (\S+) } $line -> port]} {
+      set net_name [expr {[dict exists $names $net] ? [dict get $names $net] : $net}]
+      set port_name [expr {[dict exists $names $port] ? [dict get $names $port] : $port}]
+      if {$net_name ne $port_name} {
+        if {![regexp {^\*\d+$} $net]} {
+          utl::error FLW 988 "the output net $net_name of the port $port_name has no number in the output\
+            nets' parasitics"
+        }
+        dict set renames $net $port_name
+      }
     }
   }
   set lines {}
   foreach line [split $text \n] {
     if {[regexp {^(\*\d+) \S+$} $line -> id] && [dict exists $renames $id]} {
-      if {![regexp -line "^\\[dict get $renames $id] (\\S+)\$" $text -> name]} {
-        utl::error FLW 988 "the port [dict get $renames $id] has no name in the output nets' parasitics"
-      }
-      set line "$id $name"
+      set line "$id [dict get $renames $id]"
     }
     lappend lines $line
   }
