@@ -186,7 +186,6 @@ set wire_slew_tolerance 1.0
 set wire_grid_loads 9073
 set wire_stage_agreement 0.002
 set wire_stage_slew_agreement 0.01
-set wire_fall_limit 5.0
 
 if {$view eq "wire"} {
   set file [open $views/nukus_uls_${mode}_${corner}_lumped.lib]
@@ -702,15 +701,15 @@ if {$view eq "wire"} {
     }
   }
 
-  # A late delay table takes the largest latest arrival at its load or below, and an early
-  # table the smallest earliest arrival at its load or above, over every timed load, so that
-  # neither reads a fall with load that a larger or smaller load undoes, each on the side that
-  # costs margin. The calculation falls with load in places (by up to 1.3 ps on a delay of
-  # tx_i[0] and 2.4 ps on a transition of mac_status[6], func at SS on flow run 20's database,
-  # between the loads that the block timed). A delay that falls by more than wire_fall_limit
-  # stops the session as a sign that the timing went wrong. Transitions keep the timed slews,
-  # falls included. The stage delays differ from each table by a constant, so each port has six
-  # curves: the earliest and the latest delay and the slew, rising and falling.
+  # The tables follow the calculation as timed, falls with load included. The calculation falls
+  # with load in places (by up to 1.3 ps on a delay of tx_i[0] and 2.4 ps on a transition of
+  # mac_status[6], func at SS on flow run 20's database, between the loads that the block timed),
+  # and at single loads it lies far off both neighbours (the earliest rising arrival of
+  # scan_out[11] at TT 8.1 ps low at 29.15 fF added alone, on flow run 22's database). Tables that
+  # took the envelope of the timed values on the side that costs margin, as the tables of fewer
+  # loads did, would carry such a point to every smaller load. The stage delays differ from each
+  # table by a constant, so each port has six curves: the earliest and the latest delay and the
+  # slew, rising and falling.
   proc fit_segment {x curves tolerances i j} {
     set worst 1.0
     set at -1
@@ -744,47 +743,18 @@ if {$view eq "wire"} {
     set curves {}
     foreach column {0 1 2 3 4 5} name {earliest_rise latest_rise earliest_fall latest_fall slew_rise slew_fall} {
       set curve [lmap value $values {lindex $value $column}]
-      if {$name in {latest_rise latest_fall}} {
-        set kept [lindex $curve 0]
-        set envelope {}
-        foreach value $curve load $loads {
-          if {$value < $kept - $wire_fall_limit} {
-            utl::error FLW 984 "the $name delay of $pin falls with load by\
-              [format %.2f [expr {$kept - $value}]] ps at $load fF added in the model of $mode at $corner"
-          }
-          set kept [expr {max($kept, $value)}]
-          if {$kept - $value > $lifted} {
-            set lifted [expr {$kept - $value}]
-            set lifted_at "$pin $name at $load fF added"
-          }
-          lappend envelope $kept
-        }
-        set curve $envelope
-      } elseif {$name in {earliest_rise earliest_fall}} {
-        set kept [lindex $curve end]
-        set envelope {}
-        foreach value [lreverse $curve] load [lreverse $loads] {
-          if {$value > $kept + $wire_fall_limit} {
-            utl::error FLW 984 "the $name delay of $pin falls with load by\
-              [format %.2f [expr {$value - $kept}]] ps above $load fF added in the model of $mode at $corner"
-          }
-          set kept [expr {min($kept, $value)}]
-          if {$value - $kept > $lifted} {
-            set lifted [expr {$value - $kept}]
-            set lifted_at "$pin $name at $load fF added"
-          }
-          lappend envelope $kept
-        }
-        set curve [lreverse $envelope]
-      } else {
-        set kept [lindex $curve 0]
-        foreach value $curve load $loads {
+      set kept [lindex $curve 0]
+      foreach value $curve load $loads {
+        if {$name in {slew_rise slew_fall}} {
           if {$kept - $value > $slew_fall} {
             set slew_fall [expr {$kept - $value}]
             set slew_fall_at "$pin $name at $load fF added"
           }
-          set kept [expr {max($kept, $value)}]
+        } elseif {$kept - $value > $lifted} {
+          set lifted [expr {$kept - $value}]
+          set lifted_at "$pin $name at $load fF added"
         }
+        set kept [expr {max($kept, $value)}]
       }
       lappend curves $curve
     }
@@ -942,8 +912,8 @@ if {$view eq "wire"} {
     timed on the block (%d a port) and %d in the output stage session (%d s), which gave the block's\
     arrivals within %.4f ps (%s) and slews within %.4f ps (%s) in %d comparisons; delay tables within %.2f ps and transition tables\
     within %.2f ps of every timed load, %d steps of more than %.2f ps between neighbouring loads\
-    (largest %.2f ps, %s), falls of delay with load evened by up to %.2f ps (%s), transitions\
-    falling with load by up to %.2f ps (%s), delay raised by up to %.2f ps (%s), transition by up to\
+    (largest %.2f ps, %s), delays falling below a smaller load's by up to %.2f ps (%s) and\
+    transitions by up to %.2f ps (%s), kept as timed, delay raised by up to %.2f ps (%s), transition by up to\
     %.2f ps (%s)" $mode $corner \
     [dict size $outputs] $entries [lindex $sizes 0] [lindex $sizes end] [expr {$count * [dict size $outputs]}] \
     $count $timed_loads $stage_seconds $agreement $agreement_at $slew_agreement $slew_agreement_at \
