@@ -1,0 +1,92 @@
+Output tables from a session of the output stages
+=================================================
+
+The output load check (``make check-output-loads``) failed on the views of generator 80040c2 on
+one output: with 40 fF added, the earliest falling arrival of ``scan_out[15]`` at SS lay 0.58 ps
+below the early model, in a window of the delay calculation (``dmp_ceff_elmore``) from 39.88 to
+40.04 fF added that no tested middle load reached (run record *Output tables across the delay
+calculator's steps*). Halving segments on the whole block cannot find windows that narrow in
+time: a round of all 117 outputs takes about 9 s there. This record covers the generator of
+commits 9811edb, 525bfc8 and d007f5e and the views committed at caade83. All figures are from
+flow run 22's final database (``run12_eco2/6_final.odb``, MD5 29c65723bdd64433f5ab89cbca978d81,
+equal to flow runs 20 and 21) and its SPEF.
+
+What changed
+------------
+
+- Every output is driven by one buffer with nothing else on its net (115 BUFx2 and two BUFx16f,
+  read from the database). An output's arrival is its buffer input's arrival plus the delay of
+  the buffer and the wire, and only that delay depends on the load. The wire session still
+  times the writer's steps in thirds (19 loads a port) on the whole block, and then writes a
+  netlist of the output stages alone (each buffer with its input as a port of its own, the
+  port's net and the port), constraints that give each buffer input its earliest and latest
+  slews from the block, and the output nets' parasitics cut from the SPEF. A second OpenROAD
+  session (``flow/views_stage.tcl``) times every port there at 9,073 loads evenly spaced from
+  its own load to the end of its tables (0.01 fF apart for the 115 outputs whose tables span
+  90.72 fF, 0.08 fF for the two that span 725.76 fF), with the parasitics read again after each
+  load is set, as on the block.
+- The stage session must give the block's arrivals within 0.002 ps and its slews within 0.01 ps
+  at all 19 loads that the block timed, for every table of every port (FLW-0988). On run 22's
+  database it gave them within 0.0004 ps and 0.0013 ps at SS (19,304 comparisons a session).
+- A table takes the block's 19 loads and then, wherever one of the port's six curves (earliest
+  and latest delay and slew, rising and falling) lies more than 0.2 ps (delay) or 1.0 ps
+  (transition) off the line between two table loads at some timed load, the load where it lies
+  farthest off, until every curve lies within its tolerance at every timed load.
+- The tables now follow the calculation as timed, falls with load included. At 0.01 fF the
+  session met single loads far off both neighbours: the earliest rising delay of ``scan_out[11]``
+  at TT is 105.24 ps at 29.15 fF added and about 113.2 ps at 29.14 and 29.16 fF. The envelope on
+  the side that costs margin (the earlier tables' rule) would have carried that point to every
+  smaller load; the first run of 9811edb stopped there on the 5 ps fall limit (FLW-0984), which
+  is retired with the envelope.
+- The block's SPEF names output ports by name in its nets' connection lists; the first run
+  stopped on that (FLW-0988 on ``tx_valid``, commit 525bfc8 reads it).
+
+Results
+-------
+
+``make -j6 views`` at d007f5e on run 22's build took 12 minutes (12:48 to 13:00, the layout
+view's extraction included); each wire session spent about 280 s in the stage session::
+
+    wire tables of func at SS: 117 outputs, 14440 entries, 19 to 220 loads a port, from 2223 loads timed on the block (19 a port) and 1061541 in the output stage session (279 s), which gave the block's arrivals within 0.0004 ps (scan_out[10] cell_fall from clk_core (earliest) at 75.36000 fF added) and slews within 0.0013 ps (mac_req_bytes[17] fall_transition at 90.72000 fF added) in 19304 comparisons; delay tables within 0.20 ps and transition tables within 1.00 ps of every timed load, 451 steps of more than 0.40 ps between neighbouring loads (largest 7.22 ps, tx_i[7] earliest_fall at 89.40000 to 89.41000 fF added), delays falling below a smaller load's by up to 1.68 ps (scan_out[10] earliest_fall at 88.28000 fF added) and transitions by up to 3.11 ps (mac_status[6] slew_rise at 77.27000 fF added), kept as timed, ...
+
+TT had 19 to 171 loads a port and FF 19 to 115. ``scripts/check_views.py`` passed on the views
+and the database. The output load check passed (``OUTPUT_LOADS PASS: 6 logs``), all 117 outputs
+of the six models within 0.2 ps of both models at 0, 10 and 40 fF added:
+
+.. list-table:: Timed arrivals less the models, all 117 outputs, SPEF read at each load (ps)
+   :header-rows: 1
+
+   * - Corner, func and shift alike
+     - Latest less model, 10 / 40 fF
+     - Earliest less early model, 10 / 40 fF
+   * - SS
+     - -0.1 to +0.1 / -0.1 to +0.1
+     - -0.2 to +0.0 / -0.2 to +0.2
+   * - TT
+     - -0.0 to +0.2 / -0.1 to +0.1
+     - -0.0 to +0.0 / -0.2 to +0.1
+   * - FF
+     - -0.1 to +0.0 / -0.2 to +0.1
+     - -0.1 to +0.0 / -0.1 to +0.2
+
+Seen to fail
+------------
+
+- FLW-0988 on a small test block (six buffered outputs, hand-written SPEF, one output net named
+  apart from its port) with the renaming of such nets switched off in a copy of the generator:
+  ``the output stage session gives cell_rise of q[1] from clk_core (earliest) 123.0742 ps and the
+  block 186.5989 ps at 0.00000 fF added``. On the same block a first slew limit of 0.002 ps
+  failed at 0.0021 ps on a 641 ps slew (single-precision digits), which set the slew limit to
+  0.01 ps.
+- FLW-0988 on run 22's database at 9811edb (``tx_valid``, above).
+
+Not covered
+-----------
+
+The check times 0, 10 and 40 fF added, which lie on the stage session's grid, so it does not
+test the tables between two timed loads; a window or step of the calculation narrower than
+0.01 fF (0.08 fF on the two BUFx16f outputs) can lie between them, and across a step between
+neighbouring loads a table reads a straight line (451 such steps of more than 0.4 ps at SS).
+No off-grid sweep was run. Only ``dmp_ceff_elmore`` was used. The stage session rests on every
+output having a single non-inverting buffer and no other pin on its net; the generator stops
+otherwise (FLW-0988).

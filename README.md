@@ -44,20 +44,15 @@ hold-repair page and the picture equal to run 19's. On that build, the full sign
 03bac1c, the tip with the new tests, also gave SIGNOFF PASS with the release bars (30 checks,
 gate-level simulation with the new bench steps included). Release 1.1 stays b31e2a6.
 
-Since then the hand-off models' output tables are timed with the block's wire: a wire session of
-`make views` times every output from its own load up, at 19 loads and then at the middle of
-every segment whose timed arrivals leave a straight line, down to 0.2 fF, with the output nets'
-parasitics read again at each load, and the early models take the earliest arrivals so timed.
-Release 1.1's lumped tables read setup from block outputs up to 48.9 ps optimistic with 40 fF on
-a pin; the present models are within 0.2 ps of the block's timing with 10 fF added and within
-0.3 ps with 40 fF, but for one output at SS whose early model lies 0.58 ps late (run records
-`runs/views_wire_tables.rst` and `runs/views_table_steps.rst`). The committed views come from
-flow run 20's database with the generator at commit 80040c2, and `make checks` compares every
-output of the models with timing at 10 and 40 fF added (`make check-output-loads`), which fails
-on that output (see Open). With the generator's first version (19 loads, commit ac95e40), the
-full sign-off of commit 3f05116 on flow run 20's build gave SIGNOFF PASS with the release bars
-(30 checks, `rebuilt` 13 of 13), and `make checks` passed every own check but the output load
-check, then failing by 1.0 ps on three outputs.
+Since then the hand-off models' output tables are timed with the block's wire: `make views`
+times every output on the whole block at 19 loads from its own load up, and at 9,073 loads in a
+session of the output stages alone (each port's buffer, net and parasitics), which must give the
+block's arrivals at the 19 loads within 0.002 ps; each table takes the loads where the timed
+curves leave a straight line by more than 0.2 ps (`runs/views_output_stages.rst`). Release
+1.1's lumped tables read setup from block outputs up to 48.9 ps optimistic with 40 fF on a pin.
+The committed views come from flow run 22's database with the generator at d007f5e (commit
+caade83); on them `make check-output-loads` passed, all 117 outputs of the six models within
+0.2 ps of the block's timing at 0, 10 and 40 fF added, and the views check passed.
 
 Flow run 21 (`runs/flow_21_clean_build.rst`) built commit d47929b from a clean clone with an
 empty build folder by `make signoff SIGNOFF_FLAGS=--release`: SIGNOFF PASS with 30 checks, a
@@ -69,6 +64,14 @@ every figure of run 21, and every own check passed but the output load check, wh
 `scan_out[15]` alone (see Open). No clean clone of the present views' commit has been built;
 release 1.1 stays b31e2a6. CI (`.ci/run`, empty HOME) passed on 9f5f1aa in 21.8 minutes beside
 that run's views.
+
+Flow run 22 (`runs/flow_22_clean_build.rst`) built commit ddce69c from a clean clone with an
+empty build folder to the same final database (MD5 equal to runs 20 and 21) and was stopped in
+its views when the generator changed. On that build commit caade83 (the present generator and
+views; the flow inputs are ddce69c's) rebuilt its views and started `make signoff
+SIGNOFF_FLAGS=--release`; its result is not recorded here yet, so the present views have no
+SIGNOFF verdict of their own: the last SIGNOFF PASS is that of 9f5f1aa on flow run 21's build,
+whose layout is the same.
 
 ## Targets and results
 
@@ -155,21 +158,15 @@ Open:
 - the flow's own shift-mode hold sessions do not time the registers behind the five clock gates
   (OpenSTA passes no rising edge through a gate whose test enable is held at 1); sign-off times
   them;
-- the own output load check (`make check-output-loads`) fails on one output: with 40 fF added,
-  the earliest falling arrival of `scan_out[15]` at SS lies 0.58 ps below the early model
-  (466.21 against 466.79 ps), against the check's limit of 0.5 ps, so hold at the chip from that
-  output at such a load reads 0.58 ps better with the early model than with flat timing. The
-  delay calculation (`dmp_ceff_elmore`) is not smooth in the load: its arrivals step by up to
-  about 7 ps where the effective load that it drives behind the wire changes, and at 39.88 to
-  40.04 fF added on `scan_out[15]` that load drops by 0.6 fF and comes back. The wire session
-  halves every table segment whose middle load leaves the straight line by more than 0.2 ps
-  (delay) or 1.0 ps (transition), down to 0.2 fF, which took the check from 1.0 ps on three
-  outputs to this one miss; the window lies in a segment that was never timed at its middle,
-  because its parent's middle lay on the line. Everything else is within 0.3 ps at 40 fF and
-  0.2 ps at 10 fF. Only that calculator and only 0, 10 and 40 fF were timed, and the transition
-  tables were not compared away from the own load (`runs/views_table_steps.rst`). Release 1.1's
-  models (tag `v1.1`) have lumped output tables, up to 48.9 ps optimistic for setup from block
-  outputs with 40 fF;
+- the hand-off models' output tables follow the delay calculation at loads 0.01 fF apart
+  (0.08 fF on the two BUFx16f outputs), timed in a session of the output stages alone that must
+  give the block's arrivals within 0.002 ps at 19 loads a port; a window or step of the
+  calculation narrower than that spacing can lie between two timed loads, and the own output
+  load check times 0, 10 and 40 fF added, which lie on that grid, so it does not test the tables
+  between timed loads (`runs/views_output_stages.rst`). Only `dmp_ceff_elmore` was used. The
+  check passed on the views of caade83; on the views of 80040c2 (flow run 21) it failed on
+  `scan_out[15]` at SS by 0.58 ps. Release 1.1's models (tag `v1.1`) have lumped output tables,
+  up to 48.9 ps optimistic for setup from block outputs with 40 fF;
 - six mutants of sign-off's default draw survive the bench (27 of 30 and 17 of 20 caught).
   Mutants 14, 28 and 104 are caught by unit testbenches, which sign-off's draw does not run,
   because the bench may not reach inside the design; 21 and 91 are equivalent in every reachable
@@ -198,7 +195,7 @@ installed and fails on any tool that is missing.
 | `make prove-products-layout` | the same proof on the final layout's netlist with scan enable at 0, part of `make checks` (`make prove-products-layout-mutant` shows it failing on a changed gate) |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make eco`, `make final` | the flow, stage by stage, into `build/flow/` in the variant `FLOW_VARIANT` (default `run12`); the ECO and everything after it go into `VARIANT_eco`, and the second round on the routed layout (`ECO_ROUNDS=2`, the default; 1 stops after the first) goes into `VARIANT_eco2` |
-| `make views` | the hand-off views of the final layout into `build/flow/views/VARIANT/` (about 35 to 40 minutes at `-j6`, most of it in the six wire sessions; the SS sessions time 152 rounds of middle loads) |
+| `make views` | the hand-off views of the final layout into `build/flow/views/VARIANT/` (about 12 minutes at `-j6` on flow run 22's build, most of it in the six wire sessions, each with an output stage session of about 280 s) |
 | `make check-output-loads` | times every output of the six models with 0, 10 and 40 fF added and compares the arrivals with the models and early models, part of `make checks` (about 3 minutes) |
 | `make update-views` | copies the built LEF and Liberty files into `views/`, to be committed with the layout's records, since sign-off compares the committed ones with the rebuilt ones |
 | `make picture` | `runs/routed.png` from the final report's routing image |
