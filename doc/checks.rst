@@ -179,8 +179,8 @@ Results
      - views of flow run 13 and its final database
      - PASS, LEF, SDC and Liberty views, the early models among them, agree with the database
    * - ``output_load_summary.py`` (``make check-output-loads``)
-     - views of flow run 20's final database, generator 80040c2 (output tables timed with the wire, segments halved where their middle leaves the line)
-     - FAIL on one output: all 117 outputs within 0.2 ps of both models with 10 fF added at SS, TT and FF in both modes, and with 40 fF the latest arrivals 0.2 ps below to 0.3 ps above the models and the earliest within 0.2 ps of the early models, but for ``scan_out[15]`` at SS (earliest falling arrival 0.58 ps below the early model, inside a 0.2 fF window of the delay calculation between two table loads, ``runs/views_table_steps.rst``). The views of generator ac95e40 failed on three outputs by up to 1.0 ps (``runs/views_wire_tables.rst``)
+     - views of flow run 22's final database, generator d007f5e (output tables from 9,073 loads a port in the output stage session)
+     - PASS: all 117 outputs within 0.2 ps of both models with 0, 10 and 40 fF added at SS, TT and FF in both modes (``runs/views_output_stages.rst``); those loads lie on the stage session's grid. The views of generator 80040c2 failed on ``scan_out[15]`` at SS by 0.58 ps (``runs/views_table_steps.rst``) and those of ac95e40 on three outputs by up to 1.0 ps (``runs/views_wire_tables.rst``)
    * - ``prove_products.py``
      - synthesized netlist of the closing settings (flow run 12's synthesis, MD5 366de7ad)
      - PASS, 39 registers and 771 bits proved, 632 cut points, 86 s with four jobs

@@ -154,8 +154,8 @@ was built.
    * - P-11
      - The models' output tables follow the block's driving buffer with a lumped load, so a chip load behind a long block wire arrives later than the models say, by up to 48 ps with 40 fF on ``scan_out[13]`` at FF.
      - serious
-     - Release 1.1's integration notes had setup and output transition from block outputs checked flat. Since then a wire session of ``make views`` times every output's delay and transition tables from the port's own load up, at 19 loads and then at the middle of each segment that leaves a straight line, with the output nets' parasitics read again at each load, and the early models take the earliest arrivals so timed.
-     - ``scripts/output_load_sweep.tcl`` on flow run 13 (six outputs of the func model at FF, six delay calculators), on flow run 14 (all 117 outputs of the func models at SS, TT and FF) and on flow run 17 (all 117 outputs of the func and the shift models at SS, TT and FF), SPEF read at each load. ``make check-output-loads`` in ``make checks`` fails when an earliest arrival lies more than 0.5 ps below the early model or a latest more than 0.5 ps above the model; it fails on release 1.1's models (115 of 117 outputs above with 10 fF at FF). On the wire-timed models of flow run 20's database all outputs are within 0.2 ps with 10 fF added. With 19 loads a table the early models lay up to 1.0 ps above the earliest arrival of two outputs at 40 fF (three at SS), at steps of the delay calculation between table loads (``runs/views_wire_tables.rst``); the wire session now halves each segment whose middle load leaves the line, down to 0.2 fF, and the outputs lie within 0.3 ps at 40 fF but one. Open: ``scan_out[15]`` at SS with 40 fF, 0.58 ps below the early model, in a 0.2 fF window of the calculation that no tested middle load reached (``runs/views_table_steps.rst``)
+     - Release 1.1's integration notes had setup and output transition from block outputs checked flat. Since then a wire session of ``make views`` times every output's delay and transition tables from the port's own load up with the block's wire: 19 loads a port on the whole block and 9,073 loads a port (0.01 fF apart) in a session of the output stages alone, which must give the block's arrivals at the 19 loads within 0.002 ps (FLW-0988); each table takes the loads where the timed curves leave a straight line by more than 0.2 ps, and the early models take the earliest arrivals so timed.
+     - ``scripts/output_load_sweep.tcl`` on flow run 13 (six outputs of the func model at FF, six delay calculators), on flow run 14 (all 117 outputs of the func models at SS, TT and FF) and on flow run 17 (all 117 outputs of the func and the shift models at SS, TT and FF), SPEF read at each load. ``make check-output-loads`` in ``make checks`` fails when an earliest arrival lies more than 0.5 ps below the early model or a latest more than 0.5 ps above the model; it fails on release 1.1's models (115 of 117 outputs above with 10 fF at FF). On the wire-timed models of flow run 20's database all outputs are within 0.2 ps with 10 fF added. With 19 loads a table the early models lay up to 1.0 ps above the earliest arrival of two outputs at 40 fF (three at SS), at steps of the delay calculation between table loads (``runs/views_wire_tables.rst``); halving each segment whose middle load left the line, down to 0.2 fF (generator 80040c2), left one output 0.58 ps late at 40 fF (``runs/views_table_steps.rst``). With the output stage session (generator d007f5e, views of caade83 on flow run 22's database) the check passes: all 117 outputs of the six models within 0.2 ps at 0, 10 and 40 fF added (``runs/views_output_stages.rst``); those loads lie on the session's grid, so the tables between two timed loads are not tested.
    * - P-12
      - The area recovery of the first ECO round puts some 11,000 cells into xp33 and xp5 sizes that the platform bars elsewhere. Weak one-load nets can go over the slew limit once detailed routing lengthens them, a weak side input can slow a critical path through its load, and the port figures of the delivered models move.
      - serious

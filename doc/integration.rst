@@ -446,12 +446,11 @@ pin, from each port's own load (its ``capacitance``) up: the delay tables hold t
 and the transition tables the slew at the pin, and the early models' delay tables the earliest
 arrival, each timed with the SPEF read again at that load (Hand-off views page, section Output
 tables). Timed flat with the SPEF, all 117 outputs of the func and the shift models at SS, TT
-and FF arrived within 0.2 ps of both models with 10 fF added. With 40 fF the latest arrivals lay
-from 0.2 ps below to 0.3 ps above the model and the earliest within 0.2 ps of the early model,
-but for ``scan_out[15]`` at SS, whose earliest falling arrival lay 0.58 ps below the early
-model, so hold from that output at such a load reads 0.58 ps better with the model than flat;
-the cause is a narrow window of the delay calculation between two of the table's loads (run
-record *Output tables across the delay calculator's steps*). Release 1.1's models, at tag ``v1.1``, have lumped output tables that
+and FF arrived within 0.2 ps of both models with 0, 10 and 40 fF added. The tables follow the
+block's delay calculation at loads 0.01 fF apart (0.08 fF on the two outputs driven by
+BUFx16f), and between two such loads they read a straight line
+across any step of the calculation (run record *Output tables from a session of the output
+stages*). Release 1.1's models, at tag ``v1.1``, have lumped output tables that
 read setup from block outputs up to 48.9 ps optimistic with 40 fF; with those, check setup and
 output transition flat. In OpenSTA, read the SPEF again after any change of the load on a block
 output, since the reduced model of the first timing is kept otherwise.

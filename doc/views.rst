@@ -8,19 +8,18 @@ corner come with it. ``make views`` writes all of them from the final database o
 ECO round. The abstract, the models and the early models are also committed in ``views/``, and
 sign-off compares them with the ones that ``make views`` builds again (check ``rebuilt``).
 
-The committed views were written from the final database of flow run 20 (second ECO round
-run12_eco2), a clean build of commit 5415f8d whose sign-off figures and worst paths equal those
-of flow runs 17 to 19 and whose views of the earlier generator were equal to run 17's, with the
-generator at commit 80040c2. That generator times the models' output tables with the
-block's wire, with more loads where the timed arrivals leave a straight line (section Output
-tables); the abstract's body and the SDCs are those that every run
-since flow run 17 built, and only their header lines name the new commit. Release 1.1's views
-(flow run 17's, generator at a4bbabc, with lumped output tables) are at tag ``v1.1``, and
-release 1.0's at ``v1.0``. The figures on this page are flow run 17's, read from its views, the
-logs of its view sessions and its sign-off, or measured again on its final database, unless a
-sentence names another run or the present views; figures of the models away from each port's
-own load and of the early models are those of the present views (run record *Output tables
-with the block's wire*). The models describe the port paths only, and the chip relies on the
+The committed views were written from the final database of flow run 22 (second ECO round
+run12_eco2), a clean build of commit ddce69c whose database equals flow runs 20 and 21 by MD5 sum,
+with the generator at commit d007f5e. That generator times the models' output tables with the
+block's wire, at 9,073 loads a port in a session of the output stages alone (section Output
+tables); the abstract's body and the SDCs are those that every run since flow run 17 built, and
+only their header lines name the new commit. Release 1.1's views (flow run 17's, generator at
+a4bbabc, with lumped output tables) are at tag ``v1.1``, and release 1.0's at ``v1.0``. The
+figures on this page are flow run 17's, read from its views, the logs of its view sessions and
+its sign-off, or measured again on its final database, unless a sentence names another run or
+the present views; figures of the models away from each port's own load and of the early models
+are those of the present views (run record *Output tables from a session of the output
+stages*). The models describe the port paths only, and the chip relies on the
 block's sign-off for the paths inside.
 
 Views
@@ -67,12 +66,10 @@ flow run 17, for example:
 
 Each session uses one thread (``VIEW_THREADS``) and about 1.6 GB, the peak of a model session
 of our own on flow run 17's database (41 s, 1.56 GB). Each model is written in two sessions, the
-writer's and the wire session that times its output tables again (about 28 minutes at SS, where
-it runs 152 rounds of middle loads, and less at TT and FF), and each early model follows in a
-session of about 45 s. ``make signoff`` builds the views six sessions at a time (``VIEW_JOBS``).
-``make -j6 views`` on flow run 20's database took 15 min 45 s with 19 loads a table (generator
-ac95e40); with the middle loads of 80040c2 the wire sessions took 28 to 35 minutes at SS, three
-side by side beside a flow run.
+writer's and the wire session that times its output tables again (about 8 minutes, of which
+about 280 s in its output stage session), and each early model follows in a session of about
+45 s. ``make signoff`` builds the views six sessions at a time (``VIEW_JOBS``). ``make -j6
+views`` on flow run 22's database took 12 minutes, the layout view's extraction included.
 
 Abstract
 --------
@@ -189,28 +186,32 @@ reported the pin's 15.746 fF in the net's total. From there the first loads step
 writer's index steps from its first load, with two more loads in each of the writer's steps, 19
 loads in all (own load plus 0 to 90.72 fF for 115 outputs, and plus 0 to 725.76 fF for the two
 driven by BUFx16f). The delay calculation (``dmp_ceff_elmore``) is not smooth in the load: the
-arrivals step by up to a few picoseconds where the calculator changes the effective load that
-it drives behind the wire (2.4 ps between 42 and 43 fF added on ``cfg_bresp[0]`` at SS), so the
-session then times the middle load of every segment between two loads, and halves each segment
-whose middle lies more than 0.2 ps (delay tables) or 1.0 ps (transition tables) off the straight
-line between its ends, down to 0.2 fF. Every table of a port takes every load so timed: 37 to
-171 loads a port at SS, 37 to 93 at TT and 37 to 67 at FF on flow run 20's database, under a
-template for each number of loads (``wire_template_1_37`` and so on). A single step of more than
-0.4 ps in a delay then lies between two loads at most 0.4 fF apart; two steps inside one segment
-can cancel at its middle and stay between the loads (run record *Output tables across the delay
-calculator's steps*). Where the calculation falls as the load grows (by up to 1.33 ps on a delay
-at SS), a delay table takes the largest latest arrival at its load or below, and an early table
-the smallest earliest arrival at its load or above, each on the side that costs margin; the
-transition tables keep the timed slews. Each round reads the output nets' parasitics again from
-a file cut from the SPEF. The first round, at the own loads, must give the writer's figures
-within 0.5 ps (FLW-0983), a delay that falls by more than 5.0 ps stops the session (FLW-0984),
-and so do an output net missing from the SPEF (FLW-0986) and more than 250 rounds of middle
-loads (FLW-0987). On flow run 20's database the wire session raised the delay tables by up to
+arrivals step by up to about 7 ps where the calculator changes the effective load that it drives
+behind the wire (2.4 ps between 42 and 43 fF added on ``cfg_bresp[0]`` at SS), some steps come
+back within 0.2 fF, and single loads lie far off their neighbours (8.1 ps on ``scan_out[11]`` at
+TT at 29.15 fF added alone). Every output is driven by one buffer with nothing else on its net,
+and only the buffer's delay and the wire depend on the load, so the session writes a netlist of
+the output stages alone (each buffer with its input as a port, the port's net and the port),
+gives each buffer input its earliest and latest slews from the block, and times every port in a
+second session (``flow/views_stage.tcl``) at 9,073 loads evenly spaced from its own load to the
+end of its tables: 0.01 fF apart on 90.72 fF, 0.08 fF on the two BUFx16f outputs. That session
+must give the block's arrivals within 0.002 ps and its slews within 0.01 ps at the 19 loads that
+the block timed (FLW-0988; 0.0004 and 0.0013 ps on flow run 22's database at SS). Each table
+takes the 19 loads and then, wherever a delay lies more than 0.2 ps (a transition 1.0 ps) off the
+line between two of its loads at a timed load, the load where it lies farthest off, until every
+table lies within that of every timed load: 19 to 220 loads a port at SS, 19 to 171 at TT and 19
+to 115 at FF, under a template for each number of loads (``wire_template_1_19`` and so on). The
+tables follow the calculation as timed, falls with load included. A window or step narrower
+than the spacing can lie between two timed loads, and across a step between neighbouring loads a
+table reads a straight line. The first round on the block, at the own loads, must give the
+writer's figures within 0.5 ps (FLW-0983), and an output net missing from the SPEF stops the
+session (FLW-0986). On flow run 20's database the wire session raised the delay tables by up to
 862 ps and the transition tables by up to 2,818 ps at the last load of ``scan_out[14]``
 (BUFx16f, 734.5 fF at FF), far beyond any load that a chip puts on a block output. On
 ``scan_out[13]`` at FF the rising clock-to-output delay with 10 fF added is now 308.16 ps, where
-release 1.1's table read 296.35 ps, and with 40 fF 377.07 ps against 330.83 ps (run record
-*Output tables with the block's wire*).
+release 1.1's table read 296.35 ps, and with 40 fF 377.07 ps against 330.83 ps (run records
+*Output tables with the block's wire* and *Output tables from a session of the output
+stages*).
 
 Early models
 ~~~~~~~~~~~~
@@ -243,21 +244,17 @@ port's own load, changed along a straight line to the table's last load; release
 models were made that way, and their figures are in the run record *Output load sweep on flow
 run 17*.
 
-Away from the port's own load the tables are read between their loads by straight lines, while
-the timed arrivals bend and step with the load (section Output tables). Timed with the SPEF read
-after the load was set, on all 117 outputs of the func and the shift models at SS, TT and FF
-with 10 and 40 fF added (the output load sweep on flow run 20's database and the present views),
-the latest arrivals lay within 0.1 ps of the model with 10 fF added and from 0.2 ps below to 0.3
-ps above it with 40 fF. The earliest arrivals lay within 0.2 ps of the early model with 10 fF
-and with 40 fF at TT and FF; at SS with 40 fF ``scan_out[15]``'s earliest falling arrival lay
-0.58 ps below the early model (466.21 against 466.79 ps), inside a window of 0.2 fF where the
-calculator's effective load drops and comes back, between two table loads. Hold at the chip from
-that output at such a load reads 0.58 ps better with the early model than the block's own
-timing, and the check fails there (listed as open in the README). With the 19 loads of
-generator ac95e40 the early models lay up to 1.0 ps above the earliest arrivals of three outputs
-with 40 fF. Release 1.1's lumped tables lay up to 12.3 ps (10 fF) and 48.9 ps (40 fF) below the
-latest arrivals at FF (run records *Output tables with the block's wire* and *Output tables
-across the delay calculator's steps*).
+Away from the port's own load the tables are read between their loads by straight lines, within
+0.2 ps of the calculation at every load 0.01 fF apart. Timed with the SPEF read after the load was
+set, on all 117 outputs of the func and the shift models at SS, TT and FF with 0, 10 and 40 fF
+added (the output load check on flow run 22's database and the present views), the latest and
+the earliest arrivals lay within 0.2 ps of the model and the early model. Those loads lie on the
+stage session's grid. With the generator of 80040c2 (segments halved at their middles) the early
+model of ``scan_out[15]`` at SS lay 0.58 ps late with 40 fF, and with the 19 loads of ac95e40 the
+early models lay up to 1.0 ps late on three outputs. Release 1.1's lumped tables lay up to 12.3
+ps (10 fF) and 48.9 ps (40 fF) below the latest arrivals at FF (run records *Output tables with
+the block's wire*, *Output tables across the delay calculator's steps* and *Output tables from a
+session of the output stages*).
 
 A flat session in OpenSTA must read the SPEF again after it changes the load on a block output.
 The pi model that OpenSTA reduced at the first timing is kept, and the new load is then either
@@ -492,6 +489,7 @@ timing, and the shift models only for their clock pins. The shift early models a
 their models only, and with timing only in their own generating session and in the output load
 sweep. The output transitions of the early models are the latest paths' and are not checked
 against the earliest paths, and the transition tables are not compared with timing away from the
-own load. The wire session's own checks (FLW-0983, FLW-0984) have not been seen to fail. Away
-from each port's own load the delay tables of both modes are compared with timing on every
-output at 10 and 40 fF added only, with one delay calculator.
+own load. FLW-0983 has not been seen to fail; FLW-0988 was seen to fail on a small test block
+and on flow run 22's database (run record *Output tables from a session of the output stages*).
+Away from each port's own load the delay tables of both modes are compared with timing on every
+output at 10 and 40 fF added only, loads on the stage session's grid, with one delay calculator.

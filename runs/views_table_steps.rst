@@ -1,6 +1,9 @@
 Output tables across the delay calculator's steps
 =================================================
 
+The generator described here (commit 80040c2) was replaced at d007f5e by the output stage
+session of the run record *Output tables from a session of the output stages*.
+
 The wire-timed output tables (run record *Output tables with the block's wire*) read straight
 lines between 19 loads per output, and the own output load check (``make check-output-loads``)
 failed on them: with 40 fF added on a pin, the early models lay up to 1.0 ps above the earliest
