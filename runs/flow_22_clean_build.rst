@@ -16,6 +16,30 @@ check-output-loads`` passed on them, and they were committed at caade83.
 Sign-off of the tip on this layout
 ----------------------------------
 
-The clone at caade83 started ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`` on the same
-build at 14:40; make rebuilt nothing before sign-off and the own checks. That run had not ended
-when this record was written; its result is not part of this record.
+The clone at caade83, beside the lock again, ran ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=12`` on the same build from 14:40:14 to 15:07:08. Make rebuilt nothing before
+sign-off and the own checks (the views were those built at d007f5e above, and ``rebuilt``
+compared them with the committed ones), and it exited with status 0::
+
+    SIGNOFF PASS nukus_uls: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS  rebuilt      13 of 13 items passed, 5 s
+    PASS  gatesim      24 of 24 items passed, 980 s
+    PASS  mutants      2 of 2 items passed, 1162 s
+    PASS  rtl          7 of 7 items passed, 1383 s
+    PASS  record       19 of 19 items passed, 0 s
+
+    TREE_REPORT PASS: worst insertion 334.8 ps (limit 350), worst skew 71.4 ps (limit 80), 15 clock reports
+    HOLD_TABLE PASS: 5761 hold-repair cells, 580.9 um2, 4.08% of 14231.8 um2 of standard cells (limit 10%)
+    FLOORPLAN CHECK PASS
+    CHECK_VIEWS PASS: lef, sdc, liberty of build/flow/views/run12 agree with /work/rel/build/flow/results/asap7/nukus_uls/run12_eco2/6_final.odb
+    OUTPUT_LOADS PASS: 6 logs
+    PROVE_PRODUCTS PASS: 39 registers, 755 bits, 632 cut points, 16 product register bits absent from the netlist and not proved, 78 s
+    PROVE_UNDECIDED PASS: 30 registers, 390 of 390 undecided bits, 415 cut points and 320 undefined RTL bits, 34 lockup latches only in the netlist accepted, 101 s
+
+Every other own check passed as well (four-state, readout latency, transform slack, SLVT share
+6.6%, scan chains, scan shift). Sign-off's figures equal flow runs 17 to 21: setup +5.2 ps
+(``setup_slack_ns=0.005174``), hold +7.3 ps (``hold_slack_ns=0.007322``), 101,350 cells after
+synthesis, cell area 14,232 um2, die 38,818 um2, 60.9 mW. This is the first run in which every
+own check passes with SIGNOFF PASS. It is not a clean build of caade83: the flow stages were
+built from ddce69c's checkout, whose flow inputs are the same (the database's MD5 sum equals runs
+20 and 21), and the views were rebuilt on that build.

@@ -241,11 +241,11 @@ not run before routing. Cell area includes the SRAMs.
      - 107,147
      - Flow run 21: clean build of d47929b and sign-off of the tip on it
    * - 22
-     - both rounds from a clean clone of ddce69c (database equal to runs 20 and 21 by MD5); stopped in the views; views of generator d007f5e rebuilt on its build (view check and output load check pass); sign-off of the tip on it started
-     - not timed by sign-off in this run
-     - not timed
-     - not timed
-     - not read
+     - both rounds from a clean clone of ddce69c (database equal to runs 20 and 21 by MD5); stopped in the views; views of generator d007f5e rebuilt on its build; the tip caade83 on it: SIGNOFF PASS with the release bars and every own check passing
+     - +5.2 (sign-off, functional mode at SS)
+     - 0
+     - +7.3 (sign-off, shift mode at SS)
+     - 0 (global routing)
      - 0 (router, 53 and 41 minutes, 39.9 and 36.2 GB)
      - equal to run 21 (same database)
      - 107,147

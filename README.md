@@ -58,20 +58,18 @@ Flow run 21 (`runs/flow_21_clean_build.rst`) built commit d47929b from a clean c
 empty build folder by `make signoff SIGNOFF_FLAGS=--release`: SIGNOFF PASS with 30 checks, a
 final database equal to flow run 20's by MD5 sum, and every own check passing but the output
 load check on that commit's views. On that build, commit 9f5f1aa (the present generator and
-views; the flow inputs are d47929b's) ran `make signoff SIGNOFF_FLAGS=--release` again: make
-rebuilt only the views, `rebuilt` passed 13 of 13, sign-off gave SIGNOFF PASS with 30 checks and
-every figure of run 21, and every own check passed but the output load check, which fails on
-`scan_out[15]` alone (see Open). No clean clone of the present views' commit has been built;
-release 1.1 stays b31e2a6. CI (`.ci/run`, empty HOME) passed on 9f5f1aa in 21.8 minutes beside
-that run's views.
+views then; the flow inputs are d47929b's) ran `make signoff SIGNOFF_FLAGS=--release` again:
+make rebuilt only the views, `rebuilt` passed 13 of 13, sign-off gave SIGNOFF PASS with 30 checks
+and every figure of run 21, and every own check passed but the output load check, which failed
+on `scan_out[15]` alone. CI (`.ci/run`, empty HOME) passed on 9f5f1aa in 21.8 minutes.
 
 Flow run 22 (`runs/flow_22_clean_build.rst`) built commit ddce69c from a clean clone with an
 empty build folder to the same final database (MD5 equal to runs 20 and 21) and was stopped in
 its views when the generator changed. On that build commit caade83 (the present generator and
-views; the flow inputs are ddce69c's) rebuilt its views and started `make signoff
-SIGNOFF_FLAGS=--release`; its result is not recorded here yet, so the present views have no
-SIGNOFF verdict of their own: the last SIGNOFF PASS is that of 9f5f1aa on flow run 21's build,
-whose layout is the same.
+views; the flow inputs are ddce69c's) ran `make signoff SIGNOFF_FLAGS=--release`: make rebuilt
+nothing, and it gave SIGNOFF PASS with 30 checks and every figure of runs 17 to 21, with every own
+check passing, the output load check included. No clean clone of caade83 or later has been built
+from an empty build folder; release 1.1 stays b31e2a6.
 
 ## Targets and results
 
