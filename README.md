@@ -69,7 +69,8 @@ its views when the generator changed. On that build commit caade83 (the present 
 views; the flow inputs are ddce69c's) ran `make signoff SIGNOFF_FLAGS=--release`: make rebuilt
 nothing, and it gave SIGNOFF PASS with 30 checks and every figure of runs 17 to 21, with every own
 check passing, the output load check included. No clean clone of caade83 or later has been built
-from an empty build folder; release 1.1 stays b31e2a6.
+from an empty build folder; release 1.1 stays b31e2a6. CI (`.ci/run`, empty HOME) passed on
+a21ba18 (the same files as the tip but for records) in 16.2 minutes, partly beside that sign-off.
 
 ## Targets and results
 
@@ -161,7 +162,9 @@ Open:
   give the block's arrivals within 0.002 ps at 19 loads a port; a window or step of the
   calculation narrower than that spacing can lie between two timed loads, and the own output
   load check times 0, 10 and 40 fF added, which lie on that grid, so it does not test the tables
-  between timed loads (`runs/views_output_stages.rst`). Only `dmp_ceff_elmore` was used. The
+  between timed loads; one probe at the middles between grid loads (5.005 to 40.005 fF, the
+  functional models at SS, TT and FF, not the shift models) found all outputs within 0.2 ps
+  (`runs/views_output_stages.rst`). Only `dmp_ceff_elmore` was used. The
   check passed on the views of caade83; on the views of 80040c2 (flow run 21) it failed on
   `scan_out[15]` at SS by 0.58 ps. Release 1.1's models (tag `v1.1`) have lumped output tables,
   up to 48.9 ps optimistic for setup from block outputs with 40 fF;
