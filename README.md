@@ -126,6 +126,9 @@ the wire session. Release 1.1's own checks all passed; the output load check cam
 
 Open:
 
+- no build of the present commit from a clean clone with an empty build folder: its SIGNOFF PASS
+  and passing own checks are from flow run 22's build of ddce69c (the same flow inputs and the
+  same database by MD5), with the views rebuilt there at d007f5e (`runs/flow_22_clean_build.rst`);
 - margins are thin: setup at SS is +5.2 ps and hold +7.3 ps at worst (+8.8 ps at FF). Flat
   timing at the chip can read hold inside a block a few picoseconds worse than the block alone,
   and clk_cfg may lag clk_core by at most 5.2 ps at the pins (`doc/integration.rst`, section
