@@ -211,13 +211,20 @@ at commit cbd4b24 (before the cases for mutants 19 and 109) and at commit 72fd69
 
 The lines still missed need stimulus that no run has:
 
-- The LDPC encoder's repetition wraps into the parity bits only when a codeword repeats more
-  bits than it carries data. A search of the parameter model over every RU, MCS, GI, padding
-  factor and extra symbol segment up to six data symbols found no such trigger, so that path
-  (and mutant 96 of the default draw) stays unreached. The codes of 648 bits at rate 2/3 and
-  1,296 bits at rates 2/3 and 5/6 are not used by any run, and the 1,944-bit code at rate 1/2
-  only by the late response of ``wrap_and_late`` and the lost response of ``reset_core``, whose
-  coded bits are never sent.
+- The LDPC encoder's repetition wraps into the parity bits only when a codeword repeats more bits
+  than it carries data. ``scripts/repetition_search.py`` runs the parameter model over every
+  trigger that the parameter unit accepts: HE and EHT, every RU size, every accepted MCS, GI and
+  LTF type and LTF count, both PE Disambiguity values, all four pre-FEC padding factors, both
+  values of the LDPC extra symbol segment and every UL Length from 0 to 4,095 (up to 377 data
+  symbols). RU position and UL Lengths that give the same N_SYM are taken once each, because the
+  LDPC figures do not depend on them. Of its 13,584,480 parameter sets, 13,526,880 are accepted
+  and 3,391,599 repeat, and in none does a codeword's repetition reach the end of its data bits.
+  The closest repeats 30 bits of a codeword with 234 data bits (for example HE RU242 at MCS 1 with
+  two data symbols). ``repeat_in_parity`` is therefore never set by a legal trigger, so the path
+  (and mutant 96 of the default draw) stays unreached (run record Repetition search). The codes of
+  648 bits at rate 2/3 and 1,296 bits at rates 2/3 and 5/6 are not used by any run, and the
+  1,944-bit code at rate 1/2 only by the late response of ``wrap_and_late`` and the lost response
+  of ``reset_core``, whose coded bits are never sent.
 - In the parameter unit, the longer codeword at the 648-bit and 1,296-bit thresholds, the
   1,296-bit codewords of the branch up to 2,592 bits (``reset_core`` takes the branch with
   1,944-bit codewords), a codeword with no shortening, a start while the unit is busy, HE-LTF
@@ -283,11 +290,12 @@ cannot be caught by any test.
        register equals the RTL's in every cycle.
      - none can exist
    * - 96
-     - The arm clears ``repeat_in_parity`` as the repetition starts. That matters only after a
-       repetition has wrapped into the parity bits, which needs a codeword that repeats more bits
-       than it carries data. The search of the parameter model above found no such trigger, and
-       the testbench can only send triggers.
-     - none for a legal trigger, as far as the search goes (six data symbols)
+     - The arm clears ``repeat_in_parity`` as the repetition starts. That matters only once the
+       flag has been set, which needs a codeword whose repetition reads all of its data bits.
+       The search of the parameter model above covers every trigger that the parameter unit
+       accepts and finds no such codeword, and the testbench can only send triggers. The search
+       runs the model, which matches the RTL on the 63 triggers of the parameter unit test.
+     - none can exist
    * - 104
      - ``rd_data`` loads in every cycle and takes 0 without a read. The output unit takes
        ``rd_data`` exactly four cycles after ``rd_en``, when it holds the read word either way.

@@ -174,11 +174,11 @@ Open:
 - six mutants of sign-off's default draw survive the bench (27 of 30 and 17 of 20 caught).
   Mutants 14, 28 and 104 are caught by unit testbenches, which sign-off's draw does not run,
   because the bench may not reach inside the design; 21 and 91 are equivalent in every reachable
-  cycle, and 96's path is reached by no legal trigger found (`doc/verification.rst`, section
-  Coverage and mutants). A draw with `--seed 2` now catches 28 of 30 and 14 of 20, exactly at
-  the control bar. Of the eleven that survived it at commit 5415f8d, the bench now catches 6, 11
-  and 92, unit testbenches catch 3, 105, 106, 107 and 108, and 31, 94 and 109 are equivalent in
-  every reachable cycle;
+  cycle, and 96's path is reached by no trigger that the parameter unit accepts, as a search of
+  all of them shows (`doc/verification.rst`, section Coverage and mutants). A draw with
+  `--seed 2` now catches 28 of 30 and 14 of 20, exactly at the control bar. Of the eleven that
+  survived it at commit 5415f8d, the bench now catches 6, 11 and 92, unit testbenches catch 3,
+  105, 106, 107 and 108, and 31, 94 and 109 are equivalent in every reachable cycle;
 - the DRC deck is run on 84 of the die's 420 windows, and the kit has no LVS deck, so sign-off's
   `lvs` traces metal only;
 - the design is about twice the first cell estimate (`runs/synth_01_cell_count.rst`).
