@@ -4,15 +4,17 @@ Integration notes
 Nukus-ULS reaches the chip as one hard block, ``nukus_uls``, with a die of 276.48 x 140.40 um.
 It takes trigger frames from the MAC on its west edge, is set up over AXI4-Lite from its north
 edge, and sends I/Q samples to the RF front end from its east edge. Scan enters and leaves on the
-south edge. This page describes release 1.1 (commit b31e2a6, tag ``v1.1``), whose layout flow runs 17, 18 and 19 built byte for byte. Its
+south edge. This page describes release 1.2 (commit 0da5901, tag ``v1.2``), whose layout is
+release 1.1's (commit b31e2a6, tag ``v1.1``), built byte for byte by flow runs 17 to 23. Its
 figures come from flow run 17 and its sign-off run unless a sentence names another run, and they
 change with every run. Run 17's final layout is its second ECO round (run12_eco2), built with the
 flow at commit 7389cdb on the first ECO round of flow run 15, and its views were written with the
 generator and constraints at commit a4bbabc. Flow run 18, a clean build of commit e6fcb3f,
 built the same final database and views byte for byte and signed them off, so run 17's figures
 are run 18's. Since release 1.1 the committed Liberty models have output tables timed with the block's wire,
-written from the final database of flow run 20 (a clean build with the same sign-off figures)
-with the generator at commit 80040c2. Their clock-to-output delays at each port's own load and
+written from the final database of flow run 22 (a clean build with the same sign-off figures)
+with the generator at commit d007f5e, and flow run 23, the release run of release 1.2, rebuilt
+them byte for byte. Their clock-to-output delays at each port's own load and
 their input and clock arcs are those of release 1.1's models; the output transitions now give
 the slew at the pin, and section Timing views says how the output tables differ. Release 1.0 (flow run 13, tag ``v1.0``) has its own models, whose port figures
 differ from these by up to a few percent (for example 1.8435 against

@@ -218,7 +218,12 @@ SIGNOFF PASS in both modes at SS, TT and FF, at 53.16% utilization, which fails 
 Release 1.1 is commit b31e2a6, tagged ``v1.1``, with the same RTL and constraints and a flow
 that recovers area in the first ECO round. Its release run (flow run 19) built it from a clean
 clone and signed it off with SIGNOFF PASS in both modes at SS, TT and FF and every own check
-passing (52.14%). Its hand-off views are described in
+passing (52.14%).
+
+Release 1.2 is commit 0da5901, tagged ``v1.2``, with the layout, RTL and constraints of release
+1.1 and hand-off models whose output tables are timed with the block's wire. Its release run
+(flow run 23) built it from a clean clone and signed it off with SIGNOFF PASS in both modes at
+SS, TT and FF and every own check passing. Its hand-off views are described in
 the hand-off views page. What is left open is listed in the README's section Closed and open.
 
 Units

@@ -13,7 +13,8 @@ run12_eco2), a clean build of commit ddce69c whose database equals flow runs 20 
 with the generator at commit d007f5e. That generator times the models' output tables with the
 block's wire, at 9,073 loads a port in a session of the output stages alone (section Output
 tables); the abstract's body and the SDCs are those that every run since flow run 17 built, and
-only their header lines name the new commit. Release 1.1's views (flow run 17's, generator at
+only their header lines name the new commit. These are release 1.2's views (commit 0da5901, tag
+``v1.2``), which flow run 23 rebuilt byte for byte from a clean clone. Release 1.1's views (flow run 17's, generator at
 a4bbabc, with lumped output tables) are at tag ``v1.1``, and release 1.0's at ``v1.0``. The
 figures on this page are flow run 17's, read from its views, the logs of its view sessions and
 its sign-off, or measured again on its final database, unless a sentence names another run or

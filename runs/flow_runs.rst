@@ -250,3 +250,13 @@ not run before routing. Cell area includes the SRAMs.
      - equal to run 21 (same database)
      - 107,147
      - Flow run 22: clean build of ddce69c, new views, and sign-off of the tip on it
+   * - 23
+     - release run of release 1.2: both rounds, the views and the undecided proof from a clean clone of 0da5901, full sign-off with the release bars; SIGNOFF PASS and every own check passing; database equal to runs 20 to 22 by MD5, views equal to the committed ones, figures and picture equal to run 19
+     - +5.2 (sign-off, functional mode at SS)
+     - 0
+     - +7.3 (sign-off, shift mode at SS; FF +8.8)
+     - 0 (global routing)
+     - 0 (router, 53 and 55 minutes, 39.8 and 36.3 GB); sign-off: none beyond a stock block's
+     - 19,158 (cells 14,232 and SRAMs 4,926, sign-off; 52.14% in the floorplan check)
+     - 107,147
+     - Flow run 23: the release run of release 1.2

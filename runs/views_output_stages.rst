@@ -87,8 +87,10 @@ The check times 0, 10 and 40 fF added, which lie on the stage session's grid, so
 test the tables between two timed loads. One probe did, once: ``scripts/output_load_sweep.tcl``
 on the functional models at SS, TT and FF with 5.005, 10.005, 25.005 and 40.005 fF added (the
 middles between grid loads; ``output_load_summary.py`` with those loads) put all 117 outputs
-within 0.2 ps of both models (``OUTPUT_LOADS PASS: 3 logs``). The shift models were not probed
-there. A window or step of the calculation narrower than 0.01 fF (0.08 fF on the two BUFx16f
+within 0.2 ps of both models (``OUTPUT_LOADS PASS: 3 logs``). The same probe of the shift
+models at SS, TT and FF on flow run 23's build, whose views equal the committed ones, also gave
+``OUTPUT_LOADS PASS: 3 logs`` (run record *Flow run 23: the release run of release 1.2*). The
+check itself still times only loads on the grid. A window or step of the calculation narrower than 0.01 fF (0.08 fF on the two BUFx16f
 outputs) can still lie between timed loads, and across a step between neighbouring loads a
 table reads a straight line (451 such steps of more than 0.4 ps at SS).
 Only ``dmp_ceff_elmore`` was used. The stage session rests on every

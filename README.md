@@ -6,12 +6,32 @@ trigger asks for (LDPC coding, BPSK to 4096-QAM, any resource unit of an 80 MHz 
 hands it to the RF as 12-bit I/Q samples at 80 Msps, with the first sample exactly one SIFS
 after the trigger ended on air. It is one flat ASAP7 block at 1.0 GHz with 14 SRAMs.
 
-![Routed layout of flow run 19, the release run of release 1.1](runs/routed.png)
+![Routed layout of flow run 23, the release run of release 1.2](runs/routed.png)
 
-The picture is the routed layout of flow run 19, the release run of release 1.1, after its
-second ECO round (the same as flow runs 17 and 18).
+The picture is the routed layout of flow run 23, the release run of release 1.2, after its
+second ECO round (the same as flow runs 17 to 22).
 
-## Release 1.1
+## Release 1.2
+
+Release 1.2 is commit 0da5901, tagged `v1.2`, and the block is signed off. The release run
+(flow run 23, `runs/flow_23_release.rst`) built it once from a clean clone with an empty build
+folder, beside the specification's lock, by `make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=12` at 10 flow threads, synthesis, both ECO rounds and the views included, in
+3 h 59 min. Sign-off with the release bars gave **SIGNOFF PASS** with 30 checks passed and none
+failed, and every own check passed, the output load check of the hand-off models included. The
+final database equals that of flow runs 20 to 22 by MD5 sum, the rebuilt views equal the
+committed ones byte for byte, and every figure equals release 1.1's: setup +5.2 ps at SS, hold
++7.3 ps at worst (shift mode at SS), hold-repair cells at 4.08% of standard-cell area,
+utilization 52.14%.
+
+Release 1.2 has the layout, RTL and constraints of release 1.1. Its hand-off models' output
+tables are timed with the block's wire (below). It also adds bench cases and unit tests for
+surviving mutants and a testbench fix for an AXI access that a clk_cfg reset cuts off, and the
+second ECO round's net split gains a trunk buffer, which leaves this layout unchanged. Commits
+after 0da5901 add records, documents and a search script that neither `make` nor sign-off
+runs.
+
+### Release 1.1 and the runs after it
 
 Release 1.1 is commit b31e2a6, tagged `v1.1`, and the block is signed off. The release run
 (flow run 19, `runs/flow_19_release.rst`) built it once from a clean clone with an empty build
@@ -68,17 +88,15 @@ empty build folder to the same final database (MD5 equal to runs 20 and 21) and 
 its views when the generator changed. On that build commit caade83 (the present generator and
 views; the flow inputs are ddce69c's) ran `make signoff SIGNOFF_FLAGS=--release`: make rebuilt
 nothing, and it gave SIGNOFF PASS with 30 checks and every figure of runs 17 to 21, with every own
-check passing, the output load check included. No clean clone of caade83 or later has been built
-from an empty build folder; release 1.1 stays b31e2a6. CI (`.ci/run`, empty HOME) passed on
-a21ba18 (the same files as the tip but for records) in 16.2 minutes, partly beside that sign-off.
+check passing, the output load check included. Flow run 23 then built commit 0da5901 from a
+clean clone, and that commit became release 1.2.
 
 ## Targets and results
 
-Figures come from flow run 19, the release run of commit b31e2a6: sign-off `signoff run
-signoff/nukus_uls.toml -j 12 --release`, `make checks` and `make prove-undecided` on the same
-build. Bench figures are the sign-off run's. Flow run 20 and the sign-off of commit 03bac1c on
-its build, and flow run 21 and the sign-off of commit 9f5f1aa on its build, gave every figure
-again.
+Figures come from flow run 23, the release run of commit 0da5901 (release 1.2): sign-off
+`signoff run signoff/nukus_uls.toml -j 12 --release`, `make checks` and `make prove-undecided`
+on the same build. Bench figures are the sign-off run's. Flow runs 17 to 22 gave the same
+figures.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
@@ -111,24 +129,22 @@ Closed: the specification and its review table (`doc/`), the bit-exact Python mo
 (`model/uls_model/`), the RTL of every unit at full size (`rtl/`, frozen), the top-level
 testbench (twelve runs, every sample checked against the model), the constraints by mode with
 every exception and its proof in `doc/constraints.rst`, the flow from synthesis to GDS with two
-ECO rounds, and on flow run 19, the release run of release 1.1: SIGNOFF PASS in both modes at
+ECO rounds, and on flow run 23, the release run of release 1.2: SIGNOFF PASS in both modes at
 SS, TT and FF (setup, hold, slew and load, static drop, DRC, LVS, crossings, equivalence, RTL
 comparison, gate-level simulation), utilization 52.14%, hold-repair area 4.08%, scan, the clock
 trees, and the hand-off views (`make views`: GDS, LEF, Liberty for both modes at SS, TT and FF
 with an early model of each for hold at the chip, SPEF, netlist and stand-alone SDCs; the files
-in `views/` were flow run 17's in release 1.1, which runs 18 to 20 rebuilt equal; they are now
-flow run 20's with the wire-timed output tables, and sign-off's `rebuilt` passed on both). The views page
+in `views/` were flow run 17's in release 1.1, which runs 18 to 20 rebuilt equal; release 1.2's
+have the wire-timed output tables, built on flow run 22's database and rebuilt equal by run 23).
+Every own check passed in run 23. The views page
 (`doc/views.rst`), the integration notes (`doc/integration.rst`), the hold-repair table
 (`doc/hold_repair.rst`) and the record of the known hold risks (`runs/hold_risks.rst`) give flow
 run 17's figures, which runs 18 to 21 repeated (`runs/flow_19_release.rst`, `runs/flow_20_clean_build.rst`, `runs/flow_21_clean_build.rst`);
 the models' output tables and early models are described as built on flow run 20's database with
-the wire session. Release 1.1's own checks all passed; the output load check came after it.
+the wire session.
 
 Open:
 
-- no build of the present commit from a clean clone with an empty build folder: its SIGNOFF PASS
-  and passing own checks are from flow run 22's build of ddce69c (the same flow inputs and the
-  same database by MD5), with the views rebuilt there at d007f5e (`runs/flow_22_clean_build.rst`);
 - margins are thin: setup at SS is +5.2 ps and hold +7.3 ps at worst (+8.8 ps at FF). Flat
   timing at the chip can read hold inside a block a few picoseconds worse than the block alone,
   and clk_cfg may lag clk_core by at most 5.2 ps at the pins (`doc/integration.rst`, section
@@ -136,8 +152,8 @@ Open:
 - the area recovery's margin against slew after routing (weak drivers strengthened where their
   loads read over 200 ps) rests on one layout's nets, and the detailed router's memory on this
   block (36 to 40 GB, and 49 GB when it ran out in flow run 16) is close to the machine's 47 GB;
-- sign-off's RTL comparison rests 390 of 42,444 points on random cycles on release 1.1
-  (575 on release 1.0): the Booth-encoded product registers and the parser's CRC
+- sign-off's RTL comparison rests 390 of 42,444 points on random cycles on releases 1.1 and
+  1.2 (575 on release 1.0): the Booth-encoded product registers and the parser's CRC
   (`u_parser.crc`). The project's own `make prove-undecided` reads sign-off's list of them and
   proves every one equal to the RTL on the layout's netlist in the functional mode, with the
   registers around each as cut points (390 of 390 in the release run). The cut points are paired with
@@ -165,10 +181,10 @@ Open:
   give the block's arrivals within 0.002 ps at 19 loads a port; a window or step of the
   calculation narrower than that spacing can lie between two timed loads, and the own output
   load check times 0, 10 and 40 fF added, which lie on that grid, so it does not test the tables
-  between timed loads; one probe at the middles between grid loads (5.005 to 40.005 fF, the
-  functional models at SS, TT and FF, not the shift models) found all outputs within 0.2 ps
+  between timed loads; one probe at the middles between grid loads (5.005 to 40.005 fF, all six
+  models, the shift models on flow run 23's build) found all outputs within 0.2 ps
   (`runs/views_output_stages.rst`). Only `dmp_ceff_elmore` was used. The
-  check passed on the views of caade83; on the views of 80040c2 (flow run 21) it failed on
+  check passed on the views of caade83 (release 1.2's); on the views of 80040c2 (flow run 21) it failed on
   `scan_out[15]` at SS by 0.58 ps. Release 1.1's models (tag `v1.1`) have lumped output tables,
   up to 48.9 ps optimistic for setup from block outputs with 40 fF;
 - six mutants of sign-off's default draw survive the bench (27 of 30 and 17 of 20 caught).
