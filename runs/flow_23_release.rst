@@ -157,5 +157,7 @@ Not done
 - Stage times other than the views, the sign-off and the two detailed routings were not read
   from this run.
 - The DRC deck ran on the 84 windows that sign-off draws, and the kit has no LVS deck.
+- CI (``.ci/run`` with an empty HOME) passed on 5a81212, which adds this record, in 18.6
+  minutes after the run had ended.
 - Later commits add records, documents and a search script that neither ``make`` nor sign-off
   runs, so they were not built again.

@@ -22,7 +22,8 @@ failed, and every own check passed, the output load check of the hand-off models
 final database equals that of flow runs 20 to 22 by MD5 sum, the rebuilt views equal the
 committed ones byte for byte, and every figure equals release 1.1's: setup +5.2 ps at SS, hold
 +7.3 ps at worst (shift mode at SS), hold-repair cells at 4.08% of standard-cell area,
-utilization 52.14%.
+utilization 52.14%. CI (`.ci/run`, empty HOME) passed on 5a81212, the first commit with these
+records, in 18.6 minutes.
 
 Release 1.2 has the layout, RTL and constraints of release 1.1. Its hand-off models' output
 tables are timed with the block's wire (below). It also adds bench cases and unit tests for
