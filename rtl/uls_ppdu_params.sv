@@ -509,7 +509,7 @@ module uls_ppdu_params
             ldpc_len <= 2'd2;
           end else if (init_up_to_2592) begin
             n_cw <= 12'd2;
-            ldpc_len <= margin_2592 ? 2'd1 : 2'd2;
+            ldpc_len <= margin_2592 ? 2'd2 : 2'd1;
           end else begin
             n_cw <= unit_result[11:0];
             ldpc_len <= 2'd2;

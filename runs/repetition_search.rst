@@ -61,7 +61,12 @@ script lists such sets as well.
 Run
 ---
 
-On the working tree of commit 0da5901, one core::
+The search was first run on commit 0da5901. At that commit the model and the RTL shared a fault
+in the row 1,944 < N_avbits,init <= 2,592 of IEEE Std 802.11-2020, Table 19-16. They chose
+1,944-bit codewords where the margin N_avbits,init >= N_pld + 2,916 x (1 - R) fails and 1,296-bit
+ones where it holds, the reverse of the table. The margin never holds for a TB PPDU, so every
+trigger with two codewords was coded with 1,944-bit codewords. Both now follow the table, and the
+search was run again on the working tree of commit eb0683b with the corrected model, one core::
 
     python3 scripts/repetition_search.py
 
@@ -76,7 +81,7 @@ On the working tree of commit 0da5901, one core::
    * - accepted by the parameter unit
      - 13,526,880
    * - accepted with repetition
-     - 3,391,599
+     - 3,401,889
    * - trigger field combinations they stand for (UL Length and RU position included)
      - 1,697,003,982
    * - sets whose repetition reaches the end of the data bits
@@ -84,7 +89,7 @@ On the working tree of commit 0da5901, one core::
    * - sets that wrap into the parity bits
      - 0
    * - run time, peak memory
-     - 157 s, 18 MB
+     - 206 s, 18 MB
 
 The closest set repeats 30 bits of a 648-bit codeword that carries 234 data bits::
 
@@ -115,6 +120,36 @@ that mutant 96 changes is never reached and the mutant cannot be caught by any l
      - 13,584,480
      - 0
 
+The corrected choice gives the two-codeword sets 1,296-bit codewords, whose smaller parity part
+leaves more bits to repeat. Only the count of sets with repetition moved, and the conclusion is
+the same:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - 0da5901
+     - corrected
+   * - parameter sets examined
+     - 13,584,480
+     - 13,584,480
+   * - accepted by the parameter unit
+     - 13,526,880
+     - 13,526,880
+   * - accepted with repetition
+     - 3,391,599
+     - 3,401,889
+   * - largest repeat count, its data bits
+     - 468, 1,560
+     - 468, 1,560
+   * - closest to a wrap (repeat minus data bits)
+     - -204
+     - -204
+   * - sets that reach or wrap past the data bits
+     - 0
+     - 0
+
 Seen to fail
 ------------
 
@@ -128,14 +163,16 @@ codeword shortened by 300 bits keeps 24 data bits, and 40 repeated bits must wra
     sets that wrap into the parity bits: 1
     REPETITION SEARCH FAIL
 
-It exited with status 1. An unknown field name in ``--inject`` stopped the script with a
-traceback and status 2 before the search began. An exception anywhere, or a search with no
-accepted set, also fails.
+It exited with status 1 on the corrected model, as it did before. An unknown field name in
+``--inject`` stopped the script with a traceback and status 2 before the search began. An
+exception anywhere, or a search with no accepted set, also fails.
 
 Not covered
 -----------
 
 The search runs the model, not ``uls_ppdu_params`` itself. The two agree on the 63 triggers of
 the parameter unit test (PPDU parameter calculator, section Model and tests), and the result
-holds for the RTL as far as that agreement does. The encoder's reading of the fields is taken
-from its RTL as it stands, and the bit-exact encoder model was not run on the searched sets.
+holds for the RTL as far as that agreement does. The same test checks the RTL's codeword count,
+length, shortening, puncturing and repetition on 68 more triggers against Table 19-16 as the test
+works it out, without the model. The encoder's reading of the fields is taken from its RTL as it
+stands, and the bit-exact encoder model was not run on the searched sets.

@@ -690,8 +690,8 @@ def reset_core():
     high = regs.descriptor_high(entry)
 
     # A 3 ns core reset between two clk_tx edges, while the response waits for its release,
-    # loses the response with no status. Its 1,944-bit codewords leave the LDPC encoder
-    # halfway through its table at the reset, and the trigger answered at the end shows that
+    # loses the response with no status. Its two 1,296-bit codewords leave the LDPC encoder
+    # partway through its table at the reset, and the trigger answered at the end shows that
     # the reset cleared that position. The 120-byte PSDU is taken whole before the reset.
     at = 0x00040400
     held = dict(eht=False, ru="996", mcs=1, gi_ltf=1, num_ltf=1,

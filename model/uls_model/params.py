@@ -127,7 +127,7 @@ def compute(trig, scrambler_seed, tx_gain):
         ldpc_len = 2
     elif avbits_init <= 2592:
         n_cw = 2
-        ldpc_len = 1 if avbits_init * den >= n_pld * den + 2916 * (den - num) else 2
+        ldpc_len = 2 if avbits_init * den >= n_pld * den + 2916 * (den - num) else 1
     else:
         info_1944 = 1944 * num // den
         n_cw = (n_pld + info_1944 - 1) // info_1944

@@ -1,4 +1,4 @@
-// Unit testbench of uls_ppdu_params and uls_ldpc_encoder against the model's cases
+// Unit testbench of uls_ppdu_params and uls_ldpc_encoder against the model's cases and the standard's table
 `timescale 1ns / 1ps
 
 module tb_ldpc;
@@ -7,6 +7,8 @@ module tb_ldpc;
   localparam int MAX_TRIGGERS = 128;
   localparam int MAX_WORDS = 8192;
   localparam int MAX_TRANSFERS = 65536;
+  localparam int MAX_CODEWORD_CASES = 128;
+  localparam int CODEWORD_LINES = 12;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -68,7 +70,9 @@ module tb_ldpc;
   logic [247:0] manifest [64];
   logic [63:0]  words [MAX_WORDS];
   logic [11:0]  transfers [MAX_TRANSFERS];
-  logic [7:0]   counts [2];
+  logic [7:0]   counts [3];
+  logic [147:0] codeword_cases [MAX_CODEWORD_CASES * CODEWORD_LINES];
+  logic [23:0]  forced_pld;
   int           errors = 0;
   string        cases_dir = "build/ldpc/cases";
 
@@ -146,6 +150,78 @@ module tb_ldpc;
     endcase
   endfunction
 
+  function automatic int length_of(input logic [1:0] code);
+    case (code)
+      2'd0: return 648;
+      2'd1: return 1296;
+      2'd2: return 1944;
+      default: return 0;
+    endcase
+  endfunction
+
+  // One trigger against the table's codeword count and length and the coding figures that follow.
+  // A nonzero forced N_pld replaces the unit's own from its start to its done.
+  task automatic run_codeword_case(input int index);
+    int          base;
+    int          wait_cycles;
+    int          n_cw;
+    int          shortened;
+    int          punctured;
+    int          repeated;
+    logic [23:0] wanted [CODEWORD_LINES];
+    base = index * CODEWORD_LINES;
+    for (int k = 0; k < CODEWORD_LINES; k++) begin
+      wanted[k] = 24'(codeword_cases[base + k]);
+    end
+
+    @(negedge clk);
+    trig = codeword_cases[base];
+    forced_pld = wanted[1];
+    if (forced_pld != 24'd0) begin
+      force u_params.n_pld = forced_pld;
+    end
+    params_start = 1'b1;
+    @(negedge clk);
+    params_start = 1'b0;
+    wait_cycles = 0;
+    while (!params_done && wait_cycles < 1000) begin
+      @(negedge clk);
+      wait_cycles++;
+    end
+    @(negedge clk);
+    release u_params.n_pld;
+
+    n_cw = int'(params_ppdu.n_cw);
+    shortened = int'(params_ppdu.shrt_base) * n_cw + int'(params_ppdu.shrt_extra);
+    punctured = int'(params_ppdu.punc_base) * n_cw + int'(params_ppdu.punc_extra);
+    repeated = int'(params_ppdu.rep_base) * n_cw + int'(params_ppdu.rep_extra);
+    if (wait_cycles >= 1000) begin
+      $display("BENCH FAIL codeword case %0d: no done", index);
+      errors++;
+    end else if (!params_supported || params_reason != 4'd0
+                 || int'(params_ppdu.n_sym) != int'(wanted[2])
+                 || int'(params_ppdu.n_pld) != int'(wanted[3])
+                 || int'(params_ppdu.n_avbits) != int'(wanted[5])
+                 || int'(params_ppdu.psdu_bytes) != int'(wanted[6])
+                 || n_cw != int'(wanted[7])
+                 || length_of(params_ppdu.ldpc_len) != int'(wanted[8])
+                 || shortened != int'(wanted[9])
+                 || punctured != int'(wanted[10])
+                 || repeated != int'(wanted[11])
+                 || int'(params_ppdu.shrt_extra) >= n_cw
+                 || int'(params_ppdu.punc_extra) >= n_cw
+                 || int'(params_ppdu.rep_extra) >= n_cw) begin
+      $display("codeword case %0d, N_avbits,init %0d: reason %0d N_SYM %0d N_pld %0d N_avbits %0d bytes %0d",
+               index, wanted[4], params_reason, params_ppdu.n_sym, params_ppdu.n_pld, params_ppdu.n_avbits,
+               params_ppdu.psdu_bytes);
+      $display("  got N_CW %0d L_LDPC %0d N_shrt %0d N_punc %0d N_rep %0d", n_cw,
+               length_of(params_ppdu.ldpc_len), shortened, punctured, repeated);
+      $display("  expected N_SYM %0d N_pld %0d N_avbits %0d bytes %0d N_CW %0d L_LDPC %0d N_shrt %0d N_punc %0d N_rep %0d",
+               wanted[2], wanted[3], wanted[5], wanted[6], wanted[7], wanted[8], wanted[9], wanted[10], wanted[11]);
+      errors++;
+    end
+  endtask
+
   task automatic run_encoder(input int index, input bit stalls, input int abort_after);
     string name;
     int    timeout;
@@ -209,6 +285,7 @@ module tb_ldpc;
     $readmemh({cases_dir, "/params_expect.hex"}, params_expect);
     $readmemh({cases_dir, "/encoder.hex"}, manifest);
     $readmemh({cases_dir, "/counts.hex"}, counts);
+    $readmemh({cases_dir, "/codeword.hex"}, codeword_cases);
     cases = int'(counts[1]);
     word_count = 0;
     word_index = 0;
@@ -254,6 +331,16 @@ module tb_ldpc;
     end
     $display("%0d parameter cases checked, longest %0d cycles, errors so far %0d", trigger_count,
              parameter_cycles, errors);
+
+    // codeword cases
+    if ($isunknown(counts[2]) || counts[2] == 8'd0) begin
+      $display("BENCH FAIL no codeword cases in %s", cases_dir);
+      errors++;
+    end
+    for (int k = 0; k < int'(counts[2]); k++) begin
+      run_codeword_case(k);
+    end
+    $display("%0d codeword cases checked against Table 19-16, errors so far %0d", int'(counts[2]), errors);
 
     // encoder cases, then an abort and a repeat with stalls
     for (int k = 0; k < cases; k++) begin
