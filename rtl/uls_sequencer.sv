@@ -162,7 +162,20 @@ module uls_sequencer (
     .ppdu               (ppdu)
   );
 
-  // release count and TX power, settled two cycles after the latch
+  // A response keeps the configuration that it takes with the parameters' start, as
+  // uls_ppdu_params does, so a register write or a cfg reset acts on later triggers only. The
+  // release sum adds the local SIFS copy to keep the clk_cfg launch off its carry chain.
+  logic [15:0] sifs_samples;
+  logic [5:0]  bss_color;
+
+  always_ff @(posedge clk) begin
+    if (params_start) begin
+      sifs_samples <= cfg_sifs_samples;
+      bss_color    <= cfg_bss_color;
+    end
+  end
+
+  // release count and TX power, settled three cycles after the latch
   logic [31:0]       release_sum;
   logic [16:0]       release_offset;
   logic signed [9:0] power_sum;
@@ -170,10 +183,12 @@ module uls_sequencer (
   logic [7:0]        power_dbm;
 
   always_ff @(posedge clk) begin
-    release_sum    <= trig.eof_time + 32'(cfg_sifs_samples);
-    release_offset <= 17'(cfg_tx_latency) + 17'(PIN_LATENCY);
-    power_sum      <= 10'(trig.ap_tx_power) + 10'(trig.target_rssi) - {{2{trig.rssi[7]}}, trig.rssi} - 10'sd130;
-    max_power      <= (trig.target_rssi == 7'd127);
+    if (params_start) begin
+      release_offset <= 17'(cfg_tx_latency) + 17'(PIN_LATENCY);
+    end
+    release_sum <= trig.eof_time + 32'(sifs_samples);
+    power_sum   <= 10'(trig.ap_tx_power) + 10'(trig.target_rssi) - {{2{trig.rssi[7]}}, trig.rssi} - 10'sd130;
+    max_power   <= (trig.target_rssi == 7'd127);
   end
 
   // The pathloss estimate of the trigger gives AP TX power - RSSI + target RSSI. Code 127 stays
@@ -357,7 +372,7 @@ module uls_sequencer (
     .clk           (clk),
     .rst_n         (rst_n),
     .trig          (trig),
-    .cfg_bss_color (cfg_bss_color),
+    .bss_color     (bss_color),
     .req_valid     (sig_request),
     .req_field     (desc_field),
     .req_index     (job.index[0]),
@@ -579,13 +594,14 @@ module uls_sequencer (
   assign read_len_first = (prep_remaining == 16'd0) ? prep_base + prep_pe : prep_base;
 
   always_ff @(posedge clk) begin
-    if (state == S_PARAMS) begin
-      pointer       <= trig.eht ? cfg_eht_base : cfg_he_base;
-      first_pending <= 1'b1;
+    if (params_start) begin
+      pointer <= trig.eht ? cfg_eht_base : cfg_he_base;
     end else if (state == S_EMIT && job_ready && remaining == 16'd0) begin
       pointer <= pointer + 7'd1;
     end
-    if (state == S_EMIT && job_ready) begin
+    if (state == S_PARAMS) begin
+      first_pending <= 1'b1;
+    end else if (state == S_EMIT && job_ready) begin
       first_pending <= 1'b0;
     end
     if (state == S_LENGTH) begin

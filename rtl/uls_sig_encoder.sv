@@ -1,12 +1,12 @@
 // Signal field encoder for L-SIG, RL-SIG, HE-SIG-A and U-SIG of a TB PPDU.
-// Each request names one SIG symbol. We assemble the field from the latched trigger, add parity
-// or CRC and tail, run the rate 1/2 BCC over the whole field and interleave the requested half,
-// which then waits on sig_bits for the mapper.
+// Each request names one SIG symbol. We assemble the field from the trigger and BSS colour that
+// the sequencer holds for the response, add parity or CRC and tail, run the rate 1/2 BCC over
+// the whole field and interleave the requested half, which then waits on sig_bits for the mapper.
 module uls_sig_encoder (
   input  logic                 clk,
   input  logic                 rst_n,
   input  uls_pkg::trig_info_t  trig,
-  input  logic [5:0]           cfg_bss_color,
+  input  logic [5:0]           bss_color,
   input  logic                 req_valid,
   input  uls_pkg::field_t      req_field,
   input  logic                 req_index,
@@ -105,7 +105,7 @@ module uls_sig_encoder (
   always_comb begin
     hesiga_word        = '0;
     hesiga_word[0]     = 1'b0;
-    hesiga_word[6:1]   = cfg_bss_color;
+    hesiga_word[6:1]   = bss_color;
     hesiga_word[22:7]  = trig.ul_spatial_reuse;
     hesiga_word[23]    = 1'b1;
     hesiga_word[25:24] = trig.ul_bw;
@@ -119,7 +119,7 @@ module uls_sig_encoder (
     usig_word[2:0]   = 3'd0;
     usig_word[5:3]   = {1'b0, trig.ul_bw};
     usig_word[6]     = 1'b1;
-    usig_word[12:7]  = cfg_bss_color;
+    usig_word[12:7]  = bss_color;
     usig_word[19:13] = TXOP_UNSPECIFIED;
     usig_word[25:20] = USIG_DISREGARD1;
     usig_word[27:26] = 2'd0;

@@ -38,11 +38,19 @@ TRIG_FIELDS = [
 ]
 
 OP_END, OP_CONFIG, OP_WRITE, OP_READ, OP_TRIGGER, OP_REJECT, OP_WAIT, OP_PULSE, OP_LAST, \
-    OP_RESET = range(10)
+    OP_RESET, OP_SIGS = range(11)
 
 PULSE_DONE, PULSE_LATE, PULSE_UNDERRUN, PULSE_ABORTED, PULSE_FLUSH, PULSE_FIRST = range(6)
 
 SIG_FIELDS = (program.FIELD_LSIG, program.FIELD_RLSIG, program.FIELD_HESIGA, program.FIELD_USIG)
+
+# configuration outputs of uls_regs after a cfg reset, as the testbench sets them
+CFG_RESET = 8
+REGS_AFTER_RESET = {"enable": 0, "sifs": 1280, "latency": 0, "he_base": 0, "eht_base": 64,
+                    "color": 0}
+
+# first bit of the BSS colour in HE-SIG-A and in U-SIG
+COLOR_BIT = {program.FIELD_HESIGA: 1, program.FIELD_USIG: 7}
 
 
 def pack_trig(trig):
@@ -134,9 +142,11 @@ class Scenario:
             return
         base = self.regs["eht_base"] if trig.get("eht") else self.regs["he_base"]
         jobs, error = sequencer.jobs(self.table, base, params)
+        sig_jobs = [job for job in jobs if job["field"] in SIG_FIELDS]
         sigs = [sig.symbol(job["field"], job["index"], trig, self.regs["color"])
-                for job in jobs if job["field"] in SIG_FIELDS]
-        self.responses.append(([sequencer.pack_job(job) for job in jobs], sigs, not cut))
+                for job in sig_jobs]
+        self.responses.append(([sequencer.pack_job(job) for job in jobs], sigs, not cut,
+                               [job["field"] for job in sig_jobs], self.regs["color"]))
         self.releases.append((sequencer.release_count(trig.get("eof_time", 0), self.regs["sifs"],
                                                       self.regs["latency"]), trig.get("cfo", 0)))
         self.requests.append(params["psdu_bytes"])
@@ -152,6 +162,18 @@ class Scenario:
         self.event(event)
         self.drains += int(drain)
         self.aborts += int(abort)
+
+    def cfg_reset(self):
+        self.command(OP_CONFIG, CFG_RESET)
+        self.regs.update(REGS_AFTER_RESET)
+
+    def hold_after_sigs(self, count):
+        """Hold sig_ready once the response has handed over count SIG symbols, and wait until
+        the next one is offered. The encoder takes no further request meanwhile."""
+        self.command(OP_SIGS, 0, count)
+
+    def resume(self):
+        self.command(OP_SIGS, 0, 0)
 
     def pulse(self, which):
         self.command(OP_PULSE, which)
@@ -319,7 +341,54 @@ def scenario_window():
     return s
 
 
-SCENARIOS = [scenario_variants, scenario_outcomes, scenario_window]
+def scenario_late_config():
+    """A register write or a cfg reset in mid-response acts on later triggers only: the colour
+    between the two HE-SIG-A and U-SIG symbols, the other inputs while the parameters run."""
+    s = Scenario("late_config")
+    s.load_default()
+    old, new = 0x2A, 0x15
+    for trig, field in ((HE_TRIGGER, program.FIELD_HESIGA), (EHT_TRIGGER, program.FIELD_USIG)):
+        for after in (new, REGS_AFTER_RESET["color"]):
+            assert sig.symbol(field, 1, trig, old) != sig.symbol(field, 1, trig, after)
+    for trig in (HE_TRIGGER, EHT_TRIGGER):
+        s.config(5, "color", old)
+        s.trigger(trig)
+        s.hold_after_sigs(2)
+        s.config(5, "color", new)
+        s.resume()
+        s.finish_response()
+
+        s.config(5, "color", old)
+        s.trigger(trig)
+        s.hold_after_sigs(2)
+        s.cfg_reset()
+        s.resume()
+        s.finish_response()
+        s.config(0, "enable", 1)
+        s.config(4, "eht_base", 16)
+
+    # release values, program base and enable while the parameters run
+    s.trigger(HE_TRIGGER)
+    s.wait(5)
+    s.config(1, "sifs", 1000)
+    s.config(2, "latency", 77)
+    s.config(3, "he_base", 16)
+    s.config(0, "enable", 0)
+    s.finish_response()
+    s.trigger(HE_TRIGGER)
+    s.wait(30)
+    s.config(0, "enable", 1)
+    s.trigger(HE_TRIGGER)
+    s.finish_response()
+    s.config(3, "he_base", 0)
+    s.trigger(EHT_TRIGGER)
+    s.wait(5)
+    s.cfg_reset()
+    s.finish_response()
+    return s
+
+
+SCENARIOS = [scenario_variants, scenario_outcomes, scenario_window, scenario_late_config]
 
 SIG_SOURCES = [
     "rtl/uls_pkg.sv",
@@ -436,19 +505,57 @@ def parse(output):
     return result
 
 
+def decode_field(words):
+    """Info bits of a two-symbol HE-SIG-A or U-SIG, or None when the coded bits are not one
+    BCC codeword. The BCC is inverted from its first output and checked against both."""
+    coded = []
+    for word in words:
+        received = [(word >> n) & 1 for n in range(52)]
+        coded += [received[4 * (k % 13) + k // 13] for k in range(52)]
+    bits = []
+    for n in range(52):
+        earlier = [bits[n - delay] if n >= delay else 0 for delay in (2, 3, 5, 6)]
+        bits.append(coded[2 * n] ^ earlier[0] ^ earlier[1] ^ earlier[2] ^ earlier[3])
+    return bits if sig.bcc_encode(bits) == coded else None
+
+
+def field_faults(number, fields, words, color):
+    """Each two-symbol field must decode with a good CRC over bits 0 to 41 and carry the
+    colour in force when the response started."""
+    faults = []
+    for field, name in ((program.FIELD_HESIGA, "HE-SIG-A"), (program.FIELD_USIG, "U-SIG")):
+        pair = [word for code, word in zip(fields, words) if code == field]
+        if not pair:
+            continue
+        bits = decode_field(pair) if len(pair) == 2 else None
+        if bits is None:
+            faults.append("response %d %s is not one BCC codeword" % (number, name))
+            continue
+        first = COLOR_BIT[field]
+        seen_color = sum(bit << n for n, bit in enumerate(bits[first:first + 6]))
+        if sig.sig_crc(bits[0:42])[0:4] != bits[42:46] or any(bits[46:52]):
+            faults.append("response %d %s fails its CRC or tail" % (number, name))
+        elif seen_color != color:
+            faults.append("response %d %s carries colour 0x%02x, 0x%02x expected" % (
+                number, name, seen_color, color))
+    return faults
+
+
 def compare(scenario, seen):
     faults = list(seen["errors"])
     if len(seen["responses"]) != len(scenario.responses):
         faults.append("responses: %d seen, %d expected" % (len(seen["responses"]),
                                                             len(scenario.responses)))
     for number, (expected, observed) in enumerate(zip(scenario.responses, seen["responses"])):
-        jobs, sigs, exact = expected
+        jobs, sigs, exact, fields, color = expected
         seen_jobs, seen_sigs = observed
         if exact:
             if seen_jobs != jobs:
                 faults.append("response %d jobs differ" % number)
             if seen_sigs != sigs:
                 faults.append("response %d SIG symbols differ" % number)
+                if seen_jobs == jobs:
+                    faults += field_faults(number, fields, seen_sigs, color)
         else:
             if seen_jobs != jobs[:len(seen_jobs)] or len(seen_jobs) == len(jobs):
                 faults.append("response %d jobs are not a cut prefix" % number)
@@ -476,7 +583,7 @@ def main():
         with open("%s/%s.log" % (BUILD, scenario.name), "w") as handle:
             handle.write(run.stdout)
         faults = compare(scenario, parse(run.stdout))
-        jobs = sum(len(jobs) for jobs, _, _ in scenario.responses)
+        jobs = sum(len(response[0]) for response in scenario.responses)
         if faults:
             failed = True
             print("FAIL %s" % scenario.name)

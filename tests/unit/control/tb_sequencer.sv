@@ -14,6 +14,7 @@ module tb_sequencer;
   localparam int OP_PULSE   = 7;
   localparam int OP_LAST    = 8;
   localparam int OP_RESET   = 9;
+  localparam int OP_SIGS    = 10;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -82,10 +83,17 @@ module tb_sequencer;
   logic [1:0]  ready_mode = 2'd0;
   int          last_jobs = 0;
   int          last_seen = 0;
+  int          sigs_taken = 0;
+  int          sigs_before = 0;
+  int          sigs_hold = 0;
+  logic        hold;
 
   always_ff @(posedge clk) begin
     lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
   end
+
+  // the next SIG symbol waits once sigs_hold have been taken, until the hold is lifted
+  assign hold = (sigs_hold != 0) && (sigs_taken >= sigs_hold);
 
   always_comb begin
     case (ready_mode)
@@ -93,7 +101,7 @@ module tb_sequencer;
       2'd1:    job_ready = lfsr[0];
       default: job_ready = lfsr[0] & lfsr[3];
     endcase
-    sig_ready = (ready_mode == 2'd0) ? 1'b1 : lfsr[5];
+    sig_ready = ((ready_mode == 2'd0) ? 1'b1 : lfsr[5]) && !hold;
   end
 
   // MAC interface stand-in: busy for a while after each request
@@ -129,6 +137,7 @@ module tb_sequencer;
         if (job.last) last_jobs <= last_jobs + 1;
       end
       if (sig_valid && sig_ready) $display("SIG %h", sig_bits);
+      if (sig_valid && sig_ready) sigs_taken <= sigs_taken + 1;
       if (status_valid) $display("STATUS %h", status_code);
       if (release_valid) $display("RELEASE %h %h", release_count, cfo);
       if (psdu_req_valid) $display("REQ %h %0d", psdu_req_bytes, psdu_req_busy);
@@ -207,6 +216,17 @@ module tb_sequencer;
             4'd5: cfg_bss_color = argument_b[5:0];
             4'd6: busy_cycles = int'(argument_b[7:0]);
             4'd7: ready_mode = argument_b[1:0];
+            // the configuration outputs of a cfg reset, all in one cycle
+            4'd8: begin
+              cfg_enable         = 1'b0;
+              cfg_sifs_samples   = 16'd1280;
+              cfg_tx_latency     = 16'd0;
+              cfg_he_base        = 7'd0;
+              cfg_eht_base       = 7'd64;
+              cfg_bss_color      = 6'd0;
+              cfg_scrambler_seed = 11'h7FF;
+              cfg_tx_gain        = 16'd16384;
+            end
             default: ;
           endcase
         end
@@ -231,6 +251,7 @@ module tb_sequencer;
           trig_last_word = 1'b0;
           repeat (3) step();
           if (op == OP_TRIGGER) begin
+            sigs_before = sigs_taken;
             trig_info  = argument_a[$bits(trig_info_t)-1:0];
             trig_valid = 1'b1;
           end else begin
@@ -266,6 +287,19 @@ module tb_sequencer;
           end
           if (last_jobs == last_seen) $display("ERROR no last job");
           last_seen = last_jobs;
+        end
+        OP_SIGS: begin
+          if (argument_b == 0) begin
+            sigs_hold = 0;
+          end else begin
+            sigs_hold = sigs_before + int'(argument_b);
+            timeout = 0;
+            while (!(hold && sig_valid) && timeout < 2000) begin
+              step();
+              timeout++;
+            end
+            if (!(hold && sig_valid)) $display("ERROR SIG symbol %0d not offered", argument_b + 1);
+          end
         end
         OP_RESET: begin
           rst_n = 1'b0;

@@ -7,7 +7,7 @@ module tb_sig_encoder;
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   trig_info_t  trig = '0;
-  logic [5:0]  cfg_bss_color = '0;
+  logic [5:0]  bss_color = '0;
   logic        req_valid = 1'b0;
   field_t      req_field = FIELD_LSIG;
   logic        req_index = 1'b0;
@@ -22,7 +22,7 @@ module tb_sig_encoder;
     .clk           (clk),
     .rst_n         (rst_n),
     .trig          (trig),
-    .cfg_bss_color (cfg_bss_color),
+    .bss_color     (bss_color),
     .req_valid     (req_valid),
     .req_field     (req_field),
     .req_index     (req_index),
@@ -67,7 +67,7 @@ module tb_sig_encoder;
     // one line a request: trigger, colour, field, index, field shown around it, symbol
     while ($fscanf(file, "%h %h %h %h %h %h", trig_word, color, field, index, other, expected) == 6) begin
       trig = trig_word;
-      cfg_bss_color = color;
+      bss_color = color;
       req_field = field_t'(other);
       req_index = ~index;
       repeat (3) step();
