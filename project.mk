@@ -9,6 +9,7 @@ PLACED_GP    = $(RESULTS)/3_3_place_gp.odb
 # Unit tests
 test:
 	bash tests/unit/front/run.sh
+	python3 tests/unit/reset/run.py
 	python3 tests/unit/control/run.py
 	bash tests/unit/ldpc/run.sh
 	python3 tests/unit/mapper/run_mapper.py

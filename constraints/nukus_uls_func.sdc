@@ -73,11 +73,12 @@ set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Resets
-# The four resets assert asynchronously and are released through two-stage synchronizers, but
-# the raw level also gates each synchronizer's output, so it reaches the synchronous reset of
-# every register in its domain. Bound that path to one core period and drop its hold check.
-# The zero input delay only gives the first synchronizer stage a launch clock, so that it is
-# no unconstrained endpoint. The bound replaces the cycle check.
+# Each raw reset reaches the first stage of its domain's two-stage synchronizer, whose second
+# stage resets every register of the domain on one edge, and the gates of its own ready and
+# valid outputs. rst_core_n also reaches a two-stage sample in clk_mac that holds mac_tready low
+# through a core reset. The pins are asynchronous, so bound their paths to one core period and
+# drop the hold check. The zero input delay only gives each first stage a launch clock, so that
+# it is no unconstrained endpoint. The bound replaces the cycle check.
 set reset_ports [get_ports {rst_core_n rst_cfg_n rst_mac_n rst_tx_n}]
 set_input_delay 0 {*}[at_mean_arrival clk_core] [get_ports rst_core_n]
 set_input_delay 0 {*}[at_mean_arrival clk_cfg] [get_ports rst_cfg_n]
@@ -91,6 +92,8 @@ set_false_path -hold -from $reset_ports
 # These bounds add one core period to the port's output budget, which the path-delay check
 # subtracts again, so the feedthrough itself gets 1,000 ps.
 set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_mac_n] -to $mac_outputs
+# mac_tready also drops with rst_core_n, bounded as above.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_ports mac_tready]
 # The AXI ready, valid and interrupt outputs drop with rst_cfg_n, bounded as above.
 set_max_delay 2100 -ignore_clock_latency -from [get_ports rst_cfg_n] -to $cfg_outputs
 # tx_valid drops with rst_tx_n, bounded as above.

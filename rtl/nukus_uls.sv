@@ -98,6 +98,7 @@ module nukus_uls
   logic [63:0] rx_data;
   logic [7:0]  rx_keep;
   logic        rx_last;
+  logic        rx_psdu;
   logic        rx_valid;
   logic        rx_ready;
   logic        psdu_req_valid;
@@ -209,6 +210,8 @@ module nukus_uls
     .clk_core         (clk_core),
     .rst_mac_n        (rst_mac_sync_n),
     .rst_core_n       (rst_core_sync_n),
+    .rst_mac_pin_n    (rst_mac_n),
+    .rst_core_pin_n   (rst_core_n),
     .mac_tdata        (mac_tdata),
     .mac_tkeep        (mac_tkeep),
     .mac_tlast        (mac_tlast),
@@ -222,6 +225,7 @@ module nukus_uls
     .rx_data          (rx_data),
     .rx_keep          (rx_keep),
     .rx_last          (rx_last),
+    .rx_psdu          (rx_psdu),
     .rx_valid         (rx_valid),
     .rx_ready         (rx_ready),
     .psdu_req_valid   (psdu_req_valid),
@@ -238,6 +242,7 @@ module nukus_uls
     .rx_data        (rx_data),
     .rx_keep        (rx_keep),
     .rx_last        (rx_last),
+    .rx_psdu        (rx_psdu),
     .rx_valid       (rx_valid),
     .rx_ready       (rx_ready),
     .cfg_aid        (cfg_aid),
@@ -262,6 +267,7 @@ module nukus_uls
     .clk_core               (clk_core),
     .rst_cfg_n              (rst_cfg_sync_n),
     .rst_core_n             (rst_core_sync_n),
+    .rst_cfg_pin_n          (rst_cfg_n),
     .cfg_awvalid            (cfg_awvalid),
     .cfg_awready            (cfg_awready),
     .cfg_awaddr             (cfg_awaddr),
@@ -451,6 +457,7 @@ module nukus_uls
     .clk_tx            (clk_tx),
     .rst_core_n        (rst_core_sync_n),
     .rst_tx_n          (rst_tx_sync_n),
+    .rst_tx_pin_n      (rst_tx_n),
     .scan_en           (scan_en),
     .ro_valid          (ro_valid),
     .ro_tag            (ro_tag),

@@ -8,6 +8,7 @@ module uls_output (
   input  logic                  clk_tx,
   input  logic                  rst_core_n,
   input  logic                  rst_tx_n,
+  input  logic                  rst_tx_pin_n,
   input  logic                  scan_en,
 
   input  logic                  ro_valid,
@@ -391,7 +392,7 @@ module uls_output (
   end
 
   // crossing into clk_tx
-  logic                read_flush;
+  logic                read_clear;
   logic                read_en;
   logic [24:0]         read_data;
   logic [DEPTH_BITS:0] read_level;
@@ -401,14 +402,12 @@ module uls_output (
     .DEPTH_BITS (DEPTH_BITS)
   ) u_fifo (
     .clk_core          (clk_core),
-    .rst_core_n        (rst_core_n),
-    .write_flush       (!link_run),
+    .write_clear       (link == LINK_WAIT),
     .write_en          (write_en),
     .write_data        ({pipe_last[PIPE_DEPTH-1], out_i, out_q}),
     .read_pointer_core (read_pointer_core),
     .clk_tx            (clk_tx),
-    .rst_tx_n          (rst_tx_n),
-    .read_flush        (read_flush),
+    .read_clear        (read_clear),
     .read_en           (read_en),
     .read_data         (read_data),
     .read_level        (read_level)
@@ -420,13 +419,14 @@ module uls_output (
   ) u_timer (
     .clk_tx          (clk_tx),
     .rst_tx_n        (rst_tx_n),
+    .rst_tx_pin_n    (rst_tx_pin_n),
     .flush_request   (flush_request),
     .release_request (release_request),
     .release_count   (release_hold),
     .link_state      (link_state_tx),
     .end_flag        (end_flag_tx),
     .end_code        (end_code_tx),
-    .read_flush      (read_flush),
+    .read_clear      (read_clear),
     .read_en         (read_en),
     .read_data       (read_data),
     .read_level      (read_level),

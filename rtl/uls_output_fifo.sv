@@ -4,15 +4,13 @@ module uls_output_fifo #(
   parameter int DEPTH_BITS = 4
 ) (
   input  logic                clk_core,
-  input  logic                rst_core_n,
-  input  logic                write_flush,
+  input  logic                write_clear,
   input  logic                write_en,
   input  logic [WIDTH-1:0]    write_data,
   output logic [DEPTH_BITS:0] read_pointer_core,
 
   input  logic                clk_tx,
-  input  logic                rst_tx_n,
-  input  logic                read_flush,
+  input  logic                read_clear,
   input  logic                read_en,
   output logic [WIDTH-1:0]    read_data,
   output logic [DEPTH_BITS:0] read_level
@@ -30,11 +28,13 @@ module uls_output_fifo #(
   logic [WIDTH-1:0] memory [DEPTH];
 
   // write pointer
+  // Each pointer is cleared only while the other side is held in the flush handshake, and never
+  // by a reset, so that the other side cannot see a reset-to-zero jump while it reads the pointer.
   logic [DEPTH_BITS:0] write_binary;
   logic [DEPTH_BITS:0] write_gray;
 
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n || write_flush) begin
+    if (write_clear) begin
       write_binary <= '0;
       write_gray   <= '0;
     end else if (write_en) begin
@@ -44,7 +44,7 @@ module uls_output_fifo #(
   end
 
   always_ff @(posedge clk_core) begin
-    if (write_en && !write_flush) begin
+    if (write_en) begin
       memory[write_binary[DEPTH_BITS-1:0]] <= write_data;
     end
   end
@@ -54,7 +54,7 @@ module uls_output_fifo #(
   logic [DEPTH_BITS:0] read_gray;
 
   always_ff @(posedge clk_tx) begin
-    if (!rst_tx_n || read_flush) begin
+    if (read_clear) begin
       read_binary <= '0;
       read_gray   <= '0;
     end else if (read_en) begin

@@ -10,6 +10,7 @@ module uls_output_timer #(
 ) (
   input  logic                clk_tx,
   input  logic                rst_tx_n,
+  input  logic                rst_tx_pin_n,
 
   input  logic                flush_request,
   input  logic                release_request,
@@ -18,7 +19,7 @@ module uls_output_timer #(
   output logic                end_flag,
   output logic [1:0]          end_code,
 
-  output logic                read_flush,
+  output logic                read_clear,
   output logic                read_en,
   input  logic [24:0]         read_data,
   input  logic [DEPTH_BITS:0] read_level,
@@ -65,7 +66,7 @@ module uls_output_timer #(
     end
   end
 
-  assign read_flush = (link_state != LINK_UP);
+  assign read_clear = (link_state == LINK_ACK);
 
   // sample count at the port
   logic [31:0] sample_count;
@@ -168,7 +169,7 @@ module uls_output_timer #(
     end
   end
 
-  // tx_valid falls with the reset itself, not at the next edge
-  assign tx_valid = tx_valid_q && rst_tx_n;
+  // tx_valid falls with the reset pin itself, not at the next edge
+  assign tx_valid = tx_valid_q && rst_tx_pin_n;
 
 endmodule

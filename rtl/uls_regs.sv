@@ -8,6 +8,7 @@ module uls_regs (
   input  logic        clk_core,
   input  logic        rst_cfg_n,
   input  logic        rst_core_n,
+  input  logic        rst_cfg_pin_n,
 
   input  logic [11:0] cfg_awaddr,
   input  logic        cfg_awvalid,
@@ -193,11 +194,12 @@ module uls_regs (
     end
   end
 
-  assign cfg_awready = aw_ready_q & ~aw_accept & rst_cfg_n;
-  assign cfg_wready  = w_ready_q & ~w_accept & rst_cfg_n;
-  assign cfg_arready = ar_ready_q & ~ar_accept & rst_cfg_n;
-  assign cfg_bvalid  = b_valid_q & ~b_done & rst_cfg_n;
-  assign cfg_rvalid  = r_valid_q & ~r_done & rst_cfg_n;
+  // ready and valid drop with the reset pin itself
+  assign cfg_awready = aw_ready_q & ~aw_accept & rst_cfg_pin_n;
+  assign cfg_wready  = w_ready_q & ~w_accept & rst_cfg_pin_n;
+  assign cfg_arready = ar_ready_q & ~ar_accept & rst_cfg_pin_n;
+  assign cfg_bvalid  = b_valid_q & ~b_done & rst_cfg_pin_n;
+  assign cfg_rvalid  = r_valid_q & ~r_done & rst_cfg_pin_n;
 
   // decode
   logic       write_go;
@@ -539,7 +541,7 @@ module uls_regs (
     end
   end
 
-  assign cfg_irq = irq_q & rst_cfg_n;
+  assign cfg_irq = irq_q & rst_cfg_pin_n;
 
   // core halves
   uls_regs_events u_events (

@@ -1,4 +1,4 @@
-// Reset synchronizer: asserts with the input, releases two edges later
+// Reset synchronizer: asserts and releases on the second edge after the input
 module uls_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
@@ -9,13 +9,14 @@ module uls_reset_sync (
   logic stage1;
   logic stage2;
 
-  // The flops have no reset pin, so they clock in the reset level, and the output is
-  // gated by the raw input to assert at once. A reset lasts at least three cycles of its clock.
+  // Every register of the domain takes its synchronous reset from stage2, so all of them enter
+  // and leave reset on the same edge. The ports are gated by the raw pin instead, which gives
+  // the assertion at once. A reset lasts at least three cycles of its clock.
   always_ff @(posedge clk) begin
     stage1 <= rst_in_n;
     stage2 <= stage1;
   end
 
-  assign rst_out_n = scan_mode ? rst_in_n : (stage2 & rst_in_n);
+  assign rst_out_n = scan_mode ? rst_in_n : stage2;
 
 endmodule

@@ -3,7 +3,8 @@
 // User Info fields of a Basic trigger are six octets, so their phase within a word repeats
 // every three words and each word completes one or two fields. After the last word the input
 // stops for four cycles while the FCS finishes the partial word and the verdict is registered.
-// Packets that the sequencer opened for payload are forwarded, or discarded while draining.
+// A packet whose head the MAC interface marks as the PSDU is forwarded to the LDPC encoder, or
+// discarded when its response has ended with a drain.
 module uls_trigger_parser (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -11,6 +12,7 @@ module uls_trigger_parser (
   input  logic [63:0]             rx_data,
   input  logic [7:0]              rx_keep,
   input  logic                    rx_last,
+  input  logic                    rx_psdu,
   input  logic                    rx_valid,
   output logic                    rx_ready,
 
@@ -59,13 +61,19 @@ module uls_trigger_parser (
   endfunction
 
   // packet framing
+  // The MAC interface marks the head of the first packet that the MAC starts after a request
+  // transfer, and holds the next request until that head has reached us. So at most one marked
+  // packet is outstanding, and a drain applies to it alone: to the rest of it when it is under
+  // way, to all of it when it has not arrived, and to nothing when it has already passed.
   logic fire;
+  logic head;
   logic in_packet;
   logic packet_psdu;
-  logic psdu_armed;
+  logic packet_drop;
   logic payload_open_q;
+  logic psdu_seen;
   logic drain_pending;
-  logic drain_take;
+  logic own_head;
   logic psdu_word;
   logic drop_word;
   logic forward;
@@ -73,33 +81,46 @@ module uls_trigger_parser (
   logic skid_valid;
   logic deciding;
 
-  assign fire       = rx_valid & rx_ready;
-  assign psdu_word  = in_packet ? packet_psdu : psdu_armed;
-  assign drain_take = drain_req & ((in_packet & packet_psdu) | psdu_armed);
-  assign drop_word  = psdu_word & (drain_pending | drain_take);
-  assign forward    = fire & psdu_word & ~drop_word;
-  assign parse      = fire & ~psdu_word;
-  assign rx_ready   = ~skid_valid & ~deciding & rst_n;
+  assign fire      = rx_valid & rx_ready;
+  assign head      = fire & ~in_packet;
+  assign own_head  = head & rx_psdu & ~drain_pending;
+  assign psdu_word = in_packet ? packet_psdu : rx_psdu;
+  assign drop_word = psdu_word & (drain_req | (in_packet ? packet_drop : drain_pending));
+  assign forward   = fire & psdu_word & ~drop_word;
+  assign parse     = fire & ~psdu_word;
+  assign rx_ready  = ~skid_valid & ~deciding & rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n || mac_flush) begin
       in_packet      <= 1'b0;
       packet_psdu    <= 1'b0;
-      psdu_armed     <= 1'b0;
+      packet_drop    <= 1'b0;
       payload_open_q <= 1'b0;
+      psdu_seen      <= 1'b0;
       drain_pending  <= 1'b0;
     end else begin
       payload_open_q <= payload_open;
       if (fire) begin
         in_packet   <= ~rx_last;
         packet_psdu <= psdu_word;
+        packet_drop <= drop_word;
+      end else if (drain_req) begin
+        packet_drop <= 1'b1;
       end
-      if (fire && !in_packet && psdu_armed) begin
-        psdu_armed <= 1'b0;
-      end else if (payload_open && !payload_open_q) begin
-        psdu_armed <= 1'b1;
+
+      // own PSDU head seen since the payload opened
+      if (payload_open && !payload_open_q) begin
+        psdu_seen <= 1'b0;
+      end else if (own_head) begin
+        psdu_seen <= 1'b1;
       end
-      drain_pending <= (drain_pending | drain_take) & ~(fire & psdu_word & rx_last);
+
+      // drain of a PSDU that has not arrived
+      if (drain_req && !psdu_seen && !own_head) begin
+        drain_pending <= 1'b1;
+      end else if (head && rx_psdu) begin
+        drain_pending <= 1'b0;
+      end
     end
   end
 

@@ -111,5 +111,5 @@ reason = "FIFO words read behind the synchronized write pointer, and words held 
 scheme = "other"
 modes = ["func"]
 from = ["rst_core_n", "rst_cfg_n", "rst_mac_n", "rst_tx_n"]
-reason = "each raw reset gates its domain's synchronized reset so that every ready and valid output drops at the assertion itself; registers take it synchronously and the reset lasts at least three cycles of its clock, so a register disturbed at the assertion edge is reset again on the next edges, and the release comes only through the two-stage uls_reset_sync"
+reason = "each raw reset reaches only the first stage of its domain's two-stage uls_reset_sync, whose second stage resets every register of the domain on one edge, and the gates of the domain's ready and valid outputs, so that they drop at the assertion itself; rst_core_n also reaches a two-stage sample in clk_mac (u_mac_if.core_pin_sample, core_pin_seen) whose first stage gates only mac_tready, while the pin or the second stage already holds it low, and whose second stage holds the MAC half busy through a core reset"
 

@@ -13,8 +13,12 @@ from uls_model import parser  # noqa: E402
 KIND_TRIGGER = 0
 KIND_PSDU = 1
 KIND_DRAIN = 2
+KIND_SPARE = 3
 
 AID = 0x2A5
+
+# PSDUs that only the bench's directed cases send, in bytes
+SPARE_PSDU_BYTES = (7, 60, 20, 33)
 
 
 def random_user(rng, aid):
@@ -100,6 +104,9 @@ def main():
             psdu = bytes(rng.getrandbits(8) for _ in range(rng.randrange(1, 90)))
             kinds.append(KIND_PSDU if index % 2 else KIND_DRAIN)
             words += parser.packet_words(psdu)
+    for length in SPARE_PSDU_BYTES:
+        kinds.append(KIND_SPARE)
+        words += parser.packet_words(bytes(rng.getrandbits(8) for _ in range(length)))
 
     with open(os.path.join(args.out, "words.hex"), "w") as handle:
         for data, keep, last in words:

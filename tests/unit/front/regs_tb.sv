@@ -8,6 +8,9 @@ module regs_tb;
   logic rst_cfg_raw_n = 1'b0;
   logic rst_core_n;
   logic rst_cfg_n;
+  logic rst_cfg_pin_n;
+
+  assign rst_cfg_pin_n = rst_cfg_raw_n;
 
   // clk_cfg is clk_core divided by two, in phase
   always begin

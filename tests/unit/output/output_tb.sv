@@ -81,6 +81,7 @@ module output_tb;
     .clk_tx            (clk_tx),
     .rst_core_n        (rst_core_n),
     .rst_tx_n          (rst_tx_n),
+    .rst_tx_pin_n      (rst_tx_pin_n),
     .scan_en           (1'b0),
     .ro_valid          (ro_valid),
     .ro_tag            (ro_tag),
