@@ -53,17 +53,17 @@ Sign-off constraints
    * - ``set_max_delay 1000 -ignore_clock_latency`` from the four reset ports
      - func
      - 1,713
-     - The raw reset gates the output of its synchronizer, so its assertion reaches the synchronous reset of every register in the domain. The bound makes the assertion arrive within one core period and takes the place of the cycle check. The zero input delay on each reset port only gives the synchronizer's first stage a launch clock.
+     - Each raw reset reaches the first stage of its domain's synchronizer and the gates of the domain's ready and valid outputs, and rst_core_n also the first of two sampling flops in clk_mac that hold ``mac_tready`` low through a core reset. Every register takes its reset from the synchronizer's second stage. The pins are asynchronous, so the bound takes the place of the cycle check. The zero input delay on each reset port only gives the first stages a launch clock.
      - A bound, which needs no proof. The testbench checks each domain's ready and valid outputs 1 ps after its reset falls and at every edge while it is low (runs ``reset_core``, ``reset_cfg``, ``reset_mac`` and ``reset_tx``, each reset at a sub-cycle offset).
    * - ``set_false_path -hold`` from the four reset ports
      - func
      - 1,713
-     - The assertion is asynchronous. A register that takes it one edge late is reset on the next edges, because a reset lasts at least three cycles of its clock. The release never takes the raw path, because ``uls_reset_sync`` ANDs the pin with its second stage, which is still low when the pin rises.
-     - The argument in the reason column, with the reset rules of the specification (section Resets). Sign-off's crossing check lists the four resets with the same reason and does not verify it. The testbench's reset checks above cover the behaviour, but in simulation without delays, so no check shows an assertion that lands inside a hold window.
-   * - ``set_max_delay 2000 -ignore_clock_latency`` from rst_mac_n to the MAC outputs
+     - The pins are asynchronous, and every flop that a raw pin reaches is the first stage of a two-stage synchronizer. The output gates are combinational and have no hold check to lose.
+     - The argument in the reason column, with the reset rules of the specification (section Resets). Sign-off's crossing check lists the four resets with the same reason and does not verify it. ``tests/unit/reset`` resets the MAC interface at 40 phases against clk_mac with 0.2 and 0.6 ns of skew on the crossing bits, and the register file at 40 phases with the alive flags 0.2 ns late, and finds no action on a half-reset state.
+   * - ``set_max_delay 2000 -ignore_clock_latency`` from rst_mac_n to the MAC outputs, and from rst_core_n to ``mac_tready``
      - func
-     - 3
-     - ``mac_tready``, ``mac_req_valid`` and ``mac_status_valid`` drop through one gate when rst_mac_n asserts. A path-delay bound subtracts the output delay (1,000 ps), so the gate path inside the block gets 1,000 ps.
+     - 4
+     - ``mac_tready``, ``mac_req_valid`` and ``mac_status_valid`` drop through one gate when rst_mac_n asserts, and ``mac_tready`` also when rst_core_n asserts. A path-delay bound subtracts the output delay (1,000 ps), so the gate path inside the block gets 1,000 ps.
      - Testbench reset checks (outputs low 1 ps after the assertion). The four-state check finds every control output at 0 while the reset of its domain is asserted (Project checks, section Control outputs).
    * - ``set_max_delay 2100 -ignore_clock_latency`` from rst_cfg_n to the AXI outputs
      - func

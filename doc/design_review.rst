@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reading it against the requirements and working
 concrete cases through it. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Rows R-1 to R-12 are the plan's review,
-rows S-1 to S-5 a second reading of the plan, and rows P-1 onwards were found while the design
-was built.
+rows S-1 to S-5 a second reading of the plan, rows P-1 to P-12 were found while the design
+was built, and rows P-13 to P-18 in release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +161,33 @@ was built.
      - serious
      - Port cones and the loads of near-critical cells are left out of the swaps; a second session takes back swaps under 100 ps of slack or with a net over the slew limit; the second round strengthens xp and x1p drivers whose loads read over 200 ps on the extraction; the models are committed again from the changed layout.
      - Flow run 15 (52.13%, setup +6.49 ps, 0 router violations) showed two nets at 405.4 and 323.3 ps after routing and ``rebuilt`` failing on every Liberty file. Flow run 16 (a 150 ps take-back in the first round) ran out of memory in detailed routing. Flow run 17 (the second-round strengthening, 50 drivers): 52.14%, no pin over the slew limit (288.4 ps at worst), sign-off passed but for ``rebuilt`` on the old models, which were then committed. Flow run 18, a clean build of commit e6fcb3f, built the same layout byte for byte and gave SIGNOFF PASS with the release bars and every own check passing. Open: the 200 ps driver margin rests on one layout's nets
+   * - P-13
+     - Table 19-16's row for two codewords was inverted in the parameter unit and in the model alike, so every HE or EHT TB PPDU with two codewords used 1,944-bit codewords where the table gives 1,296, and the comparison with the model could not see it.
+     - serious
+     - The row picks 1,944 bits only when N_avbits,init >= N_pld + 2,916 x (1 - R), as the other rows read.
+     - parameter unit test, 68 cases whose codeword count and length come from the test's own reading of the table, in every row at every rate (20 fail on the previous RTL); the repetition search run again (``runs/repetition_search.rst``)
+   * - P-14
+     - A trigger packet that the MAC started a few clk_mac cycles before the PSDU request was transferred was taken as the PSDU, the real PSDU was rejected, and a longer packet stopped the stream for good. A drain bound to whatever packet came next.
+     - serious
+     - The MAC half marks the head of the first packet started after the transfer edge, the parser forwards only a marked packet, and the next request waits until that head has arrived, so a drain binds to one PSDU.
+     - front unit test, directed cases with the head 0 to 6 clk_mac edges before the transfer, a long packet, a request waiting on ready and a stale request with a drain (all fail on the previous RTL)
+   * - P-15
+     - After a short core reset, ``mac_tready`` stayed high until the core's flush request reached the MAC half, and the flush then dropped the words it had taken, so a trigger sent right after the reset was lost.
+     - serious
+     - ``mac_tready`` falls with rst_core_n, and a two-stage sample of the pin in clk_mac holds the MAC half busy until the core's flush request is seen.
+     - ``tests/unit/reset`` (``mac_stream``), 320 core resets of 3 to 6 cycles at 40 phases, idle and mid-packet (every one fails on the previous RTL)
+   * - P-16
+     - A BSS_COLOR write or a cfg reset between the two SIG jobs of a response coded the two HE-SIG-A (U-SIG) symbols from two colours, so the CRC failed. SIFS_SAMPLES, TX_LATENCY and the program base were read late too.
+     - serious
+     - The sequencer takes all four when the parameters start, with the seed and gain.
+     - control unit test, scenario ``late_config``, which decodes each SIG field on its own (fails on the previous RTL)
+   * - P-17
+     - A core reset cleared the request and status toggles in the edge that raised the flush request, and the bits cross independently, so skew or metastability could show the MAC a phantom request or a repeated status. The Gray pointers jumped to zero the same way.
+     - serious
+     - Each half clears what the other half reads only while the other half is held by the flush handshake, and drops its flush request only afterwards. The sample FIFO to clk_tx clears its pointers in the handshake too.
+     - ``tests/unit/reset`` (``mac_crossing``), core and MAC resets at 40 phases with 0.2 and 0.6 ns of delay on each crossing bit (3 and 10 of 40 core resets, 6 and 22 of 40 MAC resets fail on the previous RTL)
+   * - P-18
+     - The raw reset pins gated every register's synchronous reset, so a pin falling near an edge put registers of one domain into reset on different edges, and the core could act on a half-reset cfg side (a descriptor write from the twiddle request registers) or answer a cut table write OKAY.
+     - serious
+     - Every register takes its reset from the synchronizer's second stage, and the raw pins gate only the ready and valid outputs. The constraints and the crossing entry state the new reason.
+     - ``tests/unit/reset`` (``regs_reset``), cfg and core resets at 40 phases with the alive flags 0.2 ns late (2 to 4 of 40 fail in each group on the previous RTL)

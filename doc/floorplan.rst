@@ -358,7 +358,7 @@ otherwise. The failed database is kept as ``5_1_grt-overflow.odb``.
 
 The timing ECO (``make eco``, ``flow/eco.tcl``) repairs the block against the sign-off SDCs,
 one mode a session, as sign-off times them. The functional session repairs slew, load,
-setup (5 ps margin) and hold (10 ps margin), and the shift session repairs hold. Both work on
+setup (10 ps margin) and hold (10 ps margin), and the shift session repairs hold. Both work on
 global-routing parasitics, route the changed nets again globally, and legalize the new cells.
 A last session takes the wires off every net whose pins changed or moved. The flow's own
 detailed routing, fill, final report and GDS steps then run on the patched database in a

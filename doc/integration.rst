@@ -268,11 +268,13 @@ Resets
 ------
 
 Each domain has its own active-low reset (``rst_core_n``, ``rst_cfg_n``, ``rst_mac_n`` and
-``rst_tx_n``). A reset asserts asynchronously at any time and is released through a two-stage
-synchronizer in its domain. Registers take the synchronized reset synchronously, because the
-kit's scan flops have no reset pin, so a domain's clock must run while its reset is asserted,
-and the reset must last at least three cycles of that clock. No port accepts a transfer while
-the logic behind it is in reset, counted from the assertion itself.
+``rst_tx_n``). A reset asserts asynchronously at any time. The pin itself drops the domain's
+ready and valid outputs, and a two-stage synchronizer in the domain gives every register its
+reset, on the second edge of the domain's clock after the pin falls and again after it rises.
+Registers take that reset synchronously, because the kit's scan flops have no reset pin, so a
+domain's clock must run while its reset is asserted, and the reset must last at least three
+cycles of that clock. No port accepts a transfer while the logic behind it is in reset, counted
+from the assertion itself.
 
 At power-up:
 
@@ -301,8 +303,8 @@ Each reset can also be asserted alone, in the middle of traffic. The interface s
      - At the ports
      - Afterwards
    * - ``rst_core_n``
-     - ``mac_tready`` falls shortly after the assertion and stays low until the MAC stream FIFO has been flushed on both sides. A response in flight is lost with no status. Table accesses are answered SLVERR.
-     - Counters, interrupt status and performance registers are cleared. The configuration registers and both tables keep their contents, so nothing needs loading again.
+     - ``mac_tready`` falls at the assertion of ``rst_core_n`` and stays low until the flush of both halves is over. A response in flight is lost with no status. Table accesses are answered SLVERR.
+     - Counters, interrupt status and performance registers are cleared, and TX_POWER returns to 0. The configuration registers and both tables keep their contents, so nothing needs loading again.
    * - ``rst_cfg_n``
      - The AXI ready and valid outputs and ``cfg_irq`` fall at the assertion. An access in progress gets no response.
      - The configuration registers are back at their reset values, so the block is disabled until firmware writes them again and sets CTRL bit 0. Counters and tables keep their contents.

@@ -80,8 +80,10 @@ Bits    Name        Meaning
 63:56               reserved, write 0
 ======= =========== ==============================================================
 
-A PSDU packet is exactly ``mac_req_bytes`` bytes and has no RX vector. The MAC sends it as its
-next packet after the request, and sends nothing else in between.
+A PSDU packet is exactly ``mac_req_bytes`` bytes and has no RX vector. The PSDU is the first
+packet that the MAC starts after the clk_mac edge that transfers the request. A packet started
+at or before that edge is a trigger packet. The MAC must send the PSDU of every request that it
+takes, because the block raises no further request until the PSDU's first word has arrived.
 
 The parser reports every trigger packet. A trigger that is not for us, or is broken, is
 rejected with one of the reason codes of the Trigger parser specification (section Verdict),
@@ -178,8 +180,12 @@ RC registers clear on any write and answer OKAY. The event bits, in IRQ_STATUS a
 order, are: 0 trigger, 1 reject, 2 response, 3 late, 4 underrun, 5 abort, 6 unsupported. The
 sequencer raises each event once per outcome (Sequencer specification, section Outcomes), and
 each is counted exactly once, also when two events come in consecutive core cycles. An event in
-the same core cycle as a clear is counted after the clear, so it is never lost. Counters wrap at
-65,535.
+the same core cycle as a clear is counted after the clear, so it is never lost. An event in the
+core cycle of a write of 1 to its IRQ_STATUS bit leaves the bit set. Counters wrap at 65,535.
+
+A response in flight keeps the configuration that it took while its parameters were computed,
+BSS colour included. A later register write, clearing CTRL bit 0 or a cfg reset acts on later
+triggers only.
 
 Table windows
 -------------
@@ -198,6 +204,7 @@ and all 64 bits are written when the high word arrives:
   never returns the staging register.
 * A write with ``cfg_wstrb`` other than 0xF to either window is answered SLVERR and changes
   nothing, the staging register included.
+* A cfg reset clears STATUS bit 1 and leaves the staging register as it was.
 
 The twiddle table has 256 words of 32 bits at 0x800 + 4a, written and read whole.
 
@@ -212,7 +219,9 @@ accesses can still meet the block's own use:
   specification states the wait). A write during a transform may be seen by that transform or
   not, the order is free, so the table is written at boot only.
 
-A table access takes a few clk_cfg cycles plus the owner's wait. While the core reset is
+A table access takes a few clk_cfg cycles plus the owner's wait. While a table access waits for
+its owner, a register access on the other channel waits for it, then executes as usual. While
+the core reset is
 asserted, every access to either window is answered SLVERR and changes nothing. That includes a
 descriptor low-word write, so the staging register and STATUS bit 1 keep their values, and a
 high word written after the reset pairs with the last low word that was answered OKAY. A core
@@ -223,8 +232,10 @@ can be read back.
 Resets
 ------
 
-Each domain can be reset alone. The reset asserts at once (asynchronously) and is released
-through a two-stage synchronizer. It must last at least three cycles of its clock.
+Each domain can be reset alone. The domain's ready and valid outputs fall at the assertion
+itself. Its registers take the reset through a two-stage synchronizer, so all of them enter
+reset on the second clock edge after the assertion and leave it on the second edge after the
+release. A reset must last at least three cycles of its clock.
 
 ============ =====================================================================================
 Reset        Effect
@@ -240,16 +251,19 @@ rst_mac_n    ``mac_tready``, ``mac_req_valid`` and ``mac_status_valid`` fall at 
              rest arrives as a new packet and is rejected, usually as malformed (0x22), after
              the flushed status.
 rst_core_n   Every core unit returns to idle, and a response in flight is lost with no status.
-             The MAC stream FIFO and its handshakes are flushed on both sides, so ``mac_tready``
-             is low from shortly after the assertion until the flush completes. The rest of a
-             packet cut by the reset arrives as a new packet and is rejected. Table accesses
-             answer SLVERR. Counters, interrupt status and performance registers clear, the
-             configuration registers and both tables keep their contents.
+             The MAC stream FIFO and its handshakes are flushed on both sides. ``mac_tready``
+             falls at the assertion of ``rst_core_n`` and stays low until the flush of both
+             halves is over. The rest of a packet cut by the reset arrives as a new packet and
+             is rejected. Table accesses answer SLVERR. Counters, interrupt status and
+             performance registers clear, and TX_POWER returns to 0. The configuration registers
+             and both tables keep their contents.
 rst_cfg_n    Every AXI ready and valid output falls at the assertion, an access in progress gets
              no response, and the configuration registers return to their reset values (so the
              block is disabled). Counters and tables keep their contents.
 rst_tx_n     ``tx_valid`` falls at the assertion. A response in flight is aborted and reported
-             with the aborted status (Output unit specification).
+             with the aborted status (Output unit specification). A response that starts while
+             ``rst_tx_n`` is asserted waits for the tx reset to end, and is sent on its count if
+             that is still ahead, else reported late.
 ============ =====================================================================================
 
 An access in the first cycle after any reset is accepted once the port's ready is high. For the

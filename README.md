@@ -11,6 +11,19 @@ after the trigger ended on air. It is one flat ASAP7 block at 1.0 GHz with 14 SR
 The picture is the routed layout of flow run 23, the release run of release 1.2, after its
 second ECO round (the same as flow runs 17 to 22).
 
+## After release 1.2
+
+Commits c052a0a, 33ec897 and 56aca6b change the RTL and the functional constraints to repair
+six defects that release 1.2 has (`doc/design_review.rst`, rows P-13 to P-18): two-codeword
+PPDUs took 1,944-bit LDPC codewords where IEEE Std 802.11-2020, Table 19-16 gives 1,296; a packet
+that the MAC started just before the PSDU request was transferred was taken as the PSDU; words
+that `mac_tready` took right after a short core reset were dropped; a BSS_COLOR write or a cfg
+reset during a response tore the HE-SIG-A (U-SIG) field; a core reset could show the MAC a
+phantom request or a repeated status; and a reset pin falling near a clock edge put registers
+of one domain into reset on different edges. Each has a test that fails on release 1.2's RTL
+and passes now (`make test`). Until a layout of this RTL is signed off, the block at the head
+of main is not signed off, and every layout figure in this README is release 1.2's.
+
 ## Release 1.2
 
 Release 1.2 is commit 0da5901, tagged `v1.2`, and the block is signed off. The release run
