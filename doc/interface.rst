@@ -221,21 +221,22 @@ accesses can still meet the block's own use:
 
 A table access takes a few clk_cfg cycles plus the owner's wait. While a table access waits for
 its owner, a register access on the other channel waits for it, then executes as usual. While
-the core reset is
-asserted, every access to either window is answered SLVERR and changes nothing. That includes a
-descriptor low-word write, so the staging register and STATUS bit 1 keep their values, and a
-high word written after the reset pairs with the last low word that was answered OKAY. A core
-reset while a table access is under way answers it SLVERR. The write may or may not have
-reached the table, and since a core reset leaves the SRAM contents, every write answered OKAY
-can be read back.
+the core reset is asserted, every access to either window is answered SLVERR and changes
+nothing. That includes a descriptor low-word write, so the staging register and STATUS bit 1
+keep their values, and a high word written after the reset pairs with the last low word that
+was answered OKAY. A core reset while a table access is under way answers it SLVERR, and the
+write may or may not have reached the table. An access that the reset meets as it starts can
+instead be carried out after the reset and answered as usual. Since a core reset leaves the
+SRAM contents, every write answered OKAY can be read back.
 
 Resets
 ------
 
 Each domain can be reset alone. The domain's ready and valid outputs fall at the assertion
-itself. Its registers take the reset through a two-stage synchronizer, so all of them enter
-reset on the second clock edge after the assertion and leave it on the second edge after the
-release. A reset must last at least three cycles of its clock.
+itself. Its registers take the reset through a two-stage synchronizer, whose output changes on
+the second clock edge after the pin, so all of them enter reset on the third edge after the
+assertion and leave it on the third edge after the release. A reset must last at least three
+cycles of its clock.
 
 ============ =====================================================================================
 Reset        Effect
@@ -263,7 +264,9 @@ rst_cfg_n    Every AXI ready and valid output falls at the assertion, an access 
 rst_tx_n     ``tx_valid`` falls at the assertion. A response in flight is aborted and reported
              with the aborted status (Output unit specification). A response that starts while
              ``rst_tx_n`` is asserted waits for the tx reset to end, and is sent on its count if
-             that is still ahead, else reported late.
+             that is still ahead, else reported late. One that starts in the first few clk_tx
+             cycles after the assertion, before the core has seen the link lost, is reported
+             aborted instead.
 ============ =====================================================================================
 
 An access in the first cycle after any reset is accepted once the port's ready is high. For the

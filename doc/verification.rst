@@ -35,7 +35,7 @@ reset of ``reset_core``.
    * - interrupt check
      - compares ``cfg_irq`` at a clk_cfg edge with the level that the case expects
    * - reset checks
-     - per domain, the ready and valid outputs must be low 1 ps after the reset pin falls and at every edge while it is low; no handshake may complete during the reset
+     - for the clk_cfg, clk_mac and clk_tx resets, the domain's ready and valid outputs must be low 1 ps after the reset pin falls, and no handshake may complete while the pin is low; ``mac_tready`` through a core reset is checked by ``tests/unit/reset`` (MAC interface specification, section Verification), not here
    * - AXI counts
      - every accepted write gets exactly one response and every accepted read exactly one data beat, counted from the last clk_cfg reset
    * - watchdog
@@ -127,7 +127,7 @@ over its limit.
      - descriptor low then high words read back, a lone low-word write, partial strobes, twiddle read-back, every configuration register written through single byte lanes and read back, writes to read-only and unmapped addresses (SLVERR), writes with the data ahead of the address and the reverse, the performance registers cleared, twiddle and descriptor accesses while a response is being transformed, which must still match sample for sample, and an HE program with a field code above 8, which ends its response with the program status (0x07)
      - R-10
    * - ``reset_core``
-     - a 3 ns core reset between two clk_tx edges while a response waits for its release loses it with no status and no sample (its two 1,944-bit codewords leave the LDPC encoder halfway through its table); table accesses during a core reset answer SLVERR; a core reset on an accepted descriptor write gets exactly one response (an OKAY one is read back); a table access in the first cycle after a core reset; then a trigger answered sample for sample; last, a core reset with scan_mode high, which bypasses the reset synchronizers, must still clear COUNT_RESPONSE
+     - a 3 ns core reset between two clk_tx edges while a response waits for its release loses it with no status and no sample (its two 1,296-bit codewords leave the LDPC encoder partway through its table); table accesses during a core reset answer SLVERR; a core reset on an accepted descriptor write gets exactly one response (an OKAY one is read back); a table access in the first cycle after a core reset; then a trigger answered sample for sample; last, a core reset with scan_mode high, which bypasses the reset synchronizers, must still clear COUNT_RESPONSE
      - R-4, R-5, S-4, S-5
    * - ``reset_cfg``
      - a clk_cfg reset 700 ps after an edge with a write in flight during a response; the register must read its reset value afterwards; a write in the first cycle after a second reset is answered OKAY and read back; then the registers are loaded again and a trigger is answered
@@ -140,10 +140,14 @@ over its limit.
      - R-5, R-6
 
 The status codes are those of the sequencer specification (section Outcomes), and the reset
-outcomes those of the interface specification (section Resets). A clk_cfg reset returns the
-configuration registers to their reset values in the middle of a response, which the
-specifications do not follow further, so ``reset_cfg`` accepts any prefix of that response and
-ignores the statuses until the registers have been loaded again.
+outcomes those of the interface specification (section Resets). A clk_cfg reset in the middle of
+a response leaves that response the configuration that it took (interface specification, section
+Registers), which the control unit test checks exactly (Sequencer specification, section
+Verification). ``reset_cfg`` checks it loosely, accepting any prefix of that response and
+ignoring the statuses until the registers have been loaded again. ``wrap_and_late`` and
+``axi_tables`` each load one program that is not well-formed in the sense of the sequencer
+specification (section Descriptor format). Both responses end with a drain, as late and as a
+program error, so their PSDUs leave the MAC stream.
 
 Coverage and mutants
 --------------------
@@ -175,41 +179,51 @@ out of line and branch coverage by ``[[coverage.exclude]]`` entries in
 The other generated tables (HE, legacy, polarity and phasor ROMs) are small enough to stay in.
 The bars are 90% of lines and of branches, 26 of 30 drawn mutants and 14 of 20 control mutants.
 
-The figures below come from three runs of the function checks. The first run is the bench's
-first one with coverage and mutants. The other two are
+The figures below come from four runs of the function checks. The first run is the bench's
+first one with coverage and mutants. The next two are
 ``signoff run signoff/nukus_uls.toml --only bench,coverage,mutants -j 3`` on the default draw,
 at commit cbd4b24 (before the cases for mutants 19 and 109) and at commit 72fd691 (with them).
+The last is the sign-off function checks on commit 56aca6b (lock, design, bench, coverage and
+mutants on the default draw). That run proved mutants 16 and 107 of the draw equivalent and left
+them out of the two counts. Its bench figures are transform 5,146, fill 1,350, turnaround 1,535
+and slack 200 cycles.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 28 18 18 18 18
 
    * - Figure
      - First run
      - cbd4b24
      - 72fd691
+     - 56aca6b
    * - lines
      - 65% (tables included)
      - 99.1% (4,714 of 4,756)
      - 99.2% (4,716 of 4,756)
+     - 99.2% (4,777 of 4,816)
    * - branches
      - 66% (tables included)
      - 97.3% (1,496 of 1,538)
      - 97.3% (1,497 of 1,538)
+     - 97.5% (1,536 of 1,575)
    * - mutants, all
      - 21 of 30
      - 26 of 30
      - 27 of 30
+     - 28 of 30
    * - mutants, control
      - 14 of 20
      - 16 of 20
+     - 17 of 20
      - 17 of 20
    * - simulation time of the twelve runs
      -
      - 13.6 s
      - 13.6 s
+     - 22.4 s
 
-The lines still missed need stimulus that no run has:
+The lines that the 56aca6b run still misses need stimulus that no run has:
 
 - The LDPC encoder's repetition wraps into the parity bits only when a codeword repeats more bits
   than it carries data. ``scripts/repetition_search.py`` runs the parameter model over every
@@ -218,24 +232,30 @@ The lines still missed need stimulus that no run has:
   values of the LDPC extra symbol segment and every UL Length from 0 to 4,095 (up to 377 data
   symbols). RU position and UL Lengths that give the same N_SYM are taken once each, because the
   LDPC figures do not depend on them. Of its 13,584,480 parameter sets, 13,526,880 are accepted
-  and 3,391,599 repeat, and in none does a codeword's repetition reach the end of its data bits.
+  and 3,401,889 repeat, and in none does a codeword's repetition reach the end of its data bits.
   The closest repeats 30 bits of a codeword with 234 data bits (for example HE RU242 at MCS 1 with
   two data symbols). ``repeat_in_parity`` is therefore never set by a legal trigger, so the path
   (and mutant 96 of the default draw) stays unreached (run record Repetition search). The codes of
   648 bits at rate 2/3 and 1,296 bits at rates 2/3 and 5/6 are not used by any run, and the
-  1,944-bit code at rate 1/2 only by the late response of ``wrap_and_late`` and the lost response
-  of ``reset_core``, whose coded bits are never sent.
-- In the parameter unit, the longer codeword at the 648-bit and 1,296-bit thresholds, the
-  1,296-bit codewords of the branch up to 2,592 bits (``reset_core`` takes the branch with
-  1,944-bit codewords), a codeword with no shortening, a start while the unit is busy, HE-LTF
-  counts of four and six, and an HE scrambler seed whose low seven bits are 0.
+  1,944-bit code at rate 1/2 only by the late response of ``wrap_and_late``, whose coded bits
+  are never sent.
+- In the parameter unit, the longer codeword of each row of IEEE Std 802.11-2020, Table 19-16
+  that has a margin (1,296 bits up to 648, 1,944 bits up to 1,296, and two 1,944-bit codewords
+  up to 2,592). A TB PPDU's N_pld fills N_avbits,init at the code rate, so no trigger meets a
+  margin, and the parameter unit test forces N_pld to reach these arms (PPDU parameter
+  specification, section Model and tests). ``reset_core`` takes the arm with two 1,296-bit
+  codewords. Also missed are the information length of the 1,296-bit code at rate 2/3, a start
+  while the unit is busy, HE-LTF counts of four and six, and an HE scrambler seed whose low
+  seven bits are 0.
 - A trigger packet of the RX vector word alone, a status raised while the previous one is
-  still crossing into clk_mac, a MAC flush while the PPDU parameters are computed, and a core
-  reset that falls inside a table access after the access has started.
+  still crossing into clk_mac, a MAC flush while the PPDU parameters are computed, a drain that
+  reaches the parser before the head of its PSDU, and a core reset that falls inside a table
+  access after the access has started.
 - The sequencer's GI code 0 and LTF-type lengths on 256-point descriptors, which the default
   programs never ask for, and a zero symbol count.
-- The output unit's link states after a core reset in the middle of a flush, a one-sample set,
-  and the mapper's cycle counter saturation and unused state codes.
+- The output unit's link states after a core reset in the middle of a flush, a response whose
+  first sample is its last, and in the mapper a SIG job that waits for its symbol, the polarity
+  index fold, the cycle counter saturation and unused state codes.
 
 Two survivors of the cbd4b24 run now have cases in the testbench. Mutant 19 (no room for a
 second status in one cycle) is caught by ``rejects``, which sends a broken trigger so that its
@@ -247,11 +267,11 @@ response) is caught by ``wrap_and_late``, whose third late response runs two one
 first, so a slack has been measured when the release is found late. Its release lies about 45
 samples after the second set starts and 40 before the third would, as simulated.
 
-The six that survive the 72fd691 run change nothing at the ports for any legal stimulus. Three
-of them break behaviour that a unit specification states, and the unit testbenches check that
-behaviour with references into the unit. The top-level testbench cannot carry such checks,
-because sign-off's design check fails a bench that reaches inside the design. The other three
-cannot be caught by any test.
+The five that survive the sign-off function checks on commit 56aca6b change nothing at the ports
+for any legal stimulus. Two of them break behaviour that a unit specification states, and the
+unit testbenches check that behaviour with references into the unit. The top-level testbench
+cannot carry such checks, because sign-off's design check fails a bench that reaches inside the
+design. The other three cannot be caught by any test.
 
 .. list-table::
    :header-rows: 1
@@ -275,15 +295,6 @@ cannot be caught by any test.
        edge at which the request falls, and the extra loads take the value already held.
        ``release_value`` equals the RTL's in every cycle.
      - none can exist
-   * - 28
-     - The inverted acknowledge lets ``psdu_req_busy`` fall one core cycle after a request. That
-       matters only for a second request raised before the MAC has taken the first. The
-       sequencer raises a request only for a new trigger, and the MAC sends nothing between a
-       request and its PSDU (Interface, section MAC stream). The next trigger's parse and
-       parameters take hundreds of core cycles, and the acknowledge is back within a few.
-     - front unit testbench: ``psdu_req_busy`` stays high while the MAC holds
-       ``mac_req_ready`` low, and a second request pulse is ignored (MAC interface
-       specification, section PSDU request)
    * - 91
      - The polarity index is loaded in every SCALE step instead of step 0 only. The job register
        that it is computed from changes only in IDLE, so every load stores the same value and the
@@ -301,6 +312,14 @@ cannot be caught by any test.
        ``rd_data`` exactly four cycles after ``rd_en``, when it holds the read word either way.
      - IFFT unit testbench: ``rd_data`` changes only in the cycle in which a read is due (IFFT
        specification, section Readout port)
+
+Mutant 28 (the acknowledge of the PSDU request inverted at its synchronizer) survived the
+72fd691 run, and the front unit testbench caught it there (``psdu_req_busy`` must stay high while
+the MAC holds ``mac_req_ready`` low). On commit 56aca6b the top-level testbench catches it in
+``reset_tx``. ``psdu_req_busy`` falls only when the acknowledge matches the request and the PSDU
+head has reached the parser. The acknowledge arrives first, so with the mutant the flag stays
+high after the first request, the next answered trigger's request never leaves, and that
+response underruns.
 
 We applied each mutant by hand to a copy of the RTL and ran the tests named above on it. The
 unit tests for 14, 28 and 104, the output unit test's check that a late drop gives no
@@ -398,9 +417,9 @@ its line with others, the table gives the cell that the mutated netlist
        zero, and every other outcome ends with ``ppdu_abort``, so only a core reset in
        mid-codeword shows it. The core reset of ``reset_core`` fell after the small response's
        one codeword had been encoded.
-     - ``reset_core``: the lost response now has two 1,944-bit codewords, so the encoder waits
-       halfway through its table at the reset, and the trigger answered afterwards fails from
-       its first data sample on (Interface, section Resets)
+     - ``reset_core``: the lost response has two 1,296-bit codewords, so the encoder is partway
+       through its table at the reset, and the trigger answered afterwards fails from its first
+       data sample on (Interface, section Resets)
    * - 94
      - ``psdu_req_bytes`` takes ``ppdu.psdu_bytes`` in every cycle, not only when the parameters
        are done. ``uls_ppdu_params`` changes ``ppdu`` only in the cycle before ``done``, and a new
@@ -425,8 +444,8 @@ its line with others, the table gives the cell that the mutated netlist
    * - 107
      - The signal encoder assembles the field shown in the cycle before a request instead of the
        one in the request cycle. The sequencer sets the field several cycles ahead of each
-       request, and the trigger is latched for the response, so the two agree unless BSS_COLOR
-       is written in exactly that core cycle, which no run does.
+       request and holds the trigger and the BSS colour for the whole response, so the field
+       and its contents in the cycle before a request are those of the request cycle.
      - control unit test, signal encoder testbench: every SIG symbol with another field shown
        around its request (Signal encoder specification, sections Operation and Model and
        checks)
@@ -455,8 +474,6 @@ sign-off's draw does not run, or cannot be caught at all.
 Open items
 ----------
 
-- What a response in flight does when the configuration registers return to their reset
-  values under it (a clk_cfg reset) is not stated, so ``reset_cfg`` checks it loosely.
 - The case generator takes the first-sample count from the interface specification and warns
   when the sequencer and output models together give another count.
 - The figures come from the performance registers, which keep maxima since the last clear. A
@@ -465,9 +482,25 @@ Open items
 - The ``--seed 2`` draw catches 28 of 30 mutants and 14 of 20 control mutants at commit d7059cd,
   exactly at the control bar, so one more survivor in control logic would take it under. Of its
   eight survivors, 31, 94 and 109 are equivalent in every reachable cycle, and 3, 105, 106, 107
-  and 108 are caught only by unit testbenches, which sign-off's draw does not run. The default
-  draw, which sign-off judges, is unchanged at 27 of 30 and 17 of 20 with the same six
-  survivors.
+  and 108 are caught only by unit testbenches, which sign-off's draw does not run. That draw
+  has not been run on commit 56aca6b. The default draw, which sign-off judges, catches 28 of 30
+  and 17 of 20 there, with the five survivors above.
 - The last step of ``reset_core`` raises scan_mode with the functional clocks running and
   scan_en at 0. Sign-off's gate-level simulation ran it on the synthesized and final netlists
   of flow run 20 at commit 03bac1c and passed (24 of 24).
+- The reset benches of ``tests/unit/reset`` (part of ``make test``, MAC interface and Registers
+  specifications, sections Verification) leave two hand-made mutants of ``uls_mac_if`` alive.
+  With ``core_hold`` taken out of ``mac_busy``, the gate of ``mac_tready`` alone still keeps the
+  MAC from handing over a word during a core reset. With the write pointer cleared whenever the
+  MAC half is busy rather than only while the core half is held, the pointer would have to
+  arrive a full clk_mac cycle behind the flush bit to show, because with registered resets the
+  flush bit leads it by that much, and the benches delay a bit by 0.2 or 0.6 ns only.
+- A response takes ENABLE in the cycle in which its trigger is accepted and the rest of its
+  configuration one cycle later (Sequencer specification, section Normal operation). A
+  register write or a cfg reset in exactly that cycle applies to the whole response and never
+  tears it, but a cfg reset there lets the accepted response run on the reset values.
+- Of nine hand-made mutants of the parser lines that bind the PSDU to its request, the front
+  unit test catches all nine and the top-level testbench only two. The cases that tell the
+  others apart are the front unit test's directed binding cases (MAC interface specification,
+  section Verification), and no run of the top-level testbench drains a PSDU before its head
+  has reached the parser.

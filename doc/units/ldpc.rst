@@ -172,7 +172,9 @@ compared with the model for 13 PPDUs. The set covers all three block lengths, he
 one 648-bit codeword, shortening and puncturing split unevenly over 18 codewords, repetition over
 one, two, four and 14 codewords, both scramblers and the workload above. Three of the PPDUs run
 again with random gaps on both streams, one of them aborted after 40 transfers, and the
-PPDU after the abort must be exact.
+PPDU after the abort must be exact. The same testbench checks ``uls_ppdu_params`` on the
+parameter cases of the model and on 68 codeword cases worked out from Table 19-16 of IEEE Std
+802.11-2020 (PPDU parameter specification, section Model and tests).
 
 Open items
 ----------

@@ -32,7 +32,11 @@ Ports
    * - ``clk_tx``, ``rst_tx_n``
      - in
      - 1
-     - sample clock and its synchronized reset (asserts with the pin)
+     - sample clock and its synchronized reset
+   * - ``rst_tx_pin_n``
+     - in
+     - 1
+     - tx reset pin, gates ``tx_valid``
    * - ``scan_en``
      - in
      - 1
@@ -82,8 +86,8 @@ Ports
      - 32
      - RF timing unit's sample count, +1 every clk_tx cycle
 
-Every output is driven by a register. ``tx_valid`` is the AND of its register and ``rst_tx_n``,
-so it falls with the assertion of the tx reset itself.
+Every output is driven by a register. ``tx_valid`` is the AND of its register and
+``rst_tx_pin_n``, so it falls with the assertion of the tx reset itself.
 
 Readout order
 -------------
@@ -210,7 +214,7 @@ Flush handshake
 ---------------
 
 The FIFO and the release crossing are flushed whole by a four-phase handshake. The core raises
-``flush_request`` and holds its write pointer, its issue counter and the release request at zero.
+``flush_request`` and holds its issue counter and the release request at zero.
 The tx side answers in ``link_state``, which has three values that differ in one bit from one step
 to the next.
 
@@ -240,6 +244,12 @@ The core starts a flush on its own reset, on ``ppdu_abort``, at the end of every
 it finds the link lost. Nothing is written into the FIFO and no release is sent until the
 handshake has finished, so after a reset of either side the two pointers, the synchronizers and
 the release request all start from zero. A full handshake takes about 110 ns.
+
+No reset clears a FIFO pointer. The core clears its write pointer in the wait state and the tx
+side clears its read pointer while it shows the acknowledge. In both cases the other side
+reads the pointer but cannot act on it, because the core issues no read outside the running
+state and the tx side sends nothing before a release. A write pointer that a reset had set to
+zero could reach the tx side ahead of the flush request, which would then send stale words.
 
 Release timer
 -------------
@@ -317,10 +327,14 @@ Resets and aborts
    * - ``rst_tx_n`` alone
      - ``tx_valid`` falls at once. The tx side returns to reset state, the core sees the link lost
        and reports ``tx_aborted`` if a response was active, then flushes once the tx reset ends.
+       A response that starts while ``rst_tx_n`` is asserted waits for the tx reset to end, and is
+       sent on its count if that is still ahead, else reported late. A response that starts in
+       the first 40 ns of the reset, before the core has seen the link lost, is reported
+       ``tx_aborted`` instead.
    * - ``rst_core_n`` alone
      - The core side returns to idle and requests a flush. The tx side drops the response when the
-       request has passed its synchronizer, within three clk_tx edges, and no report is made. Up to
-       two samples can leave in that time, and the second may be a stale FIFO word.
+       request has passed its synchronizer, within four clk_tx edges of the assertion, and no
+       report is made. Up to three samples of the response can leave in that time.
    * - ``ppdu_abort``
      - As a core reset, without the reset itself. Nothing is reported.
 
@@ -421,8 +435,7 @@ Open items
   covered only by the rule above (``ro_valid`` is sampled four cycles after ``ro_done``).
 * The readout slack is a measure of the FIFO reserve, capped at 200 cycles. It says nothing about
   how much earlier a set was ready, because a queued set is not visible on the readout port.
-* After a core reset the tx side may send up to two more samples of the void response, the second
-  possibly stale.
+* After a core reset the tx side may send up to three more samples of the void response.
 * The reset_in_flush runs exercise a core reset in the wait state of a flush, but with the clocks
   used they do not catch a withdrawn request on the tx side, so the stale acknowledgement that the
   64-cycle hold guards against is argued here and not shown by a test.

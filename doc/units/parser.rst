@@ -4,8 +4,8 @@ Trigger parser
 ``uls_trigger_parser`` (clk_core) reads the MAC stream from the MAC interface one word a cycle.
 For a trigger packet it keeps the RX vector and the Common Info, looks through the User Info
 list for the field whose AID12 equals ``cfg_aid``, checks the FCS, and then reports either
-``trig_valid`` with ``trig_info`` or ``trig_reject`` with a reason code. A packet that the
-sequencer has opened for payload is forwarded to the LDPC encoder as the PSDU instead.
+``trig_valid`` with ``trig_info`` or ``trig_reject`` with a reason code. A packet whose head
+the MAC interface marks as the PSDU is forwarded to the LDPC encoder instead.
 
 Ports
 -----
@@ -15,6 +15,7 @@ Port             Dir   Width  Meaning
 ================ ===== ====== ==================================================================
 clk, rst_n       in    1      clk_core and its synchronized reset
 rx_*             in           stream from ``uls_mac_if``; ``rx_ready`` is an output, from flops
+rx_psdu          in    1      the word is the head of the PSDU packet
 cfg_aid          in    12     our AID12, 1 to 2006
 cfg_enable       in    1      not used here; the sequencer answers a trigger while disabled
 trig_valid       out   1      pulse, ``trig_info`` is new in the same cycle
@@ -22,8 +23,8 @@ trig_info        out   148    ``uls_pkg::trig_info_t``, held until the next ``tr
 trig_reject      out   1      pulse, with ``reject_code``
 reject_code      out   4      reason, held until the next reject
 trig_last_word   out   1      pulse, one cycle after the last word of a trigger packet is taken
-payload_open     in    1      a rise arms the parser to forward the next packet as PSDU
-drain_req        in    1      pulse, discard the PSDU packet in progress or still to come
+payload_open     in    1      a rise marks the start of a new response
+drain_req        in    1      pulse, discard the PSDU packet of the response
 mac_flush        in    1      pulse, drop everything and expect a packet head
 psdu_*           out          PSDU stream to the LDPC encoder, registered, with a skid word
 ================ ===== ====== ==================================================================
@@ -131,17 +132,21 @@ turnaround counter before it knows the verdict.
 Payload
 -------
 
-The rise of ``payload_open`` arms the parser for one PSDU packet. The next packet head, and
-that packet to its ``tlast``, go to the ``psdu_*`` outputs through a register and one skid
-word, so ``rx_ready`` stays a flop output. The sequencer keeps ``payload_open`` high for the
-response and lowers it at the end. Lowering it early does not cancel an armed PSDU.
+The MAC interface sets ``rx_psdu`` on the head of the first packet that the MAC starts after the
+clk_mac edge that transfers a PSDU request (MAC interface specification, section PSDU request).
+A marked head, and that packet to its ``tlast``, go to the ``psdu_*`` outputs through a register
+and one skid word, so ``rx_ready`` stays a flop output. Every unmarked packet is parsed as a
+trigger, also during a response, when the sequencer answers a valid one with the busy status.
+The MAC interface raises no further request until the marked head has reached us, so at most one
+PSDU packet is outstanding.
 
-``drain_req`` applies to the PSDU packet in progress, or to the armed one that has not started,
-and discards it to its ``tlast``. It also empties the PSDU output register and skid word. If no
-PSDU is armed or in progress (for example because it has already passed the FIFO completely),
-the drain does nothing, so a trigger behind the PSDU is never discarded. ``mac_flush`` drops
-the packet in progress, the verdict in progress, the armed PSDU and any drain, and the next word
-is taken as a packet head.
+The rise of ``payload_open`` starts a new response and clears the record of a PSDU head taken for
+the previous one. ``drain_req`` applies to the PSDU of the response that ends. It discards the rest
+of that packet if it is under way, and the whole of it if its head has not arrived yet (the next
+marked head is then dropped to its ``tlast``). If the PSDU has already passed the parser, the
+drain does nothing, so a trigger behind the PSDU is never discarded. A drain also empties the
+PSDU output register and skid word. ``mac_flush`` drops the packet in progress, the verdict in
+progress and any pending drain, and the next word is taken as a packet head.
 
 Verification
 ------------
@@ -156,9 +161,12 @@ and follows the rules above exactly.
 the three phases, with and without padding, an EHT trigger without the Special User Info field,
 an EHT variant with HE/EHT P160 set, and every reject: bad FCS, a non-Basic trigger, no match,
 a Block Ack frame, our field after the padding, a missing Special User Info field, MPDUs cut
-at 0, 5, 20, 24, 25 and 29 bytes, a corrupted FCS and an empty MPDU. PSDU packets follow every
-third trigger, forwarded under random ``psdu_ready`` or drained at a random point. The MAC idles
-at random, and the run passes for each seed tried.
+at 0, 5, 20, 24, 25 and 29 bytes, a corrupted FCS and an empty MPDU. A PSDU packet follows
+every third trigger, sent after its own request transfer, and is forwarded under random
+``psdu_ready`` or drained at a random point, in the cycle in which its head is taken, or in an
+idle cycle in mid-packet. The MAC idles at random, and the run passes for each seed tried. The
+directed cases of the PSDU binding are listed in the MAC interface specification (section
+Verification).
 
 Open items
 ----------

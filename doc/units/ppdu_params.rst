@@ -151,6 +151,17 @@ each reason code, a too-short one with PE Disambiguity and the extra segment, an
 EHT triggers. Every ``ppdu`` field of a supported trigger and the reason of every other one must
 match.
 
+The same testbench checks 68 codeword cases whose expected N_SYM, N_pld, N_avbits, PSDU length,
+N_CW, L_LDPC, N_shrt, N_punc and N_rep the test works out itself from Table 19-16 of IEEE Std
+802.11-2020, not from the model. They are an HE trigger on RU242 at HE-MCS 11 with UL Length 52,
+one 4x LTF, a = 1 and the extra segment (N_pld 1,950 and N_avbits,init 2,340, so two 1,296-bit
+codewords with 210 shortened and 558 repeated bits), three more triggers of that row (EHT RU996
+at EHT-MCS 11, EHT RU106 at EHT-MCS 12, HE RU484 at HE-MCS 6), the smallest and largest
+N_avbits,init that a trigger reaches in each of the five rows at each of the four rates, and
+both sides of the margin of the three rows that have one, at every rate. A TB PPDU's N_pld fills
+N_avbits,init at the code rate, so no accepted trigger meets a margin, and those 24 cases force
+N_pld inside the unit.
+
 Open items
 ----------
 

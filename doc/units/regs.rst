@@ -39,7 +39,13 @@ write is ready to. The ready of a channel rises again when its response has been
 
 A register access executes in the cycle after the boundary flops show the transfer, and its
 response is valid from the following edge, so ``cfg_bvalid`` (or ``cfg_rvalid``) rises two
-clk_cfg cycles after the edge that accepted the last of address and data.
+clk_cfg cycles after the edge that accepted the last of address and data. While a table access
+waits for its owner, a register access on the other channel waits for it, then executes as
+above.
+
+Every clk_cfg register takes the synchronized ``rst_cfg_n``. The ready and valid outputs and
+``cfg_irq`` are also gated with ``rst_cfg_pin_n``, the pin itself, so they fall at the
+assertion.
 
 Table accesses
 --------------
@@ -52,19 +58,26 @@ acknowledge. The cfg side waits one clk_cfg cycle after the toggle and then fini
 window's copy of the toggle matches and it is no longer busy.
 
 The cfg side reads a core flop that is low from the first core edge in reset until the first
-edge after it. The shortest core reset (three core cycles, plus the two edges of the reset
-synchronizer) keeps it low for at least two clk_cfg edges, so a reset is never missed. While it
-is low a table access in progress is answered SLVERR, and a new one is answered SLVERR at once.
-This includes a descriptor low word, which then leaves the staging register and STATUS bit 1 as
-they were, so a high word written after the reset still pairs with the last low word that was
-answered OKAY.
+edge after it. The shortest core reset (three core cycles) keeps it low for three core cycles,
+so at least one clk_cfg edge sees it and a reset is never missed. While it is low a table access
+in progress is answered SLVERR, and a new one is answered SLVERR at once. This includes a
+descriptor low word, which then leaves the staging register and STATUS bit 1 as they were, so a
+high word written after the reset still pairs with the last low word that was answered OKAY.
 The window's copy of the toggle follows the request while the core is in reset, so the
 reset itself never looks like a request.
 
+The flop, the window's busy flag and its copy of the toggle all take the core reset on the same
+edge, so no access that the reset cut off is answered OKAY. One short reset is handled
+differently. When the only clk_cfg edge that sees the flop low is the one at which the cfg side
+waits after a toggle, that edge ends the access without a response, and the held request
+executes again at the next edge, after the reset. The access is then carried out once and
+answered as usual.
+
 A cfg reset clears the toggles on clk_cfg. The core half follows them while clk_cfg is in reset
 (it reads a clk_cfg flop that is low in that time), so no action or table access is taken from
-the reset. A table access that was already issued is finished, because the table owner will
-acknowledge it, and its answer is dropped.
+the reset. The flop and the toggles take the reset on the same clk_cfg edge, so the core never
+sees a cleared toggle while the flop is still high. A table access that was already issued is
+finished, because the table owner will acknowledge it, and its answer is dropped.
 
 Verification
 ------------
@@ -84,6 +97,14 @@ a 3 ns core reset while a table write waits for its acknowledge
 (exactly one SLVERR), table accesses during a core reset (SLVERR) and in the first cycle after it
 (OKAY), a cfg reset with a write in flight (ready outputs low 1 ps after the assertion, no
 response), and an access in the first cycle after the cfg reset.
+
+``tests/unit/reset/regs_reset_tb.sv`` (run by ``python3 tests/unit/reset/run.py``, part of
+``make test``) resets this unit at 40 phases with each liveness flop seeing its reset 0.2 ns after
+the rest of its domain, as skew in the reset tree could. A cfg reset with both table toggles odd
+and the request registers holding a twiddle or a descriptor write must write no table entry, and
+one after a counter clear or an IRQ_STATUS write must not repeat it. A core reset early in a
+descriptor or twiddle write, or around its acknowledge, must answer a write that it cut off
+SLVERR, and a write answered OKAY must read back.
 
 Open items
 ----------

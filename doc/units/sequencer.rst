@@ -35,13 +35,23 @@ EMIT       ``job_valid`` is high until the mapper takes the job
 WAIT_TX    the last job has left, the sequencer waits for the output unit's outcome
 ========== ==============================================================================
 
+A response takes its configuration in the cycle after the trigger is accepted
+(``params_start``), in which ``uls_ppdu_params`` takes ``cfg_scrambler_seed`` and
+``cfg_tx_gain``. In that cycle the sequencer copies ``cfg_sifs_samples``, ``cfg_tx_latency`` and
+``cfg_bss_color``, and the program pointer starts at ``cfg_eht_base`` for an EHT trigger and at
+``cfg_he_base`` otherwise. The response uses these values to its end, so a register write,
+clearing CTRL bit 0 or a cfg reset acts on later triggers only. ``cfg_enable`` is judged in the
+cycle in which the trigger is accepted, one cycle earlier, and ``cfg_aid`` is used only while the
+parser reads the trigger. A register write or a cfg reset that takes effect between these two
+cycles applies to the whole response, so a cfg reset there lets the accepted response run on the
+reset values.
+
 When ``uls_ppdu_params`` reports ``done`` with ``supported``, one cycle carries
 ``ppdu_start``, ``release_valid`` with ``release_count`` and ``cfo``, the update of
 ``status_tx_power``, and the rise of ``payload_open``. The PSDU request
 (``psdu_req_valid`` with ``psdu_req_bytes = ppdu.psdu_bytes``) follows as soon as
-``psdu_req_busy`` is low, so it waits while the MAC interface is still carrying an earlier
-request. The program pointer starts at ``cfg_eht_base`` for an EHT trigger and at
-``cfg_he_base`` otherwise.
+``psdu_req_busy`` is low. It waits while the MAC interface still carries an earlier request to the
+MAC or waits for the head of that request's PSDU to reach the parser.
 
 Each descriptor takes five cycles from FETCH to its first job (six for a SIG field), and further
 symbols of the same descriptor follow in the cycle after each handshake. A 1,024-point symbol
@@ -61,7 +71,9 @@ A descriptor is one 64-bit word of the table. Bits 63:26 are reserved and writte
 ======= ============= =====================================================================
 Bits    Name          Meaning
 ======= ============= =====================================================================
-3:0     field         ``uls_pkg::field_t`` code of the field
+3:0     field         ``uls_pkg::field_t`` code of the field: 0 L-STF, 1 L-LTF, 2 L-SIG,
+                      3 RL-SIG, 4 HE-SIG-A, 5 U-SIG, 6 STF (HE-STF or EHT-STF),
+                      7 LTF (HE-LTF or EHT-LTF), 8 Data
 5:4     count         0 one symbol, 1 two symbols (the SIG count), 2 ``ppdu.n_ltf``,
                       3 ``ppdu.n_sym``
 6       fft1024       1,024-point transform, else 256
@@ -88,7 +100,21 @@ samples.
 
 A descriptor with a field code above 8 or length selector 3 ends the response as a program
 error (see below). A program without a last descriptor is not detected and runs on through
-the table. The descriptor table must hold well-formed programs.
+the table. A well-formed program ends with a last descriptor, has exactly one Data descriptor,
+with count ``n_sym``, and reads out, ahead of every 1,024-point symbol, at least 516 samples in
+the two symbols before it. Any other program is forbidden.
+
+The fill of a 1,024-point set can start only when the set of the symbol three places back has
+been read out, so the two symbols in between must cover the fill, the transform and the two
+hand-offs. For a data symbol the set hand-off check assumes a fill of 1,300 core cycles, a
+transform of 5,146 and two hand-offs of 2 (IFFT specification, section Set hand-off schedule),
+6,450 core cycles in all, which is 516 samples. For example, 1x LTFs without a guard interval
+read out 256 samples (3,200 core cycles) each. Two of them leave 512 samples ahead of the next
+symbol, and the check finds that symbol's set 50 core cycles late. The default programs read at
+least 640 samples ahead of every 1,024-point symbol (the two SIG symbols ahead of the STF). A
+program
+without a Data descriptor, or with a Data count below ``n_sym``, requests the PSDU but ends done
+without a drain, so PSDU words stay in the MAC stream and the stream stops.
 
 Default programs
 ----------------
@@ -117,10 +143,11 @@ the STF and LTF entries describe the EHT-STF and EHT-LTF.
 Release count and TX power
 --------------------------
 
-The release count is ``eof_time + cfg_sifs_samples - cfg_tx_latency - PIN_LATENCY``, taken
-modulo 2^32, where ``PIN_LATENCY`` (2 clk_tx cycles, a constant of ``uls_sequencer``) is the
-block's fixed latency from ``tx_sample_count`` to ``tx_i`` and ``tx_q`` stated in the Output
-unit specification, which puts the first sample on the port at count release + 2. For example,
+The release count is ``eof_time + cfg_sifs_samples - cfg_tx_latency - PIN_LATENCY``, with the
+two register values that the response took, modulo 2^32. ``PIN_LATENCY`` (2 clk_tx cycles, a
+constant of ``uls_sequencer``) is the block's fixed latency from ``tx_sample_count`` to ``tx_i``
+and ``tx_q`` stated in the Output unit specification, which puts the first sample on the port at
+count release + 2. For example,
 an end-of-frame time of 0xFFFF_FC18 with 1,280 SIFS samples and a transmit latency of 100 gives
 0x0000_00B2, and the first sample leaves at count 0x0000_00B4.
 
@@ -165,17 +192,17 @@ sequencer raises during the flush. The MAC interface holds that status over the 
 delivers it afterwards (see the MAC interface specification), and a status queued behind it
 would take its place.
 
-After an outcome the sequencer is back in IDLE in the next cycle and answers the next trigger.
-The drain request (``drain_req``) is a one-cycle pulse in the cycle in which ``payload_open``
-falls. It is sent only if the PSDU request has left, so the parser discards the PSDU packet
-that is arriving or still to come. A trigger that follows a drained response waits in the MAC
-stream behind that PSDU and is parsed once the drain has reached its ``tlast``, because the MAC
-sends the requested PSDU as its next packet. A MAC flush means that the MAC half was reset and
-that no PSDU will come, so no drain is requested and the parser starts again from a packet
-head. If the MAC still sends the rest of a PSDU that the reset cut, the parser takes it as a new
-packet and rejects it at its ``tlast``, usually as malformed (0x22), after the flushed status.
-A core reset returns the sequencer to IDLE without a status, drops statuses still queued, and
-leaves the descriptor table with its contents.
+After an outcome the sequencer is back in IDLE in the next cycle and answers the next trigger. The
+drain request (``drain_req``) is a one-cycle pulse in the cycle in which ``payload_open`` falls.
+It is sent only if the PSDU request has left, so the parser discards the PSDU packet that is
+arriving or still to come. A trigger that follows a drained response waits in the MAC stream
+behind that PSDU and is parsed once the drain has reached its ``tlast``, because the MAC sends the
+PSDU as the first packet that it starts after taking the request. A MAC flush means that the MAC
+half was reset and that no PSDU will come, so no drain is requested and the parser starts again
+from a packet head. If the MAC still sends the rest of a PSDU that the reset cut, the parser takes
+it as a new packet and rejects it at its ``tlast``, usually as malformed (0x22), after the flushed
+status. A core reset returns the sequencer to IDLE without a status, drops statuses still queued,
+and leaves the descriptor table with its contents.
 
 The status to the MAC interface leaves through a four-entry queue as one-cycle
 ``status_valid`` pulses at least 16 cycles apart, which leaves the MAC interface's handshake
@@ -206,7 +233,9 @@ A counter starts at 1 on ``trig_last_word`` while the sequencer is in IDLE and s
 ``first_queued``, which gives ``perf_turnaround_cycles`` with ``perf_turnaround_valid`` one
 cycle later. The count is the number of core cycles from the trigger's last word to the first
 queued sample (the bench figure ``turnaround_cycles``). It saturates at 65,535 and is dropped
-if the trigger is rejected or the response ends early.
+if the trigger is rejected or the response ends early. A response that starts while
+``rst_tx_n`` is asserted queues no sample until the tx reset has ended and the output unit's
+flush is over, so its figure then includes that wait.
 
 Verification
 ------------
@@ -216,7 +245,7 @@ the outcome table above, what becomes of a parser verdict, and the exact job lis
 for a table, a base and the PPDU parameters.
 ``model/uls_model/program.py`` encodes the descriptors. The unit test
 ``python3 tests/unit/control/run.py`` builds a Verilator testbench with a stand-in for
-``uls_ppdu_params`` (simple rules that the test repeats in Python) and plays three scenarios.
+``uls_ppdu_params`` (simple rules that the test repeats in Python) and plays four scenarios.
 
 ============ ======================================================================
 Scenario     What it checks against the model
@@ -233,12 +262,18 @@ outcomes     reject, disabled, unsupported, busy trigger and reject during a
 window       table reads and writes that collide with program fetches, read-back,
              a core reset in mid-response, a window read in the cycle after
              reset, and a trigger answered afterwards
+late_config  BSS_COLOR writes and cfg resets between the two SIG jobs of HE and EHT
+             responses, SIFS_SAMPLES, TX_LATENCY, HE_BASE and CTRL written while
+             the parameters run, and a cfg reset while an EHT trigger's parameters
+             run; each response must use the values of its start
 ============ ======================================================================
 
 Every run checks the status sequence, events, aborts, drains, releases, requests and the
 turnaround figure against a counter of the testbench. Jobs of a response that an outcome cuts
-short must be a strict prefix of the model's list. The same script then runs the signal encoder
-alone (Signal encoder specification, section Model and checks).
+short must be a strict prefix of the model's list. A SIG symbol that differs from the model's is
+decoded on its own (de-interleaver, BCC, CRC over bits 0 to 41, tail and colour), so a field
+coded from two colours fails its CRC. The same script then runs the signal encoder alone
+(Signal encoder specification, section Model and checks).
 
 Open items
 ----------
@@ -251,4 +286,8 @@ Open items
   within 16 core cycles. A ready or busy signal from the MAC interface would remove the
   assumption.
 * A program without a last descriptor is not detected.
-* The run has not been through the top-level testbench, mutants or coverage yet.
+* The engine transforms one set at a time, so 1,024-point symbols shorter than one transform
+  (5,146 core cycles, 412 samples) lose slack one after another. The set hand-off check covers
+  the runs of the default programs, up to eight 1x LTFs of 384 samples with a 1.6 us guard
+  interval. A program with longer runs of short symbols can underrun although it meets the
+  516-sample rule, for example six LTFs of 320 samples.

@@ -5,7 +5,7 @@ The signal encoder (``uls_sig_encoder``, clk_core, inside ``uls_sequencer``) pro
 and interleaved bits of the SIG symbols of a TB PPDU: L-SIG, RL-SIG, the two HE-SIG-A symbols
 of the HE TB PPDU and the two U-SIG symbols of the EHT TB PPDU. The mapper places them on the
 data tones with BPSK. The encoder works from the trigger that the sequencer latched for the
-response and from ``cfg_bss_color``.
+response and from the BSS colour taken when the response started.
 
 Operation
 ---------
@@ -22,6 +22,7 @@ only when the symbol has been taken. ``ppdu_abort`` drops a symbol that is in fl
 Port         Dir  Meaning
 ============ ==== ============================================================
 trig         in   latched ``uls_pkg::trig_info_t`` of the response
+bss_color    in   BSS colour that the sequencer holds for the response
 req_valid    in   one-cycle request for one SIG symbol
 req_field    in   FIELD_LSIG, FIELD_RLSIG, FIELD_HESIGA or FIELD_USIG
 req_index    in   symbol of the field (0 or 1)
@@ -56,7 +57,7 @@ HE-SIG-A of the HE TB PPDU (IEEE Std 802.11ax-2021, 27.3.11.7) is 52 bits, HE-SI
 Bits    Subfield                Value
 ======= ======================= ==========================================================
 0       Format                  0 (HE TB PPDU)
-6:1     BSS Color               ``cfg_bss_color``
+6:1     BSS Color               ``bss_color``
 10:7    Spatial Reuse 1         UL Spatial Reuse of the trigger, bits 3:0
 14:11   Spatial Reuse 2         UL Spatial Reuse, bits 7:4
 18:15   Spatial Reuse 3         UL Spatial Reuse, bits 11:8
@@ -78,7 +79,7 @@ Bits    Subfield                Value
 2:0     PHY Version Identifier  0 (EHT)
 5:3     BW                      UL BW of the trigger (2 for 80 MHz)
 6       UL/DL                   1
-12:7    BSS Color               ``cfg_bss_color``
+12:7    BSS Color               ``bss_color``
 19:13   TXOP                    127, no duration information
 25:20   Disregard               all ones
 27:26   PPDU Type And           0 (TB PPDU)
