@@ -217,3 +217,12 @@ prove-undecided-mutant:
 	grep ' DIFFERS ' build/prove_undecided_mutant.log > build/prove_undecided_mutant.differs; \
 	test "$$(wc -l < build/prove_undecided_mutant.differs)" -eq 1 && \
 	grep -qF '$(UNDECIDED_MUTANT_REGISTER) ' build/prove_undecided_mutant.differs
+
+# Margins between clk_cfg and clk_core, for the integration notes (section Clocks). A measurement,
+# not a check: it reads the final layout with the delivered functional SDC of each corner.
+.PHONY: clock-window
+
+clock-window:
+	ULS_CHECK_ODB=$(FINAL_RESULTS)/6_final.odb ULS_CHECK_SPEF=$(FINAL_RESULTS)/6_final.spef \
+	ULS_VIEWS=$(VIEWS) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -no_splash -exit scripts/clock_window.tcl < /dev/null
