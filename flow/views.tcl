@@ -171,10 +171,8 @@ if {$view eq "sdc"} {
 # end of its tables (0.01 fF apart where they span 90.72 fF) in a session of the output stages
 # alone: the buffer that drives each port, the port's net with its parasitics, and the buffer's
 # input with its arrivals and its earliest and latest slews from the block (flow/views_stage.tcl).
-# That session must give the block's arrivals within 0.002 ps and its slews within 0.01 ps, plus
-# 0.001% of the value, at every load that the block timed (FLW-0988). They differ in the last
-# digits of single precision, which grow with the value (0.0103 ps on a 1,177 ps transition at
-# 603 fF added). A table then takes the block's steps and, where a delay lies more than
+# That session must give the block's arrivals within 0.002 ps and its slews within 0.01 ps (they
+# differ in the last digits of single precision) at every load that the block timed (FLW-0988). A table then takes the block's steps and, where a delay lies more than
 # 0.2 ps (a transition 1.0 ps) off the line between two of its loads at a timed load, the load
 # where it lies farthest off, until every table lies within that of every timed load. A window
 # narrower than the spacing can still lie between two timed loads. The number of loads differs
@@ -188,7 +186,6 @@ set wire_slew_tolerance 1.0
 set wire_grid_loads 9073
 set wire_stage_agreement 0.002
 set wire_stage_slew_agreement 0.01
-set wire_stage_relative 1e-5
 
 if {$view eq "wire"} {
   set file [open $views/nukus_uls_${mode}_${corner}_lumped.lib]
@@ -693,8 +690,7 @@ if {$view eq "wire"} {
             set slew_agreement $difference
             set slew_agreement_at "$pin $group at $step fF added"
           }
-          set limit [expr {($group in {cell_rise cell_fall} ? $wire_stage_agreement : $wire_stage_slew_agreement)
-            + $wire_stage_relative * abs($block_value)}]
+          set limit [expr {$group in {cell_rise cell_fall} ? $wire_stage_agreement : $wire_stage_slew_agreement}]
           if {$difference > $limit} {
             utl::error FLW 988 "the output stage session gives $group of $pin from $related ($name)\
               [format %.4f $stage_value] ps and the block [format %.4f $block_value] ps at $step fF\

@@ -21,8 +21,16 @@ that `mac_tready` took right after a short core reset were dropped; a BSS_COLOR 
 reset during a response tore the HE-SIG-A (U-SIG) field; a core reset could show the MAC a
 phantom request or a repeated status; and a reset pin falling near a clock edge put registers
 of one domain into reset on different edges. Each has a test that fails on release 1.2's RTL
-and passes now (`make test`). Until a layout of this RTL is signed off, the block at the head
-of main is not signed off, and every layout figure in this README is release 1.2's.
+and passes now (`make test`). The function checks of sign-off pass on 56aca6b (lines 99.2%,
+branches 97.5%, mutants 28 of 30 and 17 of 20), and CI (`.ci/run`, empty HOME) passed on
+2cd331f in 21.0 minutes.
+
+The block at the head of main is not signed off. Flow run 24 (`runs/flow_24_repairs.rst`)
+built 56aca6b from a clean clone to a routed layout with no overflow and no router violation
+(flow report: setup +9.83 ps, hold +10.0 ps after the second ECO round, 52% utilization), but
+`make views` stopped on both TT models (FLW-0988, the output stage session and the block
+disagree on `scan_out[14]` at loads above 350 fF), so its views are not committed and no
+sign-off of it has been read. Every layout figure in this README is release 1.2's.
 
 ## Release 1.2
 
@@ -42,8 +50,8 @@ Release 1.2 has the layout, RTL and constraints of release 1.1. Its hand-off mod
 tables are timed with the block's wire (below). It also adds bench cases and unit tests for
 surviving mutants and a testbench fix for an AXI access that a clk_cfg reset cuts off, and the
 second ECO round's net split gains a trunk buffer, which leaves this layout unchanged. Commits
-after 0da5901 add records, documents and a search script that neither `make` nor sign-off
-runs.
+from 0da5901 to d3d1427's parent eb0683b add records, documents and a search script that
+neither `make` nor sign-off runs; the commits after them are described above.
 
 ### Release 1.1 and the runs after it
 
@@ -159,6 +167,15 @@ the wire session.
 
 Open:
 
+- the present RTL (six repairs after release 1.2) has no signed-off layout. Flow run 24 routed
+  it, but the views stop on both TT models (FLW-0988 on `scan_out[14]` at loads above 350 fF),
+  whose cause was not found, and sign-off, `make checks` and `make prove-undecided` have not
+  been read on it. The integration notes' margins between clk_cfg and clk_core are release
+  1.2's; `make clock-window` measures them on a new layout but has not run yet;
+- the repairs leave weaknesses that the verification page lists: two hand-made mutants of the
+  MAC interface that the reset benches do not catch, a one-cycle window at a trigger's
+  acceptance in which a cfg reset gives the response reset values, and mutants of the PSDU
+  binding that only the front unit test catches;
 - margins are thin: setup at SS is +5.2 ps and hold +7.3 ps at worst (+8.8 ps at FF). Flat
   timing at the chip can read hold inside a block a few picoseconds worse than the block alone,
   and clk_cfg may lag clk_core by at most 5.2 ps at the pins (`doc/integration.rst`, section
@@ -201,8 +218,8 @@ Open:
   check passed on the views of caade83 (release 1.2's); on the views of 80040c2 (flow run 21) it failed on
   `scan_out[15]` at SS by 0.58 ps. Release 1.1's models (tag `v1.1`) have lumped output tables,
   up to 48.9 ps optimistic for setup from block outputs with 40 fF;
-- six mutants of sign-off's default draw survive the bench (27 of 30 and 17 of 20 caught).
-  Mutants 14, 28 and 104 are caught by unit testbenches, which sign-off's draw does not run,
+- five mutants of sign-off's default draw survive the bench on 56aca6b (28 of 30 and 17 of
+  20 caught; 16 and 107 proved equivalent). Mutants 14 and 104 are caught by unit testbenches, which sign-off's draw does not run,
   because the bench may not reach inside the design; 21 and 91 are equivalent in every reachable
   cycle, and 96's path is reached by no trigger that the parameter unit accepts, as a search of
   all of them shows (`doc/verification.rst`, section Coverage and mutants). A draw with
