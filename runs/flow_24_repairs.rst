@@ -61,7 +61,48 @@ views of this layout committed, sign-off's ``rebuilt`` check cannot pass on run 
 Sign-off
 --------
 
-``signoff run signoff/nukus_uls.toml -j 12`` was started on this build at 10:09, with the views
-of release 1.2 still committed, so ``rebuilt`` and ``record`` fail by construction. Its result
-was not read when this record was written. ``make checks`` and ``make prove-undecided`` were
-not run on run 24. No figure of run 24 is signed off.
+``signoff run signoff/nukus_uls.toml -j 12`` ran on this build from 10:09 to 10:32, with the
+views of release 1.2 still committed. It gave SIGNOFF FAIL with 28 checks passed and two
+failed, both expected: ``rebuilt`` (the committed LEF differs from the built one, and the TT
+models were not built) and ``record`` (19 exceptions where 18 are recorded, because of the new
+bound from rst_core_n to ``mac_tready``, and 511 excepted endpoints where 3,972 are recorded,
+because a raw reset now reaches only the synchronizers' first stages and the output gates).
+``runs/signoff.csv`` was not renewed. Every other check passed, equivalence, the RTL
+comparison, gate-level simulation, crossings, DRC and the mutants among them.
+
+::
+
+    SIGNOFF FAIL nukus_uls (not signed off): 28 passed; failed: rebuilt, record; not applicable: frozen, antenna, levels, faults
+        fail excepted_endpoints: 511, recorded as 3972 (within 0.02)
+        fail exceptions: 19, recorded as 18 (within 0.02)
+
+.. list-table:: Worst slack of run 24 by mode and corner, sign-off (ps)
+   :header-rows: 1
+
+   * - Check
+     - func SS
+     - func TT
+     - func FF
+     - shift SS
+     - shift TT
+     - shift FF
+   * - setup
+     - +9.8
+     - +246.2
+     - +281.4
+     - +4,284.0
+     - +4,416.4
+     - +4,489.8
+   * - hold
+     - +20.3
+     - +17.2
+     - +5.3
+     - +17.7
+     - +11.5
+     - +5.3
+
+Other figures: 101,976 cells after synthesis and 107,355 placed, 52.35% utilization, 60.99 mW
+and 0.85% static drop, 0 router and DRC violations, lines 99.2%, branches 97.5%, mutants 28 of
+30 and 17 of 20. Hold at FF (+5.3 ps) is thinner than release 1.2's +8.8 ps. ``make checks``
+and ``make prove-undecided`` were not run on run 24, so the hold-repair share, the tree report
+and the own proofs of this layout are not measured. No figure of run 24 is signed off.

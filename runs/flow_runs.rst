@@ -261,10 +261,10 @@ not run before routing. Cell area includes the SRAMs.
      - 107,147
      - Flow run 23: the release run of release 1.2
    * - 24
-     - both rounds from a clean clone of 56aca6b (the repairs of review rows P-13 to P-18); the views stopped at TT (FLW-0988), no sign-off read
-     - +9.83 (flow report, SS and FF)
+     - both rounds from a clean clone of 56aca6b (the repairs of review rows P-13 to P-18); the views stopped at TT (FLW-0988); sign-off 28 passed, rebuilt and record failed
+     - +9.8 (sign-off, functional mode at SS)
      - 0
-     - +10.0 (second ECO round, first round's extraction)
+     - +5.3 (sign-off, FF in both modes)
      - 0 (global routing)
      - 0 (router, 56 and 51 minutes, 36.4 and 37.0 GB)
      - 19,390 (flow report, 52%)

@@ -29,8 +29,11 @@ The block at the head of main is not signed off. Flow run 24 (`runs/flow_24_repa
 built 56aca6b from a clean clone to a routed layout with no overflow and no router violation
 (flow report: setup +9.83 ps, hold +10.0 ps after the second ECO round, 52% utilization), but
 `make views` stopped on both TT models (FLW-0988, the output stage session and the block
-disagree on `scan_out[14]` at loads above 350 fF), so its views are not committed and no
-sign-off of it has been read. Every layout figure in this README is release 1.2's.
+disagree on `scan_out[14]` at loads above 350 fF), so its views are not committed. Sign-off on
+that build gave SIGNOFF FAIL with 28 checks passed and only `rebuilt` (no new views) and
+`record` (19 exceptions and 511 excepted endpoints against the recorded 18 and 3,972) failed:
+setup +9.8 ps at SS and hold +5.3 ps at FF in both modes. Every other layout figure in this
+README is release 1.2's.
 
 ## Release 1.2
 
@@ -169,8 +172,8 @@ Open:
 
 - the present RTL (six repairs after release 1.2) has no signed-off layout. Flow run 24 routed
   it, but the views stop on both TT models (FLW-0988 on `scan_out[14]` at loads above 350 fF),
-  whose cause was not found, and sign-off, `make checks` and `make prove-undecided` have not
-  been read on it. The integration notes' margins between clk_cfg and clk_core are release
+  whose cause was not found; sign-off on it fails only `rebuilt` and `record`, and
+  `make checks` and `make prove-undecided` have not run on it. The integration notes' margins between clk_cfg and clk_core are release
   1.2's; `make clock-window` measures them on a new layout but has not run yet;
 - the repairs leave weaknesses that the verification page lists: two hand-made mutants of the
   MAC interface that the reset benches do not catch, a one-cycle window at a trigger's
