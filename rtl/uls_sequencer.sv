@@ -143,9 +143,23 @@ module uls_sequencer (
   logic        params_supported;
   logic [3:0]  params_reason;
 
+  // A response takes the whole configuration in the cycle that judges cfg_enable, so no
+  // register write or cfg reset can fall between the two and it acts on later triggers only.
+  // The release sum adds the local SIFS copy to keep the clk_cfg launch off its carry chain.
+  logic [15:0] sifs_samples;
+  logic [5:0]  bss_color;
+  logic [16:0] release_offset;
+  logic [10:0] scrambler_seed;
+  logic [15:0] tx_gain;
+
   always_ff @(posedge clk) begin
     if (accept) begin
-      trig <= trig_info;
+      trig           <= trig_info;
+      sifs_samples   <= cfg_sifs_samples;
+      bss_color      <= cfg_bss_color;
+      release_offset <= 17'(cfg_tx_latency) + 17'(PIN_LATENCY);
+      scrambler_seed <= cfg_scrambler_seed;
+      tx_gain        <= cfg_tx_gain;
     end
   end
 
@@ -154,38 +168,21 @@ module uls_sequencer (
     .rst_n              (rst_n),
     .start              (params_start),
     .trig               (trig),
-    .cfg_scrambler_seed (cfg_scrambler_seed),
-    .cfg_tx_gain        (cfg_tx_gain),
+    .cfg_scrambler_seed (scrambler_seed),
+    .cfg_tx_gain        (tx_gain),
     .done               (params_done),
     .supported          (params_supported),
     .reason             (params_reason),
     .ppdu               (ppdu)
   );
 
-  // A response keeps the configuration that it takes with the parameters' start, as
-  // uls_ppdu_params does, so a register write or a cfg reset acts on later triggers only. The
-  // release sum adds the local SIFS copy to keep the clk_cfg launch off its carry chain.
-  logic [15:0] sifs_samples;
-  logic [5:0]  bss_color;
-
-  always_ff @(posedge clk) begin
-    if (params_start) begin
-      sifs_samples <= cfg_sifs_samples;
-      bss_color    <= cfg_bss_color;
-    end
-  end
-
   // release count and TX power, settled three cycles after the latch
   logic [31:0]       release_sum;
-  logic [16:0]       release_offset;
   logic signed [9:0] power_sum;
   logic              max_power;
   logic [7:0]        power_dbm;
 
   always_ff @(posedge clk) begin
-    if (params_start) begin
-      release_offset <= 17'(cfg_tx_latency) + 17'(PIN_LATENCY);
-    end
     release_sum <= trig.eof_time + 32'(sifs_samples);
     power_sum   <= 10'(trig.ap_tx_power) + 10'(trig.target_rssi) - {{2{trig.rssi[7]}}, trig.rssi} - 10'sd130;
     max_power   <= (trig.target_rssi == 7'd127);
@@ -594,8 +591,8 @@ module uls_sequencer (
   assign read_len_first = (prep_remaining == 16'd0) ? prep_base + prep_pe : prep_base;
 
   always_ff @(posedge clk) begin
-    if (params_start) begin
-      pointer <= trig.eht ? cfg_eht_base : cfg_he_base;
+    if (accept) begin
+      pointer <= trig_info.eht ? cfg_eht_base : cfg_he_base;
     end else if (state == S_EMIT && job_ready && remaining == 16'd0) begin
       pointer <= pointer + 7'd1;
     end
