@@ -5,7 +5,7 @@ The plan was reviewed before design work by reading it against the requirements 
 concrete cases through it. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Rows R-1 to R-12 are the plan's review,
 rows S-1 to S-5 a second reading of the plan, rows P-1 to P-12 were found while the design
-was built, and rows P-13 to P-18 in release 1.2.
+was built, and rows P-13 to P-19 in release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +179,7 @@ was built, and rows P-13 to P-18 in release 1.2.
    * - P-16
      - A BSS_COLOR write or a cfg reset between the two SIG jobs of a response coded the two HE-SIG-A (U-SIG) symbols from two colours, so the CRC failed. SIFS_SAMPLES, TX_LATENCY and the program base were read late too.
      - serious
-     - The sequencer takes all four when the parameters start, with the seed and gain.
+     - The sequencer takes all four, the seed and the gain in the cycle in which it accepts the trigger (P-19).
      - control unit test, scenario ``late_config``, which decodes each SIG field on its own (fails on the previous RTL)
    * - P-17
      - A core reset cleared the request and status toggles in the edge that raised the flush request, and the bits cross independently, so skew or metastability could show the MAC a phantom request or a repeated status. The Gray pointers jumped to zero the same way.
@@ -191,3 +191,8 @@ was built, and rows P-13 to P-18 in release 1.2.
      - serious
      - Every register takes its reset from the synchronizer's second stage, and the raw pins gate only the ready and valid outputs. The constraints and the crossing entry state the new reason.
      - ``tests/unit/reset`` (``regs_reset``), cfg and core resets at 40 phases with the alive flags 0.2 ns late (2 to 4 of 40 fail in each group on the previous RTL)
+   * - P-19
+     - The sequencer judged CTRL bit 0 in the cycle in which it accepted a trigger and took the rest of the configuration one cycle later. A cfg reset reaching the registers between the two sent the accepted response on the reset values: a release count from the reset SIFS_SAMPLES and TX_LATENCY, colour 0, the reset seed and gain, and for EHT the program at the reset EHT_BASE.
+     - serious
+     - Every configuration value of a response is registered in the acceptance cycle, so a trigger that meets a cfg reset is either answered disabled or answered with the configuration in force when it was accepted.
+     - control unit test, scenario ``accept_reset``, a cfg reset on the edge that ends the acceptance cycle of an HE and an EHT trigger (fails on the previous RTL on release count, colour, program, seed and gain)

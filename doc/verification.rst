@@ -495,10 +495,6 @@ Open items
   MAC half is busy rather than only while the core half is held, the pointer would have to
   arrive a full clk_mac cycle behind the flush bit to show, because with registered resets the
   flush bit leads it by that much, and the benches delay a bit by 0.2 or 0.6 ns only.
-- A response takes ENABLE in the cycle in which its trigger is accepted and the rest of its
-  configuration one cycle later (Sequencer specification, section Normal operation). A
-  register write or a cfg reset in exactly that cycle applies to the whole response and never
-  tears it, but a cfg reset there lets the accepted response run on the reset values.
 - Of nine hand-made mutants of the parser lines that bind the PSDU to its request, the front
   unit test catches all nine and the top-level testbench only two. The cases that tell the
   others apart are the front unit test's directed binding cases (MAC interface specification,

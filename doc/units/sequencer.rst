@@ -35,16 +35,16 @@ EMIT       ``job_valid`` is high until the mapper takes the job
 WAIT_TX    the last job has left, the sequencer waits for the output unit's outcome
 ========== ==============================================================================
 
-A response takes its configuration in the cycle after the trigger is accepted
-(``params_start``), in which ``uls_ppdu_params`` takes ``cfg_scrambler_seed`` and
-``cfg_tx_gain``. In that cycle the sequencer copies ``cfg_sifs_samples``, ``cfg_tx_latency`` and
-``cfg_bss_color``, and the program pointer starts at ``cfg_eht_base`` for an EHT trigger and at
-``cfg_he_base`` otherwise. The response uses these values to its end, so a register write,
-clearing CTRL bit 0 or a cfg reset acts on later triggers only. ``cfg_enable`` is judged in the
-cycle in which the trigger is accepted, one cycle earlier, and ``cfg_aid`` is used only while the
-parser reads the trigger. A register write or a cfg reset that takes effect between these two
-cycles applies to the whole response, so a cfg reset there lets the accepted response run on the
-reset values.
+A response takes its whole configuration in the cycle in which the trigger is accepted, which
+is also the cycle that judges ``cfg_enable``. In that cycle the sequencer copies
+``cfg_sifs_samples``, ``cfg_tx_latency``, ``cfg_bss_color``, ``cfg_scrambler_seed`` and
+``cfg_tx_gain``, and the program pointer starts at ``cfg_eht_base`` for an EHT trigger and at
+``cfg_he_base`` otherwise. ``uls_ppdu_params`` takes the held seed and gain with
+``params_start`` one cycle later. The response uses these values to its end, so a register
+write, clearing CTRL bit 0 or a cfg reset acts on later triggers only. A trigger that meets a
+cfg reset is either answered disabled (0x06), when the reset reached ``cfg_enable`` first, or
+answered exactly as the configuration at acceptance gives it. ``cfg_aid`` is used only while
+the parser reads the trigger.
 
 When ``uls_ppdu_params`` reports ``done`` with ``supported``, one cycle carries
 ``ppdu_start``, ``release_valid`` with ``release_count`` and ``cfo``, the update of
@@ -245,7 +245,7 @@ the outcome table above, what becomes of a parser verdict, and the exact job lis
 for a table, a base and the PPDU parameters.
 ``model/uls_model/program.py`` encodes the descriptors. The unit test
 ``python3 tests/unit/control/run.py`` builds a Verilator testbench with a stand-in for
-``uls_ppdu_params`` (simple rules that the test repeats in Python) and plays four scenarios.
+``uls_ppdu_params`` (simple rules that the test repeats in Python) and plays five scenarios.
 
 ============ ======================================================================
 Scenario     What it checks against the model
@@ -266,10 +266,15 @@ late_config  BSS_COLOR writes and cfg resets between the two SIG jobs of HE and 
              responses, SIFS_SAMPLES, TX_LATENCY, HE_BASE and CTRL written while
              the parameters run, and a cfg reset while an EHT trigger's parameters
              run; each response must use the values of its start
+accept_reset a cfg reset on the edge that ends the cycle in which an HE and then an
+             EHT trigger is accepted, with SIFS_SAMPLES, TX_LATENCY, BSS_COLOR,
+             SCRAMBLER_SEED and TX_GAIN away from their reset values; each
+             response must keep the configuration in force at acceptance
 ============ ======================================================================
 
-Every run checks the status sequence, events, aborts, drains, releases, requests and the
-turnaround figure against a counter of the testbench. Jobs of a response that an outcome cuts
+Every run checks the status sequence, events, aborts, drains, releases, requests, the
+scrambler seed and power scale of each PPDU, and the turnaround figure against a counter of
+the testbench. Jobs of a response that an outcome cuts
 short must be a strict prefix of the model's list. A SIG symbol that differs from the model's is
 decoded on its own (de-interleaver, BCC, CRC over bits 0 to 41, tail and colour), so a field
 coded from two colours fails its CRC. The same script then runs the signal encoder alone

@@ -47,7 +47,7 @@ SIG_FIELDS = (program.FIELD_LSIG, program.FIELD_RLSIG, program.FIELD_HESIGA, pro
 # configuration outputs of uls_regs after a cfg reset, as the testbench sets them
 CFG_RESET = 8
 REGS_AFTER_RESET = {"enable": 0, "sifs": 1280, "latency": 0, "he_base": 0, "eht_base": 64,
-                    "color": 0}
+                    "color": 0, "seed": 0x7FF, "gain": 16384}
 
 # first bit of the BSS colour in HE-SIG-A and in U-SIG
 COLOR_BIT = {program.FIELD_HESIGA: 1, program.FIELD_USIG: 7}
@@ -81,8 +81,9 @@ class Scenario:
         self.commands = []
         self.table = [0] * 128
         self.regs = {"enable": 1, "sifs": 1280, "latency": 0, "he_base": 0, "eht_base": 16,
-                     "color": 0}
+                     "color": 0, "seed": 1, "gain": 16384}
         self.responses = []
+        self.ppdus = []
         self.statuses = []
         self.releases = []
         self.requests = []
@@ -127,12 +128,16 @@ class Scenario:
         self.command(OP_REJECT, code, int(flush))
         self.verdict(*sequencer.verdict(reject_code=code, flush=flush)[:2])
 
-    def trigger(self, trig, cut=False, busy=False, flush=False):
-        """Send a trigger; cut marks a response that another event ends early."""
-        self.command(OP_TRIGGER, pack_trig(trig), int(flush))
+    def trigger(self, trig, cut=False, busy=False, flush=False, reset_after=False):
+        """Send a trigger; cut marks a response that another event ends early, and reset_after
+        puts a cfg reset on the edge that ends the verdict cycle."""
+        self.command(OP_TRIGGER, pack_trig(trig), int(flush) | 2 * int(reset_after))
         status, event, answered = sequencer.verdict(busy=busy, enabled=self.regs["enable"],
                                                     flush=flush)
         self.verdict(status, event)
+        regs = dict(self.regs)
+        if reset_after:
+            self.regs.update(REGS_AFTER_RESET)
         if not answered:
             return
         params = stub_params(trig)
@@ -140,15 +145,16 @@ class Scenario:
             self.statuses.append(sequencer.status_unsupported(params["reason"]))
             self.event("unsupported")
             return
-        base = self.regs["eht_base"] if trig.get("eht") else self.regs["he_base"]
+        base = regs["eht_base"] if trig.get("eht") else regs["he_base"]
         jobs, error = sequencer.jobs(self.table, base, params)
         sig_jobs = [job for job in jobs if job["field"] in SIG_FIELDS]
-        sigs = [sig.symbol(job["field"], job["index"], trig, self.regs["color"])
+        sigs = [sig.symbol(job["field"], job["index"], trig, regs["color"])
                 for job in sig_jobs]
         self.responses.append(([sequencer.pack_job(job) for job in jobs], sigs, not cut,
-                               [job["field"] for job in sig_jobs], self.regs["color"]))
-        self.releases.append((sequencer.release_count(trig.get("eof_time", 0), self.regs["sifs"],
-                                                      self.regs["latency"]), trig.get("cfo", 0)))
+                               [job["field"] for job in sig_jobs], regs["color"]))
+        self.ppdus.append((regs["seed"], regs["gain"]))
+        self.releases.append((sequencer.release_count(trig.get("eof_time", 0), regs["sifs"],
+                                                      regs["latency"]), trig.get("cfo", 0)))
         self.requests.append(params["psdu_bytes"])
         self.powers.append(sequencer.tx_power(trig.get("ap_tx_power", 0),
                                               trig.get("target_rssi", 0), trig.get("rssi", 0)))
@@ -388,7 +394,27 @@ def scenario_late_config():
     return s
 
 
-SCENARIOS = [scenario_variants, scenario_outcomes, scenario_window, scenario_late_config]
+def scenario_accept_reset():
+    """A cfg reset on the edge that ends the cycle in which a trigger is accepted. The response
+    keeps the configuration in force at acceptance: release count, colour, program base,
+    scrambler seed and TX gain."""
+    s = Scenario("accept_reset")
+    s.load_default()
+    for trig in (HE_TRIGGER, EHT_TRIGGER):
+        s.config(1, "sifs", 1100)
+        s.config(2, "latency", 150)
+        s.config(5, "color", 0x2A)
+        s.config(9, "seed", 0x155)
+        s.config(10, "gain", 12000)
+        s.trigger(trig, reset_after=True)
+        s.finish_response()
+        s.config(0, "enable", 1)
+        s.config(4, "eht_base", 16)
+    return s
+
+
+SCENARIOS = [scenario_variants, scenario_outcomes, scenario_window, scenario_late_config,
+             scenario_accept_reset]
 
 SIG_SOURCES = [
     "rtl/uls_pkg.sv",
@@ -454,7 +480,7 @@ def build():
 
 def parse(output):
     """Split the log at START lines into responses and collect the other lines."""
-    result = {"responses": [], "statuses": [], "releases": [], "requests": [], "powers": [],
+    result = {"responses": [], "ppdus": [], "statuses": [], "releases": [], "requests": [], "powers": [],
               "descs": [], "drains": 0, "aborts": 0, "events": {}, "turn": [], "turnref": [],
               "errors": []}
     current = None
@@ -466,6 +492,7 @@ def parse(output):
         if key == "START":
             current = ([], [])
             result["responses"].append(current)
+            result["ppdus"].append((int(words[1], 16), int(words[2], 16)))
         elif key == "JOB":
             if current is None:
                 result["errors"].append("job before any start")
@@ -561,7 +588,7 @@ def compare(scenario, seen):
                 faults.append("response %d jobs are not a cut prefix" % number)
             if seen_sigs != sigs[:len(seen_sigs)]:
                 faults.append("response %d SIG symbols are not a prefix" % number)
-    for key in ("statuses", "releases", "requests", "powers", "descs", "drains", "aborts",
+    for key in ("ppdus", "statuses", "releases", "requests", "powers", "descs", "drains", "aborts",
                 "events"):
         if getattr(scenario, key) != seen[key]:
             faults.append("%s: seen %s, expected %s" % (key, seen[key], getattr(scenario, key)))

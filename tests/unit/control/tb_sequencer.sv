@@ -141,7 +141,7 @@ module tb_sequencer;
       if (status_valid) $display("STATUS %h", status_code);
       if (release_valid) $display("RELEASE %h %h", release_count, cfo);
       if (psdu_req_valid) $display("REQ %h %0d", psdu_req_bytes, psdu_req_busy);
-      if (ppdu_start) $display("START");
+      if (ppdu_start) $display("START %h %h", ppdu.scrambler_seed, ppdu.power_scale);
       if (ppdu_abort) $display("ABORT");
       if (drain_req) $display("DRAIN %0d", payload_open);
       if (desc_ack && !window_write) $display("DESC %h", desc_rdata);
@@ -191,6 +191,17 @@ module tb_sequencer;
     #0.1;
   endtask
 
+  task automatic cfg_reset_outputs();
+    cfg_enable         = 1'b0;
+    cfg_sifs_samples   = 16'd1280;
+    cfg_tx_latency     = 16'd0;
+    cfg_he_base        = 7'd0;
+    cfg_eht_base       = 7'd64;
+    cfg_bss_color      = 6'd0;
+    cfg_scrambler_seed = 11'h7FF;
+    cfg_tx_gain        = 16'd16384;
+  endtask
+
   initial begin
     if (!$value$plusargs("commands=%s", path)) begin
       $display("BENCH FAIL no +commands");
@@ -216,17 +227,10 @@ module tb_sequencer;
             4'd5: cfg_bss_color = argument_b[5:0];
             4'd6: busy_cycles = int'(argument_b[7:0]);
             4'd7: ready_mode = argument_b[1:0];
-            // the configuration outputs of a cfg reset, all in one cycle
-            4'd8: begin
-              cfg_enable         = 1'b0;
-              cfg_sifs_samples   = 16'd1280;
-              cfg_tx_latency     = 16'd0;
-              cfg_he_base        = 7'd0;
-              cfg_eht_base       = 7'd64;
-              cfg_bss_color      = 6'd0;
-              cfg_scrambler_seed = 11'h7FF;
-              cfg_tx_gain        = 16'd16384;
-            end
+            4'd9: cfg_scrambler_seed = argument_b[10:0];
+            4'd10: cfg_tx_gain = argument_b[15:0];
+              // the configuration outputs of a cfg reset, all in one cycle
+            4'd8: cfg_reset_outputs();
             default: ;
           endcase
         end
@@ -263,6 +267,9 @@ module tb_sequencer;
           trig_valid  = 1'b0;
           trig_reject = 1'b0;
           mac_flush   = 1'b0;
+
+          // cfg reset at the clk_cfg edge that ends the verdict cycle
+          if (argument_b[1]) cfg_reset_outputs();
         end
         OP_WAIT: begin
           repeat (int'(argument_b)) step();

@@ -176,9 +176,8 @@ Open:
   `make checks` and `make prove-undecided` have not run on it. The integration notes' margins between clk_cfg and clk_core are release
   1.2's; `make clock-window` measures them on a new layout but has not run yet;
 - the repairs leave weaknesses that the verification page lists: two hand-made mutants of the
-  MAC interface that the reset benches do not catch, a one-cycle window at a trigger's
-  acceptance in which a cfg reset gives the response reset values, and mutants of the PSDU
-  binding that only the front unit test catches;
+  MAC interface that the reset benches do not catch, and mutants of the PSDU binding that only
+  the front unit test catches;
 - margins are thin: setup at SS is +5.2 ps and hold +7.3 ps at worst (+8.8 ps at FF). Flat
   timing at the chip can read hold inside a block a few picoseconds worse than the block alone,
   and clk_cfg may lag clk_core by at most 5.2 ps at the pins (`doc/integration.rst`, section
