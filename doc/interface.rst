@@ -183,9 +183,9 @@ each is counted exactly once, also when two events come in consecutive core cycl
 the same core cycle as a clear is counted after the clear, so it is never lost. An event in the
 core cycle of a write of 1 to its IRQ_STATUS bit leaves the bit set. Counters wrap at 65,535.
 
-A response in flight keeps the configuration that it took while its parameters were computed,
-BSS colour included. A later register write, clearing CTRL bit 0 or a cfg reset acts on later
-triggers only.
+A response keeps the configuration that was in force in the core cycle in which its trigger was
+accepted, BSS colour included, and CTRL bit 0 is judged in that same cycle. A later register
+write, clearing CTRL bit 0 or a cfg reset acts on later triggers only.
 
 Table windows
 -------------
