@@ -172,7 +172,20 @@ if {$view eq "sdc"} {
 # alone: the buffer that drives each port, the port's net with its parasitics, and the buffer's
 # input with its arrivals and its earliest and latest slews from the block (flow/views_stage.tcl).
 # That session must give the block's arrivals within 0.002 ps and its slews within 0.01 ps (they
-# differ in the last digits of single precision) at every load that the block timed (FLW-0988). A table then takes the block's steps and, where a delay lies more than
+# differ in the last digits of single precision) at every load that the block timed (FLW-0988).
+#
+# The calculation can also jump at one load in one session only. On flow run 24's database at
+# TT, scan_out[14] (a BUFx16f with over 700 fF on it) at 725.76003 fF added got the same pi
+# model, input slews and table values in both sessions to full precision, yet a rising slew
+# 0.025 ps apart, and the two sessions agreed again from 725.76007 fF on. With equal inputs we
+# put it down to the effective capacitance iteration, which stops within a tolerance, so two
+# sessions whose iterates end on either side of it part at a single load. A load where the two
+# disagree therefore passes when the stage session, timed 0.0001 fF below and above it,
+# brackets the block's figure within the same agreement, and the disagreement is at most a
+# tenth of the table's tolerance. A session that models the stage otherwise misses the block
+# on both sides and still stops. The table keeps the stage session's figure at such a load.
+#
+# A table then takes the block's steps and, where a delay lies more than
 # 0.2 ps (a transition 1.0 ps) off the line between two of its loads at a timed load, the load
 # where it lies farthest off, until every table lies within that of every timed load. A window
 # narrower than the spacing can still lie between two timed loads. The number of loads differs
@@ -186,6 +199,8 @@ set wire_slew_tolerance 1.0
 set wire_grid_loads 9073
 set wire_stage_agreement 0.002
 set wire_stage_slew_agreement 0.01
+set wire_stage_offset 0.0001
+set wire_stage_jump 0.1
 
 if {$view eq "wire"} {
   set file [open $views/nukus_uls_${mode}_${corner}_lumped.lib]
@@ -610,8 +625,11 @@ if {$view eq "wire"} {
   close $file
 
   # Every port's loads for the stage session: its steps on the whole block, and loads evenly
-  # spaced from its own load to the end of its tables, wire_grid_loads in all
+  # spaced from its own load to the end of its tables, wire_grid_loads in all. Behind them come
+  # the loads just below and above each step, where the own load has two above it.
   set grids {}
+  set brackets {}
+  set stage_loads {}
   dict for {pin data} $outputs {
     set steps [dict get $data steps]
     set span [lindex $steps end]
@@ -620,9 +638,16 @@ if {$view eq "wire"} {
       lappend loads [format %.5f [expr {$span * $k / double($wire_grid_loads - 1)}]]
     }
     dict set grids $pin [lsort -real -unique $loads]
+    set around {}
+    foreach step $steps {
+      set below [expr {$step >= $wire_stage_offset ? $step - $wire_stage_offset : $step + 2 * $wire_stage_offset}]
+      lappend around [format %.5f $below] [format %.5f [expr {$step + $wire_stage_offset}]]
+    }
+    dict set brackets $pin $around
+    dict set stage_loads $pin [concat [dict get $grids $pin] $around]
   }
   set file [open $stage_dir/loads.tcl w]
-  puts $file $grids
+  puts $file $stage_loads
   close $file
   set started [clock seconds]
   set ::env(ULS_STAGE_DIR) $stage_dir
@@ -637,6 +662,15 @@ if {$view eq "wire"} {
   set stage_timing [read $file]
   close $file
   set stage_seconds [expr {[clock seconds] - $started}]
+  set stage_around {}
+  dict for {pin values} $stage_timing {
+    if {![dict exists $stage_loads $pin] || [llength $values] != [llength [dict get $stage_loads $pin]]} {
+      utl::error FLW 989 "the output stage session timed $pin at other loads than asked"
+    }
+    set length [llength [dict get $grids $pin]]
+    dict set stage_around $pin [lrange $values $length end]
+    dict set stage_timing $pin [lrange $values 0 $length-1]
+  }
 
   # The block's arrival at a port is its buffer input's arrival plus the stage delay of the same
   # direction (the buffer does not invert), earliest with earliest, latest with latest, and its
@@ -667,34 +701,58 @@ if {$view eq "wire"} {
   set slew_agreement 0.0
   set slew_agreement_at ""
   set compared 0
+  set jumps 0
+  set jump_largest 0.0
+  set jump_at ""
   dict for {pin steps} $base {
     set loads [dict get $grids $pin]
     if {![dict exists $stage_timing $pin] || [llength [dict get $stage_timing $pin]] != [llength $loads]} {
       utl::error FLW 989 "the output stage session timed $pin at fewer loads than asked"
     }
     set input [dict get $drivers $pin]
+    set around [dict get $stage_around $pin]
+    set position 0
     dict for {step timing} $steps {
       set composed [stage_compose $driver_timing $input [lindex [dict get $stage_timing $pin] \
         [lsearch -exact $loads $step]]]
+      set first [expr {2 * $position}]
+      lassign [lrange [dict get $brackets $pin] $first $first+1] below_load above_load
+      set below [stage_compose $driver_timing $input [lindex $around $first]]
+      set above [stage_compose $driver_timing $input [lindex $around $first+1]]
+      incr position
       foreach table [dict get $tables_of $pin] {
         lassign $table number related type group
         foreach block_value [wire_value $timing $pin $clock_of $related $type $group] \
-                stage_value [wire_value $composed $pin $clock_of $related $type $group] name {earliest latest} {
+                stage_value [wire_value $composed $pin $clock_of $related $type $group] \
+                below_value [wire_value $below $pin $clock_of $related $type $group] \
+                above_value [wire_value $above $pin $clock_of $related $type $group] name {earliest latest} {
           set difference [expr {abs($stage_value - $block_value)}]
+          set delay [expr {$group in {cell_rise cell_fall}}]
+          set limit [expr {$delay ? $wire_stage_agreement : $wire_stage_slew_agreement}]
           incr compared
-          if {$group in {cell_rise cell_fall} && $difference > $agreement} {
+          if {$difference > $limit} {
+            set jump_limit [expr {$wire_stage_jump * ($delay ? $wire_tolerance : $wire_slew_tolerance)}]
+            if {$block_value < min($below_value, $above_value) - $limit
+                || $block_value > max($below_value, $above_value) + $limit || $difference > $jump_limit} {
+              utl::error FLW 988 "the output stage session gives $group of $pin from $related ($name)\
+                [format %.4f $stage_value] ps and the block [format %.4f $block_value] ps at $step fF\
+                added, and [format %.4f $below_value] and [format %.4f $above_value] ps at $below_load\
+                and $above_load fF added, $mode at $corner"
+            }
+            incr jumps
+            if {$difference > $jump_largest} {
+              set jump_largest $difference
+              set jump_at "$pin $group from $related ($name) at $step fF added"
+            }
+            continue
+          }
+          if {$delay && $difference > $agreement} {
             set agreement $difference
             set agreement_at "$pin $group from $related ($name) at $step fF added"
           }
-          if {$group ni {cell_rise cell_fall} && $difference > $slew_agreement} {
+          if {!$delay && $difference > $slew_agreement} {
             set slew_agreement $difference
             set slew_agreement_at "$pin $group at $step fF added"
-          }
-          set limit [expr {$group in {cell_rise cell_fall} ? $wire_stage_agreement : $wire_stage_slew_agreement}]
-          if {$difference > $limit} {
-            utl::error FLW 988 "the output stage session gives $group of $pin from $related ($name)\
-              [format %.4f $stage_value] ps and the block [format %.4f $block_value] ps at $step fF\
-              added, $mode at $corner"
           }
         }
       }
@@ -910,14 +968,15 @@ if {$view eq "wire"} {
   set sizes [lsort -integer [lmap pin [dict keys $samples] {dict size [dict get $samples $pin]}]]
   puts [format "wire tables of %s at %s: %d outputs, %d entries, %d to %d loads a port, from %d loads\
     timed on the block (%d a port) and %d in the output stage session (%d s), which gave the block's\
-    arrivals within %.4f ps (%s) and slews within %.4f ps (%s) in %d comparisons; delay tables within %.2f ps and transition tables\
+    arrivals within %.4f ps (%s) and slews within %.4f ps (%s) in %d comparisons, apart from %d jumps\
+    at a single load bracketed 0.0001 fF either side (largest %.4f ps, %s); delay tables within %.2f ps and transition tables\
     within %.2f ps of every timed load, %d steps of more than %.2f ps between neighbouring loads\
     (largest %.2f ps, %s), delays falling below a smaller load's by up to %.2f ps (%s) and\
     transitions by up to %.2f ps (%s), kept as timed, delay raised by up to %.2f ps (%s), transition by up to\
     %.2f ps (%s)" $mode $corner \
     [dict size $outputs] $entries [lindex $sizes 0] [lindex $sizes end] [expr {$count * [dict size $outputs]}] \
     $count $timed_loads $stage_seconds $agreement $agreement_at $slew_agreement $slew_agreement_at \
-    $compared $wire_tolerance \
+    $compared $jumps $jump_largest $jump_at $wire_tolerance \
     $wire_slew_tolerance $narrow [expr {2 * $wire_tolerance}] $narrow_largest $narrow_at $lifted $lifted_at \
     $slew_fall $slew_fall_at $raised $raised_at $slewed $slewed_at]
   file delete -force $stage_dir
