@@ -197,7 +197,17 @@ gives each buffer input its earliest and latest slews from the block, and times 
 second session (``flow/views_stage.tcl``) at 9,073 loads evenly spaced from its own load to the
 end of its tables: 0.01 fF apart on 90.72 fF, 0.08 fF on the two BUFx16f outputs. That session
 must give the block's arrivals within 0.002 ps and its slews within 0.01 ps at the 19 loads that
-the block timed (FLW-0988; 0.0004 and 0.0013 ps on flow run 22's database at SS). Each table
+the block timed (FLW-0988; 0.0004 and 0.0013 ps on flow run 22's database at SS). The
+calculation can also part between the two sessions at one load alone: on ``scan_out[14]`` at TT
+on flow run 24's database both sessions built the same pi model from the same input slews to full
+precision at 725.76003 fF added, yet their rising slews lay 0.025 ps apart there and agreed again
+0.00004 fF higher. So the stage session also times each of the 19 loads 0.0001 fF below and
+above, and a load where the two sessions disagree passes when those two figures bracket the
+block's within the same agreement and the disagreement is at most a tenth of the table's
+tolerance (0.02 ps on a delay, 0.1 ps on a transition). A stage session that models the stage
+otherwise misses the block on both sides and stops: with every stage input slew raised by 0.1%
+in a scratch copy of the generator, the session stopped on TT of flow run 24's database (run
+record *Output tables from a session of the output stages*). The table keeps the stage session's figure at such a load. Each table
 takes the 19 loads and then, wherever a delay lies more than 0.2 ps (a transition 1.0 ps) off the
 line between two of its loads at a timed load, the load where it lies farthest off, until every
 table lies within that of every timed load: 19 to 220 loads a port at SS, 19 to 171 at TT and 19
@@ -490,7 +500,8 @@ timing, and the shift models only for their clock pins. The shift early models a
 their models only, and with timing only in their own generating session and in the output load
 sweep. The output transitions of the early models are the latest paths' and are not checked
 against the earliest paths, and the transition tables are not compared with timing away from the
-own load. FLW-0983 has not been seen to fail; FLW-0988 was seen to fail on a small test block
-and on flow run 22's database (run record *Output tables from a session of the output stages*).
+own load. FLW-0983 has not been seen to fail; FLW-0988 was seen to fail on a small test block,
+on flow run 22's database, and with the bracket on flow run 24's database with the stage input
+slews raised by 0.1% (run record *Output tables from a session of the output stages*).
 Away from each port's own load the delay tables of both modes are compared with timing on every
 output at 10 and 40 fF added only, loads on the stage session's grid, with one delay calculator.

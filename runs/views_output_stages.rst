@@ -80,6 +80,42 @@ Seen to fail
   0.01 ps.
 - FLW-0988 on run 22's database at 9811edb (``tx_valid``, above).
 
+Jumps at a single load
+----------------------
+
+On flow run 24's database (``run12_eco2/6_final.odb``, MD5 d6a9c3d2d0d0020ea031833fb689e7eb)
+``make views`` stopped in both TT wire sessions: the stage session gave the rising slew of
+``scan_out[14]`` (BUFx16f) 1,413.9641 ps at 725.76003 fF added, and the block 1,413.9391 ps.
+Timing that load by hand in a block session and in a stage session (scratch scripts, not kept)
+gave the same pi model (C2 0.446786105633 fF, Rpi 0.646755695343 kOhm, C1 731.334106445312 fF),
+the same input slews, net capacitances and table values to full precision in both, and the
+calculator took its path for a near-zero C2 in both. Only the driver waveform's slew differed
+(708.956787 against 709.007996 ps). Swept from 725.75993 to 725.76013 fF added in steps of
+0.00001 fF, the two sessions agreed everywhere except at 725.76003 to 725.76007 fF, where the
+stage session rose by 0.025 ps and the block by 0.0001 ps. Within a session the figure at a load
+did not change with the order of timing. We put it down to the effective capacitance
+iteration, which stops within a tolerance, so that two sessions' iterates can end on either
+side of it at one load. The exact state that differs between the sessions was not found.
+
+Since commit 30437fa (the generator's comment gives the rule) the stage session also times each
+of the block's 19 loads 0.0001 fF below and above. A load where the two sessions disagree by more
+than 0.002 ps (0.01 ps on a slew) passes when the stage session's figures there bracket the
+block's within that agreement and the disagreement is at most a tenth of the table's tolerance
+(0.02 ps on a delay, 0.1 ps on a transition); otherwise FLW-0988 stops the session. Wire sessions
+of the new generator on run 24's database at TT::
+
+    func: ... which gave the block's arrivals within 0.0012 ps (scan_out[14] cell_rise from clk_core (latest) at 602.88002 fF added) and slews within 0.0076 ps (scan_out[14] rise_transition at 357.12001 fF added) in 19456 comparisons, apart from 6 jumps at a single load bracketed 0.0001 fF either side (largest 0.0250 ps, scan_out[14] rise_transition from clk_core (earliest) at 725.76003 fF added)
+    shift: ... which gave the block's arrivals within 0.0012 ps (scan_out[14] cell_rise from clk_cfg (latest) at 602.88002 fF added) and slews within 0.0076 ps (scan_out[14] rise_transition at 357.12001 fF added) in 71136 comparisons, apart from 24 jumps at a single load bracketed 0.0001 fF either side (largest 0.0250 ps, scan_out[14] rise_transition from clk_cfg (earliest) at 725.76003 fF added)
+
+Every jump was on ``scan_out[14]`` above 350 fF added, far beyond a chip's load. The func model
+written by the final generator equals, below its header line, the one written before the
+error message was reworded.
+
+Seen to fail: a scratch copy of the generator that raises every stage input slew by 0.1% stops
+on the first output it compares::
+
+    [ERROR FLW-0988] the output stage session gives cell_rise of cfg_arready from rst_cfg_n (earliest) 82.5850 ps and the block 82.5794 ps at 0.00000 fF added, and 82.5854 and 82.5852 ps at 0.00020 and 0.00010 fF added, func at TT
+
 Not covered
 -----------
 
