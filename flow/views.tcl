@@ -794,6 +794,9 @@ if {$view eq "wire"} {
   set narrow 0
   set narrow_largest 0.0
   set narrow_at ""
+  set lowered 0
+  set lowered_largest 0.0
+  set lowered_at ""
   set timed_loads 0
   dict for {pin loads} $grids {
     set values [dict get $stage_timing $pin]
@@ -815,6 +818,28 @@ if {$view eq "wire"} {
         set kept [expr {max($kept, $value)}]
       }
       lappend curves $curve
+    }
+
+    # The earliest delay of a direction can lie above the latest at single loads: on flow run
+    # 25's database at FF the earliest rising delay of scan_out[9] rose by 80 ps between 76.30
+    # and 76.31 fF added, 67 ps above the latest, where the latest stayed smooth. The input with
+    # the smaller slew can't be the slower one, so the earliest curve takes the latest there,
+    # which keeps every early table at or below its late table and costs hold margin at the chip
+    # rather than giving it.
+    foreach early_column {0 2} late_column {1 3} name {earliest_rise earliest_fall} {
+      set bounded {}
+      foreach early [lindex $curves $early_column] late [lindex $curves $late_column] load $loads {
+        if {$early > $late} {
+          incr lowered
+          if {$early - $late > $lowered_largest} {
+            set lowered_largest [expr {$early - $late}]
+            set lowered_at "$pin $name at $load fF added"
+          }
+          set early $late
+        }
+        lappend bounded $early
+      }
+      lset curves $early_column $bounded
     }
 
     # The table's loads: the block's steps, then, in each segment where a curve leaves the line
@@ -972,13 +997,14 @@ if {$view eq "wire"} {
     at a single load bracketed 0.0001 fF either side (largest %.4f ps, %s); delay tables within %.2f ps and transition tables\
     within %.2f ps of every timed load, %d steps of more than %.2f ps between neighbouring loads\
     (largest %.2f ps, %s), delays falling below a smaller load's by up to %.2f ps (%s) and\
-    transitions by up to %.2f ps (%s), kept as timed, delay raised by up to %.2f ps (%s), transition by up to\
+    transitions by up to %.2f ps (%s), kept as timed, %d earliest delays above the latest lowered to it\
+    (largest by %.2f ps, %s), delay raised by up to %.2f ps (%s), transition by up to\
     %.2f ps (%s)" $mode $corner \
     [dict size $outputs] $entries [lindex $sizes 0] [lindex $sizes end] [expr {$count * [dict size $outputs]}] \
     $count $timed_loads $stage_seconds $agreement $agreement_at $slew_agreement $slew_agreement_at \
     $compared $jumps $jump_largest $jump_at $wire_tolerance \
     $wire_slew_tolerance $narrow [expr {2 * $wire_tolerance}] $narrow_largest $narrow_at $lifted $lifted_at \
-    $slew_fall $slew_fall_at $raised $raised_at $slewed $slewed_at]
+    $slew_fall $slew_fall_at $lowered $lowered_largest $lowered_at $raised $raised_at $slewed $slewed_at]
   file delete -force $stage_dir
 
   set file [open $views/nukus_uls_${mode}_$corner.lib w]
