@@ -24,9 +24,11 @@ asynchronous clocks needs a synchronizer, or data held stable behind one, that s
 crossing check finds. The SDCs contain no multicycle path, minimum delay, clock group or
 disabled arc.
 
-On flow run 7, sign-off's exception check counted 18 exceptions over the two modes, every one
-with a reason and matching paths, and 3,870 excepted endpoints. The endpoint counts below come
-from its functional run at SS.
+On flow run 25, sign-off's exception check counted 19 exceptions over the two modes, every one
+with a reason and matching paths, and 511 excepted endpoints. A raw reset pin now reaches only
+the first stages of the synchronizers, the sampling flops in clk_mac and the output gates, so
+far fewer endpoints are excepted than the 3,870 of flow run 7. The endpoint counts in the table
+below are flow run 7's functional run at SS and have not been counted again.
 
 Sign-off constraints
 --------------------

@@ -125,40 +125,39 @@ skew that the block's margins on those paths leave:
      - clk_cfg may lag by
      - clk_cfg may lead by
    * - SS
-     - 5.2
-     - 98.3
-     - 170.6
-     - 48.1
-     - 5.2
-     - 98.3
+     - 252.4
+     - 105.3
+     - 181.6
+     - 90.2
+     - 90.2
+     - 105.3
    * - TT
-     - 285.5
-     - 55.9
-     - 242.1
-     - 35.3
-     - 35.3
-     - 55.9
+     - 474.7
+     - 60.4
+     - 241.5
+     - 59.4
+     - 59.4
+     - 60.4
    * - FF
-     - 440.0
-     - 25.6
-     - 277.8
-     - 27.7
-     - 27.7
-     - 25.6
+     - 602.5
+     - 32.0
+     - 273.9
+     - 40.9
+     - 40.9
+     - 32.0
 
 A late clk_cfg uses up the setup of the cfg-to-core paths and the hold of the core-to-cfg paths,
 and an early one uses up the other two. Over all three corners, clk_cfg may therefore reach its pin
-at most 5.2 ps after clk_core (setup at SS, from the SIFS sample count register into the
-sequencer's release sum) and at most 25.6 ps before it (hold at FF, from the AXI write data
-register into the twiddle table's write data). The window is 30.8 ps wide but lopsided, so a chip
-tree aimed exactly in phase leaves only 5.2 ps for a late clk_cfg. These margins are what is left
-after the block's own uncertainties. They come from a scratch STA session, one per corner, on the
-final database of flow run 17 with its extraction and the delivered functional SDC of that corner,
-which took the worst slack over every path between the two clocks, scan inputs included (the same
-session on release 1.0's database at SS gave its figures of 3.5, 101.9, 194.5 and 55.3 ps again).
-The session is not one of the project's checks, and no check repeats it. The two pins sit side by
-side on the north edge (clk_core at x = 109.6 um and clk_cfg at 109.7 um in run 17), so that a
-balanced pair of chip trees can end there.
+at most 40.9 ps after clk_core (hold at FF, from the twiddle window's read data into the AXI read
+data register) and at most 32.0 ps before it (hold at FF, from a scan lockup latch into the scan
+input of an LDPC store register). A chip tree aimed in phase has about 30 ps either way. The
+setup paths between the two clocks have at least 181 ps, because the sequencer adds its own copy
+of SIFS_SAMPLES and no longer adds the register's output into the release sum. These margins are
+what is left after the block's own uncertainties. ``make clock-window`` measures them on the
+final database with its extraction and the delivered functional SDC of each corner, one session a
+corner, taking the worst slack over every path between the two clocks, scan inputs included. The
+figures are flow run 25's. The two pins sit side by side on the north edge, so that a balanced
+pair of chip trees can end there.
 
 Clock insertion
 ---------------

@@ -270,3 +270,13 @@ not run before routing. Cell area includes the SRAMs.
      - 19,390 (flow report, 52%)
      - not measured
      - Flow run 24: the layout of the repaired RTL
+   * - 25
+     - both rounds from a clean clone of 56e2dcb (review rows P-13 to P-19); views at 4bdc3bd; sign-off PASS with 29 checks; own tree report failed (clk_core skew 84.7 ps at SS, clk_scan 88.7 ps)
+     - +23.4 (sign-off)
+     - 0
+     - +4.0 (sign-off)
+     - 0 (global routing)
+     - 0 (router, 60 and 61 minutes, 38.9 and 36.5 GB)
+     - 19,397 (flow report, 52%)
+     - not measured
+     - Flow run 25: the layout of the repaired RTL

@@ -6,34 +6,38 @@ trigger asks for (LDPC coding, BPSK to 4096-QAM, any resource unit of an 80 MHz 
 hands it to the RF as 12-bit I/Q samples at 80 Msps, with the first sample exactly one SIFS
 after the trigger ended on air. It is one flat ASAP7 block at 1.0 GHz with 14 SRAMs.
 
-![Routed layout of flow run 23, the release run of release 1.2](runs/routed.png)
+![Routed layout of flow run 25](runs/routed.png)
 
-The picture is the routed layout of flow run 23, the release run of release 1.2, after its
-second ECO round (the same as flow runs 17 to 22).
+The picture is the routed layout of flow run 25, the layout of the present RTL, after its second
+ECO round.
 
-## After release 1.2
+## Present state: flow run 25
 
-Commits c052a0a, 33ec897 and 56aca6b change the RTL and the functional constraints to repair
-six defects that release 1.2 has (`doc/design_review.rst`, rows P-13 to P-18): two-codeword
-PPDUs took 1,944-bit LDPC codewords where IEEE Std 802.11-2020, Table 19-16 gives 1,296; a packet
-that the MAC started just before the PSDU request was transferred was taken as the PSDU; words
-that `mac_tready` took right after a short core reset were dropped; a BSS_COLOR write or a cfg
-reset during a response tore the HE-SIG-A (U-SIG) field; a core reset could show the MAC a
-phantom request or a repeated status; and a reset pin falling near a clock edge put registers
-of one domain into reset on different edges. Each has a test that fails on release 1.2's RTL
-and passes now (`make test`). The function checks of sign-off pass on 56aca6b (lines 99.2%,
-branches 97.5%, mutants 28 of 30 and 17 of 20), and CI (`.ci/run`, empty HOME) passed on
-2cd331f in 21.0 minutes.
+The RTL at the head of main repairs seven defects that release 1.2 has (`doc/design_review.rst`,
+rows P-13 to P-19): two-codeword PPDUs took 1,944-bit LDPC codewords where IEEE Std
+802.11-2020, Table 19-16 gives 1,296; a packet that the MAC started just before the PSDU request
+was transferred was taken as the PSDU; words that `mac_tready` took right after a short core
+reset were dropped; a BSS_COLOR write or a cfg reset during a response tore the HE-SIG-A (U-SIG)
+field; a core reset could show the MAC a phantom request or a repeated status; a reset pin
+falling near a clock edge put registers of one domain into reset on different edges; and a cfg
+reset in the cycle after a trigger's acceptance sent the response on the reset values. Each has
+a test that fails on release 1.2's RTL and passes now (`make test`). The RTL last changed at
+56e2dcb.
 
-The block at the head of main is not signed off. Flow run 24 (`runs/flow_24_repairs.rst`)
-built 56aca6b from a clean clone to a routed layout with no overflow and no router violation
-(flow report: setup +9.83 ps, hold +10.0 ps after the second ECO round, 52% utilization), but
-`make views` stopped on both TT models (FLW-0988, the output stage session and the block
-disagree on `scan_out[14]` at loads above 350 fF), so its views are not committed. Sign-off on
-that build gave SIGNOFF FAIL with 28 checks passed and only `rebuilt` (no new views) and
-`record` (19 exceptions and 511 excepted endpoints against the recorded 18 and 3,972) failed:
-setup +9.8 ps at SS and hold +5.3 ps at FF in both modes. Every other layout figure in this
-README is release 1.2's.
+Flow run 25 (`runs/flow_25_release.rst`) built 56e2dcb from a clean clone with an empty build
+folder by `make final NUM_CORES=10` in 3 h 38 min: no overflow, no router violation, setup
++23.38 ps in the flow's report, 52% utilization. Its views were built at 4bdc3bd and committed
+at 2db34f0. On that build `signoff run signoff/nukus_uls.toml -j 12 --record` gave **SIGNOFF
+PASS** with 29 checks passed and wrote `runs/signoff.csv`: setup +23.4 ps and hold +4.0 ps at
+worst, 19 exceptions over 511 endpoints, 61.2 mW. On the same build `make signoff SIGNOFF_FLAGS=--release` at 8d0e766 gave **SIGNOFF
+PASS** with the release bars and 30 checks passed, `record` included. Every own check passed but one:
+the tree report finds clk_core's skew at SS 84.7 ps and clk_scan's 88.7 ps, against the
+requirements' 80 ps, so the layout is **not closed** and is not released. The hold-repair cells
+are 4.08% of standard-cell area, `make prove-undecided` proved all 383 points that sign-off's RTL
+comparison left on random cycles, and `make check-output-loads` passed. CI (`.ci/run`, empty
+HOME) passed on b8c767c, the last commit that changed what CI runs, in 18.6 minutes at 5 threads
+beside the flow run. The bench figures of run 25 equal release 1.2's (transform 5,146, fill 1,350
+and turnaround 1,535 core cycles; readout 7 cycles; every release exact).
 
 ## Release 1.2
 
@@ -170,18 +174,30 @@ the wire session.
 
 Open:
 
-- the present RTL (six repairs after release 1.2) has no signed-off layout. Flow run 24 routed
-  it, but the views stop on both TT models (FLW-0988 on `scan_out[14]` at loads above 350 fF),
-  whose cause was not found; sign-off on it fails only `rebuilt` and `record`, and
-  `make checks` and `make prove-undecided` have not run on it. The integration notes' margins between clk_cfg and clk_core are release
-  1.2's; `make clock-window` measures them on a new layout but has not run yet;
+- the present RTL (seven repairs after release 1.2) is laid out in flow run 25 and passes
+  sign-off, but the own tree report fails: clk_core's skew at SS is 84.7 ps and clk_scan's
+  88.7 ps, against 80 ps. Which sinks arrive early, and why the tree is wider than release 1.2's
+  with the same settings, was not found; a new clock tree and layout are needed. Sign-off with
+  the release bars passes on it. The integration notes' clock window between clk_cfg and
+  clk_core, the hold-repair page and the hold risks are run 25's; the sign-off table and margins
+  in the integration notes, the views page and the targets table below are still release
+  1.2's figures;
+- FLW-0988 on flow run 24's database came from a jump of the delay calculation at one load
+  (`scan_out[14]` at 725.76003 fF added at TT, 0.025 ps on a slew) with equal inputs in both
+  sessions; the exact state that differs between the sessions was not found, and the wire
+  session now passes such a load only where the stage session brackets the block 0.0001 fF
+  either side (`runs/views_output_stages.rst`, section Jumps at a single load). The early
+  tables lower an earliest delay that lies above the latest to it; on run 25 at FF that lowered
+  `scan_out[9]` by 79.3 ps at 76.31 fF added, and inside that 0.02 fF window the early table
+  still lies up to about 13 ps above its neighbours, which is optimistic for hold at the chip
+  there (`runs/flow_25_release.rst`);
 - the repairs leave weaknesses that the verification page lists: two hand-made mutants of the
   MAC interface that the reset benches do not catch, and mutants of the PSDU binding that only
   the front unit test catches;
-- margins are thin: setup at SS is +5.2 ps and hold +7.3 ps at worst (+8.8 ps at FF). Flat
-  timing at the chip can read hold inside a block a few picoseconds worse than the block alone,
-  and clk_cfg may lag clk_core by at most 5.2 ps at the pins (`doc/integration.rst`, section
-  Clocks);
+- margins are thin: on run 25 setup at worst is +23.4 ps and hold +4.0 ps (release 1.2: +5.2
+  and +7.3 ps). Flat timing at the chip can read hold inside a block a few picoseconds worse
+  than the block alone. clk_cfg may lag clk_core by at most 40.9 ps and lead it by 32.0 ps at
+  the pins (`doc/integration.rst`, section Clocks);
 - the area recovery's margin against slew after routing (weak drivers strengthened where their
   loads read over 200 ps) rests on one layout's nets, and the detailed router's memory on this
   block (36 to 40 GB, and 49 GB when it ran out in flow run 16) is close to the machine's 47 GB;
