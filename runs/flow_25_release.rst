@@ -80,7 +80,9 @@ compared and equal::
     SIGNOFF PASS nukus_uls: 30 passed; not applicable: frozen, antenna, levels, faults
 
 In that run the RTL comparison left 576 of 42,652 points on random cycles, where the first run
-left 383.
+left 383. ``make prove-undecided`` after each run proved all of them (383 of 383, then 576 of
+576), and the own checks beside the release run gave the same results as below, the tree report
+failing again.
 
 .. list-table:: Worst slack of run 25 by mode and corner, sign-off (ps)
    :header-rows: 1

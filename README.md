@@ -33,8 +33,8 @@ worst, 19 exceptions over 511 endpoints, 61.2 mW. On the same build `make signof
 PASS** with the release bars and 30 checks passed, `record` included. Every own check passed but one:
 the tree report finds clk_core's skew at SS 84.7 ps and clk_scan's 88.7 ps, against the
 requirements' 80 ps, so the layout is **not closed** and is not released. The hold-repair cells
-are 4.08% of standard-cell area, `make prove-undecided` proved all 383 points that sign-off's RTL
-comparison left on random cycles, and `make check-output-loads` passed. CI (`.ci/run`, empty
+are 4.08% of standard-cell area, `make prove-undecided` proved all points that sign-off's RTL
+comparison left on random cycles (383, and 576 in the release run), and `make check-output-loads` passed. CI (`.ci/run`, empty
 HOME) passed on b8c767c, the last commit that changed what CI runs, in 18.6 minutes at 5 threads
 beside the flow run. The bench figures of run 25 equal release 1.2's (transform 5,146, fill 1,350
 and turnaround 1,535 core cycles; readout 7 cycles; every release exact).
