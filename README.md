@@ -35,8 +35,7 @@ the tree report finds clk_core's skew at SS 84.7 ps and clk_scan's 88.7 ps, agai
 requirements' 80 ps, so the layout is **not closed** and is not released. The hold-repair cells
 are 4.08% of standard-cell area, `make prove-undecided` proved all points that sign-off's RTL
 comparison left on random cycles (383, and 576 in the release run), and `make check-output-loads` passed. CI (`.ci/run`, empty
-HOME) passed on b8c767c, the last commit that changed what CI runs, in 18.6 minutes at 5 threads
-beside the flow run. The bench figures of run 25 equal release 1.2's (transform 5,146, fill 1,350
+HOME) passed on e252d11 in 19.1 minutes at its default 10 threads, with nothing else running. The bench figures of run 25 equal release 1.2's (transform 5,146, fill 1,350
 and turnaround 1,535 core cycles; readout 7 cycles; every release exact).
 
 ## Release 1.2
