@@ -124,7 +124,9 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 # Second ECO round (ECO_ROUNDS=2, the default)
 # Run 9's first round left a 0.48 ps hold miss at FF that only the routed layout's extraction
 # showed, and run 12's left 32 loads of one net over the slew limit at FF, which the round's
-# functional session splits.
+# functional session splits. The round first balances the clock gates' and SRAM clock buffers'
+# subtrees against the free tree on the first round's extraction (step skew, flow/eco.tcl), since
+# run 25's layout left clk_core 84.7 ps of skew at SS.
 ECO_ROUNDS   ?= 2
 ECO2_VARIANT := $(FLOW_VARIANT)_eco2
 ECO2_RESULTS := $(FLOW_WORK)/results/asap7/nukus_uls/$(ECO2_VARIANT)
@@ -135,7 +137,8 @@ ORFS_ECO2    = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 $(ECO2_RESULTS)/5_1_grt.odb: $(ECO_RESULTS)/6_final.gds $(STAMPS)/eco.digest
 	@mkdir -p $(ECO2_RESULTS)
-	for step in func shift route; do \
+	rm -f $(ECO2_RESULTS)/eco_skew.odb
+	for step in skew func shift route; do \
 	  ULS_ECO_STEP=$$step ULS_ECO_FROM=5_route ULS_ECO_RESULTS=$(ECO2_RESULTS) \
 	  ULS_ECO_SPEF=$(abspath $(ECO_RESULTS))/6_final.spef \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco_$$step || exit 1; \

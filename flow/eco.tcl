@@ -570,6 +570,314 @@ proc strengthen_weak_drivers {limit} {
   utl::info FLW 962 "Weak drivers over $limit ps: $changed strengthened, $missed without an allowed size."
 }
 
+# Clock balance on the routed layout
+# The tree builder balances the clock-gated subtrees against the free tree on placement
+# estimates, and the SRAM clock buffers join the gated trees after it (flow/post_cts.tcl). On
+# run 25's routed layout that left clk_core with 84.7 ps of skew at SS: the datapath gate of the
+# output unit, with no delay buffer in front of it, clocked its 533 registers from 252.4 ps, and
+# the first IFFT set's gate, behind a delay buffer that it shares with the twiddle table's gate,
+# clocked its registers up to 321.6 ps and its three SRAMs up to 337.1 ps, while the 11,178
+# registers of the free tree lay between 266.5 and 305.6 ps. Each gate and each SRAM clock buffer
+# is a root that can move as a whole: later by a BUFx12f in front of its clock input, earlier by
+# taking its clock input from the input of the tree buffer that drives it. The step reads the
+# arrivals of every register and macro clock pin of all four clocks at both corners with the
+# routed extraction (in shift mode clk_scan runs through all four trees), and each round tries the
+# moves of the roots above the earliest and the latest pin of the corner with the widest spread,
+# and keeps the one that narrows the widest spread most, by 1 ps at least. A root moves in one
+# direction only. A moved pin's new wire has no extraction until the layout is routed again, and
+# the tree report reads the result on the routed layout.
+set ::uls_delay_index 0
+
+proc clock_driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Clock input of a movable root: a clock gate or an SRAM clock buffer
+proc root_input {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+# Movable roots above a clock pin, innermost first
+proc clock_roots {iterm} {
+  set roots {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [clock_driver_iterm $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] || [string match clkbuf_sram_* [$inst getName]]} {
+      lappend roots $inst
+    } elseif {![regexp {^(BUF|INV)} $master]} {
+      break
+    }
+    set net [[root_input $inst] getNet]
+  }
+  return $roots
+}
+
+# {corner ps}: the late arrival of the rising clock at a pin, as the tree report reads it
+proc late_arrival {pin} {
+  set found {}
+  dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
+    lassign $key clock corner edge
+    if {$edge eq "rise"} {
+      set time [expr {$time * 1e12}]
+      if {![dict exists $found $corner] || $time > [dict get $found $corner]} {
+        dict set found $corner $time
+      }
+    }
+  }
+  return $found
+}
+
+proc iterm_arrival {iterm} {
+  set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [late_arrival [get_pins $name]]
+}
+
+# {pin {corner ps}} for every register and macro clock pin of every clock
+proc sink_arrivals {} {
+  sta::worst_slack_cmd max
+  set found {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set arrival [late_arrival $pin]
+    if {[dict size $arrival]} {
+      dict set found [sta::sta_to_db_pin $pin] $arrival
+    }
+  }
+  return $found
+}
+
+# Widest spread over the corners, its corner, and its earliest and latest pin, with each pin
+# moved by the shifts of its roots
+proc widest_spread {arrivals roots_of shifts} {
+  set result {-1 "" "" ""}
+  foreach corner {slow fast} {
+    set earliest ""
+    set latest ""
+    dict for {pin corners} $arrivals {
+      if {![dict exists $corners $corner]} {
+        continue
+      }
+      set time [dict get $corners $corner]
+      foreach root [dict get $roots_of $pin] {
+        if {[dict exists $shifts $root]} {
+          set time [expr {$time + [dict get $shifts $root $corner]}]
+        }
+      }
+      if {$earliest eq "" || $time < $early_time} {
+        set earliest $pin
+        set early_time $time
+      }
+      if {$latest eq "" || $time > $late_time} {
+        set latest $pin
+        set late_time $time
+      }
+    }
+    if {$earliest ne "" && $late_time - $early_time > [lindex $result 0]} {
+      set result [list [expr {$late_time - $early_time}] $corner $earliest $latest]
+    }
+  }
+  return $result
+}
+
+proc spread_text {arrivals} {
+  set parts {}
+  foreach corner {slow fast} {
+    set times {}
+    dict for {pin corners} $arrivals {
+      if {[dict exists $corners $corner]} {
+        lappend times [dict get $corners $corner]
+      }
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    lappend parts [format "%s %.1f to %.1f ps (%.1f)" $corner $low $high [expr {$high - $low}]]
+  }
+  return [join $parts ", "]
+}
+
+# Tree buffer that drives a root's clock input, or "" where it is no buffer
+proc root_tree_buffer {root} {
+  set driver [clock_driver_iterm [[root_input $root] getNet]]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+# Delay that one BUFx12f adds in front of a clock input, at each corner: the median of the
+# tree's BUFx12f buffers that drive one pin
+proc delay_buffer_steps {block} {
+  set delays {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "BUFx12f_ASAP7_75t_L"} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    # Only a buffer beside its load, as the delay buffers are placed
+    set load_inst [[lindex $loads 0] getInst]
+    lassign [$inst getLocation] x y
+    lassign [$load_inst getLocation] load_x load_y
+    if {abs($x - $load_x) + abs($y - $load_y) > 5 * [$block getDbUnitsPerMicron]} {
+      continue
+    }
+    set before [iterm_arrival [$inst findITerm A]]
+    set after [iterm_arrival [lindex $loads 0]]
+    foreach corner {slow fast} {
+      if {[dict exists $before $corner] && [dict exists $after $corner]} {
+        dict lappend delays $corner [expr {[dict get $after $corner] - [dict get $before $corner]}]
+      }
+    }
+  }
+  set steps {}
+  foreach corner {slow fast} {
+    if {![dict exists $delays $corner]} {
+      utl::error FLW 995 "No clock tree BUFx12f with one load to measure the delay step at the $corner corner."
+    }
+    set sorted [lsort -real [dict get $delays $corner]]
+    dict set steps $corner [lindex $sorted [expr {[llength $sorted] / 2}]]
+  }
+  return $steps
+}
+
+proc balance_clocks {} {
+  set block [ord::get_db_block]
+  set arrivals [sink_arrivals]
+  utl::info FLW 990 "Clock pins before the balance: [spread_text $arrivals]."
+
+  # Roots above each pin, and what each move of a root shifts
+  set roots_of {}
+  set roots {}
+  dict for {pin corners} $arrivals {
+    set above [clock_roots $pin]
+    dict set roots_of $pin $above
+    foreach root $above {
+      dict set roots $root 1
+    }
+  }
+  set step [delay_buffer_steps $block]
+  utl::info FLW 996 [format "A BUFx12f in front of a clock input adds %.1f ps at the slow corner and %.1f ps at the fast corner." \
+    [dict get $step slow] [dict get $step fast]]
+  set bypass {}
+  foreach root [dict keys $roots] {
+    set tree_buffer [root_tree_buffer $root]
+    if {$tree_buffer eq ""} {
+      continue
+    }
+    set at_buffer [iterm_arrival [$tree_buffer findITerm A]]
+    set at_root [iterm_arrival [root_input $root]]
+    if {[llength [dict keys $at_buffer]] != 2 || [llength [dict keys $at_root]] != 2} {
+      utl::warn FLW 998 "No arrival at both corners ahead of [$root getName] ($at_buffer; $at_root), so it is not moved earlier."
+      continue
+    }
+    foreach corner {slow fast} {
+      dict set bypass $root $corner [expr {[dict get $at_buffer $corner] - [dict get $at_root $corner]}]
+    }
+  }
+
+  # Greedy rounds on the predicted arrivals
+  set shifts {}
+  set moves {}
+  for {set round 0} {$round < 12} {incr round} {
+    lassign [widest_spread $arrivals $roots_of $shifts] spread corner earliest latest
+    set best ""
+    set best_spread [expr {$spread - 1.0}]
+    foreach {pin direction} [list $earliest later $latest earlier] {
+      foreach root [dict get $roots_of $pin] {
+        set count [expr {[dict exists $moves $root] ? [dict get $moves $root] : 0}]
+        if {$direction eq "later"} {
+          if {$count < 0 || $count >= 3} {
+            continue
+          }
+          set change $step
+        } else {
+          if {$count != 0 || ![dict exists $bypass $root]} {
+            continue
+          }
+          set change [dict get $bypass $root]
+        }
+        set trial $shifts
+        foreach c {slow fast} {
+          set now [expr {[dict exists $trial $root $c] ? [dict get $trial $root $c] : 0.0}]
+          dict set trial $root $c [expr {$now + [dict get $change $c]}]
+        }
+        set result [lindex [widest_spread $arrivals $roots_of $trial] 0]
+        utl::info FLW 991 [format "Round %d: %s %s predicts %.1f ps (now %.1f ps at the %s corner)." \
+          $round $direction [$root getName] $result $spread $corner]
+        if {$result < $best_spread} {
+          set best [list $direction $root $trial]
+          set best_spread $result
+        }
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best direction root shifts
+    dict set moves $root [expr {$direction eq "later" ? ([dict exists $moves $root] ? [dict get $moves $root] : 0) + 1 : -1}]
+    utl::info FLW 992 [format "Move %s %s: widest spread %.1f ps predicted." [$root getName] $direction $best_spread]
+  }
+
+  # The moves
+  set index 0
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  dict for {root count} $moves {
+    set input [root_input $root]
+    if {$count < 0} {
+      set upper [[[root_tree_buffer $root] findITerm A] getNet]
+      $input disconnect
+      $input connect $upper
+      utl::info FLW 997 "[$root getName] clocked from [$upper getName], ahead of its tree buffer."
+      continue
+    }
+    for {set k 0} {$k < $count} {incr k} {
+      set net [$input getNet]
+      set name "eco_clock_delay_$index"
+      incr index
+      set buffer [odb::dbInst_create $block $master $name]
+      set delayed [odb::dbNet_create $block "${name}_y"]
+      $delayed setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $delayed
+      $input disconnect
+      $input connect $delayed
+      lassign [$root getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    utl::info FLW 997 "[$root getName] delayed by $count BUFx12f."
+  }
+  lassign [widest_spread $arrivals $roots_of $shifts] spread corner earliest latest
+  utl::info FLW 993 [format "Widest spread %.1f ps predicted at the %s corner after %d moved roots, from %s to %s." \
+    $spread $corner [dict size $moves] [[$earliest getInst] getName] [[$latest getInst] getName]]
+  # The moved inputs' nets and the new ones have no extraction until the layout is routed again.
+  utl::info FLW 974 "Clock pins after the balance, the changed nets unextracted: [spread_text [sink_arrivals]]."
+}
+
 proc estimate_after_repair {} {
   if {![env_var_exists_and_non_empty ULS_ECO_SPEF]} {
     estimate_parasitics -global_routing
@@ -594,10 +902,32 @@ switch $step {
     downsize_check $area_keep $eco_dir/eco_area.swaps
     write_db $eco_dir/eco_area.odb
   }
+  skew {
+    # Clock balance, routed start only
+    if {![env_var_exists_and_non_empty ULS_ECO_SPEF]} {
+      utl::error FLW 994 "The clock balance reads the routed layout's extraction (ULS_ECO_SPEF)."
+    }
+    load_mode $start $::env(ULS_FUNC_SDC)
+    read_spef -corner slow $::env(ULS_ECO_SPEF)
+    read_spef -corner fast $::env(ULS_ECO_SPEF)
+    report_mode "functional mode before the clock balance"
+    if {[catch {balance_clocks} message]} {
+      puts $::errorInfo
+      utl::error FLW 999 "Clock balance failed: $message"
+    }
+    remove_fillers
+    detailed_placement
+    check_placement -verbose
+    report_mode "functional mode after the clock balance"
+    write_db $eco_dir/eco_skew.odb
+  }
   func {
     # Slew, load, setup and hold in the functional mode
     if {[file exists $eco_dir/eco_area.odb]} {
       set start $eco_dir/eco_area.odb
+    }
+    if {[file exists $eco_dir/eco_skew.odb]} {
+      set start $eco_dir/eco_skew.odb
     }
     load_mode $start $::env(ULS_FUNC_SDC)
     set block [ord::get_db_block]
