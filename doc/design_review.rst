@@ -5,7 +5,7 @@ The plan was reviewed before design work by reading it against the requirements 
 concrete cases through it. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Rows R-1 to R-12 are the plan's review,
 rows S-1 to S-5 a second reading of the plan, rows P-1 to P-12 were found while the design
-was built, and rows P-13 to P-19 in release 1.2.
+was built, rows P-13 to P-19 in release 1.2, and row P-20 in the layout of their repairs.
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +196,8 @@ was built, and rows P-13 to P-19 in release 1.2.
      - serious
      - Every configuration value of a response is registered in the acceptance cycle, so a trigger that meets a cfg reset is either answered disabled or answered with the configuration in force when it was accepted.
      - control unit test, scenario ``accept_reset``, a cfg reset on the edge that ends the acceptance cycle of an HE and an EHT trigger (fails on the previous RTL on release count, colour, program, seed and gain)
+   * - P-20
+     - The tree builder balances the clock-gated subtrees against the free tree on placement estimates, and the SRAM clock buffers join the gated subtrees after it. On flow run 25's routed layout the output unit's datapath gate clocked its registers from 252.4 ps and the first IFFT set's SRAMs up to 337.1 ps, while the free tree lay between 266.5 and 305.6 ps: clk_core 84.7 ps of skew at SS and clk_scan 88.7 ps, against 80 ps.
+     - serious
+     - The second ECO round starts by moving whole gated and SRAM subtrees on the first round's extraction: later by a BUFx12f in front of the gate, earlier by taking the gate's clock from ahead of its tree buffer, where that narrows the widest spread over all four clocks at both corners (``flow/eco.tcl``, step ``skew``).
+     - ``scripts/tree_report.tcl`` on flow run 26's final layout: clk_core 47.4 ps at SS, clk_scan 56.7 ps at worst (FF), insertion 320.7 ps at worst (fails on flow run 25's layout)

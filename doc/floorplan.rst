@@ -371,6 +371,30 @@ database changed the wires of all 494 nets. An ECO on the routed database theref
 full detailed route (about 80 minutes here), and is kept for what sign-off still finds on the
 routed block.
 
+Clock balance in the second round
+---------------------------------
+
+The tree builder balances the five clock-gated subtrees against the free tree on placement
+estimates, and the SRAM clock buffers join the gated subtrees only after it. On flow run 25's
+routed layout that left clk_core with 84.7 ps of skew at SS against the 80 ps limit: the output
+unit's datapath gate, with no delay buffer in front of it, clocked its 533 registers from
+252.4 ps, while the first IFFT set's gate, behind a delay buffer that it shares with the twiddle
+table's gate, clocked its registers up to 321.6 ps and its three SRAMs up to 337.1 ps. The
+11,178 registers of the free tree lay between 266.5 and 305.6 ps.
+
+The second ECO round therefore starts with a step of its own (``skew`` in ``flow/eco.tcl``),
+on the first round's routed layout and extraction. It reads the late arrival of the rising
+clock at every register and macro clock pin of all four clocks at the slow and fast corners
+(the union, since clk_scan drives all four trees in shift mode). Each clock gate and each SRAM
+clock buffer is a root that moves its whole subtree: later by a BUFx12f in front of its clock
+input, with the delay of the tree's BUFx12f buffers that drive one pin beside them, or earlier
+by taking its clock input from the input of the tree buffer that drives it. Each round
+predicts the spread after each move of the roots above the earliest and the latest pin of the
+corner with the widest spread, and keeps the best move if it narrows that spread by 1 ps or
+more. A root moves in one direction only, and by at most three buffers. The round's timing
+repair then runs on the balanced tree, and its detailed routing routes the changed clock nets
+with everything else, so the tree report on the final layout is the measure of the result.
+
 Scan
 ----
 

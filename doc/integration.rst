@@ -125,38 +125,38 @@ skew that the block's margins on those paths leave:
      - clk_cfg may lag by
      - clk_cfg may lead by
    * - SS
-     - 252.4
-     - 105.3
-     - 181.6
-     - 90.2
-     - 90.2
-     - 105.3
+     - 254.9
+     - 104.8
+     - 175.2
+     - 89.6
+     - 89.6
+     - 104.8
    * - TT
-     - 474.7
+     - 476.2
      - 60.4
-     - 241.5
-     - 59.4
-     - 59.4
+     - 235.2
+     - 59.1
+     - 59.1
      - 60.4
    * - FF
-     - 602.5
-     - 32.0
-     - 273.9
-     - 40.9
-     - 40.9
-     - 32.0
+     - 602.9
+     - 31.7
+     - 267.1
+     - 40.8
+     - 40.8
+     - 31.7
 
 A late clk_cfg uses up the setup of the cfg-to-core paths and the hold of the core-to-cfg paths,
 and an early one uses up the other two. Over all three corners, clk_cfg may therefore reach its pin
-at most 40.9 ps after clk_core (hold at FF, from the twiddle window's read data into the AXI read
-data register) and at most 32.0 ps before it (hold at FF, from a scan lockup latch into the scan
-input of an LDPC store register). A chip tree aimed in phase has about 30 ps either way. The
-setup paths between the two clocks have at least 181 ps, because the sequencer adds its own copy
+at most 40.8 ps after clk_core (hold at FF, from the twiddle window's read data into the AXI read
+data register) and at most 31.7 ps before it (hold at FF, from TX_LATENCY bit 2 into the
+sequencer's release offset register). A chip tree aimed in phase has about 30 ps either way. The
+setup paths between the two clocks have at least 175 ps, because the sequencer adds its own copy
 of SIFS_SAMPLES and no longer adds the register's output into the release sum. These margins are
 what is left after the block's own uncertainties. ``make clock-window`` measures them on the
 final database with its extraction and the delivered functional SDC of each corner, one session a
 corner, taking the worst slack over every path between the two clocks, scan inputs included. The
-figures are flow run 25's. The two pins sit side by side on the north edge, so that a balanced
+figures are flow run 26's. The two pins sit side by side on the north edge, so that a balanced
 pair of chip trees can end there.
 
 Clock insertion
