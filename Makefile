@@ -31,6 +31,7 @@ CTS_INPUTS       = flow/cts.mk flow/cts_prepare.tcl flow/post_cts.tcl flow/cts_s
                    flow/set_rc.tcl constraints/nukus_uls_shift.sdc
 ROUTE_INPUTS     = scripts/check_overflow.sh flow/grt_layers.tcl
 ECO_INPUTS       = flow/eco.tcl constraints/nukus_uls_func.sdc constraints/nukus_uls_shift.sdc
+VT_INPUTS        = flow/eco_vt.tcl constraints/nukus_uls_func.sdc constraints/nukus_uls_shift.sdc
 VIEWS_INPUTS     = flow/views.tcl flow/views_stage.tcl constraints/nukus_uls_func.sdc constraints/nukus_uls_shift.sdc
 
 $(STAMPS)/%.digest: FORCE
@@ -152,8 +153,36 @@ $(ECO2_RESULTS)/5_route.odb: $(ECO2_RESULTS)/5_1_grt.odb
 $(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/5_route.odb
 	$(ORFS_ECO2) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-finish do-gds
 
-# The final layout is the last round's.
-FINAL_VARIANT := $(if $(filter 2,$(ECO_ROUNDS)),$(ECO2_VARIANT),$(ECO_VARIANT))
+# Hold by threshold swaps on the routed layout (flow/eco_vt.tcl)
+# The second round's detailed routing can take a few picoseconds of hold from a path that its
+# repair left at the margin on the first round's extraction (flow run 26: 2.8 ps at FF into a
+# twiddle SRAM). Cells on such paths take their slower threshold flavour, which has the same
+# layout, so the routed database keeps every wire and the variant only writes its final report
+# and GDS again.
+VT_VARIANT  := $(FLOW_VARIANT)_vt
+VT_RESULTS  := $(FLOW_WORK)/results/asap7/nukus_uls/$(VT_VARIANT)
+ECO2_LOGS   := $(FLOW_WORK)/logs/asap7/nukus_uls/$(ECO2_VARIANT)
+VT_HOLD_MARGIN  ?= 5
+VT_SETUP_MARGIN ?= 10
+ORFS_VT     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VT_VARIANT) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(ULS_DONT_USE)"
+
+$(VT_RESULTS)/5_route.odb: $(ECO2_RESULTS)/6_final.gds $(STAMPS)/vt.digest
+	@mkdir -p $(VT_RESULTS)
+	for step in func shift; do \
+	  ULS_VT_STEP=$$step ULS_VT_RESULTS=$(abspath $(VT_RESULTS)) ULS_VT_SPEF=$(abspath $(ECO2_RESULTS))/6_final.spef \
+	  ULS_VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) ULS_VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) \
+	    $(ORFS_ECO2) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=8_vt_$$step || exit 1; \
+	  grep -q FLW-0984 $(ECO2_LOGS)/8_vt_$$step.log || exit 1; \
+	done
+	cp $(ECO2_RESULTS)/5_route.sdc $(VT_RESULTS)/5_route.sdc
+
+$(VT_RESULTS)/6_final.gds: $(VT_RESULTS)/5_route.odb
+	$(ORFS_VT) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-finish do-gds
+
+# The final layout is the threshold swaps' after two rounds, and the first round's after one.
+FINAL_VARIANT := $(if $(filter 2,$(ECO_ROUNDS)),$(VT_VARIANT),$(ECO_VARIANT))
 FINAL_RESULTS := $(FLOW_WORK)/results/asap7/nukus_uls/$(FINAL_VARIANT)
 
 final: $(FINAL_RESULTS)/6_final.gds

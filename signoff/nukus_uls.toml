@@ -7,10 +7,11 @@ patience = 2
 # clk_cfg is clk_core divided by two with aligned edges, timed both ways in the SDC
 related_clocks = [["clk_cfg", "clk_core"]]
 
-# The flow variant that was synthesized, and its ECO variant, which holds the final layout
+# The flow variant that was synthesized, and the variant that holds the final layout (the
+# threshold swaps after the second ECO round)
 [vars]
 variant = "run12"
-final = "run12_eco2"
+final = "run12_vt"
 
 [files]
 synth = "build/flow/results/asap7/nukus_uls/$variant/1_2_yosys.v"
