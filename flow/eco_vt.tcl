@@ -10,7 +10,7 @@
 # at either corner lies under the margin, and walks its worst path back from the endpoint,
 # swapping the first cell whose slower flavour raises that endpoint's slack and keeps the
 # block's worst setup slack at or above the smaller of its value before and the setup margin.
-# The launching register and cells in the clock network are left alone.
+# The launching register is tried last, and cells that drive a clock net are left alone.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
@@ -50,8 +50,8 @@ proc endpoint_hold {pin} {
   return [get_property [get_pins $pin] slack_min]
 }
 
-# Data cells of the worst hold path to an endpoint, from the endpoint back, without the
-# launching register
+# Cells of the worst hold path to an endpoint, from the endpoint back to the launching register,
+# which comes last since its slower flavour delays every path that it starts
 proc path_cells {endpoint} {
   set path [lindex [find_timing_paths -path_delay min -to [get_pins $endpoint]] 0]
   set cells {}
@@ -63,14 +63,14 @@ proc path_cells {endpoint} {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     lappend cells $inst
   }
-  # The first output is the launching register's
-  return [lreverse [lrange $cells 1 end]]
+  return [lreverse $cells]
 }
 
+# A cell that drives a clock net: a tree buffer or a clock gate
 proc is_clock_cell {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
       return 1
     }
   }
