@@ -395,6 +395,23 @@ more. A root moves in one direction only, and by at most three buffers. The roun
 repair then runs on the balanced tree, and its detailed routing routes the changed clock nets
 with everything else, so the tree report on the final layout is the measure of the result.
 
+Threshold swaps for hold
+------------------------
+
+The second round repairs hold with a 10 ps margin on the first round's extraction and then routes
+every net again, so a path can come out of that routing a few picoseconds short: on flow run 26
+the path from ``u_ifft.u_twiddle_table.wdata_q[25]`` through an inverter and a BUFx2 into the
+twiddle SRAM's write data read -2.8 ps at FF. A last step (``flow/eco_vt.tcl``, variant
+``VARIANT_vt``) reads the second round's routed database with its extraction, one session a mode,
+and takes every endpoint under 5 ps of hold at either corner. It walks the endpoint's worst path
+back from the endpoint and swaps the first cell whose slower threshold flavour (SLVT to LVT,
+LVT to RVT) raises the endpoint's slack while the block's worst setup stays at or above the
+smaller of its value and 10 ps; the launching register comes last, because its slower flavour
+delays every path that it starts. Cells that drive a clock net are left alone. An ASAP7 cell has
+the same layout in every flavour but its implant, so no pin or wire moves, and the variant only
+writes its final report and GDS again. It is the final layout that sign-off and the own checks
+read.
+
 Scan
 ----
 

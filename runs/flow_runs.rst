@@ -280,3 +280,13 @@ not run before routing. Cell area includes the SRAMs.
      - 19,397 (flow report, 52%)
      - not measured
      - Flow run 25: the layout of the repaired RTL
+   * - 26
+     - run 25's build from its first ECO round on, at 910bd84 (clock balance of the second round); views at 4bdc3bd; own tree report passes (clk_core skew 47.4 ps at SS, clk_scan 56.7 ps at worst)
+     - SIGNOFF_SETUP
+     - 0
+     - SIGNOFF_HOLD
+     - 0 (global routing)
+     - 0 (router, 60 minutes for each round, 38.9 and 38.8 GB)
+     - 19,399 (flow report, 52%)
+     - not measured
+     - Flow run 26: the clock balance of the second ECO round
