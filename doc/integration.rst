@@ -164,10 +164,10 @@ Clock insertion
 
 The chip balances its trees against the insertion from each clock pin to the block's registers.
 The block adds buffers at the roots of its three small trees so that all four match clk_core,
-because clk_scan drives every tree in the shift mode. In flow run 17 the latest clk_cfg register
-is clocked 18.5 ps before the latest clk_core register at SS. In the shift mode clk_scan drives
-all four trees and reads 71.4 ps of skew and at most 334.8 ps of insertion at SS, within the
-80 ps and 350 ps targets.
+because clk_scan drives every tree in the shift mode. In flow run 26 the latest clk_cfg register
+is clocked 2.2 ps before the latest clk_core register at SS, and the latest clk_mac register
+6.7 ps after it. In the shift mode clk_scan drives all four trees and reads 54.1 ps of skew and
+320.7 ps of insertion at SS and 56.7 ps of skew at FF, within the 80 ps and 350 ps targets.
 
 .. list-table:: Insertion from the clock pin, earliest to latest (mean), ps
    :header-rows: 1
@@ -177,33 +177,33 @@ all four trees and reads 71.4 ps of skew and at most 334.8 ps of insertion at SS
      - TT
      - FF
    * - clk_core
-     - 263.4 to 329.9 (260.6)
-     - 199.0 to 255.2 (200.2)
-     - 161.5 to 214.2 (166.6)
+     - 266.6 to 314.0 (264.8)
+     - 198.6 to 243.2 (201.7)
+     - 159.6 to 207.2 (167.0)
    * - clk_cfg
-     - 304.4 to 311.4 (288.6)
-     - 223.6 to 230.4 (213.1)
-     - 176.1 to 182.8 (168.8)
+     - 305.0 to 311.8 (289.2)
+     - 224.5 to 231.0 (213.7)
+     - 177.1 to 183.5 (169.4)
    * - clk_mac
-     - 287.2 to 292.5 (270.7)
-     - 211.5 to 216.9 (200.2)
-     - 167.2 to 172.5 (159.1)
+     - 314.8 to 320.7 (297.3)
+     - 231.9 to 237.4 (219.8)
+     - 183.1 to 188.6 (174.4)
    * - clk_tx
-     - 271.6 to 288.9 (264.2)
-     - 199.7 to 216.1 (196.7)
-     - 158.5 to 174.7 (158.2)
+     - 299.1 to 307.0 (283.4)
+     - 221.9 to 228.6 (210.8)
+     - 177.4 to 183.5 (168.9)
    * - clk_scan, shift mode
-     - 263.4 to 334.8 (262.0)
-     - 199.7 to 265.5 (200.6)
-     - 158.5 to 226.9 (166.2)
+     - 266.6 to 320.7 (267.4)
+     - 202.0 to 255.7 (203.1)
+     - 165.7 to 222.5 (167.4)
 
 Earliest and latest are late arrivals, with the 5% derate, at every register and SRAM clock
-pin, from ``scripts/tree_report.tcl`` on the final database of flow run 17 with its extraction.
+pin, from ``scripts/tree_report.tcl`` on the final database of flow run 26 with its extraction.
 The mean is sign-off's, midway between the early and late arrival and averaged over the clock's
 registers, which is why it can lie below the earliest late arrival. Every port budget counts
-from that mean. In the functional mode the port registers of each clock lie within 14.7 ps of
-it at every corner, and in the shift mode within 29.2 ps of clk_scan's mean (sign-off clock
-check). The Liberty views carry the block's trees as minimum and maximum clock tree path arcs on
+from that mean. In the functional mode the port registers of each clock lie within 13.2 ps of
+it at every corner, and in the shift mode within 32.1 ps of clk_scan's mean (sign-off clock
+check, flow run 26). The Liberty views carry the block's trees as minimum and maximum clock tree path arcs on
 each clock pin.
 
 Port budgets
@@ -475,44 +475,40 @@ The clock insertion figures count the SRAM clock pins, but only as loads of the 
 Sign-off and open items
 -----------------------
 
-Flow run 18, the clean build of commit e6fcb3f, gave SIGNOFF PASS with the release bars, with 30
-checks passed and none failed, and every own check of the layout passed. The antenna check
-judged nothing, because the kit has no antenna rules, and three checks (frozen, levels and
-faults) had nothing to judge on this flat block. Its figures equal those of flow run 17's
-sign-off, which ``record`` compared. The results that reach the chip are these:
+Flow run 26's final layout (variant ``run12_vt``) gave SIGNOFF PASS with 29 checks passed and
+none failed in the record run at commit c9c9c0b, and every own check of the layout passed. The
+antenna check judged nothing, because the kit has no antenna rules, and three checks (frozen,
+levels and faults) had nothing to judge on this flat block. The results that reach the chip are
+these:
 
-.. list-table:: Sign-off of flow run 18 (equal to flow run 17)
+.. list-table:: Sign-off of flow run 26
    :header-rows: 1
    :widths: 22 78
 
    * - Check
      - Result
    * - Setup and hold
-     - Setup +5.2 ps at SS, +242.1 ps at TT and +277.8 ps at FF in the functional mode, and
-       +4,328.3 ps at SS in the shift mode. Hold +9.4, +11.0 and +8.8 ps at SS, TT and FF in
-       the functional mode, and +7.3, +8.9 and +8.8 ps in the shift mode.
+     - Setup +22.2 ps at SS, +235.2 ps at TT and +267.1 ps at FF in the functional mode, and
+       +4,268.6 ps at SS in the shift mode. Hold +17.5, +12.0 and +5.2 ps at SS, TT and FF in
+       the functional mode, and +13.9, +6.8 and +4.1 ps in the shift mode.
    * - Clocks
-     - Port registers within 14.7 ps of their clock's mean in the functional mode and 29.2 ps in
-       the shift mode. Clock slew at most 25.7 ps at TT.
+     - Port registers within 13.2 ps of their clock's mean in the functional mode and 32.1 ps in
+       the shift mode. Clock slew at most 50.9 ps at TT (limit 60 ps).
    * - Slew and load
-     - Worst slew 288.4 ps at SS (limit 320 ps), worst load 14.26 fF (limit 23.04 fF).
+     - Worst slew 298.6 ps at SS (limit 320 ps), worst load 14.59 fF (limit 23.04 fF).
    * - Static IR drop
-     - 0.85% on VDD and 0.82% on VSS (limit 2%), at 60.9 mW.
+     - 0.85% on VDD and 0.82% on VSS (limit 2%), at 61.2 mW.
    * - DRC
      - No violation in the windows checked.
    * - LVS
-     - No short, and no open among 107,161 nets. Every one of the 317 ports is labeled on its pin.
+     - No short, and no open among 107,868 nets. Every one of the 317 ports is labeled on its pin.
    * - Crossings
-     - 2,884 crossings, every one listed with its synchronizer or reason.
+     - 1,154 crossings, every one listed with its synchronizer or reason.
    * - Netlist against the RTL
-     - All 101 compared outputs and 13,516 of 13,906 registers' next states proved equal, and no
+     - All 101 compared outputs and 13,400 of 13,976 registers' next states proved equal, and no
        difference in 64 random runs of 20,000 cycles.
    * - Hand-off views
-     - The LEF and all 12 Liberty files rebuilt equal to the committed views in flow run
-       18.
-
-The two items that run 9 left open for the chip, closed on run 13, stay closed on runs 17 and 18. Hold at
-FF inside the block is met, and clk_scan is within the skew target in the shift mode.
+     - The LEF and all 12 Liberty files rebuilt equal to the committed views.
 
 Some of these results are less than a full check:
 
@@ -520,20 +516,21 @@ Some of these results are less than a full check:
   leaves 59,577 markers unjudged, in 18 rules that the kit's stock blocks break too.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and
   extracted no device, and it took the SRAMs as black boxes with their LEF pins.
-* Sign-off's comparison of the final netlist with the RTL is not a full proof. 390 of its 42,444
-  compare points (the Booth-encoded product registers and the parser's CRC) rest on the random
-  runs above, and gate-level simulation covers them on the testbench's runs. The project's own
-  ``make prove-undecided`` proved all 390 equal to the RTL on flow run 17's netlist, which run 18
-  rebuilt byte for byte, in the functional mode, each with the registers around it as cut points paired by name. The final netlist
+* Sign-off's comparison of the final netlist with the RTL is not a full proof. 576 of its 42,652
+  compare points rest on the random runs above, and gate-level simulation covers them on the
+  testbench's runs. The project's own ``make prove-undecided`` proved all 576 (38 registers) equal to the
+  RTL on flow run 26's netlist in the functional mode, each with the registers around it as cut
+  points paired by name. The final netlist
   is proved equal to the synthesized one at every compare point. Both comparisons hold scan_en
   low and leave out the 16 scan outputs, which the scan shift simulation covers.
-* The margins are small. Setup at SS is +5.2 ps, on a path from clk_cfg into clk_core
-  (``u_regs.cfg_sifs_samples[0]`` to ``u_sequencer.release_sum[31]``), which is why clk_cfg may
-  lag so little (section Clocks). Hold is +7.3 ps at SS in the shift mode, from
-  ``u_mac_if.rd_gray[0]`` into its synchronizer, and +8.8 ps at FF in both modes, from
-  ``u_mapper.d4_prod_q[9]`` into the scan input of ``u_ifft.u_twiddle_table.twd_rdata[22]``.
-  Neither path passes an SRAM. The views hold no internal path, so only a flat check at the chip
-  sees these paths again.
+* The margins are small. Setup at SS is +22.2 ps, inside the LDPC encoder
+  (``u_ldpc.out_state[1]`` to ``u_ldpc.fetch[55]``). Hold is +5.2 ps at FF in the functional
+  mode, from ``u_mapper.pilot_pos[0][5]`` into the scan input of
+  ``u_output.u_nco.sin_high_4[0]``, and +4.1 ps at FF in the shift mode, from the input
+  ``mac_tdata[35]`` into ``u_mac_if.in_data[35]``. Four cells carry a slower threshold flavour
+  than the repair gave them, to mend hold on the routed layout (floorplan page, section Threshold
+  swaps for hold). The views hold no internal path, so only a flat check at the chip sees the
+  internal paths again.
 
-The project's own checks of the layout all pass on flow run 18, the floorplan check's
-utilization among them (52.14% against 52% within one point).
+The project's own checks of the layout all pass on flow run 26, the floorplan check's
+utilization among them (52.38% against 52% within one point).

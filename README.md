@@ -6,12 +6,12 @@ trigger asks for (LDPC coding, BPSK to 4096-QAM, any resource unit of an 80 MHz 
 hands it to the RF as 12-bit I/Q samples at 80 Msps, with the first sample exactly one SIFS
 after the trigger ended on air. It is one flat ASAP7 block at 1.0 GHz with 14 SRAMs.
 
-![Routed layout of flow run 25](runs/routed.png)
+![Routed layout of flow run 26](runs/routed.png)
 
-The picture is the routed layout of flow run 25, the layout of the present RTL, after its second
-ECO round.
+The picture is the routed layout of flow run 26, the layout of the present RTL, after its second
+ECO round (the threshold swaps that follow it change no wire).
 
-## Present state: flow run 25
+## Present state: flow run 26
 
 The RTL at the head of main repairs seven defects that release 1.2 has (`doc/design_review.rst`,
 rows P-13 to P-19): two-codeword PPDUs took 1,944-bit LDPC codewords where IEEE Std
@@ -24,19 +24,31 @@ reset in the cycle after a trigger's acceptance sent the response on the reset v
 a test that fails on release 1.2's RTL and passes now (`make test`). The RTL last changed at
 56e2dcb.
 
-Flow run 25 (`runs/flow_25_release.rst`) built 56e2dcb from a clean clone with an empty build
-folder by `make final NUM_CORES=10` in 3 h 38 min: no overflow, no router violation, setup
-+23.38 ps in the flow's report, 52% utilization. Its views were built at 4bdc3bd and committed
-at 2db34f0. On that build `signoff run signoff/nukus_uls.toml -j 12 --record` gave **SIGNOFF
-PASS** with 29 checks passed and wrote `runs/signoff.csv`: setup +23.4 ps and hold +4.0 ps at
-worst, 19 exceptions over 511 endpoints, 61.2 mW. On the same build `make signoff SIGNOFF_FLAGS=--release` at 8d0e766 gave **SIGNOFF
-PASS** with the release bars and 30 checks passed, `record` included. Every own check passed but one:
-the tree report finds clk_core's skew at SS 84.7 ps and clk_scan's 88.7 ps, against the
-requirements' 80 ps, so the layout is **not closed** and is not released. The hold-repair cells
-are 4.08% of standard-cell area, `make prove-undecided` proved all points that sign-off's RTL
-comparison left on random cycles (383, and 576 in the release run), and `make check-output-loads` passed. CI (`.ci/run`, empty
-HOME) passed on e252d11 in 19.1 minutes at its default 10 threads, with nothing else running. The bench figures of run 25 equal release 1.2's (transform 5,146, fill 1,350
-and turnaround 1,535 core cycles; readout 7 cycles; every release exact).
+Flow run 25 (`runs/flow_25_release.rst`) laid out 56e2dcb from a clean clone and passed
+sign-off, but its clock trees missed the requirements' 80 ps of skew (clk_core 84.7 ps at SS,
+clk_scan 88.7 ps). Flow run 26 (`runs/flow_26_release.rst`) is run 25's build from its first ECO
+round on, with two flow changes (review row P-20; `doc/floorplan.rst`, sections Clock balance in
+the second round and Threshold swaps for hold):
+
+- the second ECO round first moves whole clock-gate and SRAM clock subtrees on the first round's
+  extraction (one delay buffer in front of the output unit's datapath gate, the first IFFT set's
+  gate clocked ahead of its delay buffer), which took clk_core's skew at SS from 84.7 to
+  47.4 ps and clk_scan's from 88.7 to 56.7 ps at worst;
+- a last step swaps cells on paths under 5 ps of hold for their slower threshold flavour, which
+  has the same layout, so no wire moves. Sign-off of the second round's layout had found one
+  hold miss of 2.8 ps at FF into the twiddle SRAM's write data (SIGNOFF FAIL on `slack` alone,
+  at be65a71); four swaps (a BUFx2 and three registers to RVT) mend it.
+
+The earlier stages' inputs have the content of run 25's, so make was given the first round's
+results as old files and built the second round, its routing and the swaps (0 router
+violations, 60 minutes, 38.8 GB). On that build at c9c9c0b, `make signoff
+SIGNOFF_FLAGS=--record` gave **SIGNOFF PASS** with 29 checks passed and wrote
+`runs/signoff.csv`: setup +22.2 ps and hold +4.1 ps at worst, 19 exceptions over 511 endpoints,
+61.2 mW. Every own check passed: the tree report (56.7 ps of skew and 320.7 ps of
+insertion at worst), the hold-repair cells at 4.10% of standard-cell area, the floorplan check
+(52.38% utilization), the views and output-load checks, scan, SLVT share, and `make prove-undecided` proved all 576 points that sign-off's RTL comparison left on random cycles. The
+bench figures equal release 1.2's (transform 5,146, fill 1,350 and turnaround 1,535 core cycles;
+readout 7 cycles; every release exact).
 
 ## Release 1.2
 
@@ -121,10 +133,9 @@ clean clone, and that commit became release 1.2.
 
 ## Targets and results
 
-Figures come from flow run 23, the release run of commit 0da5901 (release 1.2): sign-off
-`signoff run signoff/nukus_uls.toml -j 12 --release`, `make checks` and `make prove-undecided`
-on the same build. Bench figures are the sign-off run's. Flow runs 17 to 22 gave the same
-figures.
+Figures come from flow run 26 (`runs/flow_26_release.rst`): sign-off `make signoff
+SIGNOFF_FLAGS=--record` at c9c9c0b, with `make checks` and `make prove-undecided` on the same
+build. Bench figures are the sign-off run's.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
@@ -134,53 +145,56 @@ figures.
 | Symbol-bank read to output FIFO write | at most 7 core cycles | 7 | `scripts/readout_latency.py` |
 | Release on the programmed sample count | exact | exact in every response | bench, all runs |
 | Least transform slack, eight 1x LTFs | not negative | 2,116 core cycles (model 2,102) | `scripts/transform_slack.py` |
-| Cells | about 50,000 (estimate); planned size 100,000 | 101,351 after synthesis, 107,147 in the layout | sign-off `size` and `placement` |
-| SLVT share | at most 25% of cells | 6.6% of all cells, 16.0% without taps, fill and decap | `scripts/slvt_share.py` |
-| Setup at SS, both modes | met | met: functional +5.2 ps (`u_regs.cfg_sifs_samples[0]` to `u_sequencer.release_sum[31]`), shift +4,328.3 ps | sign-off `slack` |
-| Hold at SS, TT and FF, both modes | met | met: functional +9.4, +11.0 and +8.8 ps; shift +7.3, +8.9 and +8.8 ps | sign-off `slack` |
-| Hold-repair cells | at most 10% of standard-cell area | 4.08% (5,761 cells, 580.9 um2) | `scripts/hold_table.tcl` |
-| Clock insertion and skew, every clock | at most 350 ps and 80 ps | 334.8 ps and 71.4 ps at worst (clk_scan over the four trees, shift SS) | `scripts/tree_report.tcl` |
-| Outline | 2:1, west to east, 52% utilization | 276.48 x 140.40 um die (38,818 um2 against the 38,900 goal), 52.14% | sign-off `placement` and `goals`, `scripts/check_floorplan.tcl` |
+| Cells | about 50,000 (estimate); planned size 100,000 | 102,114 after synthesis, 107,875 in the layout | sign-off `size` and `placement` |
+| SLVT share | at most 25% of cells | 6.6% of all cells, 15.9% without taps, fill and decap | `scripts/slvt_share.py` |
+| Setup at SS, both modes | met | met: functional +22.2 ps (`u_ldpc.out_state[1]` to `u_ldpc.fetch[55]`), shift +4,268.6 ps | sign-off `slack` |
+| Hold at SS, TT and FF, both modes | met | met: functional +17.5, +12.0 and +5.2 ps; shift +13.9, +6.8 and +4.1 ps | sign-off `slack` |
+| Hold-repair cells | at most 10% of standard-cell area | 4.10% (5,827 cells, 586.7 um2) | `scripts/hold_table.tcl` |
+| Clock insertion and skew, every clock | at most 350 ps and 80 ps | 320.7 ps and 56.7 ps at worst (clk_scan over the four trees, shift SS and FF); clk_core 47.6 ps | `scripts/tree_report.tcl` |
+| Outline | 2:1, west to east, 52% utilization | 276.48 x 140.40 um die (38,818 um2 against the 38,900 goal), 52.38% | sign-off `placement` and `goals`, `scripts/check_floorplan.tcl` |
 | Signals M1 to M7, grid on M8 and M9 | as stated | held | sign-off `routing` |
-| Scan chains | 16 on the south edge, lengths within 5% | 16 of 864 to 865 flops; a pattern shifts through every chain | `scripts/scan_chains.py`, `scripts/scan_shift.py` |
-| Slew and load at every corner | within the Liberty limits | met (288.4 ps at SS against 320 ps) | sign-off `electrical` |
-| Router violations | none | 0 (detailed routing 47 and 42 minutes) | flow, sign-off `routing` |
+| Scan chains | 16 on the south edge, lengths within 5% | 16 of 868 to 869 flops; a pattern shifts through every chain | `scripts/scan_chains.py`, `scripts/scan_shift.py` |
+| Slew and load at every corner | within the Liberty limits | met (298.6 ps at SS against 320 ps) | sign-off `electrical` |
+| Router violations | none | 0 (detailed routing 60 minutes in each ECO round) | flow, sign-off `routing` |
 | DRC | no class of error beyond a stock block's | none (84 of 420 windows sampled) | sign-off `drc` |
-| Static IR drop per rail | at most 2% | 0.85% at 60.9 mW (TT) | sign-off `ir` and `power` |
-| RTL comparison | proved or over random cycles | pass, 390 of 42,444 points on random cycles (the Booth products and the parser's CRC), all 390 proved by the own `make prove-undecided` | sign-off `rtl`, `scripts/prove_products.py` |
+| Static IR drop per rail | at most 2% | 0.85% at 61.2 mW (TT) | sign-off `ir` and `power` |
+| RTL comparison | proved or over random cycles | pass, 576 of 42,652 points on random cycles (the Booth products, the IFFT engine's registers and the parser's CRC), all 576 proved by the own `make prove-undecided` (38 registers) | sign-off `rtl`, `scripts/prove_products.py` |
 | Hand-off views | rebuilt equal to the committed ones | pass (13 of 13) | sign-off `rebuilt`, `scripts/check_views.py` |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed | `signoff run signoff/nukus_uls.toml --release` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed (`record` writes) | `signoff run signoff/nukus_uls.toml` |
 
 ## Closed and open
 
 Closed: the specification and its review table (`doc/`), the bit-exact Python model
-(`model/uls_model/`), the RTL of every unit at full size (`rtl/`, frozen), the top-level
-testbench (twelve runs, every sample checked against the model), the constraints by mode with
-every exception and its proof in `doc/constraints.rst`, the flow from synthesis to GDS with two
-ECO rounds, and on flow run 23, the release run of release 1.2: SIGNOFF PASS in both modes at
-SS, TT and FF (setup, hold, slew and load, static drop, DRC, LVS, crossings, equivalence, RTL
-comparison, gate-level simulation), utilization 52.14%, hold-repair area 4.08%, scan, the clock
-trees, and the hand-off views (`make views`: GDS, LEF, Liberty for both modes at SS, TT and FF
-with an early model of each for hold at the chip, SPEF, netlist and stand-alone SDCs; the files
-in `views/` were flow run 17's in release 1.1, which runs 18 to 20 rebuilt equal; release 1.2's
-have the wire-timed output tables, built on flow run 22's database and rebuilt equal by run 23).
-Every own check passed in run 23. The views page
-(`doc/views.rst`), the integration notes (`doc/integration.rst`), the hold-repair table
-(`doc/hold_repair.rst`) and the record of the known hold risks (`runs/hold_risks.rst`) give flow
-run 17's figures, which runs 18 to 21 repeated (`runs/flow_19_release.rst`, `runs/flow_20_clean_build.rst`, `runs/flow_21_clean_build.rst`);
-the models' output tables and early models are described as built on flow run 20's database with
-the wire session.
+(`model/uls_model/`), the RTL of every unit at full size (`rtl/`, with the seven repairs after
+release 1.2), the top-level testbench (twelve runs, every sample checked against the model), the
+constraints by mode with every exception and its proof in `doc/constraints.rst`, the flow from
+synthesis to GDS with two ECO rounds, the clock balance and the threshold swaps, and on flow run
+26: SIGNOFF PASS in both modes at SS, TT and FF (setup, hold, slew and load, static drop, DRC,
+LVS, crossings, equivalence, RTL comparison, gate-level simulation), utilization 52.38%,
+hold-repair area 4.10%, scan, the clock trees (56.7 ps of skew at worst), and the hand-off views
+(`make views`: GDS, LEF, Liberty for both modes at SS, TT and FF with an early model of each for
+hold at the chip, SPEF, netlist and stand-alone SDCs; the files in `views/` are run 26's final
+layout's, with the generator of 4bdc3bd). Every own check passed on run 26. The hold-repair
+table (`doc/hold_repair.rst`), the record of the known hold risks (`runs/hold_risks.rst`), the
+clock window and the insertion table and sign-off section of the integration notes
+(`doc/integration.rst`) give run 26's figures; the rest of the integration notes (pins, scan
+chain lengths, power table, timing-view example) and the views page (`doc/views.rst`) still give
+flow run 17's figures, and the models' output tables and early models are described there as
+built on flow run 20's database with the wire session.
 
 Open:
 
-- the present RTL (seven repairs after release 1.2) is laid out in flow run 25 and passes
-  sign-off, but the own tree report fails: clk_core's skew at SS is 84.7 ps and clk_scan's
-  88.7 ps, against 80 ps. Which sinks arrive early, and why the tree is wider than release 1.2's
-  with the same settings, was not found; a new clock tree and layout are needed. Sign-off with
-  the release bars passes on it. The integration notes' clock window between clk_cfg and
-  clk_core, the hold-repair page and the hold risks are run 25's; the sign-off table and margins
-  in the integration notes, the views page and the targets table below are still release
-  1.2's figures;
+- run 26 is not a build from a clean checkout in one go: make took run 25's results up to its
+  first ECO round as old files (their inputs have the same content) and rebuilt from the second
+  round on. The clock balance and the threshold swaps have acted on this one layout only. The
+  balance predicts its moves from the arrivals before them; the prediction (57.6 ps at the slow
+  corner) and the routed result (56.7 ps at worst) agree here, but a move's new wire is not
+  extracted until the layout is routed again. The swaps found three paths under 5 ps of hold in
+  the flow's timing and took them to +8.6 ps or more; sign-off's worst hold is +4.1 ps in shift
+  mode at FF, on a port path that the swaps do not touch (`mac_tdata[35]`);
+- the first finish step of the swap variant stopped on a missing temporary log of the flow's
+  final report after writing every result; the cause was not found, and the step ran clean when
+  repeated, to a database with the same MD5 sum (`runs/flow_26_release.rst`);
 - FLW-0988 on flow run 24's database came from a jump of the delay calculation at one load
   (`scan_out[14]` at 725.76003 fF added at TT, 0.025 ps on a slew) with equal inputs in both
   sessions; the exact state that differs between the sessions was not found, and the wire
@@ -189,22 +203,26 @@ Open:
   tables lower an earliest delay that lies above the latest to it; on run 25 at FF that lowered
   `scan_out[9]` by 79.3 ps at 76.31 fF added, and inside that 0.02 fF window the early table
   still lies up to about 13 ps above its neighbours, which is optimistic for hold at the chip
-  there (`runs/flow_25_release.rst`);
+  there (`runs/flow_25_release.rst`). Run 26's tables keep steps of the delay calculation of up
+  to 88.07 ps between loads 0.01 fF apart (`scan_out[1]` latest fall at TT near 85.03 fF added,
+  where the latest delay lies below a smaller load's, which is optimistic for setup at the chip
+  inside that window; 50.11 ps on `scan_out[7]` at FF), read from the wire logs and not probed
+  (`runs/flow_26_release.rst`);
 - the repairs leave weaknesses that the verification page lists: two hand-made mutants of the
   MAC interface that the reset benches do not catch, and mutants of the PSDU binding that only
   the front unit test catches;
-- margins are thin: on run 25 setup at worst is +23.4 ps and hold +4.0 ps (release 1.2: +5.2
+- margins are thin: on run 26 setup at worst is +22.2 ps and hold +4.1 ps (release 1.2: +5.2
   and +7.3 ps). Flat timing at the chip can read hold inside a block a few picoseconds worse
-  than the block alone. clk_cfg may lag clk_core by at most 40.9 ps and lead it by 32.0 ps at
+  than the block alone. clk_cfg may lag clk_core by at most 40.8 ps and lead it by 31.7 ps at
   the pins (`doc/integration.rst`, section Clocks);
 - the area recovery's margin against slew after routing (weak drivers strengthened where their
   loads read over 200 ps) rests on one layout's nets, and the detailed router's memory on this
   block (36 to 40 GB, and 49 GB when it ran out in flow run 16) is close to the machine's 47 GB;
-- sign-off's RTL comparison rests 390 of 42,444 points on random cycles on releases 1.1 and
-  1.2 (575 on release 1.0): the Booth-encoded product registers and the parser's CRC
-  (`u_parser.crc`). The project's own `make prove-undecided` reads sign-off's list of them and
-  proves every one equal to the RTL on the layout's netlist in the functional mode, with the
-  registers around each as cut points (390 of 390 in the release run). The cut points are paired with
+- sign-off's RTL comparison rests 576 of 42,652 points on random cycles on flow run 26 (390 of
+  42,444 on releases 1.1 and 1.2, 575 on release 1.0): product and butterfly registers, and the
+  parser's CRC (`u_parser.crc`) on the releases. The project's own `make prove-undecided` reads
+  sign-off's list of them and proves every one equal to the RTL on the layout's netlist in the
+  functional mode, with the registers around each as cut points (576 of 576 on run 26). The cut points are paired with
   the RTL's registers by name, and that pairing rests on sign-off's comparison of those
   registers, so the netlist is covered by two tools' results together rather than by one proof
   (`runs/closure_rtl.rst`, section Own proof of the undecided points). The product registers
