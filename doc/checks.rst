@@ -158,25 +158,25 @@ Results
      - RTL
      - PASS, 2,116 core cycles in ``eight_ltfs`` against a floor of 2,102, and 2,586 in each of the other eleven runs (234 sets in 12 runs, about 50 s with the build). With the bench cases of commit bef3fc8 the least slack of ``wrap_and_late`` is -1,039 cycles. That run now sends a response whose second set is read before its transform has ended, and the sequencer drops it as late (status 0x01) before any of its samples is released, which the bench checks. The floor applies to ``eight_ltfs`` only, so the check passes
    * - ``slvt_share.py``
-     - final database, flow run 13
-     - PASS, 17,082 SLVT of 251,850 standard cells (6.8%), 16.0% without the 144,755 tap, fill and decap cells
+     - final database, flow run 26
+     - PASS, 17,171 SLVT of 259,966 standard cells (6.6%), 15.9% without the 152,091 tap, fill and decap cells
    * - ``scan_chains.py``
-     - final database, flow run 13
-     - PASS, 16 chains of 864 to 865 flops, 13,832 scan flops, 34 lockup latches
+     - final database, flow run 26
+     - PASS, 16 chains of 868 to 869 flops, 13,901 scan flops, 34 lockup latches
    * - ``scan_shift.py``
-     - final database, flow run 13
-     - PASS, 2,072 bits through 16 chains, 21,525 cells simulated
+     - final database, flow run 26
+     - PASS, 2,067 bits through 16 chains, 21,639 cells simulated
    * - ``tree_report.tcl``
-     - final database and its extraction, flow run 13
-     - PASS, 336.6 ps insertion and 71.6 ps skew at worst (clk_scan, shift mode at SS), 15 clock reports
+     - final database and its extraction, flow run 26
+     - PASS, 320.7 ps insertion and 56.7 ps skew at worst (clk_scan, shift mode at SS and FF), 15 clock reports; on flow run 25 it failed with 88.7 ps (clk_scan) and 84.7 ps (clk_core at SS)
    * - ``hold_table.tcl``
-     - final database and its extraction, flow run 13
-     - PASS, 5,753 hold-repair cells, 580.1 um2, 3.97% of 14,610.1 um2 of standard cells
+     - final database and its extraction, flow run 26
+     - PASS, 5,827 hold-repair cells, 586.7 um2, 4.10% of 14,322.3 um2 of standard cells
    * - ``check_floorplan.tcl``
-     - final database, flow run 13
-     - FAIL on utilization, 53.16% against 52% within one point (cells 14,762 um2 and macros 4,926 um2 in a core of 37,036 um2, 15,703 um2 of fill left out); the other 12 items pass
+     - final database, flow run 26
+     - PASS, 52.38% utilization against 52% within one point (cells 14,474 um2 and macros 4,926 um2 in a core of 37,036 um2, 15,991 um2 of fill left out) and the other 12 items; on flow run 13 it failed on utilization (53.16%)
    * - ``check_views.py``
-     - views of flow run 13 and its final database
+     - views of flow run 26 and its final database
      - PASS, LEF, SDC and Liberty views, the early models among them, agree with the database
    * - ``output_load_summary.py`` (``make check-output-loads``)
      - views of flow run 22's final database, generator d007f5e (output tables from 9,073 loads a port in the output stage session)
@@ -188,6 +188,9 @@ Results
      - final netlist of the release 1.0 layout (flow run 14)
      - PASS, 39 registers and 755 bits proved, 16 bits absent (removed as unused at floorplan) listed and not proved, 80 s with four jobs
    * - ``prove_products.py --points`` (``make prove-undecided``)
+     - points file and final netlist of flow run 26
+     - PASS, all 576 undecided bits proved (38 registers), 759 cut points, 34 lockup latches accepted, 175 s
+   * - ``prove_products.py --points`` (``make prove-undecided``)
      - points file and final netlist of flow run 17
      - PASS, all 390 undecided bits proved (30 registers, the products and ``u_parser.crc``), 34 lockup latches accepted, 95 s with three jobs
    * - ``prove_products.py --points`` (``make prove-undecided``)
@@ -197,8 +200,9 @@ Results
      - five synthetic nets, commit debe768
      - PASS, 5 of 5: groups at most 40 in every case, seven trunk buffers on the scattered 300 loads (worst buffer input 229.5 ps, before them 648.3 ps) and none elsewhere, no pin over the limit after a split, in 11 to 12 s
 
-Flow run 13 is the closing run, on its second ECO round (``run12_eco2``, ``make checks`` at
-commit b55c13b). The RTL checks ran on the frozen RTL (readout latency 7). On flow run 17, the
+Rows that name flow run 26 come from ``make checks`` beside its sign-off record run at commit
+c9c9c0b, on the threshold-swap variant ``run12_vt``. Flow run 13 is the closing run, on its
+second ECO round (``run12_eco2``, ``make checks`` at commit b55c13b). The RTL checks ran on the frozen RTL (readout latency 7). On flow run 17, the
 release candidate with area recovery, every own check passed, the floorplan check's utilization
 at 52.14% and the product proof on the layout's netlist among them
 (``runs/flow_17_area_drivers.rst``).

@@ -245,3 +245,60 @@ database has the same MD5 sum both times (f962b8853033fcdaf81b33d7d52d67f4). The
 it is unchanged (56.7 ps at worst, 320.7 ps of insertion), the hold-repair cells are 5,827
 (4.10%), ``make clock-window`` gives the same 40.8 ps lag and 31.7 ps lead, and the views and
 hold pages of this final layout were committed with this record's first part.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` at c9c9c0b on the threshold-swap variant
+(make given the first round's results as old files, so it rebuilt nothing) gave SIGNOFF PASS
+with 29 checks passed and wrote ``runs/signoff.csv``::
+
+    figures: bench_transform_cycles=5146 bench_fill_cycles=1350 bench_turnaround_cycles=1535 bench_slack_cycles=200 synth_cells=1.0211e+05 die_area_um2=38818 core_area_um2=37036 cell_area_um2=14322 wire_length_um=6.248e+05 power_mw=61.169 period_ns=1 setup_slack_ns=0.022207 hold_slack_ns=0.004102 timed_endpoints=57197 exceptions=19 excepted_endpoints=511 max_delays_ns=11.1
+    SIGNOFF PASS nukus_uls: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table:: Worst slack of run 26 by mode and corner, sign-off (ps)
+   :header-rows: 1
+
+   * - Check
+     - func SS
+     - func TT
+     - func FF
+     - shift SS
+     - shift TT
+     - shift FF
+   * - setup
+     - +22.2
+     - +235.2
+     - +267.1
+     - +4,268.6
+     - +4,396.2
+     - +4,466.5
+   * - hold
+     - +17.5
+     - +12.0
+     - +5.2
+     - +13.9
+     - +6.8
+     - +4.1
+
+The worst setup path runs inside the LDPC encoder (``u_ldpc.out_state[1]`` to
+``u_ldpc.fetch[55]``). The worst hold paths run from ``u_mapper.pilot_pos[0][5]`` into a scan
+input in the NCO (functional mode) and from the input ``mac_tdata[35]`` into
+``u_mac_if.in_data[35]`` (shift mode). The twiddle SRAM path that failed before the swaps is no
+longer the worst at FF.
+
+Every own check beside that run passed:
+
+::
+
+    FLOORPLAN CHECK PASS
+    TREE_REPORT PASS: worst insertion 320.7 ps (limit 350), worst skew 56.7 ps (limit 80), 15 clock reports
+    HOLD_TABLE PASS: 5827 hold-repair cells, 586.7 um2, 4.10% of 14322.3 um2 of standard cells (limit 10%)
+    CHECK_VIEWS PASS: lef, sdc, liberty of build/flow/views/run12 agree with /work/rel25/build/flow/results/asap7/nukus_uls/run12_vt/6_final.odb
+    OUTPUT_LOADS PASS: 6 logs
+    PROVE_PRODUCTS PASS: 39 registers, 755 bits, 632 cut points, 16 product register bits absent from the netlist and not proved, 102 s
+    PROVE_UNDECIDED PASS: 38 registers, 576 of 576 undecided bits, 759 cut points and 350 undefined RTL bits, 34 lockup latches only in the netlist accepted, 175 s
+
+The scan chains (16 of 868 to 869 flops), scan shift, SLVT share (6.6%), four-state, readout
+latency (7 cycles) and transform slack (2,116 cycles) passed too. The floorplan check reads
+52.38% utilization.

@@ -281,10 +281,10 @@ not run before routing. Cell area includes the SRAMs.
      - not measured
      - Flow run 25: the layout of the repaired RTL
    * - 26
-     - run 25's build from its first ECO round on, at 910bd84 (clock balance of the second round); views at 4bdc3bd; own tree report passes (clk_core skew 47.4 ps at SS, clk_scan 56.7 ps at worst)
-     - SIGNOFF_SETUP
+     - run 25's build from its first ECO round on, at 910bd84 (clock balance of the second round), then the threshold swaps of f9df31b (variant run12_vt); views at 4bdc3bd; sign-off PASS with 29 checks at c9c9c0b; every own check passes (clk_core skew 47.6 ps at worst, clk_scan 56.7 ps)
+     - +22.2 (sign-off)
      - 0
-     - SIGNOFF_HOLD
+     - +4.1 (sign-off)
      - 0 (global routing)
      - 0 (router, 60 minutes for each round, 38.9 and 38.8 GB)
      - 19,399 (flow report, 52%)
