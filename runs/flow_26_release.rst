@@ -302,3 +302,20 @@ Every own check beside that run passed:
 The scan chains (16 of 868 to 869 flops), scan shift, SLVT share (6.6%), four-state, readout
 latency (7 cycles) and transform slack (2,116 cycles) passed too. The floorplan check reads
 52.38% utilization.
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`` on the same build at 420a183 (the
+record committed) rebuilt nothing and gave SIGNOFF PASS with the release bars, 30 checks passed,
+``record`` compared equal (19 of 19) and ``rebuilt`` 13 of 13::
+
+    SIGNOFF PASS nukus_uls: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its RTL comparison left the same 576 of 42,652 points on random cycles, and the own checks
+beside it gave the same results as above (``make prove-undecided``: 576 of 576 in 184 s).
+420a183 is release 1.3, tagged ``v1.3``.
+
+Not checked
+-----------
+
+No chip-level timing of the block was run. Run 26 was not built from a clean checkout in one
+go: its stages up to the first ECO round are run 25's. Hold at FF is +4.1 ps in sign-off (shift
+mode, from the input ``mac_tdata[35]``), thinner than release 1.2's +8.8 ps.

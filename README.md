@@ -11,7 +11,11 @@ after the trigger ended on air. It is one flat ASAP7 block at 1.0 GHz with 14 SR
 The picture is the routed layout of flow run 26, the layout of the present RTL, after its second
 ECO round (the threshold swaps that follow it change no wire).
 
-## Present state: flow run 26
+## Release 1.3: flow run 26
+
+Release 1.3 is commit 420a183, tagged `v1.3`, and the block is signed off. It holds the RTL
+repairs below and the layout of flow run 26. Commits after it add run records and documents
+only; neither `make` nor sign-off reads them.
 
 The RTL at the head of main repairs seven defects that release 1.2 has (`doc/design_review.rst`,
 rows P-13 to P-19): two-codeword PPDUs took 1,944-bit LDPC codewords where IEEE Std
@@ -44,7 +48,10 @@ results as old files and built the second round, its routing and the swaps (0 ro
 violations, 60 minutes, 38.8 GB). On that build at c9c9c0b, `make signoff
 SIGNOFF_FLAGS=--record` gave **SIGNOFF PASS** with 29 checks passed and wrote
 `runs/signoff.csv`: setup +22.2 ps and hold +4.1 ps at worst, 19 exceptions over 511 endpoints,
-61.2 mW. Every own check passed: the tree report (56.7 ps of skew and 320.7 ps of
+61.2 mW. On the same build at 420a183, the commit with that record, `make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12` rebuilt nothing and gave **SIGNOFF PASS** with the
+release bars and 30 checks passed, `record` compared equal and `rebuilt` 13 of 13. Every own
+check passed in both runs: the tree report (56.7 ps of skew and 320.7 ps of
 insertion at worst), the hold-repair cells at 4.10% of standard-cell area, the floorplan check
 (52.38% utilization), the views and output-load checks, scan, SLVT share, and `make prove-undecided` proved all 576 points that sign-off's RTL comparison left on random cycles. The
 bench figures equal release 1.2's (transform 5,146, fill 1,350 and turnaround 1,535 core cycles;
@@ -133,9 +140,9 @@ clean clone, and that commit became release 1.2.
 
 ## Targets and results
 
-Figures come from flow run 26 (`runs/flow_26_release.rst`): sign-off `make signoff
+Figures come from flow run 26 (`runs/flow_26_release.rst`), release 1.3: sign-off `make signoff
 SIGNOFF_FLAGS=--record` at c9c9c0b, with `make checks` and `make prove-undecided` on the same
-build. Bench figures are the sign-off run's.
+build; the release run at 420a183 gave the same figures. Bench figures are the sign-off run's.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
@@ -160,7 +167,7 @@ build. Bench figures are the sign-off run's.
 | Static IR drop per rail | at most 2% | 0.85% at 61.2 mW (TT) | sign-off `ir` and `power` |
 | RTL comparison | proved or over random cycles | pass, 576 of 42,652 points on random cycles (the Booth products, the IFFT engine's registers and the parser's CRC), all 576 proved by the own `make prove-undecided` (38 registers) | sign-off `rtl`, `scripts/prove_products.py` |
 | Hand-off views | rebuilt equal to the committed ones | pass (13 of 13) | sign-off `rebuilt`, `scripts/check_views.py` |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed (`record` writes) | `signoff run signoff/nukus_uls.toml` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed in the record run and 30 with the release bars (`record` compared equal) | `signoff run signoff/nukus_uls.toml`, `--record` then `--release` |
 
 ## Closed and open
 
@@ -280,7 +287,7 @@ installed and fails on any tool that is missing.
 | `make prove-products` | proves every product register of the synthesized netlist equal to the RTL (`make prove-products-mutant` shows it failing on a changed gate) |
 | `make prove-products-layout` | the same proof on the final layout's netlist with scan enable at 0, part of `make checks` (`make prove-products-layout-mutant` shows it failing on a changed gate) |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the model |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make eco`, `make final` | the flow, stage by stage, into `build/flow/` in the variant `FLOW_VARIANT` (default `run12`); the ECO and everything after it go into `VARIANT_eco`, and the second round on the routed layout (`ECO_ROUNDS=2`, the default; 1 stops after the first) goes into `VARIANT_eco2` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make eco`, `make final` | the flow, stage by stage, into `build/flow/` in the variant `FLOW_VARIANT` (default `run12`); the ECO and everything after it go into `VARIANT_eco`, the second round on the routed layout, with the clock balance ahead of its repair (`ECO_ROUNDS=2`, the default; 1 stops after the first), goes into `VARIANT_eco2`, and the threshold swaps for hold on its routed database into `VARIANT_vt`, the final layout |
 | `make views` | the hand-off views of the final layout into `build/flow/views/VARIANT/` (about 12 minutes at `-j6` on flow run 22's build, most of it in the six wire sessions, each with an output stage session of about 280 s) |
 | `make check-output-loads` | times every output of the six models with 0, 10 and 40 fF added and compares the arrivals with the models and early models, part of `make checks` (about 3 minutes) |
 | `make update-views` | copies the built LEF and Liberty files into `views/`, to be committed with the layout's records, since sign-off compares the committed ones with the rebuilt ones |
