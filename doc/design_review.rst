@@ -199,5 +199,5 @@ was built, rows P-13 to P-19 in release 1.2, and row P-20 in the layout of their
    * - P-20
      - The tree builder balances the clock-gated subtrees against the free tree on placement estimates, and the SRAM clock buffers join the gated subtrees after it. On flow run 25's routed layout the output unit's datapath gate clocked its registers from 252.4 ps and the first IFFT set's SRAMs up to 337.1 ps, while the free tree lay between 266.5 and 305.6 ps: clk_core 84.7 ps of skew at SS and clk_scan 88.7 ps, against 80 ps.
      - serious
-     - The second ECO round starts by moving whole gated and SRAM subtrees on the first round's extraction: later by a BUFx12f in front of the gate, earlier by taking the gate's clock from ahead of its tree buffer, where that narrows the widest spread over all four clocks at both corners (``flow/eco.tcl``, step ``skew``).
-     - ``scripts/tree_report.tcl`` on flow run 26's final layout: clk_core 47.4 ps at SS, clk_scan 56.7 ps at worst (FF), insertion 320.7 ps at worst (fails on flow run 25's layout)
+     - The second ECO round starts by moving whole gated and SRAM subtrees on the first round's extraction: later by a BUFx12f in front of the gate, earlier by taking the gate's clock from ahead of its tree buffer, where that narrows the widest spread over all four clocks at both corners (``flow/eco.tcl``, step ``skew``). The round's routing then left one SRAM write-data path 2.8 ps short of hold at FF; cells on paths under 5 ps of hold take their slower threshold flavour on the routed layout (``flow/eco_vt.tcl``).
+     - ``scripts/tree_report.tcl`` on flow run 26's final layout: clk_core 47.4 ps at SS, clk_scan 56.7 ps at worst (FF), insertion 320.7 ps at worst (fails on flow run 25's layout); sign-off on run 26: hold met at every corner in both modes (+4.1 ps at worst), where the layout before the swaps failed at -2.8 ps
