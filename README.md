@@ -55,7 +55,8 @@ check passed in both runs: the tree report (56.7 ps of skew and 320.7 ps of
 insertion at worst), the hold-repair cells at 4.10% of standard-cell area, the floorplan check
 (52.38% utilization), the views and output-load checks, scan, SLVT share, and `make prove-undecided` proved all 576 points that sign-off's RTL comparison left on random cycles. The
 bench figures equal release 1.2's (transform 5,146, fill 1,350 and turnaround 1,535 core cycles;
-readout 7 cycles; every release exact).
+readout 7 cycles; every release exact). CI (`.ci/run`, empty HOME) passed on d6dbc1b in 18.4
+minutes at its default 10 threads, with nothing else running.
 
 ## Release 1.2
 
