@@ -17,6 +17,13 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(ULS_DONT_USE)"
 
+# Two makes that run stages in one build folder at once write the same logs and results: two
+# finish steps of one variant shared one temporary log, and the one that ended second stopped on
+# "mv: cannot stat .../6_report.tmp.log" after the other had renamed it. Every recipe line that
+# runs stages holds the folder's lock, and a make that finds it taken stops at once (status 75)
+# rather than waiting and running stages that the other make has already begun.
+FLOW_LOCK = mkdir -p $(FLOW_WORK) && flock --nonblock --conflict-exit-code 75 $(FLOW_WORK)/stages.lock
+
 .PHONY: synth floorplan place place-gp cts grt route eco final picture views update-views check-floorplan ci-flow clean-flow FORCE
 
 # Stage inputs
@@ -43,7 +50,7 @@ $(STAMPS)/%.digest: FORCE
 synth: $(RESULTS)/1_synth.odb
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.digest
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(FLOW_LOCK) $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 # Floorplan, macros, taps, grid and scan swap
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -51,7 +58,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 # The floorplan reads the constraints afresh, so that an SDC change needs no new synthesis.
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.digest
 	cp constraints/nukus_uls_flow.sdc $(RESULTS)/1_synth.sdc
-	$(ORFS) do-floorplan
+	$(FLOW_LOCK) $(ORFS) do-floorplan
 
 # Placement
 place: $(RESULTS)/3_place.odb
@@ -59,19 +66,19 @@ place: $(RESULTS)/3_place.odb
 place-gp: $(RESULTS)/3_3_place_gp.odb
 
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.digest
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(FLOW_LOCK) $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(FLOW_LOCK) $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Clock tree with timing repair
 cts: $(RESULTS)/4_cts.odb
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.digest
-	$(ORFS) do-4_1_cts
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	$(FLOW_LOCK) $(ORFS) do-4_1_cts
+	$(FLOW_LOCK) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 	grep -q FLW-0946 $(FLOW_WORK)/logs/asap7/nukus_uls/$(FLOW_VARIANT)/4_2_shift_hold.log
-	$(ORFS) do-4_cts
+	$(FLOW_LOCK) $(ORFS) do-4_cts
 
 # Global routing, then detailed routing only if global routing left no overflow
 grt: $(RESULTS)/5_1_grt.odb
@@ -79,12 +86,12 @@ grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.digest
-	$(ORFS) do-5_1_grt
+	$(FLOW_LOCK) $(ORFS) do-5_1_grt
 	scripts/check_overflow.sh $(FLOW_WORK)/logs/asap7/nukus_uls/$(FLOW_VARIANT)/5_1_grt.log \
 	  || { mv $@ $(RESULTS)/5_1_grt-overflow.odb; exit 1; }
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW_LOCK) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Timing ECO
 # The ECO writes a variant of its own. Its sessions repair both sign-off modes on the
@@ -107,20 +114,20 @@ $(ECO_RESULTS)/5_1_grt.odb: $(RESULTS)/$(ECO_FROM).odb $(STAMPS)/eco.digest
 	rm -f $(ECO_RESULTS)/eco_area.odb $(ECO_RESULTS)/eco_area.swaps
 	for step in $(if $(filter 5_1_grt,$(ECO_FROM)),area area_check) func shift route; do \
 	  ULS_ECO_STEP=$$step ULS_ECO_FROM=$(ECO_FROM) ULS_ECO_RESULTS=$(ECO_RESULTS) \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco_$$step || exit 1; \
+	    $(FLOW_LOCK) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco_$$step || exit 1; \
 	  grep -q FLW-0953 $(LOGS)/7_eco_$$step.log || exit 1; \
 	done
 	cp $(RESULTS)/$(ECO_FROM).sdc $(ECO_RESULTS)/5_1_grt.sdc
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_1_grt.odb
-	$(ORFS_ECO) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW_LOCK) $(ORFS_ECO) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Metal fill, final report and GDS of the patched block
 # The final report's drop analysis is left out. With vectorless activity it put 288 mW on the
 # block and read 26.3% on run 7 at the parser's CRC tree (runs/flow_ir_figure.rst); sign-off's
 # analysis on the workload is the figure that counts.
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
-	$(ORFS_ECO) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-finish do-gds
+	$(FLOW_LOCK) $(ORFS_ECO) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-finish do-gds
 
 # Second ECO round (ECO_ROUNDS=2, the default)
 # Run 9's first round left a 0.48 ps hold miss at FF that only the routed layout's extraction
@@ -142,16 +149,16 @@ $(ECO2_RESULTS)/5_1_grt.odb: $(ECO_RESULTS)/6_final.gds $(STAMPS)/eco.digest
 	for step in skew func shift route; do \
 	  ULS_ECO_STEP=$$step ULS_ECO_FROM=5_route ULS_ECO_RESULTS=$(ECO2_RESULTS) \
 	  ULS_ECO_SPEF=$(abspath $(ECO_RESULTS))/6_final.spef \
-	    $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco_$$step || exit 1; \
+	    $(FLOW_LOCK) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco_$$step || exit 1; \
 	  grep -q FLW-0953 $(ECO_LOGS)/7_eco_$$step.log || exit 1; \
 	done
 	cp $(ECO_RESULTS)/5_route.sdc $(ECO2_RESULTS)/5_1_grt.sdc
 
 $(ECO2_RESULTS)/5_route.odb: $(ECO2_RESULTS)/5_1_grt.odb
-	$(ORFS_ECO2) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW_LOCK) $(ORFS_ECO2) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/5_route.odb
-	$(ORFS_ECO2) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-finish do-gds
+	$(FLOW_LOCK) $(ORFS_ECO2) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-finish do-gds
 
 # Hold by threshold swaps on the routed layout (flow/eco_vt.tcl)
 # The second round's detailed routing can take a few picoseconds of hold from a path that its
@@ -173,13 +180,13 @@ $(VT_RESULTS)/5_route.odb: $(ECO2_RESULTS)/6_final.gds $(STAMPS)/vt.digest
 	for step in func shift; do \
 	  ULS_VT_STEP=$$step ULS_VT_RESULTS=$(abspath $(VT_RESULTS)) ULS_VT_SPEF=$(abspath $(ECO2_RESULTS))/6_final.spef \
 	  ULS_VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) ULS_VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) \
-	    $(ORFS_ECO2) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=8_vt_$$step || exit 1; \
+	    $(FLOW_LOCK) $(ORFS_ECO2) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=8_vt_$$step || exit 1; \
 	  grep -q FLW-0984 $(ECO2_LOGS)/8_vt_$$step.log || exit 1; \
 	done
 	cp $(ECO2_RESULTS)/5_route.sdc $(VT_RESULTS)/5_route.sdc
 
 $(VT_RESULTS)/6_final.gds: $(VT_RESULTS)/5_route.odb
-	$(ORFS_VT) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-finish do-gds
+	$(FLOW_LOCK) $(ORFS_VT) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-finish do-gds
 
 # The final layout is the threshold swaps' after two rounds, and the first round's after one.
 FINAL_VARIANT := $(if $(filter 2,$(ECO_ROUNDS)),$(VT_VARIANT),$(ECO_VARIANT))

@@ -11,11 +11,19 @@ after the trigger ended on air. It is one flat ASAP7 block at 1.0 GHz with 14 SR
 The picture is the routed layout of flow run 26, the layout of the present RTL, after its second
 ECO round (the threshold swaps that follow it change no wire).
 
+## Status: not signed off
+
+The block is **not signed off**. The requirements (Verification and sign-off) define sign-off as
+one run of `make signoff` that rebuilds every level from a clean checkout to GDS, ECOs included,
+and gives SIGNOFF PASS with every own check passing. No such run has built the present flow (the
+clock balance of the second ECO round and the threshold swaps). Flow run 26, below, built only
+the second ECO round and what follows it on run 25's build folder, so its SIGNOFF PASS does not
+stand for sign-off.
+
 ## Release 1.3: flow run 26
 
-Release 1.3 is commit 420a183, tagged `v1.3`, and the block is signed off. It holds the RTL
-repairs below and the layout of flow run 26. Commits after it add run records and documents
-only; neither `make` nor sign-off reads them.
+Release 1.3 is commit 420a183, tagged `v1.3`. It holds the RTL repairs below and the layout of
+flow run 26.
 
 The RTL at the head of main repairs seven defects that release 1.2 has (`doc/design_review.rst`,
 rows P-13 to P-19): two-codeword PPDUs took 1,944-bit LDPC codewords where IEEE Std
