@@ -4,28 +4,17 @@ Integration notes
 Nukus-ULS reaches the chip as one hard block, ``nukus_uls``, with a die of 276.48 x 140.40 um.
 It takes trigger frames from the MAC on its west edge, is set up over AXI4-Lite from its north
 edge, and sends I/Q samples to the RF front end from its east edge. Scan enters and leaves on the
-south edge. This page describes release 1.2 (commit 0da5901, tag ``v1.2``), whose layout is
-release 1.1's (commit b31e2a6, tag ``v1.1``), built byte for byte by flow runs 17 to 23. Its
-figures come from flow run 17 and its sign-off run unless a sentence names another run, and they
-change with every run. Run 17's final layout is its second ECO round (run12_eco2), built with the
-flow at commit 7389cdb on the first ECO round of flow run 15, and its views were written with the
-generator and constraints at commit a4bbabc. Flow run 18, a clean build of commit e6fcb3f,
-built the same final database and views byte for byte and signed them off, so run 17's figures
-are run 18's. Since release 1.1 the committed Liberty models have output tables timed with the block's wire,
-written from the final database of flow run 22 (a clean build with the same sign-off figures)
-with the generator at commit d007f5e, and flow run 23, the release run of release 1.2, rebuilt
-them byte for byte. Their clock-to-output delays at each port's own load and
-their input and clock arcs are those of release 1.1's models; the output transitions now give
-the slew at the pin, and section Timing views says how the output tables differ. Release 1.0 (flow run 13, tag ``v1.0``) has its own models, whose port figures
-differ from these by up to a few percent (for example 1.8435 against
-1.7386 fF on ``cfg_arvalid``).
+south edge. This page describes the delivered block, which is the layout of flow run 26 (its
+final variant ``run12_vt``, the threshold swaps after the second ECO round). Every figure on the
+page is that layout's, from its sign-off and from our own checks on it, and the committed
+hand-off views were written from it (Hand-off views).
 
 Pins
 ----
 
 The pin regions are fixed by the pin placement script. Where each pin lands inside its region
-follows from placement, and the LEF abstract of each run gives it. Pins are minimum-width shapes
-at the die edge, on M4 on the west and east edges and on M5 on the north and south edges.
+follows from placement, and the LEF abstract gives it. Pins are minimum-width shapes at the die
+edge, on M4 on the west and east edges and on M5 on the north and south edges.
 
 .. list-table::
    :header-rows: 1
@@ -152,21 +141,20 @@ at most 40.8 ps after clk_core (hold at FF, from the twiddle window's read data 
 data register) and at most 31.7 ps before it (hold at FF, from TX_LATENCY bit 2 into the
 sequencer's release offset register). A chip tree aimed in phase has about 30 ps either way. The
 setup paths between the two clocks have at least 175 ps, because the sequencer adds its own copy
-of SIFS_SAMPLES and no longer adds the register's output into the release sum. These margins are
+of SIFS_SAMPLES and does not add the register's output into the release sum. These margins are
 what is left after the block's own uncertainties. ``make clock-window`` measures them on the
 final database with its extraction and the delivered functional SDC of each corner, one session a
 corner, taking the worst slack over every path between the two clocks, scan inputs included. The
-figures are flow run 26's. The two pins sit side by side on the north edge, so that a balanced
-pair of chip trees can end there.
+two pins sit side by side on the north edge, so that a balanced pair of chip trees can end there.
 
 Clock insertion
 ---------------
 
 The chip balances its trees against the insertion from each clock pin to the block's registers.
 The block adds buffers at the roots of its three small trees so that all four match clk_core,
-because clk_scan drives every tree in the shift mode. In flow run 26 the latest clk_cfg register
-is clocked 2.2 ps before the latest clk_core register at SS, and the latest clk_mac register
-6.7 ps after it. In the shift mode clk_scan drives all four trees and reads 54.1 ps of skew and
+because clk_scan drives every tree in the shift mode. The latest clk_cfg register is clocked
+2.2 ps before the latest clk_core register at SS, and the latest clk_mac register 6.7 ps after
+it. In the shift mode clk_scan drives all four trees and reads 54.1 ps of skew and
 320.7 ps of insertion at SS and 56.7 ps of skew at FF, within the 80 ps and 350 ps targets.
 
 .. list-table:: Insertion from the clock pin, earliest to latest (mean), ps
@@ -198,13 +186,13 @@ is clocked 2.2 ps before the latest clk_core register at SS, and the latest clk_
      - 165.7 to 222.5 (167.4)
 
 Earliest and latest are late arrivals, with the 5% derate, at every register and SRAM clock
-pin, from ``scripts/tree_report.tcl`` on the final database of flow run 26 with its extraction.
+pin, from ``scripts/tree_report.tcl`` on the final database with its extraction.
 The mean is sign-off's, midway between the early and late arrival and averaged over the clock's
 registers, which is why it can lie below the earliest late arrival. Every port budget counts
 from that mean. In the functional mode the port registers of each clock lie within 13.2 ps of
 it at every corner, and in the shift mode within 32.1 ps of clk_scan's mean (sign-off clock
-check, flow run 26). The Liberty views carry the block's trees as minimum and maximum clock tree path arcs on
-each clock pin.
+check). The Liberty views carry the block's trees as minimum and maximum clock tree path arcs
+on each clock pin.
 
 Port budgets
 ------------
@@ -324,9 +312,9 @@ four pins at the same instant. The block's constraints treat scan_en and scan_mo
 in each mode and time no change of either, so the test controller should switch them only while
 the clocks are stopped.
 
-Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, 864 or 865 flops each in flow run 17,
-with a lockup latch at every change of clock tree. The scan flop (SDFHx1) has only an inverted
-output, so the data inverts at every flop of a chain.
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, 868 or 869 flops each, with a lockup
+latch at every change of clock tree. The scan flop (SDFHx1) has only an inverted output, so the
+data inverts at every flop of a chain.
 
 Power and IR drop
 -----------------
@@ -343,20 +331,19 @@ analysis fed every strap as an ideal source along its whole length, so the chip 
 every strap of both nets, often enough along it that the drop on the strap stays within the
 chip's share.
 
-In flow run 17 the block used 0.84943% on VDD (5.95 mV), at an IFFT symbol bank, and 0.82329%
-on VSS (5.76 mV), at the descriptor SRAM, at TT and at the power below. Both are within the
-block's share.
+The block uses 0.84943% on VDD (5.95 mV), at an IFFT symbol bank, and 0.82329% on VSS
+(5.76 mV), at the descriptor SRAM, at TT and at the power below. Both are within the block's
+share.
 
-Sign-off's power check read 60.90 mW at TT in the functional mode on flow run 17. The activity
-comes from the testbench's ``workload`` run (Verification, section Runs), an EHT TB PPDU on
-RU996 at EHT-MCS 13 with four data symbols, simulated on the final netlist without cell delays,
-so glitch power is left out. The run lasts 136.2 us. It loads the twiddle table and the
-descriptor programs, takes one trigger and sends one response, which fills 105.6 us of the run.
-The figure is the average over that run. Even if all of the run's 8,292 nJ fell in the
-response, the response would average 78.5 mW, so that bounds the power while symbols are being
-sent.
+Sign-off's power check reads 61.17 mW at TT in the functional mode. The activity comes from the
+testbench's ``workload`` run (Verification, section Runs), an EHT TB PPDU on RU996 at EHT-MCS 13
+with four data symbols, simulated on the final netlist without cell delays, so glitch power is
+left out. The run lasts 136.2 us. It loads the twiddle table and the descriptor programs, takes
+one trigger and sends one response, which fills 105.6 us of the run. The figure is the average
+over that run. Even if all of the run's 8,329 nJ fell in the response, the response would
+average 78.9 mW, so that bounds the power while symbols are being sent.
 
-.. list-table:: Power on the workload, TT, flow run 17
+.. list-table:: Power on the workload, TT
    :header-rows: 1
 
    * - Part
@@ -364,13 +351,13 @@ sent.
    * - SRAMs (estimate)
      - 32.7
    * - registers
-     - 15.3
+     - 15.4
    * - clock network
-     - 11.1
+     - 11.3
    * - other logic
      - 1.7
    * - total, with 2.0 mW of leakage
-     - 60.90
+     - 61.17
 
 Sign-off adds the specification's estimates (1.5 mW for each 256x32 and 2.5 mW for the 128x64)
 to what the SRAMs' typical view gives, which makes 22.0 mW of the SRAMs' 32.7 mW.
@@ -378,8 +365,8 @@ to what the SRAMs' typical view gives, which makes 22.0 mW of the SRAMs' 32.7 mW
 Timing views
 ------------
 
-``make views`` writes the hand-off views of a run. For chip-level timing the block is the cell
-``nukus_uls`` in two models for each mode and corner, read at that corner. The model
+``make views`` writes the hand-off views of the final layout. For chip-level timing the block is
+the cell ``nukus_uls`` in two models for each mode and corner, read at that corner. The model
 (``nukus_uls_func_FF.lib`` for the functional mode at FF, and likewise for the other five)
 carries the latest delay from each clock pin and reset to each output and is read as the
 ``-max`` library. The early model (``nukus_uls_func_FF_early.lib`` and so on) carries the
@@ -394,14 +381,14 @@ example:
    read_liberty -corner FF -min nukus_uls_func_FF_early.lib
 
 Read alone, the model serves both checks, and hold on a path that starts at a block output is
-then optimistic by the spread between the latest and the earliest path to that output, up to
-78.7 ps at FF (``cfg_awready``). The Hand-off views page (section Early models) gives the spread
-of each interface and how exact the early tables are.
+then optimistic by the spread between the latest and the earliest path to that output. The
+Hand-off views page (section Early models) gives the spread of each interface and how exact the
+early tables are.
 
 As an example we timed a chip flop (DFFHQNx1_ASAP7_75t_R) that captures ``cfg_awready`` on
-clk_cfg, with the block's views of flow run 17 (run12_eco2) in the functional mode at FF, no
-wire between the two and no chip tree. The arrival at the flop's D pin and the flop's hold slack
-in OpenSTA were:
+clk_cfg, with the committed views in the functional mode at FF, no wire between the two and no
+chip tree. The flop's clock and the block's clk_cfg pin share one chip port with no input
+transition. The arrival at the flop's D pin and the flop's hold slack in OpenSTA were:
 
 .. list-table:: Hold from ``cfg_awready`` into a chip flop at FF (ps)
    :header-rows: 1
@@ -412,27 +399,28 @@ in OpenSTA were:
      - Hold slack
    * - model alone
      - ideal
-     - 151.25
-     - 142.67
+     - 90.24
+     - 81.60
    * - model as ``-max``, early model as ``-min``
      - ideal
-     - 72.52
-     - 63.93
+     - 67.93
+     - 59.29
    * - model alone
      - propagated
-     - 312.27
-     - 303.68
+     - 251.86
+     - 243.22
    * - model as ``-max``, early model as ``-min``
      - propagated
-     - 233.53
-     - 224.95
+     - 229.55
+     - 220.91
 
-The setup arrival (312.23 ps propagated) is the same in both readings. With ideal clocks
-OpenSTA takes the block's registers to be clocked at the ideal edge, so it subtracts the clock
-tree arc of the clock pin (the earliest insertion, 161.0 ps, for hold, and the latest, 171.8 ps,
-for setup) from the clock-to-output delay. With propagated clocks the chip's tree must deliver
-the pin early by the block's insertion (section Clock insertion), which this example leaves out,
-so its slacks are large.
+The early model takes 22.3 ps off the hold arrival here. The setup arrival (257.26 ps
+propagated) is the same in both readings. With ideal clocks OpenSTA takes the block's registers
+to be clocked at the ideal edge, so it subtracts the clock tree arc of the clock pin from the
+clock-to-output delay, the earliest insertion for hold and the latest for setup (Hand-off views,
+section Timing models). With propagated clocks the chip's tree must deliver the pin early by the
+block's insertion (section Clock insertion), which this example leaves out, so its slacks are
+large.
 
 ``nukus_uls.lef`` is the abstract for place and route and ``nukus_uls.gds`` the layout. The
 models were written from each mode's SDC with propagated clocks, no source latency and no
@@ -440,23 +428,16 @@ driving cell, and they hold the port arcs and the block's own trees. They hold n
 so the block's own setup and hold, the paths between clk_cfg and clk_core among them, do not
 show in them.
 
-For a flat check at the chip level, ``nukus_uls.v`` is read with ``nukus_uls_SS.spef`` (or
-``_TT``, ``_FF``, which are the same extraction because the kit has one set of rules) and the
-block's own ``nukus_uls_func.sdc`` or ``nukus_uls_shift.sdc``.
+For a flat check at the chip level, ``nukus_uls.v`` is read with ``nukus_uls.spef`` and the
+delivered SDC of the mode and corner (Hand-off views, section Timing the block).
 
 The models' output tables are timed with the block's wire between the driving buffer and the
-pin, from each port's own load (its ``capacitance``) up: the delay tables hold the latest arrival
-and the transition tables the slew at the pin, and the early models' delay tables the earliest
-arrival, each timed with the SPEF read again at that load (Hand-off views page, section Output
-tables). Timed flat with the SPEF, all 117 outputs of the func and the shift models at SS, TT
-and FF arrived within 0.2 ps of both models with 0, 10 and 40 fF added. The tables follow the
-block's delay calculation at loads 0.01 fF apart (0.08 fF on the two outputs driven by
-BUFx16f), and between two such loads they read a straight line
-across any step of the calculation (run record *Output tables from a session of the output
-stages*). Release 1.1's models, at tag ``v1.1``, have lumped output tables that
-read setup from block outputs up to 48.9 ps optimistic with 40 fF; with those, check setup and
-output transition flat. In OpenSTA, read the SPEF again after any change of the load on a block
-output, since the reduced model of the first timing is kept otherwise.
+pin, from each port's own load (its ``capacitance``) up. The delay tables hold the latest
+arrival, the transition tables the slew at the pin, and the early models' delay tables the
+earliest arrival. The Hand-off views page (sections Output tables and Early models) gives how
+closely they follow flat timing and where they do not. In OpenSTA, read the SPEF again after any
+change of the load on a block output, since the reduced model of the first timing is kept
+otherwise.
 
 Typical-only SRAM model
 -----------------------
@@ -466,7 +447,7 @@ as well, with a 10% derate on the SRAM delays in its SDCs instead of the cells' 
 figures rest on it and are estimates:
 
 * setup and hold of every path into and out of the 14 SRAMs at SS and FF, inside the block,
-* the SRAMs' 32.7 mW of the block's power, and
+* the SRAMs' share of the block's power (section Power and IR drop), and
 * both drop figures, whose worst points lie at SRAMs.
 
 The port arcs of the Liberty views pass no SRAM, because every port has a flop at the boundary.
@@ -475,13 +456,15 @@ The clock insertion figures count the SRAM clock pins, but only as loads of the 
 Sign-off and open items
 -----------------------
 
-Flow run 26's final layout (variant ``run12_vt``) gave SIGNOFF PASS with 29 checks passed and
-none failed in the record run at commit c9c9c0b, and every own check of the layout passed. The
-antenna check judged nothing, because the kit has no antenna rules, and three checks (frozen,
-levels and faults) had nothing to judge on this flat block. The results that reach the chip are
-these:
+Sign-off of the delivered layout with the release bars gave SIGNOFF PASS with 30 checks passed
+and none failed, and every own check of the layout passed beside it. The antenna check judged
+nothing, because the kit has no antenna rules, and three checks (frozen, levels and faults) had
+nothing to judge on this flat block. The build that was signed off took its stages up to the
+first ECO round from an earlier build rather than from a clean checkout, so the result does not
+yet count as the project's sign-off, which needs one ``make signoff`` that builds everything from
+a clean checkout. The results that reach the chip are these:
 
-.. list-table:: Sign-off of flow run 26
+.. list-table:: Sign-off
    :header-rows: 1
    :widths: 22 78
 
@@ -492,12 +475,12 @@ these:
        +4,268.6 ps at SS in the shift mode. Hold +17.5, +12.0 and +5.2 ps at SS, TT and FF in
        the functional mode, and +13.9, +6.8 and +4.1 ps in the shift mode.
    * - Clocks
-     - Port registers within 13.2 ps of their clock's mean in the functional mode and 32.1 ps in
-       the shift mode. Clock slew at most 50.9 ps at TT (limit 60 ps).
+     - Port registers near their clock's mean (section Clock insertion). Clock slew at most
+       50.9 ps at TT (limit 60 ps).
    * - Slew and load
      - Worst slew 298.6 ps at SS (limit 320 ps), worst load 14.59 fF (limit 23.04 fF).
    * - Static IR drop
-     - 0.85% on VDD and 0.82% on VSS (limit 2%), at 61.2 mW.
+     - Within the block's 2% on each rail (section Power and IR drop).
    * - DRC
      - No violation in the windows checked.
    * - LVS
@@ -513,24 +496,22 @@ these:
 Some of these results are less than a full check:
 
 * The DRC deck ran on 84 of the die's 420 windows, so the other 336 were not checked. It also
-  leaves 59,577 markers unjudged, in 18 rules that the kit's stock blocks break too.
+  leaves 59,305 markers unjudged, in 17 rules that the kit's stock blocks break too.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and
   extracted no device, and it took the SRAMs as black boxes with their LEF pins.
 * Sign-off's comparison of the final netlist with the RTL is not a full proof. 576 of its 42,652
   compare points rest on the random runs above, and gate-level simulation covers them on the
-  testbench's runs. The project's own ``make prove-undecided`` proved all 576 (38 registers) equal to the
-  RTL on flow run 26's netlist in the functional mode, each with the registers around it as cut
-  points paired by name. The final netlist
-  is proved equal to the synthesized one at every compare point. Both comparisons hold scan_en
-  low and leave out the 16 scan outputs, which the scan shift simulation covers.
-* The margins are small. Setup at SS is +22.2 ps, inside the LDPC encoder
-  (``u_ldpc.out_state[1]`` to ``u_ldpc.fetch[55]``). Hold is +5.2 ps at FF in the functional
-  mode, from ``u_mapper.pilot_pos[0][5]`` into the scan input of
-  ``u_output.u_nco.sin_high_4[0]``, and +4.1 ps at FF in the shift mode, from the input
-  ``mac_tdata[35]`` into ``u_mac_if.in_data[35]``. Four cells carry a slower threshold flavour
-  than the repair gave them, to mend hold on the routed layout (floorplan page, section Threshold
-  swaps for hold). The views hold no internal path, so only a flat check at the chip sees the
-  internal paths again.
+  testbench's runs. The project's own ``make prove-undecided`` proved all 576 (38 registers)
+  equal to the RTL on the final netlist in the functional mode, each with the registers around
+  it as cut points paired by name. The final netlist is proved equal to the synthesized one at
+  every compare point. Both comparisons hold scan_en low and leave out the 16 scan outputs,
+  which the scan shift simulation covers.
+* The margins are small. The worst setup path at SS runs inside the LDPC encoder
+  (``u_ldpc.out_state[1]`` to ``u_ldpc.fetch[55]``). The worst hold path at FF runs from
+  ``u_mapper.pilot_pos[0][5]`` into the scan input of ``u_output.u_nco.sin_high_4[0]`` in the
+  functional mode, and from the input ``mac_tdata[35]`` into ``u_mac_if.in_data[35]`` in the
+  shift mode. Four cells carry a slower threshold flavour than the repair gave them, to mend
+  hold on the routed layout (floorplan page, section Threshold swaps for hold). The views hold no
+  internal path, so only a flat check at the chip sees the internal paths again.
 
-The project's own checks of the layout all pass on flow run 26, the floorplan check's
-utilization among them (52.38% against 52% within one point).
+The floorplan check reads 52.38% utilization, against 52% within one point.

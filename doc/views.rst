@@ -4,23 +4,15 @@ Hand-off views
 Nukus-ULS goes to the chip as one hard block, ``nukus_uls``, 276.48 x 140.40 um. The chip places
 it from its LEF abstract, times it from its Liberty models and merges its GDS. For timing of the
 block alone, or flat timing of the chip, the final netlist, its SPEF and an SDC for each mode and
-corner come with it. ``make views`` writes all of them from the final database of the last
-ECO round. The abstract, the models and the early models are also committed in ``views/``, and
-sign-off compares them with the ones that ``make views`` builds again (check ``rebuilt``).
+corner come with it. ``make views`` writes all of them from the final layout, which is the
+threshold swaps' variant after the second ECO round. The abstract, the models and the early
+models are also committed in ``views/``, and sign-off compares them with the ones that
+``make views`` builds again (check ``rebuilt``).
 
-The committed views were written from the final database of flow run 22 (second ECO round
-run12_eco2), a clean build of commit ddce69c whose database equals flow runs 20 and 21 by MD5 sum,
-with the generator at commit d007f5e. That generator times the models' output tables with the
-block's wire, at 9,073 loads a port in a session of the output stages alone (section Output
-tables); the abstract's body and the SDCs are those that every run since flow run 17 built, and
-only their header lines name the new commit. These are release 1.2's views (commit 0da5901, tag
-``v1.2``), which flow run 23 rebuilt byte for byte from a clean clone. Release 1.1's views (flow run 17's, generator at
-a4bbabc, with lumped output tables) are at tag ``v1.1``, and release 1.0's at ``v1.0``. The
-figures on this page are flow run 17's, read from its views, the logs of its view sessions and
-its sign-off, or measured again on its final database, unless a sentence names another run or
-the present views; figures of the models away from each port's own load and of the early models
-are those of the present views (run record *Output tables from a session of the output
-stages*). The models describe the port paths only, and the chip relies on the
+The committed views were written from the delivered block, the final layout of flow run 26
+(``run12_vt``). Every figure on this page is of these views and that layout: read from the
+views, from the logs of the sessions that wrote them and of the checks run on them, or measured
+again on the same database. The models describe the port paths only, and the chip relies on the
 block's sign-off for the paths inside.
 
 Views
@@ -52,55 +44,29 @@ Views
        delays, read as the ``-min`` library (committed)
 
 Every committed view starts with a line that names its generator (``flow/views.tcl`` through
-``make views``), the flow run and the commit of the generator and constraints. A view that is
-rebuilt from the same database and the same commit is equal to the committed one, byte for byte.
-Flow run 17's views name run12 and commit a4bbabc, the last change to the generator and the
-constraints.
+``make views``), the flow variant and the commit of the generator and constraints. The committed
+views name run12 and commit 4bdc3bd. A view that is rebuilt from the same database and the same
+commit is equal to the committed one, byte for byte.
 
-``make views`` reads the layout from ``VIEW_SOURCE``, which is the result folder of the last ECO
-round unless given (``run12_eco2`` for ``FLOW_VARIANT=run12``). It never starts a flow step. For
-flow run 17, for example:
+``make views`` reads the layout from ``VIEW_SOURCE``, which is the result folder of the final
+layout unless given (``run12_vt`` for ``FLOW_VARIANT=run12``). It never starts a flow step:
 
 .. code-block:: sh
 
    make -j4 views FLOW_VARIANT=run12
 
-Each session uses one thread (``VIEW_THREADS``) and about 1.6 GB, the peak of a model session
-of our own on flow run 17's database (41 s, 1.56 GB). Each model is written in two sessions, the
-writer's and the wire session that times its output tables again (about 8 minutes, of which
-about 280 s in its output stage session), and each early model follows in a session of about
-45 s. ``make signoff`` builds the views six sessions at a time (``VIEW_JOBS``). ``make -j6
-views`` on flow run 22's database took 12 minutes, the layout view's extraction included.
+Each session uses one thread (``VIEW_THREADS``) and about 1.6 GB. A scratch model session at SS
+on the final database took 51 s and peaked at 1.57 GB. Each model is written in two sessions,
+the writer's and the wire session that times its output tables again (about 12 minutes together,
+of which 356 to 374 s in the output stage session), and each early model follows in a session of
+about 45 s. ``make signoff`` builds the views six sessions at a time (``VIEW_JOBS``). ``make -j6
+views`` took about 15 minutes beside other jobs, the layout view's extraction included.
 
 Abstract
 --------
 
-Signal pins lie on the edge of their interface, on the layer that runs to that edge.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 10 58 20
-
-   * - Edge
-     - Layer
-     - Ports
-     - Pins
-   * - west
-     - M4
-     - ``mac_*``, ``clk_mac``, ``rst_mac_n``
-     - 111
-   * - north
-     - M5
-     - ``cfg_*``, ``clk_core``, ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``
-     - 111
-   * - east
-     - M4
-     - ``tx_*``, ``clk_tx``, ``rst_tx_n``
-     - 59
-   * - south
-     - M5
-     - ``scan_*``
-     - 34
+Signal pins lie on the edge of their interface, on the layer that runs to that edge (Integration
+notes, section Pins).
 
 The block routes signals on M1 to M7, so those layers are blocked over the whole die. M8 and M9
 hold only the grid, and every shape there is a pin of its net. VDD and VSS each have 31 straps
@@ -119,9 +85,10 @@ Timing models
 Each model is written by ``write_timing_model`` in a session that holds one corner's libraries,
 the block's SPEF and the delivered SDC of that mode and corner without its ``set_driving_cell``.
 With several corners loaded, the fast model would take the slow clock-to-output. With the
-driver, its delay would enter every arc of the clock pins (up to 14.8 ps on clk_core at SS on
-flow run 17) and hold at the chip would look better than it is. The writer also sets port loads
-and derates aside, so the models carry no OCV margin and no load of the chip's.
+driver, its delay would enter every arc of the clock pins and hold at the chip would look better
+than it is. A functional model at SS written with the driver in a scratch session had clock tree
+arcs 4.4 to 24.7 ps above the delivered model's, the most on clk_core. The writer also sets port
+loads and derates aside, so the models carry no OCV margin and no load of the chip's.
 
 Each functional model holds, for every clock pin, the earliest and latest insertion of that
 clock at the block's registers and SRAMs (``min_clock_tree_path`` and ``max_clock_tree_path``).
@@ -129,7 +96,7 @@ Setup and hold at an input and the clock-to-output delay at an output count from
 so they include the insertion. The reset inputs also have combinational arcs to the ready and
 valid outputs that drop with them.
 
-.. list-table:: Insertion in the functional models of flow run 17, second ECO round run12_eco2, flow at commit 7389cdb, generator and constraints at a4bbabc, rising edge (ps)
+.. list-table:: Insertion in the functional models, rising edge (ps)
    :header-rows: 1
 
    * - Corner
@@ -138,23 +105,26 @@ valid outputs that drop with them.
      - clk_mac
      - clk_tx
    * - SS
-     - 221.9 to 299.4
+     - 214.7 to 274.3
      - 275.1 to 292.1
-     - 258.0 to 274.1
-     - 247.0 to 270.6
+     - 283.5 to 300.7
+     - 271.5 to 287.6
    * - TT
-     - 169.3 to 233.8
-     - 203.1 to 216.2
-     - 191.2 to 203.3
-     - 182.5 to 202.6
+     - 164.2 to 217.1
+     - 203.5 to 216.5
+     - 210.0 to 222.8
+     - 202.4 to 214.3
    * - FF
-     - 140.0 to 198.0
-     - 161.0 to 171.8
-     - 152.2 to 162.0
-     - 145.4 to 164.1
+     - 134.9 to 187.8
+     - 161.6 to 172.3
+     - 166.9 to 177.2
+     - 162.5 to 172.3
+
+These arrivals carry no derate, so they lie below the derated late arrivals of the integration
+notes (section Clock insertion).
 
 The shift models have clk_scan on all four clock pins. Because it is one clock, the writer gives
-every pin the insertion over all four trees (140.0 to 198.0 ps at FF, which is clk_core's range)
+every pin the insertion over all four trees (134.9 to 187.8 ps at FF, which is clk_core's range)
 and the same arcs to every port. The model is true when the tester's clock reaches the four pins
 from one point with equal delay, as the integration notes require.
 
@@ -162,13 +132,12 @@ Output tables
 ~~~~~~~~~~~~~
 
 ``write_timing_model`` times each output at the port's own load, the capacitance of the wire
-between the driving buffer and the pin (the pin's ``capacitance``, 23.01 fF on ``scan_out[13]``),
-and fills the rest of each delay and transition table from the buffer's own tables at a lumped
-load. That leaves out the wire's resistance (2.5 kOhm on ``scan_out[13]``), so on release 1.1's
-models a chip load of 10 fF behind the pin arrived up to 12.3 ps later than the model and one
-of 40 fF up to 48.9 ps later (``scan_out[13]`` at FF), and the transition tables gave the
-buffer's output slew, not the slower slew at the pin (63.8 against 129.6 ps on
-``scan_out[13]`` at its own load at FF).
+between the driving buffer and the pin (the pin's ``capacitance``, 19.58 fF on
+``scan_out[13]``), and fills the rest of each delay and transition table from the buffer's own
+tables at a lumped load. That leaves out the wire's resistance (2.1 kOhm on ``scan_out[13]``),
+so with a load at the chip behind the pin such a table reads the arrival early, and its
+transitions give the buffer's output slew, not the slower slew at the pin. The run record
+*Output tables with the block's wire* measured the difference.
 
 A second session of ``make views`` (the wire session) therefore times every entry of each
 output's tables again on the final database with its SPEF. Under the model's conditions (no
@@ -181,48 +150,68 @@ load of that time in it, and would otherwise time a new load without the wire.
 
 Each table starts at the port's own load, below which no load at the chip can reach: the chip's
 timing adds the pin's ``capacitance`` to the load it sees on the net, so the table is read at the
-own load plus the chip's load. OpenSTA does so: with a chip netlist around the model and no
-load on the net, it read ``scan_out[15]`` and ``scan_out[14]`` at their first entries, and
-reported the pin's 15.746 fF in the net's total. From there the first loads step up as the
-writer's index steps from its first load, with two more loads in each of the writer's steps, 19
-loads in all (own load plus 0 to 90.72 fF for 115 outputs, and plus 0 to 725.76 fF for the two
-driven by BUFx16f). The delay calculation (``dmp_ceff_elmore``) is not smooth in the load: the
-arrivals step by up to about 7 ps where the calculator changes the effective load that it drives
-behind the wire (2.4 ps between 42 and 43 fF added on ``cfg_bresp[0]`` at SS), some steps come
-back within 0.2 fF, and single loads lie far off their neighbours (8.1 ps on ``scan_out[11]`` at
-TT at 29.15 fF added alone). Every output is driven by one buffer with nothing else on its net,
-and only the buffer's delay and the wire depend on the load, so the session writes a netlist of
-the output stages alone (each buffer with its input as a port, the port's net and the port),
-gives each buffer input its earliest and latest slews from the block, and times every port in a
-second session (``flow/views_stage.tcl``) at 9,073 loads evenly spaced from its own load to the
-end of its tables: 0.01 fF apart on 90.72 fF, 0.08 fF on the two BUFx16f outputs. That session
-must give the block's arrivals within 0.002 ps and its slews within 0.01 ps at the 19 loads that
-the block timed (FLW-0988; 0.0004 and 0.0013 ps on flow run 22's database at SS). The
-calculation can also part between the two sessions at one load alone: on ``scan_out[14]`` at TT
-on flow run 24's database both sessions built the same pi model from the same input slews to full
-precision at 725.76003 fF added, yet their rising slews lay 0.025 ps apart there and agreed again
-0.00004 fF higher. So the stage session also times each of the 19 loads 0.0001 fF below and
-above, and a load where the two sessions disagree passes when those two figures bracket the
-block's within the same agreement and the disagreement is at most a tenth of the table's
-tolerance (0.02 ps on a delay, 0.1 ps on a transition). A stage session that models the stage
-otherwise misses the block on both sides and stops: with every stage input slew raised by 0.1%
-in a scratch copy of the generator, the session stopped on TT of flow run 24's database (run
-record *Output tables from a session of the output stages*). The table keeps the stage session's figure at such a load. Each table
-takes the 19 loads and then, wherever a delay lies more than 0.2 ps (a transition 1.0 ps) off the
-line between two of its loads at a timed load, the load where it lies farthest off, until every
-table lies within that of every timed load: 19 to 220 loads a port at SS, 19 to 171 at TT and 19
-to 115 at FF, under a template for each number of loads (``wire_template_1_19`` and so on). The
-tables follow the calculation as timed, falls with load included. A window or step narrower
-than the spacing can lie between two timed loads, and across a step between neighbouring loads a
-table reads a straight line. The first round on the block, at the own loads, must give the
-writer's figures within 0.5 ps (FLW-0983), and an output net missing from the SPEF stops the
-session (FLW-0986). On flow run 20's database the wire session raised the delay tables by up to
-862 ps and the transition tables by up to 2,818 ps at the last load of ``scan_out[14]``
-(BUFx16f, 734.5 fF at FF), far beyond any load that a chip puts on a block output. On
-``scan_out[13]`` at FF the rising clock-to-output delay with 10 fF added is now 308.16 ps, where
-release 1.1's table read 296.35 ps, and with 40 fF 377.07 ps against 330.83 ps (run records
-*Output tables with the block's wire* and *Output tables from a session of the output
-stages*).
+own load plus the chip's load. OpenSTA does so: with a chip netlist around the functional model
+at FF and no load on the net, it read ``scan_out[15]`` at its first entry and reported the pin's
+12.286 fF in the net's total. From there the first loads step up as the writer's index steps
+from its first load, with two more loads in each of the writer's steps, 19 loads in all (own
+load plus 0 to 90.72 fF for 116 outputs, and plus 0 to 725.76 fF for ``scan_out[3]``, the one
+output driven by a BUFx16f). The delay calculation (``dmp_ceff_elmore``) is not smooth in the
+load. The arrivals step where the calculator changes the effective load that it drives behind
+the wire, and some steps come back within a fraction of a femtofarad. Every output is driven by
+one buffer with nothing else on its net, and only the buffer's delay and the wire depend on the
+load, so the session writes a netlist of the output stages alone (each buffer with its input as
+a port, the port's net and the port), gives each buffer input its earliest and latest slews
+from the block, and times every port in a second session (``flow/views_stage.tcl``) at 9,073
+loads evenly spaced from its own load to the end of its tables: 0.01 fF apart on 90.72 fF,
+0.08 fF on the BUFx16f output. That session must give the block's arrivals within 0.002 ps and
+its slews within 0.01 ps at the 19 loads that the block timed (FLW-0988). On the delivered block
+it gave them within 0.0006 ps and 0.0021 ps at worst over the three corners.
+
+The calculation can also part between the two sessions at one load alone (the run record
+*Output tables from a session of the output stages* shows such a load). So the stage session
+also times each of the 19 loads 0.0001 fF below and above, and a load where the two sessions
+disagree passes when those two figures bracket the block's within the same agreement and the
+disagreement is at most a tenth of the table's tolerance (0.02 ps on a delay, 0.1 ps on a
+transition). The table keeps the stage session's figure at such a load. No load of the
+delivered block needed the bracket. A stage session that models the stage otherwise misses the
+block on both sides and stops.
+
+Each table takes the 19 loads and then, wherever a delay lies more than 0.2 ps (a transition
+1.0 ps) off the line between two of its loads at a timed load, the load where it lies farthest
+off, until every table lies within that of every timed load: 19 to 170 loads a port at SS, 19
+to 167 at TT and 19 to 96 at FF, under a template for each number of loads
+(``wire_template_1_19`` and so on). The tables follow the calculation as timed, falls with load
+included. A window or step narrower than the spacing can lie between two timed loads, and across
+a step between neighbouring loads a table reads a straight line. The largest steps between
+neighbouring loads are these, the same in both modes:
+
+.. list-table:: Largest step of the delay calculation between loads 0.01 fF apart
+   :header-rows: 1
+
+   * - Corner
+     - Step (ps)
+     - Where
+   * - SS
+     - 7.47
+     - ``cfg_irq`` earliest fall, 89.00 to 89.01 fF added
+   * - TT
+     - 88.07
+     - ``scan_out[1]`` latest fall, 85.02 to 85.03 fF added
+   * - FF
+     - 50.11
+     - ``scan_out[7]`` latest fall, 65.33 to 65.34 fF added
+
+A latest delay that lies below a smaller load's reads setup at the chip optimistic inside that
+window. In the models such a fall is larger than 2 ps only on ``scan_out[1]`` at TT (88.07 ps at
+85.07 fF added) and ``scan_out[7]`` at FF (50.08 ps at 65.35 fF added). Where an earliest delay
+lay above the latest, the early model takes the latest (428 entries at SS, 321 at TT and 1,031
+at FF, by up to 78.85 ps on ``scan_out[9]`` at 75.89 fF added at FF).
+
+The first round on the block, at the own loads, must give the writer's figures within 0.5 ps
+(FLW-0983), and an output net missing from the SPEF stops the session (FLW-0986). The wire
+session raised the delay tables by up to 762.0 ps and the transition tables by up to 2,502.3 ps
+at the last load of ``scan_out[3]`` (BUFx16f, 733.84 fF at FF), far beyond any load that a chip
+puts on a block output.
 
 Early models
 ~~~~~~~~~~~~
@@ -248,24 +237,15 @@ model's by more than 0.5 ps or its earliest from the wire session's (FLW-0969), 
 table does not start at the port's own load (FLW-0970), and when an earliest arrival lies above
 the model's entry (FLW-0971).
 
-Every output is driven by one buffer with nothing else on its net (115 BUFx2 and two BUFx16f),
-so the earliest and the latest path differ only in that buffer's input slew. Before the wire
-session, the early session moved each late table by the difference of the two arrivals at the
-port's own load, changed along a straight line to the table's last load; release 1.1's early
-models were made that way, and their figures are in the run record *Output load sweep on flow
-run 17*.
+Every output is driven by one buffer with nothing else on its net (116 BUFx2 and one BUFx16f),
+so the earliest and the latest path differ only in that buffer's input slew.
 
 Away from the port's own load the tables are read between their loads by straight lines, within
-0.2 ps of the calculation at every load 0.01 fF apart. Timed with the SPEF read after the load was
-set, on all 117 outputs of the func and the shift models at SS, TT and FF with 0, 10 and 40 fF
-added (the output load check on flow run 22's database and the present views), the latest and
-the earliest arrivals lay within 0.2 ps of the model and the early model. Those loads lie on the
-stage session's grid. With the generator of 80040c2 (segments halved at their middles) the early
-model of ``scan_out[15]`` at SS lay 0.58 ps late with 40 fF, and with the 19 loads of ac95e40 the
-early models lay up to 1.0 ps late on three outputs. Release 1.1's lumped tables lay up to 12.3
-ps (10 fF) and 48.9 ps (40 fF) below the latest arrivals at FF (run records *Output tables with
-the block's wire*, *Output tables across the delay calculator's steps* and *Output tables from a
-session of the output stages*).
+0.2 ps of the calculation at every load 0.01 fF apart. The output load check (section Checks)
+times all 117 outputs of the func and the shift models at SS, TT and FF with 0, 10 and 40 fF
+added, the SPEF read after the load was set. On the committed views the latest and the earliest
+arrivals lay within 0.2 ps of the model and the early model. Those loads lie on the stage
+session's grid.
 
 A flat session in OpenSTA must read the SPEF again after it changes the load on a block output.
 The pi model that OpenSTA reduced at the first timing is kept, and the new load is then either
@@ -278,7 +258,7 @@ bounding values of their checks, and the Liberty check below compares them with 
 time setup on the latest and hold on the earliest paths. The clock tree arcs carry the earliest
 and the latest insertion already.
 
-.. list-table:: Earliest and latest arrival at the outputs, flow run 17, second ECO round run12_eco2, flow at commit 7389cdb, generator and constraints at a4bbabc, functional mode at FF, at each port's own load (ps)
+.. list-table:: Earliest and latest arrival at the outputs, functional mode at FF, at each port's own load (ps)
    :header-rows: 1
 
    * - Paths
@@ -286,38 +266,43 @@ and the latest insertion already.
      - Latest
      - Largest spread at one port and transition
    * - clk_mac to ``mac_*``
-     - 206.3
-     - 285.3
-     - 60.5 (``mac_status_valid`` falling)
+     - 219.47
+     - 274.62
+     - 29.80 (``mac_tready`` rising)
    * - clk_cfg to ``cfg_*``
-     - 218.7
-     - 312.2
-     - 78.7 (``cfg_awready`` falling)
+     - 214.66
+     - 267.31
+     - 30.31 (``cfg_wready`` falling)
    * - clk_tx to ``tx_*``
-     - 211.6
-     - 272.1
-     - 35.0 (``tx_valid`` falling)
+     - 216.54
+     - 270.55
+     - 8.04 (``tx_q[6]`` rising)
    * - clk_core to ``scan_out*``
-     - 205.2
-     - 289.1
-     - 20.2 (``scan_out[6]`` falling)
+     - 204.75
+     - 268.01
+     - 12.88 (``scan_out[9]`` falling)
    * - ``rst_cfg_n`` to the ``cfg_*`` ready and valid outputs and ``cfg_irq``
-     - 46.2
-     - 117.1
-     - 20.6 (``cfg_bvalid`` falling)
+     - 46.78
+     - 64.18
+     - 4.95 (``cfg_wready`` rising)
    * - ``rst_mac_n`` to ``mac_tready``, ``mac_req_valid`` and ``mac_status_valid``
-     - 65.9
-     - 96.4
-     - 16.5 (``mac_status_valid`` falling)
+     - 42.25
+     - 73.08
+     - 4.39 (``mac_req_valid`` rising)
+   * - ``rst_core_n`` to ``mac_tready``
+     - 63.12
+     - 79.18
+     - 3.25 (``mac_tready`` falling)
    * - ``rst_tx_n`` to ``tx_valid``
-     - 100.1
-     - 106.9
-     - 4.7 (``tx_valid`` falling)
+     - 48.35
+     - 50.02
+     - 1.24 (``tx_valid`` falling)
 
 The figures come from the log of the early session at FF (``early_func_FF.log`` beside the
-views). Over all ports the early models lie below the models by up to 156.3 ps at SS, 106.9 ps at
-TT and 78.7 ps at FF in the functional mode (``cfg_awready``), and by up to 64.2, 45.5 and
-34.6 ps in the shift mode (``cfg_wready``).
+views). At each port's own load the early models lie below the models by up to 56.5 ps at SS,
+40.4 ps at TT and 30.3 ps at FF, in both modes on ``cfg_wready`` falling. Over every load of the
+tables the largest gap at SS is on the same port, and at TT and FF it lies in the windows of the
+steps above (100.74 ps on ``scan_out[1]`` at TT and 59.82 ps on ``scan_out[7]`` at FF).
 
 Constraints
 -----------
@@ -331,22 +316,23 @@ named. For clk_mac in the functional mode at SS, for example:
 
 .. code-block:: tcl
 
-   set clk_mac_reference [get_pins {u_mac_if.fifo_mem[7][66]$_DFFE_PP_/CLK}]
+   set clk_mac_reference [get_pins {u_mac_if.fifo_mem[1][22]$_DFFE_PP_/CLK}]
    set_input_delay -clock clk_mac -reference_pin $clk_mac_reference -max 1000 $mac_inputs
 
-The pick changes with the corner (at TT it is ``u_mac_if.fifo_mem[6][47]``), which is why there
+The pick changes with the corner (at TT it is ``u_mac_if.fifo_mem[2][22]``), which is why there
 is an SDC for each corner. Every other line, the reasons for the exceptions included, is the
 project's. The delivered SDCs also set every clock propagated, since the trees are built. The
-registers that flow run 17's SDCs name are those that sign-off's timing of the same layout
-picked, in both modes at all three corners.
+views check (section Checks) reads the project's SDCs with the helper on the final database and
+finds the delivered constraints, the named registers included, equal in both modes at all three
+corners.
 
 The kit's ICG cells need one correction in OpenSTA. With scan_en held at 1 in shift mode, the
 condition of the gate's falling clock arc (``(ENA) + (!ENA * SE)``) holds, and OpenSTA then
-disables the gate's unconditional arc from CLK to GCLK. Only the falling edge passes, and the 1,549
-registers and 13 SRAMs behind the five gates (flow run 17's netlist) lose their rising clock. The
+disables the gate's unconditional arc from CLK to GCLK. Only the falling edge passes, and the
+1,547 flops, three lockup latches and 13 SRAMs behind the five gates lose their rising clock. The
 view sessions therefore read the sequential libraries from a copy without that condition, as
-sign-off does, and every register is clocked. Anyone who times shift mode in OpenSTA with the kit's
-libraries needs the same copy.
+sign-off does, and every register is clocked. Anyone who times shift mode in OpenSTA with the
+kit's libraries needs the same copy.
 
 Timing the block
 ----------------
@@ -379,9 +365,9 @@ Checks
 
 ``scripts/check_views.py`` compares the views with the final database they come from. It runs 16
 OpenROAD and OpenSTA sessions with one thread each, three at a time unless ``--jobs`` says
-otherwise. In flow run 17's ``make checks`` its sessions took about four minutes at ``--jobs 3``,
-and on run 17's views alone it took 12 minutes at ``--jobs 1`` (1.8 GB). ``make checks`` runs it
-on ``build/flow/views/VARIANT`` and ``VIEW_SOURCE``.
+otherwise. ``make checks`` runs it on ``build/flow/views/VARIANT`` and ``VIEW_SOURCE``. On the
+committed views, in ``make checks`` beside sign-off with the release bars, it took about five
+minutes at ``--jobs 3``.
 
 .. list-table::
    :header-rows: 1
@@ -421,15 +407,9 @@ on ``build/flow/views/VARIANT`` and ``VIEW_SOURCE``.
      - ``make check-output-loads`` (part of ``make checks``) times all 117 outputs of each mode
        and corner with 0, 10 and 40 fF added, the SPEF read again at each load, and fails where
        a latest arrival lies more than 0.5 ps above the model or an earliest more than 0.5 ps
-       below the early model (section Early models for the present figures).
+       below the early model (section Early models for the figures).
 
-Results on flow run 17, second ECO round run12_eco2, flow at commit 7389cdb, generator and
-constraints at a4bbabc (``check_views.py --jobs 1`` on run 17's views, against the final database
-of run12_eco2). On the views of generator ac95e40 (flow run 20's database),
-``check_views.py --jobs 6`` passed with the same counts, every figure within 0.001 ps, and the
-early models lowered by up to 156.3 ps (func, SS); sign-off's ``rebuilt`` passed 13 of 13 on
-them at commit 3f05116. On the present views (generator 80040c2) it passed again in 2 min 58 s
-with the same counts and every figure within 0.001 ps:
+Results on the committed views against the final database:
 
 .. list-table::
    :header-rows: 1
@@ -439,21 +419,25 @@ with the same counts and every figure within 0.001 ps:
      - Result
    * - ``check_views.py``
      - PASS. The LEF has 315 signal pins on their edges and layers, the 55,862 supply shapes on
-       M8 and M9 lie inside pins, and the blockages are on M1 to M7. The six SDCs give 965 (func)
+       M8 and M9 lie inside pins, and the blockages are on M1 to M7. The six SDCs give 966 (func)
        and 942 (shift) constraints equal to the project's, and the 18 and 14 port slacks are
        equal to the 0.001 ps printed. The shift models have 485 equal arcs on each clock pin. The
        88 figures of each functional model agree with the session to within 0.001 ps. Each
-       early model keeps every other entry of its model, and its 254 (func) or 936 (shift)
-       delay tables lie below the model's, by up to 156.3 ps (func, SS). The 28 earliest
-       arrivals of each functional early model agree with the session to within 0.001 ps.
+       early model keeps every other entry of its model, and its 256 (func) or 936 (shift)
+       delay tables lie below the model's, by up to 56.55 ps at SS, 100.74 ps at TT and
+       59.82 ps at FF. The 28 earliest arrivals of each functional early model agree with the
+       session to within 0.001 ps.
+   * - ``make check-output-loads``
+     - PASS, all 117 outputs of the six models within 0.19 ps of the model and the early model
+       at 0, 10 and 40 fF added.
    * - sign-off ``rebuilt``
-     - PASS, 13 of 13 (LEF equal, no entry differs in the six models and the six early models),
-       in flow run 18, the clean build of commit e6fcb3f, against the views that ``make views``
-       built there from a clean clone. The same result came earlier from a partial sign-off on
-       flow run 17 after its models were committed. Run 17's full sign-off had failed
-       ``rebuilt`` (1 of 13), because the committed models were then release 1.0's.
+     - PASS, 13 of 13 (LEF equal, no entry differs in the six models and the six early models)
+       in sign-off with the release bars, against the views that ``make views`` built on the
+       same database.
 
-Each part was seen to fail on a bad input, on the views of runs before the closing run:
+Each part of the checks was seen to fail on a faulty input made from the views of earlier
+layouts, up to flow run 24. No figure above rests on these, and none was repeated on the
+committed views:
 
 - LEF: the abstract of the earlier views script, with supply pins on M9 only and blockages on
   every layer (no header, 43,908 supply shapes outside pins, blockages on M8, M9 and the
@@ -465,13 +449,12 @@ Each part was seen to fail on a bad input, on the views of runs before the closi
   up to 21 ps and clock to output up to 14 ps off, 71 mismatches), and a shift model at FF
   written with clk_scan on clk_core only (three clock pins are no clocks). Both also lack the
   header line. The reset arcs: a func model at SS with ``rst_cfg_n`` to ``cfg_awready`` raised
-  by 5 ps.
-- Liberty on the closing run: a copy of its views with the func model at SS written with the
-  drivers (clock tree arcs 4.2 to 15.2 ps high) gave 856 mismatches. They were the missing
-  header, 73 session figures (up to 15.3 ps, ``scan_out`` clock to output) and 782 entries of
-  the early model at SS that no longer equal the model's.
-- Early Liberty: one copy of the views with four faulty early models gave 32 mismatches. They
-  were a func model at FF with one clock-to-output value of ``cfg_awready`` 1 ps above the
+  by 5 ps. A copy of earlier views with the func model at SS written with the drivers (clock
+  tree arcs 4.2 to 15.2 ps high) gave 856 mismatches: the missing header, 73 session figures
+  (up to 15.3 ps, ``scan_out`` clock to output) and 782 entries of the early model at SS that
+  no longer equal the model's.
+- Early Liberty: one copy of earlier views with four faulty early models gave 32 mismatches.
+  They were a func model at FF with one clock-to-output value of ``cfg_awready`` 1 ps above the
   model's, a func model at TT that is the model renamed (all 28 session figures off, by up to
   58.7 ps), a func model at SS without the reset arc of ``cfg_irq`` and with a hold value of
   ``cfg_wdata[31]`` raised by 3 ps, and a shift model at FF with the model's library name. A
@@ -479,29 +462,24 @@ Each part was seen to fail on a bad input, on the views of runs before the closi
 - Early model session (``flow/views.tcl``): a func model at FF with the clock-to-output of
   ``cfg_rdata[0]`` raised by 2 ps (FLW-0969, the latest arrival differs from the model), and a
   func SDC at FF whose hold false path from the resets names the ports itself, so the session
-  keeps it (FLW-0968, no earliest arrival from ``rst_cfg_n``). The load check (FLW-0970) in its
-  first form, a constant offset, stopped on run 11's real views at SS (0.53 ps on
-  ``cfg_rvalid``). In its present form, a straight line checked halfway, it was seen to stop
-  only with its limit lowered from 0.5 to 0.005 ps in a scratch copy, on run 11's func model
-  at SS (``cfg_awready`` from ``rst_cfg_n``, 0.03 ps off the line). That straight line has
-  since been replaced by the wire session's earliest arrivals, and FLW-0970 now stops an early
-  session whose model's tables do not start at the own load (seen on release 1.1's func model
-  at SS); FLW-0969 also stops on an earliest arrival off the wire session's (seen on a copy with
-  ``cfg_awready``'s reset arc raised by 2 ps), and the first form of the wire session stopped the
-  early session on ``scan_out[15]`` (run record *Output tables with the block's wire*).
-- Liberty away from the own load: release 1.1's models, whose tables follow the lumped load
-  (func at FF: 115 of 117 outputs more than 0.5 ps above the model with 10 fF added, 117 of 117
-  with 40 fF).
+  keeps it (FLW-0968, no earliest arrival from ``rst_cfg_n``). FLW-0970 stopped an early
+  session whose model's tables did not start at the own load, and FLW-0969 one with an earliest
+  arrival off the wire session's (a copy with ``cfg_awready``'s reset arc raised by 2 ps), as
+  described in the run record *Output tables with the block's wire*.
+- Output stage session: FLW-0988 stopped on a small test block, and with every stage input slew
+  raised by 0.1% in a scratch copy of the generator, also where the bracket applies (run record
+  *Output tables from a session of the output stages*).
+- Liberty away from the own load: models whose tables follow the lumped load, as the writer
+  leaves them (func at FF: 115 of 117 outputs more than 0.5 ps above the model with 10 fF
+  added, 117 of 117 with 40 fF).
 
 Not checked: the GDS and the netlist are copies of the flow's files, judged by sign-off on the
 database. The abstract has not been through a chip's place and route, and the models have not
 been compared with flat timing at a chip. Only the ports listed in the script are compared in
 timing, and the shift models only for their clock pins. The shift early models are compared with
 their models only, and with timing only in their own generating session and in the output load
-sweep. The output transitions of the early models are the latest paths' and are not checked
+check. The output transitions of the early models are the latest paths' and are not checked
 against the earliest paths, and the transition tables are not compared with timing away from the
-own load. FLW-0983 has not been seen to fail; FLW-0988 was seen to fail on a small test block,
-on flow run 22's database, and with the bracket on flow run 24's database with the stage input
-slews raised by 0.1% (run record *Output tables from a session of the output stages*).
-Away from each port's own load the delay tables of both modes are compared with timing on every
-output at 10 and 40 fF added only, loads on the stage session's grid, with one delay calculator.
+own load. FLW-0983 has not been seen to fail. Away from each port's own load the delay tables of
+both modes are compared with timing on every output at 10 and 40 fF added only, loads on the
+stage session's grid, with one delay calculator.
