@@ -179,7 +179,7 @@ can read a delay that is not the block's own at loads on either side:
      - Earliest delays lowered to the latest
    * - SS
      - 7.47 ps (``cfg_irq`` earliest fall, 89.00 to 89.01 fF added)
-     - 427, largest by 0.75 ps
+     - 428, largest by 0.75 ps
    * - TT
      - 88.07 ps (``scan_out[1]`` latest fall, 85.02 to 85.03 fF added; the latest delay lies up to 88.07 ps below a smaller load's up to 85.07 fF)
      - 321, largest by 0.85 ps
