@@ -22,7 +22,9 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # "mv: cannot stat .../6_report.tmp.log" after the other had renamed it. Every recipe line that
 # runs stages holds the folder's lock, and a make that finds it taken stops at once (status 75)
 # rather than waiting and running stages that the other make has already begun.
-FLOW_LOCK = mkdir -p $(FLOW_WORK) && flock --nonblock --conflict-exit-code 75 $(FLOW_WORK)/stages.lock
+# The lock is a plain command prefix, so that the variables set in front of it reach the stage.
+$(shell mkdir -p $(FLOW_WORK))
+FLOW_LOCK = flock --nonblock --conflict-exit-code 75 $(FLOW_WORK)/stages.lock
 
 .PHONY: synth floorplan place place-gp cts grt route eco final picture views update-views check-floorplan ci-flow clean-flow FORCE
 
