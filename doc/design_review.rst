@@ -5,7 +5,7 @@ The plan was reviewed before design work by reading it against the requirements 
 concrete cases through it. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Rows R-1 to R-12 are the plan's review,
 rows S-1 to S-5 a second reading of the plan, rows P-1 to P-12 were found while the design
-was built, rows P-13 to P-19 in release 1.2, and row P-20 in the layout of their repairs.
+was built, rows P-13 to P-19 in release 1.2, and rows P-20 and P-21 in the layout of their repairs.
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +201,8 @@ was built, rows P-13 to P-19 in release 1.2, and row P-20 in the layout of their
      - serious
      - The second ECO round starts by moving whole gated and SRAM subtrees on the first round's extraction: later by a BUFx12f in front of the gate, earlier by taking the gate's clock from ahead of its tree buffer, where that narrows the widest spread over all four clocks at both corners (``flow/eco.tcl``, step ``skew``). The round's routing then left one SRAM write-data path 2.8 ps short of hold at FF; cells on paths under 5 ps of hold take their slower threshold flavour on the routed layout (``flow/eco_vt.tcl``).
      - ``scripts/tree_report.tcl`` on flow run 26's final layout: clk_core 47.4 ps at SS, clk_scan 56.7 ps at worst (FF), insertion 320.7 ps at worst (fails on flow run 25's layout); sign-off on run 26: hold met at every corner in both modes (+4.1 ps at worst), where the layout before the swaps failed at -2.8 ps
+   * - P-21
+     - Two makes that run flow stages in one build folder at once write the same logs and results. Two finish steps of the threshold-swap variant ran side by side in flow run 26, both wrote one temporary log of the final report, and the one that ended second stopped on ``mv: cannot stat .../6_report.tmp.log`` after the other had renamed it.
+     - moderate
+     - Every recipe line that runs flow stages holds a lock on the build folder (``flock`` on ``build/flow/stages.lock``), and a make that finds the lock taken stops at once with status 75. The variables that a recipe sets in front of the lock reach the stage (flow run 27 stopped where they did not).
+     - ``make synth`` with the lock held by another process stopped at once (Error 75)

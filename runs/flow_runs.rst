@@ -290,3 +290,13 @@ not run before routing. Cell area includes the SRAMs.
      - 19,399 (flow report, 52%)
      - not measured
      - Flow run 26: the clock balance of the second ECO round
+   * - 27
+     - clean clone of bcab0ca by make signoff with the release bars; stopped at the first ECO step (the build-folder lock kept the step's variables from the stage); databases up to the tree equal run 25's by MD5 sum, global routing equal in DEF and guides
+     - not timed
+     - not timed
+     - not timed
+     - 0 (global routing)
+     - not run
+     - not measured
+     - not measured
+     - Flow run 27: a clean build stopped at the first ECO step
