@@ -125,7 +125,7 @@ can be installed and fails on any tool that is missing.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command, in two tracks side by side: the unit tests, `signoff run --only lock,design,bench,coverage,mutants` and the four-state, readout-latency and transform-slack checks; and synthesis, then the flow through global placement with its floorplan check and `signoff run --early` on the placed database beside the SLVT count and the product proof (about 19 minutes at the default 10 threads) |
-| `make test` | the unit tests and the ECO split test |
+| `make test` | the unit tests, the ECO split test and the set hand-off check |
 | `make test-eco-split` | runs the ECO's split of slow nets on five synthetic placed nets, about 12 s (`runs/eco_split_test.rst`) |
 | `make prove-products` | proves every product register of the synthesized netlist equal to the RTL (`make prove-products-mutant` shows it failing on a changed gate) |
 | `make prove-products-layout` | the same proof on the final layout's netlist with scan enable at 0, part of `make checks` (`make prove-products-layout-mutant` shows it failing on a changed gate) |
