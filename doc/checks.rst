@@ -158,29 +158,29 @@ Results
      - RTL
      - PASS, 2,116 core cycles in ``eight_ltfs`` against a floor of 2,102, and 2,586 in each of the other eleven runs (234 sets in 12 runs, about 50 s with the build). With the bench cases of commit bef3fc8 the least slack of ``wrap_and_late`` is -1,039 cycles. That run now sends a response whose second set is read before its transform has ended, and the sequencer drops it as late (status 0x01) before any of its samples is released, which the bench checks. The floor applies to ``eight_ltfs`` only, so the check passes
    * - ``slvt_share.py``
-     - final database, flow run 26
+     - final database, flow run 28
      - PASS, 17,171 SLVT of 259,966 standard cells (6.6%), 15.9% without the 152,091 tap, fill and decap cells
    * - ``scan_chains.py``
-     - final database, flow run 26
+     - final database, flow run 28
      - PASS, 16 chains of 868 to 869 flops, 13,901 scan flops, 34 lockup latches
    * - ``scan_shift.py``
-     - final database, flow run 26
+     - final database, flow run 28
      - PASS, 2,067 bits through 16 chains, 21,639 cells simulated
    * - ``tree_report.tcl``
-     - final database and its extraction, flow run 26
+     - final database and its extraction, flow run 28
      - PASS, 320.7 ps insertion and 56.7 ps skew at worst (clk_scan, shift mode at SS and FF), 15 clock reports; on flow run 25 it failed with 88.7 ps (clk_scan) and 84.7 ps (clk_core at SS)
    * - ``hold_table.tcl``
-     - final database and its extraction, flow run 26
+     - final database and its extraction, flow run 28
      - PASS, 5,827 hold-repair cells, 586.7 um2, 4.10% of 14,322.3 um2 of standard cells
    * - ``check_floorplan.tcl``
-     - final database, flow run 26
+     - final database, flow run 28
      - PASS, 52.38% utilization against 52% within one point (cells 14,474 um2 and macros 4,926 um2 in a core of 37,036 um2, 15,991 um2 of fill left out) and the other 12 items; on flow run 13 it failed on utilization (53.16%)
    * - ``check_views.py``
-     - views of flow run 26 and its final database
+     - views of flow run 28 and its final database
      - PASS, LEF, SDC and Liberty views, the early models among them, agree with the database
    * - ``output_load_summary.py`` (``make check-output-loads``)
-     - views of flow run 22's final database, generator d007f5e (output tables from 9,073 loads a port in the output stage session)
-     - PASS: all 117 outputs within 0.2 ps of both models with 0, 10 and 40 fF added at SS, TT and FF in both modes (``runs/views_output_stages.rst``); those loads lie on the stage session's grid. The views of generator 80040c2 failed on ``scan_out[15]`` at SS by 0.58 ps (``runs/views_table_steps.rst``) and those of ac95e40 on three outputs by up to 1.0 ps (``runs/views_wire_tables.rst``)
+     - views of flow run 28 and its final database
+     - PASS: all 117 outputs of the six models within 0.2 ps of the block's timing with 0, 10 and 40 fF added at SS, TT and FF in both modes; those loads lie on the output stage session's grid (``runs/views_output_stages.rst``)
    * - ``prove_products.py``
      - synthesized netlist of the closing settings (flow run 12's synthesis, MD5 366de7ad)
      - PASS, 39 registers and 771 bits proved, 632 cut points, 86 s with four jobs
@@ -188,8 +188,8 @@ Results
      - final netlist of the release 1.0 layout (flow run 14)
      - PASS, 39 registers and 755 bits proved, 16 bits absent (removed as unused at floorplan) listed and not proved, 80 s with four jobs
    * - ``prove_products.py --points`` (``make prove-undecided``)
-     - points file and final netlist of flow run 26
-     - PASS, all 576 undecided bits proved (38 registers), 759 cut points, 34 lockup latches accepted, 175 s
+     - points file and final netlist of flow run 28
+     - PASS, all 383 undecided bits proved (28 registers), 407 cut points, 34 lockup latches accepted, 128 s
    * - ``prove_products.py --points`` (``make prove-undecided``)
      - points file and final netlist of flow run 17
      - PASS, all 390 undecided bits proved (30 registers, the products and ``u_parser.crc``), 34 lockup latches accepted, 95 s with three jobs
@@ -200,8 +200,9 @@ Results
      - five synthetic nets, commit debe768
      - PASS, 5 of 5: groups at most 40 in every case, seven trunk buffers on the scattered 300 loads (worst buffer input 229.5 ps, before them 648.3 ps) and none elsewhere, no pin over the limit after a split, in 11 to 12 s
 
-Rows that name flow run 26 come from ``make checks`` beside its sign-off record run at commit
-c9c9c0b, on the threshold-swap variant ``run12_vt``. Flow run 13 is the closing run, on its
+Rows that name flow run 28 come from ``make checks`` and ``make prove-undecided`` in its
+``make signoff`` with the release bars at commit 29c4619, on the threshold-swap variant
+``run12_vt``. Flow run 13 is the closing run, on its
 second ECO round (``run12_eco2``, ``make checks`` at commit b55c13b). The RTL checks ran on the frozen RTL (readout latency 7). On flow run 17, the
 release candidate with area recovery, every own check passed, the floorplan check's utilization
 at 52.14% and the product proof on the layout's netlist among them

@@ -8,7 +8,7 @@ four clock ports. Place and route read a third file (``constraints/nukus_uls_flo
 is the functional SDC with scan_en left live. The clocks, uncertainties and port budgets are
 derived in the floorplan specification (sections Clocks and Port timing), and the chip's side of
 them is in the integration notes. Counts and check results on this page are those of sign-off on
-the delivered block, flow run 26's layout.
+the delivered block, flow run 28's layout.
 
 Every port budget counts from the mean clock arrival at the block's registers. The SDCs take
 that reference from ``at_mean_arrival``, a procedure of the sign-off tool's SDC helper, which

@@ -205,4 +205,4 @@ was built, rows P-13 to P-19 in release 1.2, and rows P-20 and P-21 in the layou
      - Two makes that run flow stages in one build folder at once write the same logs and results. Two finish steps of the threshold-swap variant ran side by side in flow run 26, both wrote one temporary log of the final report, and the one that ended second stopped on ``mv: cannot stat .../6_report.tmp.log`` after the other had renamed it.
      - moderate
      - Every recipe line that runs flow stages holds a lock on the build folder (``flock`` on ``build/flow/stages.lock``), and a make that finds the lock taken stops at once with status 75. The variables that a recipe sets in front of the lock reach the stage (flow run 27 stopped where they did not).
-     - ``make synth`` with the lock held by another process stopped at once (Error 75)
+     - ``make synth`` with the lock held by another process stopped at once (Error 75); flow run 28 built every stage under the lock from a clean clone, and the finish step of the swap variant ran once without a stop

@@ -399,7 +399,7 @@ Threshold swaps for hold
 ------------------------
 
 The second round repairs hold with a 10 ps margin on the first round's extraction and then routes
-every net again, so a path can come out of that routing a few picoseconds short: on flow run 26
+every net again, so a path can come out of that routing a few picoseconds short: on the delivered layout
 the path from ``u_ifft.u_twiddle_table.wdata_q[25]`` through an inverter and a BUFx2 into the
 twiddle SRAM's write data read -2.8 ps at FF. A last step (``flow/eco_vt.tcl``, variant
 ``VARIANT_vt``) reads the second round's routed database with its extraction, one session a mode,

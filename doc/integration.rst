@@ -4,10 +4,10 @@ Integration notes
 Nukus-ULS reaches the chip as one hard block, ``nukus_uls``, with a die of 276.48 x 140.40 um.
 It takes trigger frames from the MAC on its west edge, is set up over AXI4-Lite from its north
 edge, and sends I/Q samples to the RF front end from its east edge. Scan enters and leaves on the
-south edge. This page describes the delivered block, which is the layout of flow run 26 (its
-final variant ``run12_vt``, the threshold swaps after the second ECO round). Every figure on the
-page is that layout's, from its sign-off and from our own checks on it, and the committed
-hand-off views were written from it (Hand-off views).
+south edge. This page describes release 1.4, whose layout flow run 28 built from a clean checkout (final
+variant ``run12_vt``, the threshold swaps after the second ECO round). Every figure on the page
+is that layout's, from its sign-off and from our own checks on it, and the committed hand-off
+views were written from it (Hand-off views).
 
 Pins
 ----
@@ -459,10 +459,8 @@ Sign-off and open items
 Sign-off of the delivered layout with the release bars gave SIGNOFF PASS with 30 checks passed
 and none failed, and every own check of the layout passed beside it. The antenna check judged
 nothing, because the kit has no antenna rules, and three checks (frozen, levels and faults) had
-nothing to judge on this flat block. The build that was signed off took its stages up to the
-first ECO round from an earlier build rather than from a clean checkout, so the result does not
-yet count as the project's sign-off, which needs one ``make signoff`` that builds everything from
-a clean checkout. The results that reach the chip are these:
+nothing to judge on this flat block. The run built the block from a clean checkout in one
+``make signoff``, so it is the project's sign-off. The results that reach the chip are these:
 
 .. list-table:: Sign-off
    :header-rows: 1
@@ -488,7 +486,7 @@ a clean checkout. The results that reach the chip are these:
    * - Crossings
      - 1,154 crossings, every one listed with its synchronizer or reason.
    * - Netlist against the RTL
-     - All 101 compared outputs and 13,400 of 13,976 registers' next states proved equal, and no
+     - All 101 compared outputs and 13,593 of 13,976 registers' next states proved equal, and no
        difference in 64 random runs of 20,000 cycles.
    * - Hand-off views
      - The LEF and all 12 Liberty files rebuilt equal to the committed views.
@@ -499,9 +497,9 @@ Some of these results are less than a full check:
   leaves 59,305 markers unjudged, in 17 rules that the kit's stock blocks break too.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and
   extracted no device, and it took the SRAMs as black boxes with their LEF pins.
-* Sign-off's comparison of the final netlist with the RTL is not a full proof. 576 of its 42,652
+* Sign-off's comparison of the final netlist with the RTL is not a full proof. 383 of its 42,652
   compare points rest on the random runs above, and gate-level simulation covers them on the
-  testbench's runs. The project's own ``make prove-undecided`` proved all 576 (38 registers)
+  testbench's runs. The project's own ``make prove-undecided`` proved all 383 (28 registers)
   equal to the RTL on the final netlist in the functional mode, each with the registers around
   it as cut points paired by name. The final netlist is proved equal to the synthesized one at
   every compare point. Both comparisons hold scan_en low and leave out the 16 scan outputs,

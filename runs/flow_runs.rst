@@ -300,3 +300,13 @@ not run before routing. Cell area includes the SRAMs.
      - not measured
      - not measured
      - Flow run 27: a clean build stopped at the first ECO step
+   * - 28
+     - clean clone of 29c4619 (release 1.4) by make signoff with the release bars, every stage under the build-folder lock; final database equal to run 26's by MD5 sum (f962b885); SIGNOFF PASS with the release bars (30 checks, record and rebuilt equal) and every own check passing, in 4 h 03 min
+     - +22.2 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - 0 (global routing)
+     - 0 (router, 55 and 51 minutes, 38.9 and 38.8 GB)
+     - 19,399 (flow report, 52%)
+     - not measured
+     - Flow run 28: the sign-off run of release 1.4

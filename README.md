@@ -6,24 +6,25 @@ trigger asks for (LDPC coding, BPSK to 4096-QAM, any resource unit of an 80 MHz 
 hands it to the RF as 12-bit I/Q samples at 80 Msps, with the first sample exactly one SIFS
 after the trigger ended on air. It is one flat ASAP7 block at 1.0 GHz with 14 SRAMs.
 
-![Routed layout of flow run 26](runs/routed.png)
+![Routed layout of flow run 28](runs/routed.png)
 
-The picture is the routed layout of flow run 26, the latest layout.
+The picture is the routed layout of flow run 28, the delivered layout.
 
 ## Status
 
-The block is **not signed off**. The requirements (Verification and sign-off) define sign-off as
-one run of `make signoff` that rebuilds every level from a clean checkout to GDS, ECOs included,
-and gives SIGNOFF PASS with every own check passing. No such run has built the present flow (the
-clock balance of the second ECO round and the threshold swaps). Flow run 26, whose figures are
-given below, built only the second ECO round and what follows it on flow run 25's build folder,
-and its SIGNOFF PASS with the release bars therefore does not stand for sign-off. Flow run 27, a
-clean build of bcab0ca, stopped at the first ECO step on a fault of the build-folder lock
-(`runs/flow_27_clean_build.rst`), which 29c4619 mends.
+The block is **signed off**. Release 1.4 is commit 29c4619, tagged `v1.4`. Flow run 28
+(`runs/flow_28_release.rst`) built it once from a clean clone with an empty build folder, beside
+the specification's lock, by `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12` at 10 flow
+threads: synthesis, both ECO rounds with the clock balance of the second, the threshold swaps,
+the views, sign-off and the own checks, in 4 h 03 min. Sign-off with the release bars gave
+**SIGNOFF PASS** with 30 checks passed and none failed, and every own check passed. Run 28's
+layout is flow run 26's (equal final database), and its sign-off figures equal run 26's. Commits after
+29c4619 change documents and run records only; neither `make` nor sign-off reads them.
 
 | Release | Commit | Layout | Signed off |
 |---|---|---|---|
-| 1.3 | 420a183 (tag `v1.3`) | flow run 26 | no: its build took the stages up to the first ECO round from flow run 25's build folder |
+| 1.4 | 29c4619 (tag `v1.4`) | flow run 28 | yes, built from a clean clone in one run |
+| 1.3 | 420a183 (tag `v1.3`) | flow run 26, the same layout | no: its build took the stages up to the first ECO round from flow run 25's build folder |
 | 1.2 | 0da5901 (tag `v1.2`) | flow run 23 | yes, built from a clean clone in one run |
 | 1.1 | b31e2a6 (tag `v1.1`) | flow run 19 | yes, built from a clean clone in one run |
 | 1.0 | 30fc7b9 (tag `v1.0`) | flow run 13 | sign-off passed; its 53.16% utilization fails the own floorplan check |
@@ -34,8 +35,8 @@ P-13 to P-19), each with a test that fails on release 1.2's RTL. The records of 
 
 ## Targets and results
 
-Figures come from flow run 26 (`runs/flow_26_release.rst`): its sign-off with the release bars
-at 420a183 and its own checks.
+Figures come from flow run 28 (`runs/flow_28_release.rst`): its sign-off with the release bars
+and the own checks beside it.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
@@ -58,9 +59,9 @@ at 420a183 and its own checks.
 | Router violations | none | 0 | flow, sign-off `routing` |
 | DRC | no class of error beyond a stock block's | none (84 of 420 windows sampled) | sign-off `drc` |
 | Static IR drop per rail | at most 2% | 0.85% at 61.2 mW (TT) | sign-off `ir` and `power` |
-| RTL comparison | proved or over random cycles | pass, 576 of 42,652 points on random cycles (the Booth products, the IFFT engine's registers and the parser's CRC), all 576 proved by the own `make prove-undecided` (38 registers) | sign-off `rtl`, `scripts/prove_products.py` |
+| RTL comparison | proved or over random cycles | pass, 383 of 42,652 points on random cycles (the Booth products, the IFFT engine's registers and the parser's CRC), all 383 proved by the own `make prove-undecided` (28 registers) | sign-off `rtl`, `scripts/prove_products.py` |
 | Hand-off views | rebuilt equal to the committed ones | pass (13 of 13) | sign-off `rebuilt`, `scripts/check_views.py` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (30 checks) on flow run 26, which is not a clean build, so not signed off | `signoff run signoff/nukus_uls.toml --release` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** with the release bars, 30 checks passed, `record` and `rebuilt` equal | `make signoff SIGNOFF_FLAGS=--release` from a clean clone |
 
 ## Closed and open
 
@@ -69,15 +70,13 @@ Closed: the specification and its review table (`doc/`), the bit-exact Python mo
 (twelve runs, every sample checked against the model), the constraints by mode with every
 exception and its proof (`doc/constraints.rst`), the flow from synthesis to GDS with two ECO
 rounds, the clock balance of the second round and the threshold swaps for hold, and, on flow
-run 26, every target in the table above with every own check passing. The hand-off views
+run 28, every target in the table above with every own check passing. The hand-off views
 (`make views`: GDS, LEF, Liberty for both modes at SS, TT and FF with an early model of each for
 hold at the chip, SPEF, netlist and stand-alone SDCs) are described in `doc/views.rst`, and the
-files in `views/` are flow run 26's.
+files in `views/` are flow run 28's.
 
 Open:
 
-- sign-off: no run of `make signoff` has built the present flow from a clean checkout (Status
-  above);
 - margins are thin: setup +22.2 ps at SS and hold +4.1 ps (shift mode at FF, `mac_tdata[35]`).
   Flat timing at the chip can read hold inside a block a few picoseconds worse than the block
   alone. clk_cfg may lag clk_core by at most 40.8 ps and lead it by 31.7 ps at the pins
@@ -87,13 +86,14 @@ Open:
   the layout is routed again (prediction 57.6 ps at the slow corner, routed result 56.7 ps);
 - the detailed router needs 36 to 40 GB on this block, close to the machine's 47 GB, so two
   detailed routings never run side by side;
-- sign-off's RTL comparison leaves 576 of 42,652 compare points on random cycles (Booth products,
-  IFFT engine registers and the parser's CRC). `make prove-undecided` proves all 576 equal to the
+- sign-off's RTL comparison leaves 383 of 42,652 compare points on random cycles in flow run 28
+  (Booth products, IFFT engine registers and the parser's CRC; the set differs from run to run).
+  `make prove-undecided` proves all 383 equal to the
   RTL on the layout's netlist in the functional mode, with the registers around each as cut
   points paired by name, so the netlist is covered by two tools' results together rather than
   by one proof (`runs/closure_rtl.rst`, section Own proof of the undecided points);
 - the hand-off models' output tables follow the delay calculation at loads 0.01 fF apart, and
-  a step of the calculation narrower than that can lie between two timed loads. Flow run 26's
+  a step of the calculation narrower than that can lie between two timed loads. Flow run 28's
   wire logs show steps of up to 88.07 ps between neighbouring loads (`scan_out[1]` latest fall at
   TT near 85.03 fF added, optimistic for setup at the chip inside that window), not probed
   further. The early tables lower an earliest delay that lies above the latest, which inside
@@ -105,7 +105,7 @@ Open:
   (OpenSTA passes no rising edge through a gate whose test enable is held at 1); sign-off times
   them;
 - five mutants of sign-off's default draw survive the bench (14, 21, 91, 96 and 103 in flow
-  run 26's sign-off). The verification page (section Coverage and mutants) shows that a unit
+  run 28's sign-off). The verification page (section Coverage and mutants) shows that a unit
   testbench catches 14 and that 21, 91 and 96 are equivalent in every reachable cycle or need a
   trigger that the parameter unit never accepts. Its table names mutant 104 of an earlier draw
   where this draw has 103 (`|readout_pick_q[2]` stuck at 1 in the IFFT's `rd_data`), and 103 has
@@ -138,7 +138,7 @@ can be installed and fails on any tool that is missing.
 | `make checks` | the project's own checks of the built layout (`doc/checks.rst`) |
 | `make hold-doc`, `make hold-risks` | regenerate `doc/hold_repair.rst` and `runs/hold_risks.rst` from the final layout |
 | `make prove-undecided` | proves every register bit that the last sign-off run left on random cycles (its `build/signoff/nukus_uls/rtl/points.txt`) equal to the RTL on the final layout's netlist; `UNDECIDED_POINTS` and `UNDECIDED_NETLIST` point it at another run (`make prove-undecided-mutant` shows it failing on a changed gate in front of a CRC bit) |
-| `make signoff` | builds the final layout and its views if needed, then runs the full sign-off and `make checks` side by side and `make prove-undecided` after sign-off has ended (`SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars). From a clean clone this is the sign-off run, about 4 h 30 min at the default 10 flow threads |
+| `make signoff` | builds the final layout and its views if needed, then runs the full sign-off and `make checks` side by side and `make prove-undecided` after sign-off has ended (`SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars). From a clean clone this is the sign-off run (4 h 03 min at the default 10 flow threads) |
 
 The specification is `doc/specification.rst`, with the ports and registers in
 `doc/interface.rst`, the floorplan, grid and clocks in `doc/floorplan.rst`, the timing
