@@ -4,8 +4,8 @@ Integration notes
 Nukus-ULS reaches the chip as one hard block, ``nukus_uls``, with a die of 276.48 x 140.40 um.
 It takes trigger frames from the MAC on its west edge, is set up over AXI4-Lite from its north
 edge, and sends I/Q samples to the RF front end from its east edge. Scan enters and leaves on the
-south edge. This page describes release 1.4, whose layout flow run 28 built from a clean checkout (final
-variant ``run12_vt``, the threshold swaps after the second ECO round). Every figure on the page
+south edge. This page describes release 1.4, whose layout flow run 28 built from a clean
+checkout (final variant ``run12_vt``, the threshold swaps after the second ECO round). Every figure on the page
 is that layout's, from its sign-off and from our own checks on it, and the committed hand-off
 views were written from it (Hand-off views).
 

@@ -10,8 +10,8 @@ models are also committed in ``views/``, and sign-off compares them with the one
 ``make views`` builds again (check ``rebuilt``).
 
 The committed views were written from the delivered block, the final layout of release 1.4
-(``run12_vt``), which flow run 28 built from a clean checkout and rebuilt these files from byte
-for byte. Every figure on this page is of these views and that layout: read from the
+(``run12_vt``), which flow run 28 built from a clean checkout, rebuilding these files byte for
+byte. Every figure on this page is of these views and that layout: read from the
 views, from the logs of the sessions that wrote them and of the checks run on them, or measured
 again on the same database. The models describe the port paths only, and the chip relies on the
 block's sign-off for the paths inside.

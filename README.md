@@ -113,6 +113,10 @@ Open:
   the reset benches, and mutants of the PSDU binding are caught by the front unit test alone;
 - the DRC deck runs on 84 of the die's 420 windows, and the kit has no LVS deck, so sign-off's
   `lvs` traces metal only;
+- a comment in `flow/views.tcl` gives 1,505 registers behind the five clock gates, where the
+  delivered netlist has 1,547 flops there (1,547 flops, 3 latches and 13 SRAMs, `doc/views.rst`);
+  the comment is left as it is, because the generator's commit is written into the committed
+  views and a change would make `rebuilt` compare against views of another commit;
 - the design is about twice the first cell estimate (`runs/synth_01_cell_count.rst`).
 
 ## Using the repository
