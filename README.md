@@ -27,10 +27,10 @@ layout is flow run 26's (equal final database), and its sign-off figures equal r
 | 1.3 | 420a183 (tag `v1.3`) | flow run 26, the same layout | no: its build took the stages up to the first ECO round from flow run 25's build folder |
 | 1.2 | 0da5901 (tag `v1.2`) | flow run 23 | yes, built from a clean clone in one run |
 | 1.1 | b31e2a6 (tag `v1.1`) | flow run 19 | yes, built from a clean clone in one run |
-| 1.0 | 30fc7b9 (tag `v1.0`) | flow run 13 | sign-off passed; its 53.16% utilization fails the own floorplan check |
+| 1.0 | 30fc7b9 (tag `v1.0`) | flow run 14 | sign-off passed on a clean build; its 53.16% utilization fails the own floorplan check |
 
-Releases 1.0 to 1.2 carry seven defects that later RTL repairs (`doc/design_review.rst`, rows
-P-13 to P-19), each with a test that fails on release 1.2's RTL. The records of every run are in
+Releases 1.0 to 1.2 carry seven defects that the RTL of releases 1.3 and 1.4 repairs
+(`doc/design_review.rst`, rows P-13 to P-19), each with a test that fails on release 1.2's RTL. The records of every run are in
 `runs/` (`runs/flow_runs.rst` lists them).
 
 ## Targets and results
