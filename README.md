@@ -19,7 +19,8 @@ threads: synthesis, both ECO rounds with the clock balance of the second, the th
 the views, sign-off and the own checks, in 4 h 03 min. Sign-off with the release bars gave
 **SIGNOFF PASS** with 30 checks passed and none failed, and every own check passed. Run 28's
 layout is flow run 26's (equal final database), and its sign-off figures equal run 26's. Commits after
-29c4619 change documents and run records only; neither `make` nor sign-off reads them.
+29c4619 change documents and run records only; neither `make` nor sign-off reads them. CI
+(`.ci/run`, empty HOME, fresh clone) passed on b5d2b3c in 16.5 minutes.
 
 | Release | Commit | Layout | Signed off |
 |---|---|---|---|
